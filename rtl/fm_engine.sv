@@ -772,8 +772,17 @@ module fm_engine #(
   // Checks
   // ==========================================================================
 
+  // The checks wait for the first edge in reset, because the registers that
+  // they read have no defined value before it.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(tw_valid && phase != IDLE))
         else $error("fm_engine %0d: tree write during a search", ENGINE);
       for (int s = 0; s < 4; s++) begin

@@ -231,10 +231,13 @@ module fm_slice_seq #(
     end
   end
 
-  assign ret_index  = tag_q[tag_rd_ptr_q].index;
-  assign ret_slot   = tag_q[tag_rd_ptr_q].slot;
-  assign ret_engine = tag_q[tag_rd_ptr_q].engine;
-  assign ret_stamp  = tag_q[tag_rd_ptr_q].stamp;
+  request_t ret_tag;
+
+  assign ret_tag    = tag_q[tag_rd_ptr_q];
+  assign ret_index  = ret_tag.index;
+  assign ret_slot   = ret_tag.slot;
+  assign ret_engine = ret_tag.engine;
+  assign ret_stamp  = ret_tag.stamp;
 
   // ==========================================================================
   // Credits
