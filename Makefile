@@ -10,6 +10,7 @@ all: place-fm_slice
 include flow/common/stages.mk
 include flow/fm_slice/fm_slice.mk
 -include flow/flamenco_fm/flamenco_fm.mk
+include flow/checks/fourstate.mk
 
 # What CI runs: model tests, vectors, function sign-off, the slice through
 # placement with its checks, and the early runs of both levels.

@@ -772,12 +772,20 @@ module fm_engine #(
   // Checks
   // ==========================================================================
 
-  // The checks wait for the first edge in reset, because the registers that
-  // they read have no defined value before it.
-  bit reset_seen = 1'b0;
+  // The checks start after eight edges in reset in a row. From a random start
+  // the reset pipeline holds arbitrary values for up to four edges, and the
+  // registers that the checks read are defined only after a settled reset.
+  bit [3:0] reset_length = 4'd0;
+  bit       reset_seen   = 1'b0;
 
   always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+      if (reset_length != 4'd8)
+        reset_length <= reset_length + 4'd1;
+    end else begin
+      reset_length <= 4'd0;
+    end
+    if (reset_length == 4'd8)
       reset_seen <= 1'b1;
   end
 
