@@ -43,3 +43,19 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
+
+# Scan
+# The flow swaps every flip-flop for its scan twin and stitches eight chains
+# by location after placement, each through one of a slice's chains. The
+# RTL declares the scan ports.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after placement"
+
+# A lockup latch joins the ring clock's flops to the core clock's in a chain.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latch between the ring_clk and clk segments of a chain"

@@ -49,3 +49,13 @@ model = ["models/fakeram_256x128.v"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+
+# Scan
+# The flow swaps every flip-flop for its scan twin and stitches two chains
+# by location after placement. The RTL declares the scan ports and ties the
+# outputs low until then.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after placement"

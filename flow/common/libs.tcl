@@ -34,10 +34,11 @@ foreach macro $design_macros {
     lappend lef_files $platform_dir/lef/$macro.lef
 }
 
-# Hardened blocks of the level, as {lef liberty} pairs at this corner
+# Hardened blocks of the level, as {lef liberty} pairs, where %s in the
+# Liberty name stands for the corner
 if {[info exists design_blocks]} {
     foreach {block_lef block_lib} [concat {*}$design_blocks] {
         lappend lef_files $block_lef
-        lappend lib_files $block_lib
+        lappend lib_files [format $block_lib [string tolower $flow_corner]]
     }
 }

@@ -9,10 +9,22 @@ if {[info exists ::env(FLOW_CORNER)]} {
 }
 source flow/common/libs.tcl
 
-# The database holds the technology and the cell views.
+# The database holds the technology and the cell views. Stages that repair
+# hold load the slow and fast corners together.
 source $platform_dir/liberty_suppressions.tcl
-foreach lib $lib_files {
-    read_liberty $lib
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set flow_corners $::env(FLOW_CORNERS)
+    define_corners {*}[string tolower $flow_corners]
+    foreach flow_corner $flow_corners {
+        source flow/common/libs.tcl
+        foreach lib $lib_files {
+            read_liberty -corner [string tolower $flow_corner] $lib
+        }
+    }
+} else {
+    foreach lib $lib_files {
+        read_liberty $lib
+    }
 }
 read_db $::env(FLOW_INPUT)
 source $platform_dir/setRC.tcl

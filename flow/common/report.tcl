@@ -2,6 +2,10 @@
 # report.tcl : timing, area and Vt report of one stage in one mode
 # ============================================================================
 
+# A routed stage is timed on its extracted parasitics and built tree.
+if {[info exists ::env(FLOW_SPEF)]} {
+    set ::clock_tree_built 1
+}
 source flow/common/open.tcl
 
 set mode   $::env(FLOW_MODE)
@@ -18,8 +22,13 @@ foreach port $flow_gate_test_ports {
     }
 }
 
-set_routing_layers -signal [join $place_signal_layers -] -clock [join $place_clock_layers -]
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(FLOW_SPEF)
+} else {
+    set_routing_layers -signal [join $place_signal_layers -] -clock [join $place_clock_layers -]
+    estimate_parasitics -placement
+}
 
 set out [open $report w]
 

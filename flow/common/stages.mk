@@ -121,9 +121,81 @@ build/%/3_2_resize.odb: build/%/stamps/3_2_resize
 build/%/stamps/3_place: build/%/3_2_resize.odb FORCE
 	@$(STAMP) $@ $< flow/common/detail_place.tcl flow/common/open.tcl flow/$*/settings.tcl $(TOOL_VERSIONS)
 
-build/%/3_place.odb: build/%/stamps/3_place
+build/%/3_3_dplace.odb: build/%/stamps/3_place
 	@$(call run,build/$*/logs/3_3_dplace.log,\
 	    $(stage_env) FLOW_INPUT=build/$*/3_2_resize.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/detail_place.tcl)
+
+# Scan chains are stitched on legal locations. A top's chains run through
+# its blocks' own chains, whose lists come with the blocks' views.
+build/%/stamps/3_4_stitch: build/%/3_3_dplace.odb FORCE
+	@$(STAMP) $@ $< $(BLOCK_CHAINS_$*) flow/common/scan_stitch.py flow/common/flow.py \
+	    --settings "flow/$*/settings.tcl:Scan chains" $(TOOL_VERSIONS)
+
+build/%/3_place.odb: build/%/stamps/3_4_stitch
+	@$(call run,build/$*/logs/3_4_stitch.log,\
+	    $(stage_env) FLOW_INPUT=build/$*/3_3_dplace.odb FLOW_OUTPUT=$@ FLOW_CHAINS=build/$*/reports/scan_chains.txt \
+	    FLOW_BLOCK_CHAINS="$(BLOCK_CHAINS_$*)" $(OPENROAD_PY) flow/common/scan_stitch.py)
+	@grep -E "^scan_stitch: (chain|[0-9]+ lockup)" build/$*/logs/3_4_stitch.log
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair against it
+# ----------------------------------------------------------------------------
+# Stages from the tree on repair hold, so they load the slow and fast
+# corners together.
+corners_env = FLOW_CORNERS="SS FF"
+
+build/%/stamps/4_1_cts: build/%/3_place.odb FORCE
+	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) flow/common/cts.tcl flow/common/open.tcl flow/$*/func.sdc \
+	    --settings "flow/$*/settings.tcl:Clock tree" $(TOOL_VERSIONS)
+
+build/%/4_1_cts.odb: build/%/stamps/4_1_cts
+	@$(call run,build/$*/logs/4_1_cts.log,\
+	    $(stage_env) FLOW_INPUT=build/$*/3_place.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/cts.tcl)
+	@grep -E "^cts: .*(arrives|mean)" build/$*/logs/4_1_cts.log
+
+build/%/stamps/4_cts: build/%/4_1_cts.odb FORCE
+	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) $(BLOCK_VIEWS_FF_$*) flow/common/cts_repair.tcl flow/common/open.tcl flow/$*/func.sdc \
+	    --settings "flow/$*/settings.tcl:Clock tree" $(TOOL_VERSIONS)
+
+build/%/4_cts.odb: build/%/stamps/4_cts $(LIBS_FF)
+	@$(call run,build/$*/logs/4_2_cts_repair.log,\
+	    $(stage_env) $(corners_env) FLOW_INPUT=build/$*/4_1_cts.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/cts_repair.tcl)
+	@grep -E "^(worst slack|tns)" build/$*/logs/4_2_cts_repair.log
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+build/%/stamps/5_1_grt: build/%/4_cts.odb FORCE
+	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) $(BLOCK_VIEWS_FF_$*) flow/common/global_route.tcl flow/common/open.tcl flow/$*/func.sdc \
+	    --settings "flow/$*/settings.tcl:Routing" $(TOOL_VERSIONS)
+
+build/%/5_1_grt.odb: build/%/stamps/5_1_grt
+	@$(call run,build/$*/logs/5_1_grt.log,\
+	    $(stage_env) $(corners_env) FLOW_INPUT=build/$*/4_cts.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/global_route.tcl)
+	@grep -E "^(worst slack|tns)|Total overflow|^Total  " build/$*/logs/5_1_grt.log | tail -6
+
+build/%/stamps/5_2_route: build/%/5_1_grt.odb FORCE
+	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) flow/common/detail_route.tcl flow/common/open.tcl \
+	    --settings "flow/$*/settings.tcl:Routing" $(TOOL_VERSIONS)
+
+build/%/5_route.odb: build/%/stamps/5_2_route
+	@$(call run,build/$*/logs/5_2_route.log,\
+	    $(stage_env) FLOW_INPUT=build/$*/5_1_grt.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/detail_route.tcl)
+	@grep -E "DRT-0199|violations" build/$*/logs/5_2_route.log | tail -2
+
+# ----------------------------------------------------------------------------
+# Final database, netlist, DEF, parasitics and GDS
+# ----------------------------------------------------------------------------
+build/%/stamps/6_final: build/%/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl $(TOOL_VERSIONS)
+
+build/%/6_final.odb build/%/6_final.v build/%/6_final.def build/%/6_final.spef &: build/%/stamps/6_final
+	@$(call run,build/$*/logs/6_final.log,\
+	    $(stage_env) FLOW_INPUT=build/$*/5_route.odb FLOW_FINAL=build/$*/6_final $(OPENROAD) flow/common/final.tcl)
+
+build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $(BLOCK_GDS_$*)
+	@$(call run,build/$*/logs/6_gds.log,\
+	    FLOW_LEVEL=$* $(PYTHON) flow/common/gds.py build/$*/6_final.def $@ $(BLOCK_GDS_$*))
 
 # ----------------------------------------------------------------------------
 # Reports, pictures, views and checks of one level
@@ -132,7 +204,7 @@ build/%/3_place.odb: build/%/stamps/3_place
 # whose stem is a stage: build/LEVEL/reports/STAGE_MODE.rpt from STAGE.odb
 # and MODE.sdc, and build/LEVEL/reports/STAGE.png.
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) views-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) check-floorplan-$(1)
 
 synth-$(1): build/$(1)/1_synth.v
 
@@ -141,11 +213,31 @@ floorplan-$(1): build/$(1)/2_floorplan.odb build/$(1)/reports/2_floorplan.png
 place-$(1): build/$(1)/3_place.odb build/$(1)/reports/3_place.png \
     build/$(1)/reports/3_place_func.rpt build/$(1)/reports/3_place_shift.rpt
 
+cts-$(1): build/$(1)/4_cts.odb build/$(1)/reports/4_cts.png
+
+grt-$(1): build/$(1)/5_1_grt.odb
+
+route-$(1): build/$(1)/5_route.odb
+
+final-$(1): build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/reports/6_final.png \
+    build/$(1)/reports/6_final_func.rpt build/$(1)/reports/6_final_shift.rpt
+
 views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib \
     build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib
 
 # A report that fails its constraint checks stays for reading.
 .PRECIOUS: build/$(1)/reports/%_func.rpt build/$(1)/reports/%_shift.rpt
+
+# The final stage is timed on its extracted parasitics at both corners.
+build/$(1)/reports/6_final_func.rpt: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/report.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl $$(LIBS_FF)
+	@$$(call run,build/$(1)/logs/report_6_final_func.log,\
+	    FLOW_LEVEL=$(1) FLOW_MODE=func $$(corners_env) FLOW_SPEF=build/$(1)/6_final.spef FLOW_INPUT=$$< FLOW_REPORT=$$@ $$(OPENROAD) flow/common/report.tcl)
+	@sed -n '1,8p' $$@
+
+build/$(1)/reports/6_final_shift.rpt: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/report.tcl flow/$(1)/shift.sdc flow/$(1)/settings.tcl $$(LIBS_FF)
+	@$$(call run,build/$(1)/logs/report_6_final_shift.log,\
+	    FLOW_LEVEL=$(1) FLOW_MODE=shift $$(corners_env) FLOW_SPEF=build/$(1)/6_final.spef FLOW_INPUT=$$< FLOW_REPORT=$$@ $$(OPENROAD) flow/common/report.tcl)
+	@sed -n '1,8p' $$@
 
 build/$(1)/reports/%_func.rpt: build/$(1)/%.odb flow/common/report.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
 	@$$(call run,build/$(1)/logs/report_$$*_func.log,\
@@ -163,17 +255,17 @@ build/$(1)/reports/%.png: build/$(1)/%.odb flow/common/picture.py flow/common/ex
 	    $$(PYTHON_EXE) flow/common/picture.py build/$(1)/reports/$$*.def $$@ $$$$(cat build/$(1)/reports/$$*.def.lefs))
 	@rm -f build/$(1)/reports/$$*.def build/$(1)/reports/$$*.def.lefs
 
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib &: build/$(1)/3_place.odb flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib &: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
 	@$$(call run,build/$(1)/logs/views_ss.log,\
-	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_VIEWS=build/$(1)/views FLOW_CORNER=SS $$(OPENROAD) flow/common/views.tcl)
+	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=SS $$(OPENROAD) flow/common/views.tcl)
 
-build/$(1)/views/$(1)_tt.lib: build/$(1)/3_place.odb $(LIBS_TT) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
+build/$(1)/views/$(1)_tt.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_TT) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
 	@$$(call run,build/$(1)/logs/views_tt.log,\
-	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_VIEWS=build/$(1)/views FLOW_CORNER=TT $$(OPENROAD) flow/common/views.tcl)
+	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=TT $$(OPENROAD) flow/common/views.tcl)
 
-build/$(1)/views/$(1)_ff.lib: build/$(1)/3_place.odb $(LIBS_FF) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
+build/$(1)/views/$(1)_ff.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_FF) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
 	@$$(call run,build/$(1)/logs/views_ff.log,\
-	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_VIEWS=build/$(1)/views FLOW_CORNER=FF $$(OPENROAD) flow/common/views.tcl)
+	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=FF $$(OPENROAD) flow/common/views.tcl)
 
 check-floorplan-$(1): build/$(1)/3_place.odb build/$(1)/2_1_floorplan.odb
 	@$$(call run,build/$(1)/logs/check_floorplan.log,\

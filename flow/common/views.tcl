@@ -1,21 +1,35 @@
 # ============================================================================
-# views.tcl : LEF abstract and Liberty model of a placed block
+# views.tcl : LEF abstract and Liberty model of a block
 # ============================================================================
 
 # One corner per session. With several corners loaded, every view would
 # take the slow corner's clock-to-output.
+if {[info exists ::env(FLOW_SPEF)]} {
+    set ::clock_tree_built 1
+}
 source flow/common/open.tcl
 
 # Without input drivers, see func.sdc
 set ::timing_model_view 1
 read_sdc_strict flow/$level/func.sdc
 
-set_routing_layers -signal [join $place_signal_layers -] -clock [join $place_clock_layers -]
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+    set_propagated_clock [all_clocks]
+    read_spef $::env(FLOW_SPEF)
+} else {
+    set_routing_layers -signal [join $place_signal_layers -] -clock [join $place_clock_layers -]
+    estimate_parasitics -placement
+}
 
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 set corner [string tolower $flow_corner]
+# The registers' mean clock latency, which the top's tree leads the
+# block's clock pin by
+set latency [open $views/${design_top}_$corner.latency w]
+puts $latency [format %.1f [mean_clock_arrival clk]]
+close $latency
+
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $views/${design_top}_$corner.lib
 
 # The abstract is written once, from the slow session. The top places the

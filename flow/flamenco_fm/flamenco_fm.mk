@@ -10,6 +10,17 @@ SLICE_VIEWS       ?= build/fm_slice/views
 flamenco_fm_VIEWS := $(SLICE_VIEWS)/fm_slice.lef $(SLICE_VIEWS)/fm_slice_ss.lib
 export SLICE_VIEWS
 
+# What the top's later stages take from the slice: its views at the fast
+# corner for hold repair, its scan chain list, its clock latency and its
+# layout
+BLOCK_VIEWS_flamenco_fm    := $(flamenco_fm_VIEWS) $(SLICE_VIEWS)/fm_slice_ss.latency
+BLOCK_VIEWS_FF_flamenco_fm := $(SLICE_VIEWS)/fm_slice_ff.lib
+BLOCK_CHAINS_flamenco_fm   := build/fm_slice/reports/scan_chains.txt
+BLOCK_GDS_flamenco_fm      := build/fm_slice/6_final.gds
+
+build/fm_slice/reports/scan_chains.txt: build/fm_slice/3_place.odb
+$(SLICE_VIEWS)/fm_slice_ss.latency: $(SLICE_VIEWS)/fm_slice_ss.lib
+
 $(eval $(call level_rules,flamenco_fm))
 
 FLOORPLAN_CHECKS += check-floorplan-flamenco_fm

@@ -11,7 +11,7 @@ set flow_corner   SS
 
 # The four slices are one hardened block, read as its placed views
 set slice_views   [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/fm_slice/views"}]
-set design_blocks [list [list $slice_views/fm_slice.lef $slice_views/fm_slice_[string tolower $flow_corner].lib]]
+set design_blocks [list [list $slice_views/fm_slice.lef $slice_views/fm_slice_%s.lib]]
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -131,4 +131,68 @@ set place_dont_use {
     *xp*_ASAP7*
     DFFHQx4*
     ICG*
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains are ordered in serpentine bands. A lockup latch, open while its
+# launching clock is low, joins flops of different clocks.
+set scan_band            5.4
+set scan_primary_clock   clk
+set scan_lockup_cell     DLLx1_ASAP7_75t_L
+set scan_sync_first_stage {sync\.stage(\\\[[0-9]+\\\])?_reg$}
+
+# Top chains continue through the slices' own chains, in this order
+set scan_blocks          {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree is estimated on M5, whose resistance is far below the
+# platform's default for clock wires.
+set cts_wire_layer        M5
+set cts_root_buffer       BUFx12_ASAP7_75t_L
+set cts_buffers           {BUFx12_ASAP7_75t_L}
+set cts_cluster_size      20
+set cts_cluster_diameter  60
+set cts_macro_clock_pin   clk
+set cts_macro_clock       clk
+
+# Memories are clocked this far ahead of the registers' mean latency,
+# which the read path gains and the write path's hold repair pays. The
+# buffer and wire figures estimate the branch to each memory.
+set cts_macro_lead        30
+set cts_macro_buffer_ps   35
+set cts_wire_ps_per_um    0.6
+
+# Each slice's clock pin leads the top's registers by the slice's own mean
+# latency, written with its views, plus this margin
+set cts_block_latency     [list fm_slice $slice_views/fm_slice_ss.latency]
+set cts_block_lead        0
+
+# Margins of the repair after the tree. The hold margin covers the few
+# picoseconds that flat timing reads worse than a block alone.
+set cts_setup_margin      20
+set cts_hold_margin       15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_signal_layers  {M2 M7}
+set route_clock_layers   {M4 M7}
+set route_adjustments {
+    M2  0.20
+    M3  0.15
+    M4  0.10
+    M5  0.10
+    M6  0.10
+}
+set route_setup_margin   10
+set route_hold_margin    10
+set route_iterations     64
+set route_fill_cells {
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+    DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 }

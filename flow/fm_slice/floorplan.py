@@ -130,10 +130,38 @@ session.tcl("source $platform_dir/openRoad/make_tracks.tcl")
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The SRAM pins are 24 nm squares on M4, 0.288 um apart. A macro whose pin
+# centres fall between M4 tracks leaves the router off-track access only,
+# which failed on some pins, so each macro moves inward by less than one
+# track pitch until its pins sit on the tracks.
+m4 = session.tech.findLayer("M4")
+m4_grid = block.findTrackGrid(m4)
+m4_origin, m4_count, m4_pitch = m4_grid.getGridPatternY(0)
+
+
+def pin_centres(inst):
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in iterm.getMTerm().getMPins():
+            for geometry in mpin.getGeometry():
+                if geometry.getTechLayer() is not None and geometry.getTechLayer().getName() == "M4":
+                    yield (geometry.yMin() + geometry.yMax()) // 2
+
+
 for inst, orient, x, y, _, _ in arrangement(width, height):
     inst.setOrient(orient)
-    inst.setLocation(session.dbu(x), session.dbu(y))
+    step = -1 if y > height / 2 else 1
+    centres = set(pin_centres(inst))
+    for shift in range(m4_pitch):
+        base = session.dbu(y) + step * shift
+        if all((base + centre - m4_origin) % m4_pitch == 0 for centre in centres):
+            break
+    else:
+        fail(f"no on-track place for {inst.getName()}")
+    inst.setLocation(session.dbu(x), base)
     inst.setPlacementStatus("FIRM")
+    print(f"floorplan: {inst.getName()} at y {session.um(base):.3f} um, {len(centres)} M4 pins on track")
 
 # ----------------------------------------------------------------------------
 # Port pins

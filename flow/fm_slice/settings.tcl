@@ -114,3 +114,59 @@ set place_dont_use {
 
 # Repair aims 30 ps past zero slack, which covers what legalization costs.
 set place_setup_margin   30
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Chains are ordered in serpentine bands. A lockup latch, open while its
+# launching clock is low, joins flops of different clocks.
+set scan_band            5.4
+set scan_primary_clock   clk
+set scan_lockup_cell     DLLx1_ASAP7_75t_L
+set scan_sync_first_stage {sync\.stage(\\\[[0-9]+\\\])?_reg$}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree is estimated on M5, whose resistance is far below the
+# platform's default for clock wires.
+set cts_wire_layer        M5
+set cts_root_buffer       BUFx12_ASAP7_75t_L
+set cts_buffers           {BUFx12_ASAP7_75t_L}
+set cts_cluster_size      20
+set cts_cluster_diameter  60
+set cts_macro_clock_pin   clk
+set cts_macro_clock       clk
+
+# Memories are clocked this far ahead of the registers' mean latency,
+# which the read path gains and the write path's hold repair pays. The
+# buffer and wire figures estimate the branch to each memory.
+set cts_macro_lead        30
+set cts_macro_buffer_ps   35
+set cts_wire_ps_per_um    0.6
+
+# Margins of the repair after the tree. The hold margin covers the few
+# picoseconds that flat timing reads worse than a block alone.
+set cts_setup_margin      20
+set cts_hold_margin       15
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_signal_layers  {M2 M6}
+set route_clock_layers   {M4 M6}
+set route_adjustments {
+    M2  0.20
+    M3  0.15
+    M4  0.10
+    M5  0.10
+    M6  0.10
+}
+set route_setup_margin   10
+set route_hold_margin    10
+set route_iterations     64
+set route_fill_cells {
+    DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+    DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}

@@ -1,0 +1,36 @@
+# ============================================================================
+# cts_repair.tcl : timing repair against the built tree
+# ============================================================================
+
+# The SDC measures the port budgets from the tree's mean arrival, so it is
+# read again once the tree stands.
+set ::clock_tree_built 1
+source flow/common/open.tcl
+read_sdc_strict flow/$level/func.sdc
+set_propagated_clock [all_clocks]
+
+set_dont_use $place_dont_use
+set_routing_layers -signal [join $place_signal_layers -] -clock [join $place_clock_layers -]
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+
+# The scan enable is released, so that the shift paths into SI get hold
+# repair in the functional clock. It is a static test input, so its own
+# paths are not timed here.
+unset_case_analysis [get_ports $scan_enable_port]
+set_false_path -from [get_ports $scan_enable_port]
+
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 40
+detailed_placement
+check_placement
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+write_db $::env(FLOW_OUTPUT)

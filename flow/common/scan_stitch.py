@@ -1,0 +1,268 @@
+# ============================================================================
+# scan_stitch.py : scan chains stitched by location
+# ============================================================================
+
+import os
+import re
+import sys
+
+sys.path.insert(0, "flow/common")
+from flow import Session, fail  # noqa: E402
+import odb  # noqa: E402
+
+session = Session()
+block = session.block
+db = session.tech.getDB()
+
+chain_count = int(session.setting("scan_chains"))
+band = session.dbu(float(session.setting("scan_band")))
+lockup_master = db.findMaster(session.setting("scan_lockup_cell"))
+if lockup_master is None:
+    fail("lockup latch cell not found")
+sync_first_stage = re.compile(session.setting("scan_sync_first_stage"))
+
+# ----------------------------------------------------------------------------
+# Scan flops and their clock domains
+# ----------------------------------------------------------------------------
+# A flop's domain is the clock port that its CLK pin traces back to,
+# through clock gates and buffers.
+def clock_root(net):
+    for _ in range(64):
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm
+                break
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        source = inst.findITerm("CLK") or inst.findITerm("A")
+        if source is None or source.getNet() is None:
+            return None
+        net = source.getNet()
+    return None
+
+
+flops = []
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("SDFH"):
+        continue
+    clock = inst.findITerm("CLK").getNet()
+    root = clock_root(clock) if clock else None
+    if root is None:
+        fail(f"{inst.getName()}: clock does not reach a port")
+    flops.append((inst, root))
+
+domains = sorted({root for _, root in flops})
+print(f"scan_stitch: {len(flops)} scan flops in domains {', '.join(domains)}")
+primary = session.setting("scan_primary_clock")
+if primary not in domains:
+    fail(f"no flop on the primary clock {primary}")
+
+# ----------------------------------------------------------------------------
+# Order by location
+# ----------------------------------------------------------------------------
+# Each region is walked as a U: up its west half in serpentine bands and
+# down its east half, so that a chain starts and ends near the south edge,
+# where the scan ports are.
+def location(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def serpentine(items, upward):
+    bands = {}
+    for item in items:
+        x, y = location(item[0])
+        bands.setdefault(y // band, []).append((x, item))
+    ordered = []
+    for count, key in enumerate(sorted(bands, reverse=not upward)):
+        row = sorted(bands[key], key=lambda entry: entry[0], reverse=bool(count % 2))
+        ordered.extend(item for _, item in row)
+    return ordered
+
+
+def u_walk(items):
+    if not items:
+        return []
+    xs = sorted(location(item[0])[0] for item in items)
+    middle = xs[len(xs) // 2]
+    west = [item for item in items if location(item[0])[0] < middle]
+    east = [item for item in items if location(item[0])[0] >= middle]
+    return serpentine(west, True) + serpentine(east, False)
+
+
+def strips(items, count):
+    items = sorted(items, key=lambda item: location(item[0])[0])
+    size = -(-len(items) // count)
+    return [items[k * size:(k + 1) * size] for k in range(count)]
+
+
+die = block.getDieArea()
+centre_x = (die.xMin() + die.xMax()) // 2
+centre_y = (die.yMin() + die.yMax()) // 2
+blocks = session.words("scan_blocks") if session.tcl("info exists scan_blocks") == "1" else []
+primary_flops = [item for item in flops if item[1] == primary]
+other_flops = [item for item in flops if item[1] != primary]
+
+if blocks:
+    # Top: each block's chains take the top flops of its quadrant. The
+    # blocks stand NW, NE, SW and SE. Flops of other clocks lead chain 0.
+    per_block = chain_count // len(blocks)
+    quadrants = {0: [], 1: [], 2: [], 3: []}
+    for item in primary_flops:
+        x, y = location(item[0])
+        quadrants[(0 if y >= centre_y else 2) + (0 if x < centre_x else 1)].append(item)
+    chains = []
+    for quadrant in range(4):
+        chains += [u_walk(group) for group in strips(quadrants[quadrant], per_block)]
+else:
+    chains = [u_walk(group) for group in strips(primary_flops, chain_count)]
+chains[0] = u_walk(other_flops) + chains[0]
+if len(chains) != chain_count or any(not chain for chain in chains):
+    fail("a chain has no flops")
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+created = 0
+
+
+def output_net(inst):
+    global created
+    iterm = inst.findITerm("QN") or inst.findITerm("Q")
+    net = iterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, f"scan_net_{created}")
+        created += 1
+        iterm.connect(net)
+    return net
+
+
+def clock_port_net(domain):
+    return block.findBTerm(domain).getNet()
+
+
+lockups = 0
+
+
+def add_lockup(after, domain):
+    global lockups
+    latch = odb.dbInst_create(block, lockup_master, f"scan_lockup_{lockups}")
+    lockups += 1
+    x, y = location(after)
+    latch.setLocation(x, y)
+    latch.setPlacementStatus("PLACED")
+    latch.findITerm("CLK").connect(clock_port_net(domain))
+    latch.findITerm("D").connect(output_net(after))
+    return latch
+
+
+def connect_input(iterm, net):
+    if iterm.getNet() is not None:
+        iterm.disconnect()
+    iterm.connect(net)
+
+
+block_chains = {}
+if blocks:
+    block_file = os.environ.get("FLOW_BLOCK_CHAINS", "")
+    if not os.path.isfile(block_file):
+        fail(f"block chain file {block_file!r} not found")
+    for line in open(block_file):
+        match = re.match(r"chain (\d+) .* flops (\d+)", line)
+        if match:
+            block_chains[int(match.group(1))] = int(match.group(2))
+    if sorted(block_chains) != list(range(per_block)):
+        fail(f"block chain file lists chains {sorted(block_chains)}, expected {per_block}")
+
+records = []
+for k, chain in enumerate(chains):
+    # A chain must not end on a synchronizer's first stage.
+    if not blocks:
+        tail = len(chain) - 1
+        while tail > 0 and sync_first_stage.search(chain[tail][0].getName()):
+            tail -= 1
+        chain.append(chain.pop(tail))
+
+    scan_in = block.findBTerm(f"scan_in[{k}]")
+    scan_out = block.findBTerm(f"scan_out[{k}]")
+    if scan_in is None or scan_out is None:
+        fail(f"scan ports of chain {k} not found")
+
+    if blocks:
+        instance = block.findInst(blocks[k // per_block])
+        target = instance.findITerm(f"scan_in[{k % per_block}]")
+        start_net = target.getNet()
+        if start_net is None:
+            fail(f"{instance.getName()}/scan_in[{k % per_block}] is not connected")
+    else:
+        start_net = scan_in.getNet()
+
+    lines = []
+    previous_net = start_net
+    previous_domain = None
+    previous_inst = None
+    for inst, domain in chain:
+        if previous_domain is not None and domain != previous_domain:
+            latch = add_lockup(previous_inst, previous_domain)
+            previous_net = odb.dbNet_create(block, f"scan_net_{created}")
+            created += 1
+            latch.findITerm("Q").connect(previous_net)
+            lines.append(f"  lockup {latch.getName()}")
+        connect_input(inst.findITerm("SI"), previous_net)
+        lines.append(f"  flop {inst.getName()}")
+        previous_net = output_net(inst)
+        previous_domain = domain
+        previous_inst = inst
+
+    flop_count = len(chain)
+    lockup_count = sum(line.startswith("  lockup") for line in lines)
+    if blocks:
+        if previous_domain != primary:
+            latch = add_lockup(previous_inst, previous_domain)
+            previous_net = odb.dbNet_create(block, f"scan_net_{created}")
+            created += 1
+            latch.findITerm("Q").connect(previous_net)
+            lines.append(f"  lockup {latch.getName()}")
+            lockup_count += 1
+        connect_input(target, previous_net)
+        block_flops = block_chains[k % per_block]
+        lines.append(f"  block {instance.getName()} chain {k % per_block} flops {block_flops}")
+        flop_count += block_flops
+    else:
+        old = scan_out.getNet()
+        scan_out.disconnect()
+        scan_out.connect(previous_net)
+        if old is not None and not old.getBTerms() and all(i.isOutputSignal() for i in old.getITerms()):
+            for iterm in list(old.getITerms()):
+                odb.dbInst_destroy(iterm.getInst())
+            odb.dbNet_destroy(old)
+
+    records.append(f"chain {k} in scan_in[{k}] out scan_out[{k}] flops {flop_count} lockups {lockup_count}")
+    records.extend(lines)
+    print(f"scan_stitch: {records[-len(lines) - 1]}")
+
+# Scan inputs of the block that no chain starts from are left unloaded.
+for k in range(chain_count):
+    bterm = block.findBTerm(f"scan_in[{k}]")
+    if bterm.getNet() is None or not bterm.getNet().getITerms():
+        fail(f"scan_in[{k}] drives nothing after stitching")
+
+print(f"scan_stitch: {lockups} lockup latches")
+session.tcl("global_connect")
+session.tcl("detailed_placement")
+session.tcl("check_placement")
+
+# ----------------------------------------------------------------------------
+# Chain list
+# ----------------------------------------------------------------------------
+chain_file = os.environ["FLOW_CHAINS"]
+with open(chain_file, "w") as out:
+    out.write("# Scan chains of the level, written by flow/common/scan_stitch.py\n")
+    out.write("\n".join(records) + "\n")
+
+session.write()
