@@ -4,13 +4,16 @@
 
 THREADS ?= 4
 
-.PHONY: all ci check-floorplan clean
+.PHONY: all ci check-floorplan clean signoff handoff signoff-fm_slice signoff-flamenco_fm own-checks
 all: place-fm_slice
 
 include flow/common/stages.mk
 include flow/fm_slice/fm_slice.mk
 -include flow/flamenco_fm/flamenco_fm.mk
 include flow/checks/fourstate.mk
+include flow/checks/layout.mk
+include flow/checks/scan.mk
+-include flow/checks/flat.mk
 
 # What CI runs: model tests, vectors, function sign-off, the slice through
 # placement with its checks, and the early runs of both levels.
@@ -21,3 +24,38 @@ check-floorplan: $(FLOORPLAN_CHECKS)
 
 clean:
 	rm -rf build/fm_slice build/flamenco_fm build/common
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every level from a clean checkout to GDS, the sign-off command on each,
+# the slice first, and the project's own checks. Each sign-off run has its
+# own folder, since a run empties its folder first.
+signoff: signoff-fm_slice signoff-flamenco_fm own-checks handoff
+
+signoff-fm_slice: final-fm_slice views-fm_slice
+	signoff run signoff/fm_slice.toml --out build/signoff/fm_slice
+
+signoff-flamenco_fm: final-flamenco_fm check-power-sources signoff-fm_slice
+	signoff run signoff/flamenco_fm.toml --out build/signoff/flamenco_fm
+
+own-checks: check-layout-fm_slice check-layout-flamenco_fm check-bad-inputs \
+    scan-sim-fm_slice scan-sim-flamenco_fm scan-sim-bad fourstate fourstate-bad \
+    flat-timing flat-timing-bad
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels
+HANDOFF := build/handoff
+
+handoff: final-fm_slice views-fm_slice final-flamenco_fm views-flamenco_fm
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in fm_slice flamenco_fm; do \
+	    mkdir -p $(HANDOFF)/$$level && \
+	    cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef $(HANDOFF)/$$level/ && \
+	    cp build/$$level/views/$$level.lef build/$$level/views/$${level}_ss.lib \
+	        build/$$level/views/$${level}_tt.lib build/$$level/views/$${level}_ff.lib $(HANDOFF)/$$level/ && \
+	    cp flow/$$level/func.sdc flow/$$level/shift.sdc $(HANDOFF)/$$level/ ; \
+	done
+	@ls -l $(HANDOFF)/*

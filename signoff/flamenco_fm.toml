@@ -6,6 +6,11 @@ include  = "signoff/flamenco_fm.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The routed slice's views. CI's early run reads views of the placed slice
+# instead (-D slice_views=build/fm_slice/placed_views).
+[vars]
+slice_views = "build/fm_slice/views"
+
 [files]
 synth = "build/flamenco_fm/1_synth.v"
 odb   = "build/flamenco_fm/6_final.odb"
@@ -23,9 +28,9 @@ sdc  = ["flow/flamenco_fm/shift.sdc"]
 # Hardened slice
 [[macro]]
 name = "fm_slice"
-lef  = "build/fm_slice/views/fm_slice.lef"
+lef  = "$slice_views/fm_slice.lef"
 gds  = "build/fm_slice/6_final.gds"
-lib  = { slow = "build/fm_slice/views/fm_slice_ss.lib", typical = "build/fm_slice/views/fm_slice_tt.lib", fast = "build/fm_slice/views/fm_slice_ff.lib" }
+lib  = { slow = "$slice_views/fm_slice_ss.lib", typical = "$slice_views/fm_slice_tt.lib", fast = "$slice_views/fm_slice_ff.lib" }
 
 # Memories
 [[macro]]

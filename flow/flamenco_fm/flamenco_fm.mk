@@ -66,5 +66,25 @@ build/flamenco_fm/reports/3_place_func.rpt build/flamenco_fm/reports/3_place_shi
 # ----------------------------------------------------------------------------
 .PHONY: early-flamenco_fm
 
-early-flamenco_fm: build/flamenco_fm/1_synth.v views-fm_slice
-	signoff run signoff/flamenco_fm.toml --early build/flamenco_fm/1_synth.v --out build/flamenco_fm/early
+early-flamenco_fm: build/flamenco_fm/1_synth.v placed-views-fm_slice
+	signoff run signoff/flamenco_fm.toml --early build/flamenco_fm/1_synth.v --out build/flamenco_fm/early \
+	    -D slice_views=$(PLACED_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+# The committed list of bump feed points must match the floorplan it was
+# written from. power-sources rewrites it, and check-power-sources fails
+# while it differs.
+.PHONY: power-sources check-power-sources
+
+build/flamenco_fm/reports/power.toml: build/flamenco_fm/2_floorplan.odb flow/flamenco_fm/bumps.py
+	@$(call run,build/flamenco_fm/logs/bumps.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_INPUT=$< $(OPENROAD_PY) flow/flamenco_fm/bumps.py $@)
+	@grep "^bumps:" build/flamenco_fm/logs/bumps.log
+
+power-sources: build/flamenco_fm/reports/power.toml
+	cp $< signoff/flamenco_fm.power.toml
+
+check-power-sources: build/flamenco_fm/reports/power.toml
+	@diff -q $< signoff/flamenco_fm.power.toml || { echo "signoff/flamenco_fm.power.toml is out of date: make power-sources"; exit 1; }

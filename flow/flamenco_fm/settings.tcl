@@ -113,6 +113,13 @@ set pdn_straps {
 set pdn_cut_pitch_m6_m7 {0.34 0.08}
 set pdn_cut_pitch_m8_m9 {0.114 0.114}
 
+# Bumps of each rail stand on a square grid over the die, VSS offset from
+# VDD by half the grid. A bump feeds the M9 strap of its rail under its pad.
+set pdn_bump_layer   M9
+set pdn_bump_pitch   50.0
+set pdn_bump_pad     16.0
+set pdn_bump_step    4.0
+
 # M8 and M9 carry no resistance in the platform: the extraction rules' values
 set pdn_m8_resistance 8.4e-3
 set pdn_m9_resistance 8.9e-3
@@ -187,6 +194,7 @@ set route_adjustments {
     M4  0.10
     M5  0.10
     M6  0.10
+    M7  0.10
 }
 set route_setup_margin   10
 set route_hold_margin    10

@@ -134,7 +134,7 @@ session.tcl("source $platform_dir/openRoad/make_tracks.tcl")
 # centres fall between M4 tracks leaves the router off-track access only,
 # which failed on some pins, so each macro moves inward by less than one
 # track pitch until its pins sit on the tracks.
-m4 = session.tech.findLayer("M4")
+m4 = block.getDataBase().getTech().findLayer("M4")
 m4_grid = block.findTrackGrid(m4)
 m4_origin, m4_count, m4_pitch = m4_grid.getGridPatternY(0)
 
@@ -149,9 +149,9 @@ def pin_centres(inst):
                     yield (geometry.yMin() + geometry.yMax()) // 2
 
 
-for inst, orient, x, y, _, _ in arrangement(width, height):
+for inst, orient, x, y, _, macro_height in arrangement(width, height):
     inst.setOrient(orient)
-    step = -1 if y > height / 2 else 1
+    step = -1 if y + macro_height / 2 > height / 2 else 1
     centres = set(pin_centres(inst))
     for shift in range(m4_pitch):
         base = session.dbu(y) + step * shift

@@ -23,3 +23,14 @@ ci-flow: place-fm_slice check-floorplan-fm_slice
 
 early-fm_slice: build/fm_slice/3_place.odb
 	signoff run signoff/fm_slice.toml --early build/fm_slice/3_place.odb --out build/fm_slice/early
+
+# Views of the placed slice, for the top's early run in CI, which does not
+# route the slice
+PLACED_VIEWS := build/fm_slice/placed_views
+.PHONY: placed-views-fm_slice
+placed-views-fm_slice: $(foreach corner,ss tt ff,$(PLACED_VIEWS)/fm_slice_$(corner).lib)
+
+$(PLACED_VIEWS)/fm_slice_%.lib: build/fm_slice/3_place.odb $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) flow/common/views.tcl flow/fm_slice/func.sdc flow/fm_slice/settings.tcl
+	@$(call run,build/fm_slice/logs/placed_views_$*.log,\
+	    FLOW_LEVEL=fm_slice FLOW_INPUT=$< FLOW_VIEWS=$(PLACED_VIEWS) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) \
+	    $(OPENROAD) flow/common/views.tcl)
