@@ -1,12 +1,14 @@
 # ============================================================================
-# check_floorplan.py : floorplan and scan targets of a placed level
+# check_floorplan.py : layout and scan targets of one level
 # ============================================================================
 #
-# Usage: openroad -python -exit flow/checks/check_floorplan.py LEVEL PLACED [FLOORPLAN]
-# or with FLOW_LEVEL, FLOW_INPUT and FLOW_FLOORPLAN set instead.
+# Usage: openroad -python -exit flow/checks/check_floorplan.py LEVEL DATABASE [FLOORPLAN]
+# or with FLOW_LEVEL, FLOW_INPUT and FLOW_FLOORPLAN set instead. DATABASE is
+# a placed or a routed database of the level.
 
 import fnmatch
 import os
+import re
 import subprocess
 import sys
 import tomllib
@@ -28,6 +30,8 @@ KEEPOUT_CORE = 12.0
 KEEPOUT_HALO = 2.0
 KEEPOUT_OFFSET = (40.0, 24.0)
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4", "M5")
+SLVT_MAX = 0.32
+SLVT_SUFFIX = "_ASAP7_75t_SL"
 SLICE_ORIENT = {"u_slice0": "R0", "u_slice1": "MY", "u_slice2": "MX", "u_slice3": "R180"}
 SRAMS = {"fm_slice": ("fakeram_256x128", "fakeram7_64x256"), "flamenco_fm": ("fakeram_256x64", "fakeram7_128x64")}
 PAIRED = {"fm_slice": ("fakeram_256x128",), "flamenco_fm": ()}
@@ -36,6 +40,16 @@ PIN_SIDES = {
     "flamenco_fm": {"fill_*": "west", "res_*": "east", "ring_*": "south", "scan_*": "south", "clk": "south", "rst_n": "south"},
     "fm_slice": {"*": "south"},
 }
+PIN_LAYERS = {
+    "flamenco_fm": {"west": "M4", "east": "M4", "south": "M5"},
+    "fm_slice": {"south": "M5"},
+}
+PIN_LAYER_KEYS = {
+    "flamenco_fm": {"fp_pin_layer_h": "M4", "fp_pin_layer_v": "M5"},
+    "fm_slice": {"fp_pin_layer": "M5"},
+}
+KEEPOUT_KEYS = {"fp_keepout_core": (KEEPOUT_CORE, KEEPOUT_CORE), "fp_keepout_offset": KEEPOUT_OFFSET,
+                "fp_keepout_halo": (KEEPOUT_HALO,)}
 SETTINGS_KEYS = ("place_signal_layers", "pdn_pin_layer", "scan_chains", "scan_flop_map", "fp_macro_halo")
 
 failures = 0
@@ -137,8 +151,12 @@ def um(value):
     return value / dbu
 
 
-def overlaps(box, area):
-    return box.xMin() < area[2] and box.xMax() > area[0] and box.yMin() < area[3] and box.yMax() > area[1]
+def rect(box):
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and first[2] > second[0] and first[1] < second[3] and first[3] > second[1]
 
 
 def covers(box, area):
@@ -149,6 +167,11 @@ macros = [i for i in insts if i.isBlock()]
 physical = ("CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "CORE_SPACER", "CORE_ANTENNACELL")
 slices = {i.getName(): i for i in macros if i.getMaster().getName() == "fm_slice"}
 signal_pins = [b for b in block.getBTerms() if b.getSigType() not in ("POWER", "GROUND")]
+
+
+def standard_cell(master):
+    return not master.isBlock() and master.getType() not in physical and not master.isFiller()
+
 
 # ----------------------------------------------------------------------------
 # Outline and utilization
@@ -216,62 +239,106 @@ def check_outline_and_utilization():
 
 
 # ----------------------------------------------------------------------------
+# Routing shapes
+# ----------------------------------------------------------------------------
+# Each shape is given as its layer and rectangle. A via is split into its
+# layer boxes, so that it is seen on both metals that it joins. Shapes
+# outside the area asked for are skipped before that, to keep the supply
+# grid quick to scan.
+
+via_cache = {}
+
+
+def via_boxes(via, x, y):
+    key = (type(via).__name__, via.getId())
+    if key not in via_cache:
+        via_cache[key] = [(box.getTechLayer(), rect(box)) for box in via.getBoxes()]
+    for layer, box in via_cache[key]:
+        yield layer, (box[0] + x, box[1] + y, box[2] + x, box[3] + y)
+
+
+def wire_shapes(net, area=None):
+    wire = net.getWire()
+    if wire is None:
+        return
+    paths, path, item = odb.dbWirePathItr(), odb.dbWirePath(), odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            if area is not None and not overlaps(box, area):
+                continue
+            if shape.isVia():
+                yield from via_boxes(shape.getTechVia() or shape.getVia(), *shape.getViaXY())
+            else:
+                yield shape.getTechLayer(), box
+
+
+def special_shapes(net, area=None):
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            box = (sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())
+            if area is not None and not overlaps(box, area):
+                continue
+            if sbox.isVia():
+                yield from via_boxes(sbox.getTechVia() or sbox.getBlockVia(), *sbox.getViaXY())
+            else:
+                yield sbox.getTechLayer(), box
+
+
+def pin_shapes(bterm):
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            yield box.getTechLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+# ----------------------------------------------------------------------------
 # Monitor keep-out
 # ----------------------------------------------------------------------------
 
-def shapes_on(layer_names):
-    for net in block.getNets():
-        for swire in net.getSWires():
-            for sbox in swire.getWires():
-                if sbox.isVia():
-                    via = sbox.getTechVia() or sbox.getBlockVia()
-                    layers = [via.getBottomLayer(), via.getTopLayer()]
-                else:
-                    layers = [sbox.getTechLayer()]
-                if any(layer is not None and layer.getName() in layer_names for layer in layers):
-                    yield f"{net.getName()} special wire", sbox
-        wire = net.getWire()
-        if wire is not None:
-            decoder = odb.dbWireShapeItr()
-            decoder.begin(wire)
-            while True:
-                shape = odb.dbShape()
-                if not decoder.next(shape):
-                    break
-                layer = shape.getTechLayer()
-                if layer is not None and layer.getName() in layer_names:
-                    yield f"{net.getName()} wire", shape
-    for bterm in block.getBTerms():
-        for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
-                if box.getTechLayer() is not None and box.getTechLayer().getName() in layer_names:
-                    yield f"pin {bterm.getName()}", box
-
-
 def check_keepout():
-    if level == "flamenco_fm":
-        centre_x, centre_y = (die.xMin() + die.xMax()) / 2, (die.yMin() + die.yMax()) / 2
-        half = (KEEPOUT_CORE / 2 + KEEPOUT_HALO) * dbu
-        keepout = (centre_x + KEEPOUT_OFFSET[0] * dbu - half, centre_y + KEEPOUT_OFFSET[1] * dbu - half,
-                   centre_x + KEEPOUT_OFFSET[0] * dbu + half, centre_y + KEEPOUT_OFFSET[1] * dbu + half)
-        where = " ".join(f"{um(v):.3f}" for v in keepout)
-        intruders = [i.getName() for i in insts if overlaps(i.getBBox(), keepout)]
-        report(not intruders, "keepout_cells",
-               f"{where}: " + (f"{len(intruders)} instances inside ({' '.join(intruders[:3])})" if intruders else "no instance"))
-        shapes = [name for name, shape in shapes_on(KEEPOUT_LAYERS) if overlaps(shape, keepout)]
-        report(not shapes, "keepout_routing",
-               f"{len(shapes)} M1-M5 shapes inside" + (f" ({' '.join(sorted(set(shapes))[:3])})" if shapes else ""))
-        placement = any(not b.isSoft() and covers(b.getBBox(), keepout) for b in block.getBlockages())
-        obstructed = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
-                      if o.getBBox().getTechLayer() is not None and covers(o.getBBox(), keepout)}
-        unguarded = [layer for layer in KEEPOUT_LAYERS if layer not in obstructed]
-        report(placement and not unguarded, "keepout_blockages",
-               ("placement blockage" if placement else "no placement blockage")
-               + (f", no routing blockage on {' '.join(unguarded)}" if unguarded else ", routing blockage on M1-M5"))
+    if level != "flamenco_fm":
+        return
+    centre_x, centre_y = (die.xMin() + die.xMax()) / 2, (die.yMin() + die.yMax()) / 2
+    half = (KEEPOUT_CORE / 2 + KEEPOUT_HALO) * dbu
+    keepout = (centre_x + KEEPOUT_OFFSET[0] * dbu - half, centre_y + KEEPOUT_OFFSET[1] * dbu - half,
+               centre_x + KEEPOUT_OFFSET[0] * dbu + half, centre_y + KEEPOUT_OFFSET[1] * dbu + half)
+    where = " ".join(f"{um(v):.3f}" for v in keepout)
+    intruders = [i.getName() for i in insts if overlaps(rect(i.getBBox()), keepout)]
+    report(not intruders, "keepout_cells",
+           f"{where}: " + (f"{len(intruders)} instances inside ({' '.join(intruders[:3])})" if intruders else "no instance"))
+
+    # Signal and supply wires, vias and port pins on M1 to M5
+    inside = []
+    for net in block.getNets():
+        for kind, shapes in (("wire", wire_shapes(net, keepout)), ("special wire", special_shapes(net, keepout))):
+            for layer, box in shapes:
+                if layer is not None and layer.getName() in KEEPOUT_LAYERS and overlaps(box, keepout):
+                    inside.append(f"{net.getName()} {kind} {layer.getName()}")
+    for bterm in block.getBTerms():
+        for layer, box in pin_shapes(bterm):
+            if layer is not None and layer.getName() in KEEPOUT_LAYERS and overlaps(box, keepout):
+                inside.append(f"pin {bterm.getName()} {layer.getName()}")
+    report(not inside, "keepout_routing",
+           f"{len(inside)} M1-M5 shapes inside" + (f" ({', '.join(sorted(set(inside))[:3])})" if inside else ""))
+
+    placement = any(not b.isSoft() and covers(b.getBBox(), keepout) for b in block.getBlockages())
+    obstructed = {o.getBBox().getTechLayer().getName() for o in block.getObstructions()
+                  if o.getBBox().getTechLayer() is not None and covers(o.getBBox(), keepout)}
+    unguarded = [layer for layer in KEEPOUT_LAYERS if layer not in obstructed]
+    differing = [key for key, value in KEEPOUT_KEYS.items()
+                 if [float(v) for v in tcl_list(settings.get(key, ""))] != list(value)]
+    if tuple(tcl_list(settings.get("fp_keepout_layers", ""))) != KEEPOUT_LAYERS:
+        differing.append("fp_keepout_layers")
+    report(placement and not unguarded and not differing, "keepout_blockages",
+           ("placement blockage" if placement else "no placement blockage")
+           + (f", no routing blockage on {' '.join(unguarded)}" if unguarded else ", routing blockage on M1-M5")
+           + (f", settings differ in {' '.join(differing)}" if differing else ""))
 
 
 # ----------------------------------------------------------------------------
-# Pin sides
+# Pin sides and layers
 # ----------------------------------------------------------------------------
 
 def side_of(box):
@@ -287,15 +354,30 @@ def side_of(box):
     return sides
 
 
+def planned_side(name):
+    return next((side for pattern, side in PIN_SIDES[level].items() if fnmatch.fnmatchcase(name, pattern)), None)
+
+
 def check_pin_sides():
     wrong = []
     for bterm in signal_pins:
-        expected = next((side for pattern, side in PIN_SIDES[level].items() if fnmatch.fnmatchcase(bterm.getName(), pattern)), None)
         found = {side for bpin in bterm.getBPins() for box in bpin.getBoxes() for side in side_of(box)}
-        if expected is None or found != {expected}:
+        if planned_side(bterm.getName()) is None or found != {planned_side(bterm.getName())}:
             wrong.append(f"{bterm.getName()}:{'/'.join(sorted(found)) or 'inside'}")
     detail = f"{len(signal_pins)} pins"
-    if level == "fm_slice":
+
+    # The flow's own edge assignment must agree
+    if level == "flamenco_fm":
+        groups = tcl_list(settings.get("fp_pin_sides", ""))
+        assigned = {pattern: side for side, patterns in zip(groups[0::2], groups[1::2])
+                    for pattern in tcl_list(patterns)}
+        for bterm in signal_pins:
+            side = next((s for pattern, s in assigned.items() if fnmatch.fnmatchcase(bterm.getName(), pattern)), None)
+            if side != planned_side(bterm.getName()):
+                wrong.append(f"{bterm.getName()} set to {side or 'no edge'}")
+                break
+        detail += ", settings agree"
+    else:
         def pin_x(prefix):
             return [b.getBBox().xMin() for b in signal_pins if b.getName().startswith(prefix)]
         loads, near = pin_x("ld_"), pin_x("req_") + pin_x("ret_")
@@ -303,6 +385,21 @@ def check_pin_sides():
             wrong.append("req_/ret_ not east of ld_")
         detail += ", req_ and ret_ east of ld_"
     report(bool(signal_pins) and not wrong, "pin_sides", detail + (f"; wrong: {' '.join(wrong[:5])}" if wrong else ""))
+
+
+def check_pin_layers():
+    wrong = []
+    for bterm in signal_pins:
+        wanted = PIN_LAYERS[level].get(planned_side(bterm.getName()))
+        layers = {layer.getName() if layer is not None else "none" for layer, _ in pin_shapes(bterm)}
+        if wanted is None or layers != {wanted}:
+            wrong.append(f"{bterm.getName()}:{'/'.join(sorted(layers)) or 'no shape'}")
+    differing = [f"{key} {settings.get(key)}" for key, value in PIN_LAYER_KEYS[level].items()
+                 if settings.get(key) != value]
+    planned = ", ".join(f"{side} {layer}" for side, layer in PIN_LAYERS[level].items())
+    report(bool(signal_pins) and not wrong and not differing, "pin_layers",
+           f"{len(signal_pins)} pins, {planned}" + (f"; wrong: {' '.join(wrong[:5])}" if wrong else "")
+           + (f"; settings {' '.join(differing)}" if differing else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -357,13 +454,13 @@ def check_macro_orientation():
             continue
         side = pin_edge(inst)
         strip = ahead(inst, side, PIN_CHANNEL_MIN)
-        blocked = [o.getName() for o in macros if o != inst and overlaps(o.getBBox(), strip)]
+        blocked = [o.getName() for o in macros if o != inst and overlaps(rect(o.getBBox()), strip)]
         outside = strip[0] < core.xMin() or strip[1] < core.yMin() or strip[2] > core.xMax() or strip[3] > core.yMax()
         if blocked or outside:
             wrong.append(f"{inst.getName()} pins face {'the edge' if outside else blocked[0]}")
         if inst.getMaster().getName() in PAIRED[level]:
             mates = [o for o in macros if o != inst and o.getMaster().getName() == inst.getMaster().getName()
-                     and overlaps(o.getBBox(), ahead(inst, side, die.dx() / dbu))]
+                     and overlaps(rect(o.getBBox()), ahead(inst, side, die.dx() / dbu))]
             nearest = min(mates, key=lambda o: abs(o.getBBox().xMin() - inst.getBBox().xMin()), default=None)
             opposite = {"west": "east", "east": "west", "north": "south", "south": "north"}[side]
             if nearest is None or pin_edge(nearest) != opposite:
@@ -397,7 +494,7 @@ def check_channels():
                 wrong.append("engine memories outside the centre column")
             for name, inst in sorted(slices.items()):
                 box = inst.getBBox()
-                if overlaps(box, spine) or overlaps(box, column):
+                if overlaps(rect(box), spine) or overlaps(rect(box), column):
                     wrong.append(f"{name} inside a logic region")
                 across = column[0] - box.xMax() if box.xMax() <= column[0] else box.xMin() - column[2]
                 down = spine[1] - box.yMax() if box.yMax() <= spine[1] else box.yMin() - spine[3]
@@ -419,48 +516,126 @@ def check_routing_layers():
     top_level = tech.findLayer(wanted[0]).getRoutingLevel() if wanted[0] and tech.findLayer(wanted[0]) else 0
     high = set()
     for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        wire = net.getWire()
-        if wire is None:
-            continue
-        decoder = odb.dbWireShapeItr()
-        decoder.begin(wire)
-        while True:
-            shape = odb.dbShape()
-            if not decoder.next(shape):
-                break
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getRoutingLevel() > top_level:
-                high.add(layer.getName())
+        if net.getSigType() not in ("POWER", "GROUND"):
+            high |= {layer.getName() for layer, _ in wire_shapes(net) if layer.getRoutingLevel() > top_level}
     for bterm in signal_pins:
-        for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
-                if box.getTechLayer() is not None and box.getTechLayer().getRoutingLevel() > top_level:
-                    high.add(box.getTechLayer().getName())
+        high |= {layer.getName() for layer, _ in pin_shapes(bterm) if layer.getRoutingLevel() > top_level}
     report(None not in wanted and chosen == wanted and top_level > 0 and not high, "routing_layers",
            f"settings signal {chosen[0]} supply {chosen[1]}, limits signal {wanted[0]} supply {wanted[1]}"
            + (f"; signal shapes on {' '.join(sorted(high))}" if high else ""))
 
 
 # ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+# The share counts instances of this level only. Well taps, end caps, fill,
+# decaps and antenna cells are physical only and are left out, because the
+# platform also has SLVT versions of them.
+
+def check_slvt():
+    cells = [i.getMaster().getName() for i in insts if standard_cell(i.getMaster())]
+    slvt = sum(1 for name in cells if name.endswith(SLVT_SUFFIX))
+    share = slvt / len(cells) if cells else float("inf")
+    report(share <= SLVT_MAX, "slvt",
+           f"{slvt} of {len(cells)} standard cells ({100 * share:.1f}%), at most {100 * SLVT_MAX:.0f}%")
+
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+# Each chain is traced from its scan_in port through buffers and inverters
+# to the next scan input: a flop's SI, a lockup latch's D or a slice's own
+# chain. Every scan flop of the level must be on exactly one chain.
+
+REPEATERS = ("BUF", "INV", "HB")
+LATCHES = ("DLL", "DHL")
+
+
+def scan_loads(net):
+    loads, queue, seen = [], [net], set()
+    while queue:
+        net = queue.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        loads += [("port", bterm.getName()) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"
+                  and bterm.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            master = inst.getMaster().getName()
+            chain = re.fullmatch(r"scan_in\[(\d+)\]", pin)
+            if inst.isBlock() and chain:
+                loads.append(("slice", (inst, int(chain.group(1)))))
+            elif master.startswith("SDF") and pin == "SI":
+                loads.append(("flop", inst))
+            elif master.startswith(LATCHES) and pin == "D":
+                loads.append(("lockup", inst))
+            elif master.startswith(REPEATERS):
+                queue += [o.getNet() for o in inst.getITerms() if o.isOutputSignal()]
+    return loads
+
 
 def check_scan_chains():
     declared = int(settings.get("scan_chains", -1))
     ports_in = sum(1 for b in signal_pins if b.getName().startswith("scan_in"))
     ports_out = sum(1 for b in signal_pins if b.getName().startswith("scan_out"))
-    report(declared == CHAINS[level] == ports_in == ports_out, "scan_chains",
-           f"{declared} declared, {ports_in} scan_in and {ports_out} scan_out ports, target {CHAINS[level]}")
+    flops = {i.getName() for i in insts if i.getMaster().getName().startswith("SDF")}
+    chained, lockups, complete, wrong = set(), 0, 0, []
+    for k in range(CHAINS[level]):
+        port = block.findBTerm(f"scan_in[{k}]")
+        net = port.getNet() if port is not None else None
+        slices_passed = []
+        while True:
+            loads = scan_loads(net)
+            if len(loads) != 1:
+                wrong.append(f"chain {k} has {len(loads)} scan loads on {net.getName() if net else 'no net'}")
+                break
+            kind, item = loads[0]
+            if kind == "port":
+                if item == f"scan_out[{k}]":
+                    complete += 1
+                else:
+                    wrong.append(f"chain {k} ends at {item}")
+                break
+            if slices_passed and kind != "slice":
+                wrong.append(f"chain {k} continues after {slices_passed[-1]}")
+                break
+            if kind == "slice":
+                inst, index = item
+                if f"{inst.getName()}:{index}" in slices_passed:
+                    wrong.append(f"chain {k} meets {inst.getName()}:{index} twice")
+                    break
+                slices_passed.append(f"{inst.getName()}:{index}")
+                net = inst.findITerm(f"scan_out[{index}]").getNet()
+                continue
+            if item.getName() in chained:
+                wrong.append(f"chain {k} meets {item.getName()} twice")
+                break
+            chained.add(item.getName())
+            lockups += kind == "lockup"
+            output = item.findITerm("QN") or item.findITerm("Q")
+            net = output.getNet()
+
+        # Chain k continues through chain k mod 2 of slice k / 2
+        if level == "flamenco_fm" and slices_passed != [f"u_slice{k // 2}:{k % 2}"]:
+            wrong.append(f"chain {k} passes {' '.join(slices_passed) or 'no slice'}")
+    chained &= flops
+    if len(chained) != len(flops):
+        wrong.append(f"{len(flops) - len(chained)} scan flops on no chain")
+    report(declared == CHAINS[level] == ports_in == ports_out == complete and not wrong, "scan_chains",
+           f"{complete} of {CHAINS[level]} chains complete, {len(chained)} of {len(flops)} scan flops,"
+           f" {lockups} lockup latches, {declared} declared, {ports_in} scan_in and {ports_out} scan_out ports"
+           + (f"; {', '.join(wrong[:3])}" if wrong else ""))
 
 
 # ----------------------------------------------------------------------------
 # Run every check
 # ----------------------------------------------------------------------------
 
-checks = (check_outline_and_utilization, check_keepout, check_pin_sides, check_macro_orientation,
-          check_channels, check_routing_layers, check_scan_chains)
+checks = (check_outline_and_utilization, check_keepout, check_pin_sides, check_pin_layers, check_macro_orientation,
+          check_channels, check_routing_layers, check_slvt, check_scan_chains)
 for check in checks:
     try:
         check()
