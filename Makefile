@@ -12,7 +12,7 @@ include flow/fm_slice/fm_slice.mk
 -include flow/flamenco_fm/flamenco_fm.mk
 include flow/checks/fourstate.mk
 include flow/checks/layout.mk
--include flow/checks/scan.mk
+include flow/checks/scan.mk
 -include flow/checks/flat.mk
 
 # What CI runs: model tests, vectors, function sign-off, the slice through
