@@ -386,6 +386,25 @@ Mode      ``scan_mode`` ``scan_en`` Purpose
 With ``scan_mode`` high, the internal resets are held inactive and the
 clock gates are open (their test enable), so every scan flip-flop shifts.
 
+6.4 Clock trees
+---------------
+
+Each level's ``clk`` tree is built from BUFx12 buffers and estimated on M5,
+whose resistance is about a third of the platform's default for clock
+wires. The tree builder would give the SRAMs a tree of their own, which
+clocks them far from the registers, so their clock pins are taken off the
+net before the tree is built. Each SRAM then gets one buffer beside its
+clock pin, fed from the register-tree net whose arrival, plus the buffer
+and the wire, comes nearest the registers' mean latency less 30 ps. The
+30 ps lead helps the SRAM read paths, and the write paths pay it in hold
+buffers.
+
+At the top, each slice's ``clk`` pin is fed the same way, with a lead equal
+to the slice's own mean register latency, which its views record. The
+slice's registers are then clocked with the top's. Port budgets are
+measured from each level's mean register arrival (section 8), so the
+budgets of a slice and of the top meet at that common instant.
+
 7. Scan
 =======
 
@@ -395,7 +414,17 @@ or none. The top has eight chains (``scan_in[7:0]``, ``scan_out[7:0]``).
 Chain ``k`` runs through a segment of top-level registers and then through
 chain ``k mod 2`` of slice ``k / 2``. Each slice has two chains. A lockup
 latch separates ``clk`` and ``ring_clk`` segments, and no chain ends on the
-first stage of a synchronizer. The scan ports are declared in the RTL, so
+first stage of a synchronizer.
+
+Chains are stitched after legalization, by location. A slice's flip-flops
+are split into a west and an east half, one chain each, and each half is
+walked north in serpentine bands of 5.4 um on its west side and back south
+on its east side, so that the chain starts and ends near the scan ports on
+the south edge. At the top, the flip-flops of each quadrant feed the two
+chains of the slice in that quadrant. The ``ring_clk`` flip-flops lead
+chain 0, followed by a ``DLLx1`` lockup latch, which is open while
+``ring_clk`` is low. The stitching writes the chain list that the shift
+simulation reads. The scan ports are declared in the RTL, so
 the LEF, Liberty and RTL of the slice agree. Flip-flops are mapped to
 scan-ready types at synthesis and swapped to their ``SDFH`` twins after
 the floorplan, so placed timing includes them.
@@ -512,6 +541,13 @@ The top routes signals on M1 to M7. Its logic regions have rails and M5 and
 M6 straps, M7 straps cross the slices and join their M6 pins, and an M8
 and M9 mesh at a 25 um pitch carries the chip's supply from the bumps
 (16 um pads on M9, 50 um apart for each rail).
+
+The bumps of each rail stand on a 50 um grid over the die, VSS offset from
+VDD by half the grid in both directions, each centred on an M9 strap of its
+rail. The IR-drop analysis feeds each rail at four points along that strap
+under each pad, 4 um apart. ``make power-sources`` writes the list from the
+top's floorplan into the sign-off configuration, and CI fails while the
+committed list differs.
 
 The static IR-drop limit of 3% per rail is shared between the levels, 1.0%
 inside a slice and 2.0% at the top, because their drops add. The SRAM

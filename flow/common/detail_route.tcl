@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_route.tcl : detailed routing and filler cells
+# detail_route.tcl : detailed routing
 # ============================================================================
 
 source flow/common/open.tcl
@@ -9,9 +9,6 @@ set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clo
 detailed_route -output_drc $reports/5_2_route_drc.rpt \
     -droute_end_iter $route_iterations -verbose 1
 
-filler_placement $route_fill_cells
-global_connect
-check_supplies
 check_antennas -report_file $reports/5_2_antennas.rpt
 
 write_db $::env(FLOW_OUTPUT)

@@ -105,21 +105,23 @@ build/%/2_floorplan.odb: build/%/stamps/2_floorplan
 # Placement: global placement, repair, legalization
 # ----------------------------------------------------------------------------
 build/%/stamps/3_1_gplace: build/%/2_floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/common/global_place.tcl flow/common/open.tcl flow/$*/func.sdc flow/$*/settings.tcl $(TOOL_VERSIONS)
+	@$(STAMP) $@ $< flow/common/global_place.tcl flow/common/open.tcl flow/$*/func.sdc \
+	    --settings "flow/$*/settings.tcl:Placement" $(TOOL_VERSIONS)
 
 build/%/3_1_gplace.odb: build/%/stamps/3_1_gplace
 	@$(call run,build/$*/logs/3_1_gplace.log,\
 	    $(stage_env) FLOW_INPUT=build/$*/2_floorplan.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/global_place.tcl)
 
 build/%/stamps/3_2_resize: build/%/3_1_gplace.odb FORCE
-	@$(STAMP) $@ $< flow/common/resize.tcl flow/common/open.tcl flow/$*/func.sdc flow/$*/settings.tcl $(TOOL_VERSIONS)
+	@$(STAMP) $@ $< flow/common/resize.tcl flow/common/open.tcl flow/$*/func.sdc \
+	    --settings "flow/$*/settings.tcl:Placement" $(TOOL_VERSIONS)
 
 build/%/3_2_resize.odb: build/%/stamps/3_2_resize
 	@$(call run,build/$*/logs/3_2_resize.log,\
 	    $(stage_env) FLOW_INPUT=build/$*/3_1_gplace.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/resize.tcl)
 
 build/%/stamps/3_place: build/%/3_2_resize.odb FORCE
-	@$(STAMP) $@ $< flow/common/detail_place.tcl flow/common/open.tcl flow/$*/settings.tcl $(TOOL_VERSIONS)
+	@$(STAMP) $@ $< flow/common/detail_place.tcl flow/common/open.tcl --settings "flow/$*/settings.tcl:Placement" $(TOOL_VERSIONS)
 
 build/%/3_3_dplace.odb: build/%/stamps/3_place
 	@$(call run,build/$*/logs/3_3_dplace.log,\
@@ -187,7 +189,7 @@ build/%/5_route.odb: build/%/stamps/5_2_route
 # Final database, netlist, DEF, parasitics and GDS
 # ----------------------------------------------------------------------------
 build/%/stamps/6_final: build/%/5_route.odb FORCE
-	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl $(TOOL_VERSIONS)
+	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl --settings "flow/$*/settings.tcl:Final" $(TOOL_VERSIONS)
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.def build/%/6_final.spef &: build/%/stamps/6_final
 	@$(call run,build/$*/logs/6_final.log,\

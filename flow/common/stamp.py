@@ -28,7 +28,9 @@ def settings_upto(path, section):
         sys.exit(f"stamp.py: no section {section} in {path}")
     position = names.index(section)
     end = titles[position + 1] - 1 if position + 1 < len(titles) else len(lines)
-    return "".join(lines[:end])
+    # Blank lines at the end don't count, so adding a later section leaves
+    # the stamps of earlier ones as they were.
+    return "".join(lines[:end]).rstrip("\n") + "\n"
 
 
 def main(argv):

@@ -4,7 +4,7 @@
 
 # One corner per session. With several corners loaded, every view would
 # take the slow corner's clock-to-output.
-if {[info exists ::env(FLOW_SPEF)]} {
+if {[info exists ::env(FLOW_SPEF)] || [info exists ::env(FLOW_TREE)]} {
     set ::clock_tree_built 1
 }
 source flow/common/open.tcl
@@ -16,6 +16,13 @@ read_sdc_strict flow/$level/func.sdc
 if {[info exists ::env(FLOW_SPEF)]} {
     set_propagated_clock [all_clocks]
     read_spef $::env(FLOW_SPEF)
+} elseif {[info exists ::env(FLOW_TREE)]} {
+    # Views of the placed block with its built tree, for a top that starts
+    # before the block is routed
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal [join $place_signal_layers -] -clock [join $place_clock_layers -]
+    set_wire_rc -clock -layer $cts_wire_layer
+    estimate_parasitics -placement
 } else {
     set_routing_layers -signal [join $place_signal_layers -] -clock [join $place_clock_layers -]
     estimate_parasitics -placement

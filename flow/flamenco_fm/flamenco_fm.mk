@@ -6,7 +6,9 @@
 flamenco_fm_RTL ?= $(shell $(PYTHON) flow/common/design_files.py design.json)
 
 # Placed views of the slice, built by its own targets
-SLICE_VIEWS       ?= build/fm_slice/views
+# The top is implemented against the views of the slice with its built
+# tree (see fm_slice.mk), and signed off with the routed slice's views.
+SLICE_VIEWS       ?= build/fm_slice/cts_views
 flamenco_fm_VIEWS := $(SLICE_VIEWS)/fm_slice.lef $(SLICE_VIEWS)/fm_slice_ss.lib
 export SLICE_VIEWS
 
@@ -53,11 +55,11 @@ build/flamenco_fm/stamps/2_1_floorplan: build/flamenco_fm/1_synth.v $(flamenco_f
 
 build/flamenco_fm/stamps/3_1_gplace: build/flamenco_fm/2_floorplan.odb $(flamenco_fm_VIEWS) FORCE
 	@$(STAMP) $@ $< $(flamenco_fm_VIEWS) flow/common/global_place.tcl flow/common/open.tcl \
-	    flow/flamenco_fm/func.sdc flow/flamenco_fm/settings.tcl $(TOOL_VERSIONS)
+	    flow/flamenco_fm/func.sdc --settings "flow/flamenco_fm/settings.tcl:Placement" $(TOOL_VERSIONS)
 
 build/flamenco_fm/stamps/3_2_resize: build/flamenco_fm/3_1_gplace.odb $(flamenco_fm_VIEWS) FORCE
 	@$(STAMP) $@ $< $(flamenco_fm_VIEWS) flow/common/resize.tcl flow/common/open.tcl \
-	    flow/flamenco_fm/func.sdc flow/flamenco_fm/settings.tcl $(TOOL_VERSIONS)
+	    flow/flamenco_fm/func.sdc --settings "flow/flamenco_fm/settings.tcl:Placement" $(TOOL_VERSIONS)
 
 build/flamenco_fm/reports/3_place_func.rpt build/flamenco_fm/reports/3_place_shift.rpt: $(flamenco_fm_VIEWS)
 

@@ -10,7 +10,7 @@ set design_macros {fakeram_256x64 fakeram7_128x64}
 set flow_corner   SS
 
 # The four slices are one hardened block, read as its placed views
-set slice_views   [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/fm_slice/views"}]
+set slice_views   [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/fm_slice/cts_views"}]
 set design_blocks [list [list $slice_views/fm_slice.lef $slice_views/fm_slice_%s.lib]]
 
 # ----------------------------------------------------------------------------
@@ -203,4 +203,15 @@ set route_fill_cells {
     DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
     DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+}
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+# Filler and decap cells of every Vt, since a gap takes the implant of the
+# rows around it
+set final_fill_cells {}
+foreach vt {L R SL} {
+    lappend final_fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+        DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }

@@ -34,3 +34,17 @@ $(PLACED_VIEWS)/fm_slice_%.lib: build/fm_slice/3_place.odb $(LIBS_SS) $(LIBS_TT)
 	@$(call run,build/fm_slice/logs/placed_views_$*.log,\
 	    FLOW_LEVEL=fm_slice FLOW_INPUT=$< FLOW_VIEWS=$(PLACED_VIEWS) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	    $(OPENROAD) flow/common/views.tcl)
+
+# Views of the slice with its built tree, from which the top is implemented,
+# so that the top can start before the slice is routed. Sign-off times the
+# top with the routed slice's views.
+CTS_VIEWS := build/fm_slice/cts_views
+.PHONY: cts-views-fm_slice
+cts-views-fm_slice: $(CTS_VIEWS)/fm_slice.lef $(foreach corner,ss tt ff,$(CTS_VIEWS)/fm_slice_$(corner).lib)
+
+$(CTS_VIEWS)/fm_slice.lef $(CTS_VIEWS)/fm_slice_ss.latency: $(CTS_VIEWS)/fm_slice_ss.lib
+
+$(CTS_VIEWS)/fm_slice_%.lib: build/fm_slice/4_cts.odb $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) flow/common/views.tcl flow/fm_slice/func.sdc flow/fm_slice/settings.tcl
+	@$(call run,build/fm_slice/logs/cts_views_$*.log,\
+	    FLOW_LEVEL=fm_slice FLOW_INPUT=$< FLOW_TREE=1 FLOW_VIEWS=$(CTS_VIEWS) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) \
+	    $(OPENROAD) flow/common/views.tcl)

@@ -170,3 +170,14 @@ set route_fill_cells {
     DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R
     FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 }
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+# Filler and decap cells of every Vt, since a gap takes the implant of the
+# rows around it
+set final_fill_cells {}
+foreach vt {L R SL} {
+    lappend final_fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
+        DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
