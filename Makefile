@@ -2,7 +2,9 @@
 # Makefile : FLAMENCO-FM implementation flow
 # ============================================================================
 
-THREADS ?= 4
+# Results depend on the thread count, which is part of every stage's stamp,
+# so it is fixed for every level and every run.
+override THREADS := 8
 
 .PHONY: all ci check-floorplan clean signoff handoff signoff-fm_slice signoff-flamenco_fm own-checks
 all: place-fm_slice
