@@ -36,10 +36,10 @@ clean:
 signoff: signoff-fm_slice signoff-flamenco_fm own-checks handoff
 
 signoff-fm_slice: final-fm_slice views-fm_slice
-	signoff run signoff/fm_slice.toml --out build/signoff/fm_slice
+	signoff run signoff/fm_slice.toml --record --out build/signoff/fm_slice
 
 signoff-flamenco_fm: final-flamenco_fm check-power-sources signoff-fm_slice
-	signoff run signoff/flamenco_fm.toml --out build/signoff/flamenco_fm
+	signoff run signoff/flamenco_fm.toml --record --out build/signoff/flamenco_fm
 
 own-checks: check-layout-fm_slice check-layout-flamenco_fm check-bad-inputs \
     scan-sim-fm_slice scan-sim-flamenco_fm scan-sim-bad fourstate fourstate-bad \

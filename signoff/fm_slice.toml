@@ -59,3 +59,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after placement"
+
+# The slice returns squared distances, so synthesis ties the sign bit of
+# the FP32 result low.
+[[allow]]
+what   = "constant_output"
+names  = ["ret_distance[31]"]
+reason = "sign bit of a squared distance, always 0"

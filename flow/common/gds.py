@@ -50,13 +50,14 @@ tech_file.write_text(technology)
 # ----------------------------------------------------------------------------
 # The fakeram macros have no layout, so their cells may stay empty.
 environment = dict(os.environ, GDS_ALLOW_EMPTY="fakeram.*")
+partial = str(pathlib.Path(gds_file).with_suffix(".part.gds"))
 command = [
     "klayout", "-zz",
     "-rd", f"design_name={tcl_words(level, 'set design_top')[0]}",
     "-rd", f"in_def={def_file}",
     "-rd", f"in_files={' '.join(cell_gds + block_gds)}",
     "-rd", "seal_file=",
-    "-rd", f"out_file={gds_file}.part",
+    "-rd", f"out_file={partial}",
     "-rd", f"tech_file={tech_file}",
     "-rd", "layer_map=",
     "-r", str(flow_home / "util/def2stream.py"),
@@ -66,5 +67,5 @@ sys.stdout.write(result.stdout)
 sys.stdout.write(result.stderr)
 if result.returncode != 0 or re.search(r"\bERROR\b", result.stdout + result.stderr):
     sys.exit(f"gds: streaming failed ({result.returncode})")
-os.replace(f"{gds_file}.part", gds_file)
+os.replace(partial, gds_file)
 print(f"gds: {gds_file} written")

@@ -188,6 +188,19 @@ build/%/5_route.odb: build/%/stamps/5_2_route
 # ----------------------------------------------------------------------------
 # Final database, netlist, DEF, parasitics and GDS
 # ----------------------------------------------------------------------------
+# Repair on the routed database, against its extracted parasitics, with
+# the changed nets routed again. Its detailed route did not converge on the
+# slice (see runs/fm_slice_route.rst), so the final stage does not take it
+# yet: make eco-LEVEL runs it alone.
+build/%/stamps/5_3_eco: build/%/5_route.odb FORCE
+	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) $(BLOCK_VIEWS_FF_$*) flow/common/eco.tcl flow/common/open.tcl flow/$*/func.sdc \
+	    --settings "flow/$*/settings.tcl:Repair on the routed database" $(TOOL_VERSIONS)
+
+build/%/5_3_eco.odb: build/%/stamps/5_3_eco $(LIBS_FF)
+	@$(call run,build/$*/logs/5_3_eco.log,\
+	    $(stage_env) $(corners_env) FLOW_INPUT=build/$*/5_route.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco.tcl)
+	@grep -E "^(worst slack|eco:)|DRT-0199" build/$*/logs/5_3_eco.log | tail -6
+
 build/%/stamps/6_final: build/%/5_route.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl --settings "flow/$*/settings.tcl:Final" $(TOOL_VERSIONS)
 
@@ -206,7 +219,7 @@ build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $(BLOCK_GDS_$*)
 # whose stem is a stage: build/LEVEL/reports/STAGE_MODE.rpt from STAGE.odb
 # and MODE.sdc, and build/LEVEL/reports/STAGE.png.
 define level_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) eco-$(1) grt-$(1) route-$(1) final-$(1) views-$(1) check-floorplan-$(1)
 
 synth-$(1): build/$(1)/1_synth.v
 
@@ -216,6 +229,8 @@ place-$(1): build/$(1)/3_place.odb build/$(1)/reports/3_place.png \
     build/$(1)/reports/3_place_func.rpt build/$(1)/reports/3_place_shift.rpt
 
 cts-$(1): build/$(1)/4_cts.odb build/$(1)/reports/4_cts.png
+
+eco-$(1): build/$(1)/5_3_eco.odb
 
 grt-$(1): build/$(1)/5_1_grt.odb
 
