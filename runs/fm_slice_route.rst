@@ -112,3 +112,37 @@ value before the reset, as the engine's did before its checks were gated.
 The same gate is needed in ``fm_xbar``, ``fm_slice`` and ``fm_slice_seq``.
 It was not made in this pass, because any RTL change restarts both
 layouts.
+
+Recorded sign-off run
+=====================
+
+``make signoff-fm_slice`` then ran the command whole with ``--record`` on
+the same layout, with the constant sign bit listed. It gave SIGNOFF FAIL
+with 22 checks passed and five failed: slack, clocks, electrical, gatesim
+and mutants, with the figures above. Its figures are in
+``runs/signoff.csv``:
+
+====================== ==============
+Figure                 Value
+====================== ==============
+synth_cells            32,479
+cell_area_um2          4,774.5
+die_area_um2           22,608
+wire_length_um         310,770
+power_mw               52.8
+setup_slack_ns         -0.0713
+hold_slack_ns          -0.0598
+bench_search_cycles    283
+====================== ==============
+
+Each failure stands in ``signoff/pending`` with its figure. The five
+surviving mutants are a clock gate's test enable, a bit of the rounding's
+leading-zero count, two lane bits and one bit of the returned index.
+
+The port skew and the scan hold miss have one cause. Chain 0 starts on a
+lane register at the end of a deep gated branch, 83 ps after the mean,
+which makes it a port register with a late clock. The stitching should
+start each chain on a register with an early clock near the scan port.
+The slew misses are on long nets of the lane fanout that repair after
+global routing left, and ``scan_out`` has no port buffer because the
+chains are stitched after the port buffers are inserted.

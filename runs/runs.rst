@@ -8,8 +8,9 @@ Run table
 
 Each run below was made with the make target named in its record, at the
 commit that added the record. WNS and TNS are setup figures at SS in
-``func`` with ideal clocks, hold is the worst hold slack with ideal clocks,
-and area is the placed standard-cell area. Overflow and DRC are empty until
+``func``, and hold is the worst hold slack, with ideal clocks at placement
+and with the built tree and extracted parasitics after routing (hold at
+FF). Area is the standard-cell area. Overflow and DRC are empty until
 a run reaches global routing and detailed routing.
 
 ====================== =============== ======== ======== ========= ======== ===== ===========
@@ -17,8 +18,9 @@ Run                    Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC 
 ====================== =============== ======== ======== ========= ======== ===== ===========
 ``fm_slice_place``     Placement       0        0        +12.1     -        -     4,380
 ``flamenco_fm_place``  Placement       0        0        +12.5     -        -     7,688
+``fm_slice_route``     GDS, sign-off   -71.3    -931.8   -59.8     0        0     4,775
 ====================== =============== ======== ======== ========= ======== ===== ===========
 
-The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst`` and
-``bench.rst``. The worst setup slack was +22.5 ps in the slice and +3.9 ps
+The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
+``bench.rst`` and ``fm_slice_route.rst``. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.
