@@ -2,7 +2,8 @@
 # flamenco_fm.toml : sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/flamenco_fm.limits.toml"
+# The bump feed points are written by make power-sources
+include  = ["signoff/flamenco_fm.limits.toml", "signoff/flamenco_fm.power.toml"]
 design   = "design.json"
 patience = 4
 
