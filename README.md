@@ -8,39 +8,42 @@ matches with a ratio test. It is built on ASAP7 at 900 MHz as four hardened
 memory-bank partitions (`fm_slice`) around a central crossbar in the top
 level `flamenco_fm`, with 46 SRAMs.
 
-![Placed top level](runs/flamenco_fm_place.png)
+![Routed slice](runs/fm_slice_route.png)
 
-The design is **not signed off**. Both levels are placed at full size on
-designed floorplans. Clock trees, routing, GDS and the whole sign-off run
-are still to come.
+The design is **not signed off**. The slice is routed and streamed to GDS
+and has had its whole sign-off run, which fails on five checks. The top
+level is placed, its clock tree is built and it is being routed against
+the slice's clock-tree views. The RTL is not frozen yet.
 
 ## Targets and results
 
-The figures below come from commit `f962650` and the runs named in
-the last column. Placed timing is at SS with ideal clocks, scan flip-flops,
-clock gates, 5% derates and the specified uncertainty. Figures that rest on
-the SRAMs' typical-only views or on the slice's placed timing model are
-estimates.
+The slice figures below come from commit `f52ba4b` and its recorded
+sign-off run (`runs/fm_slice_route.rst`, `runs/signoff.csv`). The top's
+figures come from the placement and tree runs named in the last column.
+Timing is at SS for setup and FF for hold, with 5% derates and the
+specified uncertainty. Figures that rest on the SRAMs' typical-only views
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice WNS 0 (worst +22.5 ps), top WNS 0 (worst +3.9 ps) | `make place-fm_slice`, `make place-flamenco_fm` |
-| Scan shift | 100 MHz | slice and top WNS 0 | same, `shift` reports |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice routed: setup -71.3 ps (33 endpoints); top after global routing: +6.6 ps | `make signoff-fm_slice`; top `5_1_grt` log |
+| Hold, all corners | 0 or better | slice routed: -59.8 ps at FF (scan input to chain 0) | `make signoff-fm_slice` |
+| Scan shift | 100 MHz | slice setup met; hold as above | same, `shift` mode |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
 | `search_cycles`, full map | at most 288 | 283 | bench `test=workload` |
 | `search_cycles`, 300 descriptors | none | 277 | bench `test=partial` |
-| Queue push and pop | one cycle | one cycle | `fm_pqueue_tb`, engine against the model |
-| Cells, all levels | about 114,000 | 178,885 at synthesis (4 x 32,584 + 48,549) | `make synth-*` |
+| Cells, all levels | about 114,000 | 178,119 at synthesis (4 x 32,479 + 48,203) | `make synth-*` |
 | SRAMs placed | 46 | 46 | placement runs |
-| Slice starting utilization | 52% | 51.8% | `make floorplan-fm_slice` |
+| Slice starting utilization | 52% | 51.7% | `make floorplan-fm_slice` |
 | Top outline | 4:3 | 427.680 x 320.760 um | `make floorplan-flamenco_fm` |
 | Plain channels between slices | at most 12 um | 5.832 um | `make check-floorplan` |
-| Monitor keep-out | clear of cells, macros, M1 to M5 | clear | `make check-floorplan` |
-| SLVT share | at most 32% | slice 8.4%, top 6.7% | placement reports |
-| Signal layers | slice M1 to M6, top M1 to M7 | set in the flow, not yet routed | - |
-| Static IR drop per rail | 3% (1% slice, 2% top) | not yet run | - |
-| Sign-off | SIGNOFF PASS at both levels | not yet run whole | - |
+| Monitor keep-out | clear of cells, macros, M1 to M5 | clear at placement | `make check-floorplan` |
+| SLVT share | at most 32% | slice 12.5% routed | `6_final_func.rpt` |
+| Signal layers | slice M1 to M6, top M1 to M7 | slice routed within M2 to M6 | sign-off `routing` |
+| Static IR drop per rail | 1% slice, 2% top | slice passes its bar | sign-off `ir` |
+| Slice power at the workload | none | 52.8 mW | sign-off `power` |
+| Sign-off | SIGNOFF PASS at both levels | slice FAIL (22 checks pass), top not run | `make signoff-fm_slice` |
 
 ## What is closed and what is open
 
@@ -48,27 +51,30 @@ Closed: the specification and interface (`doc/`), the review table
 (`doc/design_review.rst`), the bit-exact reference model and queue model
 (`model/`), the full-size RTL (`rtl/`), the self-checking testbench with 12
 passing runs (`tb/`), coverage, constraints for both modes at both levels,
-and the flow through placement at both levels.
+the flow from RTL to GDS with scan stitching, clock trees, routing and
+views, the slice's layout (DRC, LVS, routing, IR drop and equivalence pass
+in its sign-off run), the four-state reset simulation, the scan shift
+simulation and the layout checks, each with its negative test.
 
-The function checks pass: `signoff --only lock,design,bench,mutants`
-gives 12 of 12 runs and 26 of 30 mutants (bar 26, `runs/bench.rst`), and
-coverage passed its bar on the first full run.
+Open, each with its figure in `signoff/pending` where the sign-off command
+judges it:
 
-Open:
-
-- Four mutants survive, each with its reason in `runs/bench.rst`.
-- Scan chains are not stitched yet, so the slices' `scan_out` pins have no
-  timing arcs and the top's placement report lists the eight `scan_out`
-  ports as unconstrained.
-- Clock trees, routing, GDS, the hand-off views (GDS, LEF, Liberty,
-  netlist, SPEF, SDC from the routed databases), IR drop, DRC, LVS, flat
-  timing across both levels, the scan shift simulation and the four-state
-  reset simulation are not built yet.
-- The cell count is 57% over the plan's estimate. The top's own logic is
-  48,549 cells against 18,000 planned and the slice 32,584 against 24,000.
-  Both stay within the locked size limits.
-- A trial global route of the placed slice overflows where the bank mux
-  gathers the SRAM outputs (`runs/fm_slice_place.rst`).
+- Slice slack: setup -71.3 ps at SS in the lane difference registers, and
+  hold -59.8 ps at FF from `scan_in[0]` into chain 0, whose first
+  register sits on a late clock branch. The same register fails the port
+  skew limit. Repair on the routed database (`make eco-fm_slice`) is
+  scripted, but its detailed route did not converge, so the final stage
+  does not use it yet.
+- Slice slew: 10 pins over 320 ps at SS, and no port buffer on `scan_out`.
+- Gate-level runs stop from one random start on a check in the crossbar
+  that is read before reset. The checks of `fm_xbar`, `fm_slice` and
+  `fm_slice_seq` need the reset gate that `fm_engine` has.
+- Mutants: 25 of 30 in the slice's run (bar 85%).
+- The top level: detailed routing, GDS, its whole sign-off run, the flat
+  timing across both levels and the hand-off views of the top.
+- The RTL freeze.
+- The cell count is 56% over the plan's estimate, within the locked size
+  limits.
 
 ## Tools
 
@@ -82,17 +88,21 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, vectors, `signoff --only lock,design,bench,mutants`, the slice through placement with its checks, and the early sign-off runs of both levels. It takes about 35 minutes on 8 threads, most of it in the mutation check and the slice flow. |
-| `make place-fm_slice` | Slice synthesis, floorplan, power grid and placement, with reports and a picture under `build/fm_slice/reports` |
-| `make views-fm_slice` | The slice's LEF abstract and Liberty models at SS, TT and FF |
-| `make place-flamenco_fm` | The top level through placement, on the slice views |
-| `make check-floorplan` | The floorplan and scan-target check of both levels |
+| `make ci` | The test command: model tests, vectors, `signoff --only lock,design,bench,mutants`, the four-state reset simulation, the slice through placement with its checks, and the early sign-off runs of both levels. |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views |
+| `make final-fm_slice`, `make final-flamenco_fm` | A level through scan stitching, clock tree, routing, final database, SPEF and GDS, with reports and a picture |
+| `make views-fm_slice` | The routed slice's LEF abstract and Liberty models at SS, TT and FF, one corner a session |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make check-layout-LEVEL`, `make check-bad-inputs` | Utilization, SLVT share, channels, keep-out, outline, pins and scan chains of a routed level, and the negative test of those checks |
+| `make scan-sim-LEVEL`, `make scan-sim-bad` | Scan shift simulation through every chain of a level's final netlist, and its broken-chain test |
+| `make fourstate`, `make fourstate-bad` | Four-state reset simulation of the top RTL in Icarus, and its negative cases |
+| `make power-sources` | Rewrites the top's bump feed points from its floorplan |
 | `PYTHONPATH=model python3 tests/gen_cases.py` | Regenerates the testbench vectors from the reference model |
-| `python3 model/perf.py` | The queue model of the search throughput |
 
 `build/` holds every result and is not committed. Every result can be
 rebuilt from the committed files and the installed tools. A stage reruns
-only when the content of its inputs changes.
+only when the content of its inputs changes. The flow runs at a fixed 8
+threads, since the results depend on the thread count.
 
 ## Layout
 
