@@ -146,3 +146,24 @@ start each chain on a register with an early clock near the scan port.
 The slew misses are on long nets of the lane fanout that repair after
 global routing left, and ``scan_out`` has no port buffer because the
 chains are stitched after the port buffers are inserted.
+
+Own checks on the routed slice
+==============================
+
+``make check-layout-fm_slice`` on ``6_final.odb`` passed every check::
+
+    PASS utilization: 51.8% of 7440 um2 against 52% +/- 2
+    PASS pin_layers: 357 pins, south M5
+    PASS slvt: 5051 of 40339 standard cells (12.5%), at most 32%
+    PASS scan_chains: 2 of 2 chains complete, 3103 of 3103 scan flops
+    FLOORPLAN PASS
+
+``make scan-sim-fm_slice`` shifted a random pattern through both chains of
+``6_final.v``::
+
+    PASS chain 0: 1552 flops expected, 1552 measured, non-inverting
+    PASS chain 1: 1551 flops expected, 1551 measured, inverting
+    scan_sim: 2 chains, 3360 cycles, build 64 s 666 MB, run 0.4 s 35 MB
+    SCAN PASS
+
+Flat timing was not run, since it needs the routed top.

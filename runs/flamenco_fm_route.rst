@@ -1,0 +1,65 @@
+.. ==========================================================================
+.. flamenco_fm_route.rst : top level from placement towards GDS
+.. ==========================================================================
+
+=========================================
+Run record: flamenco_fm tree and routing
+=========================================
+
+The top was taken from a new synthesis (48,203 cells) through floorplan,
+placement, scan stitching, clock tree, repair and global routing, and into
+detailed routing, with ``make build/flamenco_fm/5_route.odb`` at 8
+threads. It is implemented against the slice's views with the built tree
+(``build/fm_slice/cts_views``), written from the slice's clock-tree stage
+with propagated clocks, so that the top could start before the slice was
+routed. Their abstract blocks M1 to M6 over the whole slice, as the routed
+abstract does.
+
+.. image:: flamenco_fm_cts.png
+
+Stitching and tree
+==================
+
+The eight chains hold between 2,631 and 3,299 flip-flops, slices included.
+Chain 0 starts with the 361 ``ring_clk`` flip-flops and passes one
+``DLLx1`` lockup latch into its ``clk`` segment.
+
+The top's registers have a mean latency of 442.8 ps at SS. The slices'
+clock pins were to lead that by the slice's own mean latency (285.6 ps
+in the views), which needs an arrival of 157 ps at each slice pin. The
+earliest tree nets reach the slice pins at 221 to 283 ps, because the root
+buffer stands at the centre of the top's registers and the pins are up to
+150 um from it, so the slices' registers are clocked 60 to 125 ps after
+the top's. Repair after the tree then inserted 7,416 hold buffers and
+left setup at -0.8 ps and hold at +14.8 ps. The late slice clocks make
+hold on every path from a top register into a slice 60 to 125 ps harder,
+which is likely the larger share of those buffers; they were not counted
+by path. A trunk that feeds the slice pins ahead of the root buffer is the
+planned cure.
+
+Routing
+=======
+
+Global routing had no overflow (11.2% of the resources used). Setup read
+-33.0 ps on the global routes and +6.6 ps after repair, hold +10.2 ps.
+
+Detailed routing left 19,792 violations after its first pass (45
+minutes), most of them end-of-line keep-out and spacing on M2 and M3, and
+was in its second pass, at 10,792 violations with 60% done, when this
+record was written. It did not finish within the session, so the top has
+no routed database, GDS or whole sign-off run yet.
+
+Early sign-off on the global routes
+===================================
+
+``signoff run signoff/flamenco_fm.toml --early
+build/flamenco_fm/5_1_grt.odb`` passed lock, placement (taps), exceptions
+and sdc, and failed one item of constrained::
+
+    FAIL  constrained  18 of 19 items passed
+          fail crossings/func: clk to ring_clk: no bound on the paths to
+          u_ring.stage_data[60]_reg/SI
+
+The functional SDC cuts the path from ``scan_in[0]`` to the ring
+registers with a false path, and a crossing needs a ``set_max_delay``
+bound instead.
