@@ -63,3 +63,9 @@ and sdc, and failed one item of constrained::
 The functional SDC cuts the path from ``scan_in[0]`` to the ring
 registers with a false path, and a crossing needs a ``set_max_delay``
 bound instead.
+
+The SDC now bounds that path with ``set_max_delay`` like the other
+crossings. The same early run on the same database with the new SDC
+passed all five of its checks (``build/flamenco_fm/early_grt2``). The
+top's layout predates the change, so its next run starts again from
+global placement, whose stamp holds the SDC.

@@ -102,7 +102,8 @@ set_max_delay 1111 -ignore_clock_latency -from $ring_registers -to $core_registe
 set_false_path -hold -from $core_registers -to $ring_registers
 set_false_path -hold -from $ring_registers -to $core_registers
 
-# Scan chain 0 enters the ring_clk registers straight from its scan input.
-# With scan_en held low that path is never captured, and in shift both
-# clocks are timed together in shift.sdc.
-set_false_path -from [get_ports {scan_in[0]}] -to $ring_registers
+# Scan chain 0 enters the ring_clk registers straight from its scan input,
+# a crossing from clk that is bounded like the others. In shift both clocks
+# are timed together in shift.sdc.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {scan_in[0]}] -to $ring_registers
+set_false_path -hold -from [get_ports {scan_in[0]}] -to $ring_registers
