@@ -20,6 +20,9 @@ lockup_master = db.findMaster(session.setting("scan_lockup_cell"))
 if lockup_master is None:
     fail("lockup latch cell not found")
 sync_first_stage = re.compile(session.setting("scan_sync_first_stage"))
+port_buffer = db.findMaster(session.setting("place_port_buffer"))
+if port_buffer is None:
+    fail("port buffer cell not found")
 
 # ----------------------------------------------------------------------------
 # Scan flops and their clock domains
@@ -44,6 +47,11 @@ def clock_root(net):
             return None
         net = source.getNet()
     return None
+
+
+def on_root(inst):
+    net = inst.findITerm("CLK").getNet()
+    return any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms())
 
 
 flops = []
@@ -193,6 +201,17 @@ for k, chain in enumerate(chains):
     if scan_in is None or scan_out is None:
         fail(f"scan ports of chain {k} not found")
 
+    # The first flop takes the scan input straight from the port, so it
+    # must be clocked near the mean. Behind a clock gate it ends a deeper
+    # branch, so the nearest flop on the root clock leads the chain.
+    port_box = scan_in.getBBox()
+    port_x = (port_box.xMin() + port_box.xMax()) // 2
+    port_y = (port_box.yMin() + port_box.yMax()) // 2
+    leaders = [index for index, (inst, domain) in enumerate(chain) if domain == chain[0][1] and on_root(inst)]
+    if leaders:
+        lead = min(leaders, key=lambda index: abs(location(chain[index][0])[0] - port_x) + abs(location(chain[index][0])[1] - port_y))
+        chain.insert(0, chain.pop(lead))
+
     if blocks:
         instance = block.findInst(blocks[k // per_block])
         target = instance.findITerm(f"scan_in[{k % per_block}]")
@@ -234,9 +253,18 @@ for k, chain in enumerate(chains):
         lines.append(f"  block {instance.getName()} chain {k % per_block} flops {block_flops}")
         flop_count += block_flops
     else:
+        # The chain leaves through a port buffer of its own, like every
+        # other output.
+        buffer = odb.dbInst_create(block, port_buffer, f"scan_out_buffer_{k}")
+        box = scan_out.getBBox()
+        buffer.setLocation(box.xMin(), box.yMax())
+        buffer.setPlacementStatus("PLACED")
+        buffer.findITerm("A").connect(previous_net)
+        port_net = odb.dbNet_create(block, f"scan_out_net_{k}")
+        buffer.findITerm("Y").connect(port_net)
         old = scan_out.getNet()
         scan_out.disconnect()
-        scan_out.connect(previous_net)
+        scan_out.connect(port_net)
         if old is not None and not old.getBTerms() and all(i.isOutputSignal() for i in old.getITerms()):
             for iterm in list(old.getITerms()):
                 odb.dbInst_destroy(iterm.getInst())
