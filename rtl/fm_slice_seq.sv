@@ -263,8 +263,24 @@ module fm_slice_seq #(
   // Assertions
   // ==========================================================================
 
+  // The check starts after eight edges in reset in a row, because the
+  // registers it reads are defined only after a settled reset.
+  bit [3:0] reset_length = 4'd0;
+  bit       reset_seen   = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      if (reset_length != 4'd8)
+        reset_length <= reset_length + 4'd1;
+    end else begin
+      reset_length <= 4'd0;
+    end
+    if (reset_length == 4'd8)
+      reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst)
+    if (!rst && reset_seen)
       assert (!(push && !pop && fifo_count_q == 4'd8));
   end
 

@@ -202,6 +202,22 @@ module fm_xbar (
     end
   end
 
+  // The lost-return check starts after eight edges in reset in a row,
+  // because the return registers are defined only after a settled reset.
+  bit [3:0] reset_length = 4'd0;
+  bit       reset_seen   = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      if (reset_length != 4'd8)
+        reset_length <= reset_length + 4'd1;
+    end else begin
+      reset_length <= 4'd0;
+    end
+    if (reset_length == 4'd8)
+      reset_seen <= 1'b1;
+  end
+
   for (genvar s = 0; s < 4; s++) begin : g_wait
     logic granted;
 
@@ -225,7 +241,7 @@ module fm_xbar (
 
     // A slice that returned twice within four cycles would lose a return
     always @(posedge clk) begin
-      if (!rst) begin
+      if (!rst && reset_seen) begin
         assert (!(wait_valid[s] && channel_valid[s] && !granted))
           else $error("return of slice %0d lost at the return arbitration", s);
       end
