@@ -423,8 +423,11 @@ on its east side, so that the chain starts and ends near the scan ports on
 the south edge. At the top, the flip-flops of each quadrant feed the two
 chains of the slice in that quadrant. The ``ring_clk`` flip-flops lead
 chain 0, followed by a ``DLLx1`` lockup latch, which is open while
-``ring_clk`` is low. The stitching writes the chain list that the shift
-simulation reads. The scan ports are declared in the RTL, so
+``ring_clk`` is low. Each chain starts on the flip-flop nearest its scan
+input that is clocked straight from the clock root, since that flip-flop
+is a port register and a gated branch would clock it late. Each slice
+chain leaves through a port buffer. The stitching writes the chain list
+that the shift simulation reads. The scan ports are declared in the RTL, so
 the LEF, Liberty and RTL of the slice agree. Flip-flops are mapped to
 scan-ready types at synthesis and swapped to their ``SDFH`` twins after
 the floorplan, so placed timing includes them.

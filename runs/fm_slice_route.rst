@@ -167,3 +167,16 @@ Own checks on the routed slice
     SCAN PASS
 
 Flat timing was not run, since it needs the routed top.
+
+Run after the reset gate in the checks
+======================================
+
+Once the checks of ``fm_xbar``, ``fm_slice`` and ``fm_slice_seq`` waited
+for a settled reset (commit ``aac46c9``), ``signoff run
+signoff/fm_slice.toml --record`` on the same layout passed every
+gate-level run, 24 of 24, from all four starts. The synthesis of those
+modules is unchanged, and the rtl and equiv checks passed again. That run
+ended SIGNOFF FAIL only because the pending row for gatesim no longer had
+anything to cover, and the row is now removed. Its other failures, slack,
+clocks, electrical and mutants, are all pending, so the same layout now
+stands at SIGNOFF OPEN. That verdict was not confirmed by a further run.

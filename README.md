@@ -11,9 +11,11 @@ level `flamenco_fm`, with 46 SRAMs.
 ![Routed slice](runs/fm_slice_route.png)
 
 The design is **not signed off**. The slice is routed and streamed to GDS
-and has had its whole sign-off run, which fails on five checks. The top
-level is placed, its clock tree is built and it is being routed against
-the slice's clock-tree views. The RTL is not frozen yet.
+and has had its whole sign-off run, in which four checks fail and stand in
+`signoff/pending`. The top level is placed, its clock tree is built and
+it is globally routed against the slice's clock-tree views. Its detailed
+routing, GDS and sign-off run are still to come, and the RTL is not frozen
+yet.
 
 ## Targets and results
 
@@ -43,7 +45,7 @@ are estimates.
 | Signal layers | slice M1 to M6, top M1 to M7 | slice routed within M2 to M6 | sign-off `routing` |
 | Static IR drop per rail | 1% slice, 2% top | slice passes its bar | sign-off `ir` |
 | Slice power at the workload | none | 52.8 mW | sign-off `power` |
-| Sign-off | SIGNOFF PASS at both levels | slice FAIL (22 checks pass), top not run | `make signoff-fm_slice` |
+| Sign-off | SIGNOFF PASS at both levels | slice OPEN by its pending rows (22 checks pass, gate-level runs pass after the reset gate), top not run | `make signoff-fm_slice` |
 
 ## What is closed and what is open
 
@@ -66,13 +68,18 @@ judges it:
   scripted, but its detailed route did not converge, so the final stage
   does not use it yet.
 - Slice slew: 10 pins over 320 ps at SS, and no port buffer on `scan_out`.
-- Gate-level runs stop from one random start on a check in the crossbar
-  that is read before reset. The checks of `fm_xbar`, `fm_slice` and
-  `fm_slice_seq` need the reset gate that `fm_engine` has.
 - Mutants: 25 of 30 in the slice's run (bar 85%).
 - The top level: detailed routing, GDS, its whole sign-off run, the flat
-  timing across both levels and the hand-off views of the top.
-- The RTL freeze.
+  timing across both levels and the hand-off views of the top. The top's
+  tree clocks the slices 60 to 125 ps after its own registers, which cost
+  7,416 hold buffers; a trunk that feeds the slices ahead of the root is
+  planned (`runs/flamenco_fm_route.rst`).
+- The RTL freeze, which waits for the top's first whole run.
+- The layouts predate the last changes to the stitching (each chain now
+  starts on a root-clock flop near its scan input and ends through a port
+  buffer), to the top's SDC (a bound on `scan_in[0]` into the ring
+  registers) and to the RTL's checks (simulation only, synthesis
+  unchanged), so every level starts again from synthesis in the next run.
 - The cell count is 56% over the plan's estimate, within the locked size
   limits.
 
