@@ -45,9 +45,12 @@ Global routing had no overflow (11.2% of the resources used). Setup read
 
 Detailed routing left 19,792 violations after its first pass (45
 minutes), most of them end-of-line keep-out and spacing on M2 and M3, and
-was in its second pass, at 10,792 violations with 60% done, when this
-record was written. It did not finish within the session, so the top has
-no routed database, GDS or whole sign-off run yet.
+2,498 after its second (60 minutes). It was stopped in its third pass, at
+2,100 violations with 30% done, because the session ended. The slice's
+route went the same way (11,326, 1,786, 1,276, then 7 and 0), so the top
+will likely converge, but it has no routed database, GDS or whole sign-off
+run yet. The next run starts from synthesis in any case, since the
+stitching, the SDC and the RTL's checks changed after this one.
 
 Early sign-off on the global routes
 ===================================

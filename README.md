@@ -19,8 +19,9 @@ yet.
 
 ## Targets and results
 
-The slice figures below come from commit `f52ba4b` and its recorded
-sign-off run (`runs/fm_slice_route.rst`, `runs/signoff.csv`). The top's
+The slice figures below come from its layout built from the RTL of
+commit `1a72464` and from the sign-off runs recorded at commit `62053a9`
+(`runs/fm_slice_route.rst`, `runs/signoff.csv`). The top's
 figures come from the placement and tree runs named in the last column.
 Timing is at SS for setup and FF for hold, with 5% derates and the
 specified uncertainty. Figures that rest on the SRAMs' typical-only views
@@ -28,7 +29,7 @@ are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice routed: setup -71.3 ps (33 endpoints); top after global routing: +6.6 ps | `make signoff-fm_slice`; top `5_1_grt` log |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice routed: setup -71.3 ps (33 endpoints); top after global routing: +6.6 ps (estimate) | `make signoff-fm_slice`; top global-route stage |
 | Hold, all corners | 0 or better | slice routed: -59.8 ps at FF (scan input to chain 0) | `make signoff-fm_slice` |
 | Scan shift | 100 MHz | slice setup met; hold as above | same, `shift` mode |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
