@@ -72,3 +72,26 @@ crossings. The same early run on the same database with the new SDC
 passed all five of its checks (``build/flamenco_fm/early_grt2``). The
 top's layout predates the change, so its next run starts again from
 global placement, whose stamp holds the SDC.
+
+Flat timing on a stand-in
+=========================
+
+``make flat-timing`` has not run on the routed top, which does not exist
+yet. The script was tried on a stand-in: the slice from its sign-off run
+and the top's global-routed database with its built tree, four copies of
+the slice linked by their SPEF. Inside the slice, setup at SS came out
+at -71.3 ps, the figure of the slice's own sign-off run. The stand-in's
+figures are given below (slack in ps) and are no result for the top.
+
+====== ====== ========== ========== =========================
+Mode   Corner Setup WNS  Hold WNS   Worst class
+====== ====== ========== ========== =========================
+func   SS     -236.3     +11.2      setup at the top
+func   FF     +52.1      -27.1      hold into a slice
+shift  SS     +569.7     +11.8      -
+shift  FF     +803.8     -10.6      hold into a slice
+====== ====== ========== ========== =========================
+
+The hold misses run from top registers into scan inputs inside a slice,
+whose clock arrives about 227 ps after the top's at FF. The five negative
+cases of ``make flat-timing-bad`` each failed with their expected message.

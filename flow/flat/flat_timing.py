@@ -52,8 +52,8 @@ def session_environment(options, mode, corner, sdc, out):
     slice_spefs = pairs(options.slice_spef, "--slice-spef")
     # A corner without a file is passed as a missing file, so that the
     # session reports it.
-    top_spef = top_spefs.get(corner, f"(no --top-spef for {corner})")
-    slice_spef = slice_spefs.get(corner, f"(no --slice-spef for {corner})")
+    top_spef = top_spefs.get(corner, f"no-top-spef-for-{corner}")
+    slice_spef = slice_spefs.get(corner, f"no-slice-spef-for-{corner}")
     copies = []
     for instance in options.slices:
         if instance not in options.omit_spef:
@@ -127,6 +127,7 @@ def run(options):
     while waiting or running:
         while waiting and len(running) < max(1, options.jobs):
             session = waiting.pop(0)
+            (out / f"{session['mode']}_{session['corner']}.rpt").unlink(missing_ok=True)
             environment = session_environment(options, session["mode"], session["corner"], session["sdc"], out)
             with open(session["log"], "w") as log:
                 process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(SCRIPT)],
@@ -195,10 +196,12 @@ def summarize(options, sessions, out):
 
     for session in sessions:
         word = "PASS" if session["passed"] else "FAIL"
+        report = out / f"{session['mode']}_{session['corner']}.rpt"
+        where = f", report {report}" if report.exists() else f", log {session['log']}"
         print(f"flat: {session['mode']} {session['corner']} setup {value(session, 'setup', 'wns')} ps "
               f"({value(session, 'setup', 'violations')} violating) hold {value(session, 'hold', 'wns')} ps "
               f"({value(session, 'hold', 'violations')} violating) in {session['seconds']:.0f} s, "
-              f"{session['peak_gb']:.1f} GB: {word}, report {out}/{session['mode']}_{session['corner']}.rpt")
+              f"{session['peak_gb']:.1f} GB: {word}{where}")
         for failure in session["failures"]:
             print(f"FAIL {session['mode']} {session['corner']}: {failure}")
     print(f"FLAT TIMING {'PASS' if passed else 'FAIL'}, summary {out}/summary.txt")

@@ -245,6 +245,10 @@ proc path_class {start end} {
     return crossing
 }
 
+# clk and ring_clk have no common period. Their crossings are bounded by
+# set_max_delay, and the warning would repeat in every path report.
+suppress_msg 1010
+
 proc slack_ps {seconds} {
     return [format %.1f [sta::time_sta_ui $seconds]]
 }
