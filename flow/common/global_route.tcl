@@ -25,7 +25,7 @@ report_worst_slack -min
 
 # Repair on the routed estimate, with the routes of changed nets redone
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
 detailed_placement

@@ -189,17 +189,28 @@ if blocks:
 
 records = []
 for k, chain in enumerate(chains):
-    # A chain must not end on a synchronizer's first stage.
-    if not blocks:
-        tail = len(chain) - 1
-        while tail > 0 and sync_first_stage.search(chain[tail][0].getName()):
-            tail -= 1
-        chain.append(chain.pop(tail))
-
     scan_in = block.findBTerm(f"scan_in[{k}]")
     scan_out = block.findBTerm(f"scan_out[{k}]")
     if scan_in is None or scan_out is None:
         fail(f"scan ports of chain {k} not found")
+
+    # A chain must not end on a synchronizer's first stage. The last flop
+    # drives the scan output, so like the first it must be clocked near the
+    # mean: the nearest flop on the root clock to the port ends the chain.
+    if not blocks:
+        out_box = scan_out.getBBox()
+        out_x = (out_box.xMin() + out_box.xMax()) // 2
+        out_y = (out_box.yMin() + out_box.yMax()) // 2
+        trailers = [index for index, (inst, domain) in enumerate(chain)
+                    if index > 0 and domain == chain[-1][1] and on_root(inst)
+                    and not sync_first_stage.search(inst.getName())]
+        if trailers:
+            tail = min(trailers, key=lambda index: abs(location(chain[index][0])[0] - out_x) + abs(location(chain[index][0])[1] - out_y))
+        else:
+            tail = len(chain) - 1
+            while tail > 0 and sync_first_stage.search(chain[tail][0].getName()):
+                tail -= 1
+        chain.append(chain.pop(tail))
 
     # The first flop takes the scan input straight from the port, so it
     # must be clocked near the mean. Behind a clock gate it ends a deeper

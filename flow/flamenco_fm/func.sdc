@@ -58,8 +58,9 @@ set_input_delay  {*}$core -min 0   $result_in
 set_output_delay {*}$core -max 550 $result_out
 set_output_delay {*}$core -min 0   $result_out
 
-# Scan ports, idle in this mode
-set test_in  [get_ports {scan_en scan_mode scan_in*}]
+# Scan ports, idle in this mode. Chain 0 begins in the ring_clk registers, so
+# its scan input is timed on ring_clk (see the ring clock interface below).
+set test_in  [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set test_out [get_ports scan_out*]
 set_input_delay  {*}$core -max 550 $test_in
 set_input_delay  {*}$core -min 0   $test_in
@@ -77,6 +78,11 @@ set_input_delay  {*}$ring -max 4000 $ring_in
 set_input_delay  {*}$ring -min 0    $ring_in
 set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0    $ring_out
+
+# Scan input of chain 0, idle in this mode, with the scan port budget
+set ring_scan_in [get_ports {scan_in[0]}]
+set_input_delay  {*}$ring -max 550 $ring_scan_in
+set_input_delay  {*}$ring -min 0   $ring_scan_in
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets and clock crossings
@@ -102,8 +108,3 @@ set_max_delay 1111 -ignore_clock_latency -from $ring_registers -to $core_registe
 set_false_path -hold -from $core_registers -to $ring_registers
 set_false_path -hold -from $ring_registers -to $core_registers
 
-# Scan chain 0 enters the ring_clk registers straight from its scan input,
-# a crossing from clk that is bounded like the others. In shift both clocks
-# are timed together in shift.sdc.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {scan_in[0]}] -to $ring_registers
-set_false_path -hold -from [get_ports {scan_in[0]}] -to $ring_registers

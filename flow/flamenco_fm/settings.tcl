@@ -173,6 +173,24 @@ set cts_macro_lead        30
 set cts_macro_buffer_ps   35
 set cts_wire_ps_per_um    0.6
 
+# A branch longer than this gets a repeater for each such length. A branch
+# whose pin misses its target by more than the tolerance on the placed
+# branch is rebuilt with the estimate corrected, for at most the rounds.
+set cts_repeater_um       50
+set cts_macro_tolerance   15
+set cts_macro_rounds      3
+
+# A branch's last buffer stands this far outside the macro's edge
+set cts_pin_offset_um     1.0
+
+# Clock ports with a buffered trunk to their tree's root buffers
+set cts_trunks            {clk}
+
+# Buffers at the trunk's end ahead of the register tree. The slices' clock
+# pins, led by the slices' own latency, cannot be reached early enough from
+# the trunk without them.
+set cts_root_delay_stages 3
+
 # Each slice's clock pin leads the top's registers by the slice's own mean
 # latency, written with its views, plus this margin
 set cts_block_latency     [list fm_slice $slice_views/fm_slice_ss.latency]
@@ -197,6 +215,8 @@ set route_adjustments {
     M7  0.10
 }
 set route_setup_margin   10
+# Slew margin of the electrical repair, in percent of the limit
+set route_slew_margin    20
 set route_hold_margin    10
 set route_iterations     64
 set route_fill_cells {

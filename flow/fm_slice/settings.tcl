@@ -145,6 +145,22 @@ set cts_macro_lead        30
 set cts_macro_buffer_ps   35
 set cts_wire_ps_per_um    0.6
 
+# A branch longer than this gets a repeater for each such length. A branch
+# whose pin misses its target by more than the tolerance on the placed
+# branch is rebuilt with the estimate corrected, for at most the rounds.
+set cts_repeater_um       50
+set cts_macro_tolerance   15
+set cts_macro_rounds      3
+
+# A branch's last buffer stands this far outside the macro's edge
+set cts_pin_offset_um     1.0
+
+# Clock ports with a buffered trunk to their tree's root buffers
+set cts_trunks            {clk}
+
+# Buffers at the trunk's end ahead of the register tree
+set cts_root_delay_stages 0
+
 # Margins of the repair after the tree. The hold margin covers the few
 # picoseconds that flat timing reads worse than a block alone.
 set cts_setup_margin      20
@@ -162,7 +178,11 @@ set route_adjustments {
     M5  0.10
     M6  0.10
 }
-set route_setup_margin   10
+# The setup margin covers what detailed routing cost after global routing
+# in the first routed run (-31.3 ps on global routes, -71.3 ps routed). The
+# slew margin, in percent, keeps routed slews under the limit.
+set route_setup_margin   40
+set route_slew_margin    20
 set route_hold_margin    10
 set route_iterations     64
 set route_fill_cells {
