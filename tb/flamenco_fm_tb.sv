@@ -1364,6 +1364,26 @@ module flamenco_fm_tb;
     wait_results($sformatf("core reset at offset %0d", offset));
   endtask
 
+  // Core reset at a given cycle offset into MAP beats that are sent again
+  // with the data already loaded, then the queries that copy those
+  // descriptors. Whether a beat cut by the reset is written or lost, every
+  // row keeps its data, so each copy finds itself at distance 0. The copies
+  // run on a small CHECK_LIMIT to keep their searches short, so it is
+  // written again after each reset, which returns it to 128.
+  task automatic core_reset_in_reload(input int offset, input int first, input int count,
+                                      input logic [15:0] limit);
+    push_load(0, 4 * count);
+    wait_cycles(offset);
+    #(clk_period_ns * random_fraction(0.1, 0.4));
+    rst_n = 1'b0;
+    release_core_reset_after(CORE_RESET_CLK, CORE_RESET_RING);
+    wait_fill_idle();
+    wait_core_served();
+    reg_write(REG_CHECK_LIMIT, limit);
+    push_queries(first, count);
+    wait_results($sformatf("core reset at offset %0d of a map reload", offset));
+  endtask
+
   // Core reset at a given clk offset from the header of a ring write
   task automatic core_reset_in_access(input int offset);
     longint header_edge;
@@ -1398,7 +1418,11 @@ module flamenco_fm_tb;
   endtask
 
   task automatic run_resets();
-    int base;
+    int          base;
+    int          first;
+    int          count;
+    logic [15:0] limit;
+    logic [15:0] ratio;
     load_map();
     ready_mode    = READY_RANDOM;
     ready_percent = 70;
@@ -1481,6 +1505,12 @@ module flamenco_fm_tb;
     reg_expect(REG_CHECK_LIMIT, CHECK_LIMIT_RESET);
     push_queries(34, 6);
     wait_results("nested resets");
+
+    // core reset in each cycle of a map reload
+    group_bounds(1, first, count, limit, ratio);
+    for (int offset = 0; offset < 4 * count; offset++)
+      core_reset_in_reload(offset, first, count, limit);
+    reg_write(REG_CHECK_LIMIT, CHECK_LIMIT_RESET);
   endtask
 
   // Busy and shallow queries alternate, each shallow one right behind a

@@ -160,6 +160,24 @@ def test_random_bits_within_bound():
         check_pair([element() for _ in range(64)], [element() for _ in range(64)])
 
 
+def test_accumulator_leading_one_at_bit_28_or_above():
+    # The lane that sets a beat exponent keeps its leading one at bit 28 or
+    # 29, so the rounding never sees a nonzero accumulator below 2^28.
+    rng = random.Random(16)
+    pairs = [(vector(e5=0x1000), vector(e5=0x0243)), (vector(e2=0x0001), vector())]
+    descriptors = random_map(64, seed=17)
+    pairs += [(query, desc) for query in random_queries(descriptors, 8, seed=18)
+              for desc in descriptors[:16]]
+    for _ in range(200):
+        width = rng.choice([3, 8, 16])
+        pairs.append(([rng.getrandbits(width) for _ in range(64)],
+                      [rng.getrandbits(width) for _ in range(64)]))
+    for query, desc in pairs:
+        _, beats = distance(query, desc, trace=True)
+        for beat in beats:
+            assert beat["acc"] == 0 or beat["acc"] >> 28, (query, desc)
+
+
 def test_float64_agreement_on_ordinary_data():
     descriptors = random_map(32, seed=14, extremes=False)
     queries = random_queries(descriptors, 8, seed=15)
