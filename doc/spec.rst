@@ -391,19 +391,30 @@ clock gates are open (their test enable), so every scan flip-flop shifts.
 
 Each level's ``clk`` tree is built from BUFx12 buffers and estimated on M5,
 whose resistance is about a third of the platform's default for clock
-wires. The tree builder would give the SRAMs a tree of their own, which
-clocks them far from the registers, so their clock pins are taken off the
-net before the tree is built. Each SRAM then gets one buffer beside its
-clock pin, fed from the register-tree net whose arrival, plus the buffer
-and the wire, comes nearest the registers' mean latency less 30 ps. The
-30 ps lead helps the SRAM read paths, and the write paths pay it in hold
-buffers.
+wires. The tree builder places its root buffers amid the registers and
+would feed them from the ``clk`` port on the south edge by one long wire,
+so the port drives a trunk of repeaters, one every 50 um, to the root
+buffers' centre (one buffer in the slice, four at the top).
+
+The tree builder would give the SRAMs a tree of their own, which clocks
+them far from the registers, so their clock pins are taken off the net
+before the tree is built. Each SRAM then gets a branch of its own, a chain
+of buffers one every 50 um, the last 1 um off the macro edge that holds
+the pin. The branch starts from the tree net, trunk included, whose
+arrival plus the estimated chain comes nearest the registers' mean
+latency less 30 ps. The 30 ps lead helps the SRAM read paths, and the
+write paths pay it in hold buffers. After placement of the branches, a
+branch more than 15 ps from its target is rebuilt with the estimate
+corrected by what it missed, for at most three rounds.
 
 At the top, each slice's ``clk`` pin is fed the same way, with a lead equal
 to the slice's own mean register latency, which its views record. The
-slice's registers are then clocked with the top's. Port budgets are
-measured from each level's mean register arrival (section 8), so the
-budgets of a slice and of the top meet at that common instant.
+slice's registers are then clocked with the top's. The slices' pins lie up
+to about 260 um from the port, and no branch from the trunk reaches them
+early enough on its own, so three buffers at the trunk's end delay the
+top's register tree. Port budgets are measured from each level's mean
+register arrival (section 8), so the budgets of a slice and of the top
+meet at that common instant.
 
 7. Scan
 =======
@@ -425,8 +436,9 @@ chains of the slice in that quadrant. The ``ring_clk`` flip-flops lead
 chain 0, followed by a ``DLLx1`` lockup latch, which is open while
 ``ring_clk`` is low. Each chain starts on the flip-flop nearest its scan
 input that is clocked straight from the clock root, since that flip-flop
-is a port register and a gated branch would clock it late. Each slice
-chain leaves through a port buffer. The stitching writes the chain list
+is a port register and a gated branch would clock it late. For the same
+reason each slice chain ends on the root-clocked flip-flop nearest its
+scan output, and leaves through a port buffer. The stitching writes the chain list
 that the shift simulation reads. The scan ports are declared in the RTL, so
 the LEF, Liberty and RTL of the slice agree. Flip-flops are mapped to
 scan-ready types at synthesis and swapped to their ``SDFH`` twins after

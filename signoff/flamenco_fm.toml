@@ -65,3 +65,49 @@ reason = "scan flops and chains are added by the flow after placement"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latch between the ring_clk and clk segments of a chain"
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_tdata[31]", "res_tdata[52]"]
+reason = "sign of the squared distance, and the result field that the interface defines as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_tlast"]
+reason = "the fill stream accepts and ignores TLAST; every beat describes itself in TUSER"
+
+# Clock-domain crossings
+# The register ring reaches the core registers through a toggle handshake,
+# each side holding its data until the other's synchronized toggle follows.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["access_ack_reg", "access_req_reg"]
+reason = "toggles of the register access handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_state_reg", "ring_rst_state_reg"]
+reason = "reset state of each domain, read by the other through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.u_sync.stage_reg"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.u_sync.stage_reg"]
+reason = "ring reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_rdata[*]_reg", "access_bad_addr_reg"]
+to     = ["u_ring.entry_rdata[*]_reg", "u_ring.entry_bad_addr[*]_reg"]
+reason = "response held by the core until the next access, taken by the ring after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["access_addr[*]_reg", "access_write_reg", "access_wdata[*]_reg"]
+reason = "request held by the ring until acknowledged, used by the core after the synchronized request"
