@@ -64,8 +64,19 @@ net of at most a few leaves is the next change to try.
 Sign-off
 ========
 
-The run's verdict and worst items are in ``fm_slice_signoff2.txt``. The
-checks that did not pass are listed there and in ``signoff/pending``.
+Three whole runs judged this layout. The first, at commit ``9fbf3bf``
+(``fm_slice_signoff2.txt``), gave SIGNOFF OPEN with 23 checks passed and
+mutants open at 25 of 30. The second ran after the testbench gained the
+checks for two more mutants and caught 26 of 30 (86.7%) and 19 of 20 in
+control logic, but failed on the pending row that no longer applied. With
+that row removed, the third run at commit ``cf1b296``
+(``fm_slice_signoff4.txt``) gave::
+
+    SIGNOFF OPEN fm_slice (not signed off): 24 passed; open: slack, clocks,
+    electrical
+
+The three open checks have one cause, the long ``beat_clk`` branch net
+above, and stand in ``signoff/pending`` with their figures.
 
 The project's own checks on this layout passed: ``make
 check-layout-fm_slice`` (utilization 51.6% of the free area, SLVT 12.9%,

@@ -8,79 +8,83 @@ matches with a ratio test. It is built on ASAP7 at 900 MHz as four hardened
 memory-bank partitions (`fm_slice`) around a central crossbar in the top
 level `flamenco_fm`, with 46 SRAMs.
 
-![Routed slice](runs/fm_slice_route.png)
+![Routed slice](runs/fm_slice_route2.png)
 
-The design is **not signed off**. The slice is routed and streamed to GDS
-and has had its whole sign-off run, in which four checks fail and stand in
-`signoff/pending`. The top level is placed, its clock tree is built and
-it is globally routed against the slice's clock-tree views. Its detailed
-routing, GDS and sign-off run are still to come, and the RTL is not frozen
-yet.
+The design is **not signed off**. The slice has been built twice from
+synthesis to GDS and judged whole by the sign-off command. Its second
+layout routes clean and passes DRC, LVS, IR drop, equivalence, gate-level
+simulation, coverage and mutants, and three checks stay open in
+`signoff/pending`. The top level is built on the slice's clock-tree views
+through placement, clock tree and global routing, and was in detailed
+routing when these figures were taken. Its GDS and sign-off run are still
+to come, and the RTL is not frozen yet.
 
 ## Targets and results
 
-The slice figures below come from its layout built from the RTL of
-commit `1a72464` and from the sign-off runs recorded at commit `62053a9`
-(`runs/fm_slice_route.rst`, `runs/signoff.csv`). The top's
-figures come from the placement and tree runs named in the last column.
+The slice figures below come from its second layout, built at commit
+`9fbf3bf` (`runs/fm_slice_route2.rst`), and from its sign-off run at commit
+`cf1b296` (`runs/fm_slice_signoff4.txt`, `runs/signoff.csv`). The top's
+figures come from the stages named in the last column, at commit `9fbf3bf`.
 Timing is at SS for setup and FF for hold, with 5% derates and the
 specified uncertainty. Figures that rest on the SRAMs' typical-only views
 are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice routed: setup -71.3 ps (33 endpoints); top after global routing: +6.6 ps (estimate) | `make signoff-fm_slice`; top global-route stage |
-| Hold, all corners | 0 or better | slice routed: -59.8 ps at FF (scan input to chain 0) | `make signoff-fm_slice` |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice routed: setup -36.0 ps (4 endpoints); top after global routing: +1.3 ps (estimate) | `make signoff-fm_slice`; top global-route stage |
+| Hold, all corners | 0 or better | slice routed: -12.3 ps at FF (17 scan inputs); top after global routing: +14.3 ps (estimate) | same |
 | Scan shift | 100 MHz | slice setup met; hold as above | same, `shift` mode |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
 | `search_cycles`, full map | at most 288 | 283 | bench `test=workload` |
 | `search_cycles`, 300 descriptors | none | 277 | bench `test=partial` |
-| Cells, all levels | about 114,000 | 178,119 at synthesis (4 x 32,479 + 48,203) | `make synth-*` |
+| Cells, all levels | about 114,000 | 177,791 at synthesis (4 x 32,392 + 48,223) | `make synth-*` |
 | SRAMs placed | 46 | 46 | placement runs |
-| Slice starting utilization | 52% | 51.7% | `make floorplan-fm_slice` |
+| Slice starting utilization | 52% | 51.6% of the free area, routed | `make check-layout-fm_slice` |
 | Top outline | 4:3 | 427.680 x 320.760 um | `make floorplan-flamenco_fm` |
 | Plain channels between slices | at most 12 um | 5.832 um | `make check-floorplan` |
 | Monitor keep-out | clear of cells, macros, M1 to M5 | clear at placement | `make check-floorplan` |
-| SLVT share | at most 32% | slice 12.5% routed | `6_final_func.rpt` |
+| SLVT share | at most 32% | slice 12.9% routed | `make check-layout-fm_slice` |
 | Signal layers | slice M1 to M6, top M1 to M7 | slice routed within M2 to M6 | sign-off `routing` |
 | Static IR drop per rail | 1% slice, 2% top | slice passes its bar | sign-off `ir` |
 | Slice power at the workload | none | 52.8 mW | sign-off `power` |
-| Sign-off | SIGNOFF PASS at both levels | slice OPEN by its pending rows (22 checks pass, gate-level runs pass after the reset gate), top not run | `make signoff-fm_slice` |
+| Mutants caught | 85% of all, 70% of control | slice 86.7% and 95% | sign-off `mutants` |
+| Sign-off | SIGNOFF PASS at both levels | slice OPEN by its pending rows (slack, clocks, electrical), top not run | `make signoff-fm_slice` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table
 (`doc/design_review.rst`), the bit-exact reference model and queue model
 (`model/`), the full-size RTL (`rtl/`), the self-checking testbench with 12
-passing runs (`tb/`), coverage, constraints for both modes at both levels,
-the flow from RTL to GDS with scan stitching, clock trees, routing and
-views, the slice's layout (DRC, LVS, routing, IR drop and equivalence pass
-in its sign-off run), the four-state reset simulation, the scan shift
-simulation and the layout checks, each with its negative test.
+passing runs (`tb/`), coverage and mutants at their bars, constraints for
+both modes at both levels, the flow from RTL to GDS with scan stitching,
+clock trees, routing and views, the slice's layout (DRC, LVS, routing, IR
+drop, equivalence and gate-level runs pass in its sign-off run), the
+four-state reset simulation, the scan shift simulation and the layout
+checks, each with its negative test.
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 judges it:
 
-- Slice slack: setup -71.3 ps at SS in the lane difference registers, and
-  hold -59.8 ps at FF from `scan_in[0]` into chain 0, whose first
-  register sits on a late clock branch. The same register fails the port
-  skew limit. Repair on the routed database (`make eco-fm_slice`) is
-  scripted, but its detailed route did not converge, so the final stage
-  does not use it yet.
-- Slice slew: 10 pins over 320 ps at SS, and no port buffer on `scan_out`.
-- Mutants: 25 of 30 in the slice's run (bar 85%).
+- Slice slack, clock slew and slew: one branch net of the gated `beat_clk`
+  tree drives 13 leaf buffers over about 400 um of route. Its far leaves
+  see 350 ps slews and clock lane 14's query registers 120 ps late, which
+  costs 36.0 ps of setup at 4 endpoints. Hold misses by 12.3 ps at 17 scan
+  inputs at FF. Two tree-builder options left that net as it was. Repair on
+  the routed database (`make eco-fm_slice`) is scripted, but its last
+  detailed route did not converge, so the final stage does not use it.
+- Mutants that survive: the slice's bench leaves five of the 30 drawn
+  mutants alive. Reasoning from the RTL finds each of them invisible at the
+  top's ports (the load clock gate held open, a leading-zero step that no
+  accumulator reaches, a magnitude bit that is always 1 in its branch, the
+  query SRAM enable outside read cycles, and `ret_index` while `ret_valid`
+  is low); the last would be seen by a bench of the slice alone, which the
+  sign-off configuration does not run.
 - The top level: detailed routing, GDS, its whole sign-off run, the flat
-  timing across both levels and the hand-off views of the top. The top's
-  tree clocks the slices 60 to 125 ps after its own registers, which cost
-  7,416 hold buffers; a trunk that feeds the slices ahead of the root is
-  planned (`runs/flamenco_fm_route.rst`).
+  timing across both levels on the final files, its scan shift simulation
+  and layout checks, and its hand-off views. Its crossings (8 entries) and
+  structure checks pass on the global-routed database.
 - The RTL freeze, which waits for the top's first whole run.
-- The layouts predate the last changes to the stitching (each chain now
-  starts on a root-clock flop near its scan input and ends through a port
-  buffer), to the top's SDC (a bound on `scan_in[0]` into the ring
-  registers) and to the RTL's checks (simulation only, synthesis
-  unchanged), so every level starts again from synthesis in the next run.
 - The cell count is 56% over the plan's estimate, within the locked size
   limits.
 
