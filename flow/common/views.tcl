@@ -47,6 +47,16 @@ if {$corner eq "ss"} {
     set lef_text [read $lef_file]
     close $lef_file
     regsub {(\n  CLASS BLOCK ;)} $lef_text "\\1\n  SYMMETRY X Y ;" lef_text
+
+    # The obstructions reach the die's north edge, so that the abstract of
+    # the placed, the clock-tree and the routed block is the same, and the
+    # top is built with the LEF that its sign-off compares.
+    set die_top [expr {[[[ord::get_db_block] getDieArea] yMax] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set obs_at [string first "\n  OBS" $lef_text]
+    set head [string range $lef_text 0 $obs_at]
+    set tail [string range $lef_text [expr {$obs_at + 1}] end]
+    regsub -all {(RECT\s+\S+\s+\S+\s+\S+\s+)\S+( ;)} $tail "\\1[format %g $die_top]\\2" tail
+    set lef_text $head$tail
     set lef_file [open $views/$design_top.lef w]
     puts -nonewline $lef_file $lef_text
     close $lef_file
