@@ -114,3 +114,28 @@ The scan shift simulation of the final netlists (``tests/scan/scan_sim.py``
 as ``make scan-sim-flamenco_fm`` calls it, run directly) shifted through
 all eight chains, 23,183 flip-flops and one lockup latch in 6,864 cycles,
 and passed.
+
+Sign-off
+========
+
+``signoff run signoff/flamenco_fm.toml --record`` ran on a clean checkout
+of commit ``93e2ea1``, before any pending row of the top existed. The
+checks that reported are in ``flamenco_fm_signoff1.txt``. Lock, size,
+placement, design, grid, structure, bench, crossings, parasitics, corners,
+coverage, gate-level simulation, power, exceptions, constrained, clocks,
+sdc, mutants and LVS passed. These failed, and each now has a pending row:
+
+============ ===============================================================
+Check        Finding
+============ ===============================================================
+macros       the slice LEF of the clock-tree views, with which the top was
+             built, differs from the routed slice's in its obstructions
+electrical   one pin at 442 ps slew (limit 320 ps)
+slack        hold -6.9 ps at FF at 4 endpoints; setup met
+equiv        the 8 slice ``scan_in`` pins, fed by the stitching (pending as
+             a limit of the command, which lets only ports be inserted)
+ir           4.5% on VDD and 5.2% on VSS against 2%
+routing      one M4 spacing marker at an engine SRAM pin
+rtl          156 engine registers differ from the RTL and 700 RTL
+             registers have no partner; the cause is not found yet
+============ ===============================================================

@@ -10,29 +10,32 @@ level `flamenco_fm`, with 46 SRAMs.
 
 ![Routed slice](runs/fm_slice_route2.png)
 
-The design is **not signed off**. The slice has been built twice from
-synthesis to GDS and judged whole by the sign-off command. Its second
-layout routes clean and passes DRC, LVS, IR drop, equivalence, gate-level
-simulation, coverage and mutants, and three checks stay open in
-`signoff/pending`. The top level is built on the slice's clock-tree views
-through placement, clock tree and global routing, and was in detailed
-routing when these figures were taken. Its GDS and sign-off run are still
-to come, and the RTL is not frozen yet.
+The design is **not signed off**. Both levels have been built from
+synthesis to GDS and judged whole by the sign-off command. The slice's
+second layout gives SIGNOFF OPEN, with slack, clock slew and slew open in
+`signoff/pending`. The top's first whole run passes LVS, crossings,
+gate-level simulation, coverage, mutants and timing constraints, and fails
+on hold by 6.9 ps, one DRC marker at an SRAM pin, one slew, its slices'
+LEF, IR drop, and on equivalence with the RTL; each miss stands in
+`signoff/pending`. The RTL is not frozen, because the top's comparison
+with the RTL is not yet understood.
 
 ## Targets and results
 
 The slice figures below come from its second layout, built at commit
 `9fbf3bf` (`runs/fm_slice_route2.rst`), and from its sign-off run at commit
 `cf1b296` (`runs/fm_slice_signoff4.txt`, `runs/signoff.csv`). The top's
-figures come from the stages named in the last column, at commit `9fbf3bf`.
+come from its layout built at commit `9fbf3bf` against the slice's
+clock-tree views of that commit (`runs/flamenco_fm_route2.rst`) and from
+its sign-off run at commit `93e2ea1` (`runs/flamenco_fm_signoff1.txt`).
 Timing is at SS for setup and FF for hold, with 5% derates and the
 specified uncertainty. Figures that rest on the SRAMs' typical-only views
 are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice routed: setup -36.0 ps (4 endpoints); top after global routing: +1.3 ps (estimate) | `make signoff-fm_slice`; top global-route stage |
-| Hold, all corners | 0 or better | slice routed: -12.3 ps at FF (17 scan inputs); top after global routing: +14.3 ps (estimate) | same |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: setup -36.0 ps (4 endpoints); top: met; flat, both levels: -36.0 ps inside the slices, +39.1 ps across their boundary | sign-off `slack` of each level; `make flat-timing FLAT_SOURCE=flow` |
+| Hold, all corners | 0 or better | slice: -12.3 ps at FF (17 scan inputs); top: -6.9 ps at FF (4 endpoints); flat: -12.3 ps | same |
 | Scan shift | 100 MHz | slice setup met; hold as above | same, `shift` mode |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
@@ -43,13 +46,13 @@ are estimates.
 | Slice starting utilization | 52% | 51.6% of the free area, routed | `make check-layout-fm_slice` |
 | Top outline | 4:3 | 427.680 x 320.760 um | `make floorplan-flamenco_fm` |
 | Plain channels between slices | at most 12 um | 5.832 um | `make check-floorplan` |
-| Monitor keep-out | clear of cells, macros, M1 to M5 | clear at placement | `make check-floorplan` |
-| SLVT share | at most 32% | slice 12.9% routed | `make check-layout-fm_slice` |
-| Signal layers | slice M1 to M6, top M1 to M7 | slice routed within M2 to M6 | sign-off `routing` |
-| Static IR drop per rail | 1% slice, 2% top | slice passes its bar | sign-off `ir` |
+| Monitor keep-out | clear of cells, macros, M1 to M5 | clear in the routed top | `check_floorplan.py` on the top's final database |
+| SLVT share | at most 32% | slice 12.9%, top 4.7%, routed | layout checks of both levels |
+| Signal layers | slice M1 to M6, top M1 to M7 | within them at both levels | sign-off `routing` |
+| Static IR drop per rail | 1% slice, 2% top | slice passes; top 4.5% VDD, 5.2% VSS | sign-off `ir` |
 | Slice power at the workload | none | 52.8 mW | sign-off `power` |
-| Mutants caught | 85% of all, 70% of control | slice 86.7% and 95% | sign-off `mutants` |
-| Sign-off | SIGNOFF PASS at both levels | slice OPEN by its pending rows (slack, clocks, electrical), top not run | `make signoff-fm_slice` |
+| Mutants caught | 85% of all, 70% of control | slice 86.7% and 95%, top passes | sign-off `mutants` |
+| Sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, clocks, electrical pending); top FAIL in its first run, its misses since listed as pending | `signoff run` of each level |
 
 ## What is closed and what is open
 
@@ -60,6 +63,8 @@ passing runs (`tb/`), coverage and mutants at their bars, constraints for
 both modes at both levels, the flow from RTL to GDS with scan stitching,
 clock trees, routing and views, the slice's layout (DRC, LVS, routing, IR
 drop, equivalence and gate-level runs pass in its sign-off run), the
+top's layout as far as LVS, crossings, gate-level runs, coverage, mutants,
+clock trees and constraints go, the flat timing script, the
 four-state reset simulation, the scan shift simulation and the layout
 checks, each with its negative test.
 
@@ -80,11 +85,28 @@ judges it:
   query SRAM enable outside read cycles, and `ret_index` while `ret_valid`
   is low); the last would be seen by a bench of the slice alone, which the
   sign-off configuration does not run.
-- The top level: detailed routing, GDS, its whole sign-off run, the flat
-  timing across both levels on the final files, its scan shift simulation
-  and layout checks, and its hand-off views. Its crossings (8 entries) and
-  structure checks pass on the global-routed database.
-- The RTL freeze, which waits for the top's first whole run.
+- Top hold: -6.9 ps at FF at 4 endpoints from scan inputs. Slew: one pin
+  at 442 ps. Routing: one M4 spacing marker at a data pin of an engine
+  SRAM, since the top's floorplan does not yet put its SRAMs on the M4
+  track grid as the slice's does.
+- Top IR drop: 4.5% on VDD and 5.2% on VSS against 2%, worst over the
+  slices.
+- Top LEF of the slices: the top was built with the slice's clock-tree
+  abstract, whose obstructions stop 0.228 um short of the routed slice's.
+  The views now write the obstructions to the die edge; the layouts
+  predate that.
+- Top against the RTL: 156 registers of the engines (the outstanding
+  counts and the queue entries among them) differ and 700 RTL registers
+  have no partner, while the final netlist matches the synthesized one.
+  The cause is not found yet.
+- Top equivalence at the slices' `scan_in` pins: the sign-off command's
+  `[[inserted]]` names ports only, so the eight slice scan inputs that the
+  stitching feeds count as differences. This is a pending row marked
+  `tool:`; the slice's own equivalence run stands in for them.
+- The hand-off views of the top (`make handoff`) were not built in this
+  pass, and the flat timing ran on the flow's files, whose one extraction
+  serves both corners, and not on the sign-off runs' corner extractions.
+- The RTL freeze, which waits for the comparison of the top with its RTL.
 - The cell count is 56% over the plan's estimate, within the locked size
   limits.
 
