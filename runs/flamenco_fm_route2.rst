@@ -119,11 +119,18 @@ Sign-off
 ========
 
 ``signoff run signoff/flamenco_fm.toml --record`` ran on a clean checkout
-of commit ``93e2ea1``, before any pending row of the top existed. The
-checks that reported are in ``flamenco_fm_signoff1.txt``. Lock, size,
-placement, design, grid, structure, bench, crossings, parasitics, corners,
-coverage, gate-level simulation, power, exceptions, constrained, clocks,
-sdc, mutants and LVS passed. These failed, and each now has a pending row:
+of commit ``93e2ea1``, before any pending row of the top existed, and
+took 48 minutes. Its verdict and items are in ``flamenco_fm_signoff1.txt``::
+
+    SIGNOFF FAIL flamenco_fm (not signed off): 21 passed; failed: equiv,
+    rtl, macros, routing, ir, slack, electrical; open: levels
+
+Lock, size, placement, design, grid, structure, bench, crossings,
+parasitics, corners, coverage, gate-level simulation, power, exceptions,
+constrained, clocks, sdc, mutants, LVS, DRC (on 284 of 1,419 windows, the
+SRAMs as their LEF pins) and goals passed. The levels check is open
+because the slice's own run is OPEN. These failed, and each now has a
+pending row:
 
 ============ ===============================================================
 Check        Finding
