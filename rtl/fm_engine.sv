@@ -691,8 +691,12 @@ module fm_engine #(
   logic [2:0]                   leaf_take;
   logic                         end_event;
   logic [7:0]                   waiting;
-  logic [OUTSTANDING_WIDTH-1:0] outstanding [8];
-  logic [9:0]                   total [8];
+  // Packed, since each element is written from a generate block of its
+  // own: as unpacked arrays, the RTL reader and synthesis grouped their
+  // bits into different words, and the register comparison paired the wrong
+  // bits (sign-off rtl check on the first top layout).
+  logic [7:0][OUTSTANDING_WIDTH-1:0] outstanding;
+  logic [7:0][9:0]                   total;
   logic [7:0]                   finished;
   logic [2:0]                   finished_slot;
   logic                         zero_start;

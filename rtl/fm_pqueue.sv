@@ -27,7 +27,9 @@ module fm_pqueue #(
   localparam int ENTRY_WIDTH = KEY_WIDTH + 1 + REF_WIDTH;
 
   logic [DEPTH-1:0]       valid;
-  logic [ENTRY_WIDTH-1:0] entry      [DEPTH];
+  // Packed, since each entry is written from a generate block of its own
+  // (see the query counters in fm_engine)
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0] entry;
   logic [DEPTH+1:0]       rank;
   logic [ENTRY_WIDTH-1:0] push_entry;
   logic [KEY_WIDTH-1:0]   key_up;

@@ -53,12 +53,16 @@ model = ["models/fakeram7_128x64.v"]
 # Scan
 # The flow swaps every flip-flop for its scan twin and stitches eight chains
 # by location after placement, each through one of a slice's chains. The
-# RTL declares the scan ports.
+# RTL declares the scan ports. The stitching rewires each slice's scan_in
+# pins from the top's chain segments; in functional mode the slices shift
+# nothing (their scan_en is the top's, held at 0), so those pins are held
+# at 0 in the comparison. The slice's own equivalence run, with its scan
+# ports inserted, covers what they feed.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are added by the flow after placement"
+reason = "scan flops and chains are added by the flow after placement, and the chains enter the slices at their scan_in pins"
 
 # A lockup latch joins the ring clock's flops to the core clock's in a chain.
 [[allow]]

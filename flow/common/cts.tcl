@@ -159,6 +159,103 @@ foreach port $cts_trunks {
     puts "cts: trunk of $port by $stage buffers over [format %.1f $distance] um to [llength $sinks] root buffers"
 }
 
+# A tree net that feeds leaf buffers over a wide region (the tree builder
+# stops dividing a region once it holds few enough leaf clusters) has a
+# long, slow wire. Where such a net's loads span more than cts_split_um of
+# half-perimeter, they are split by halves along the longer side until each
+# group spans no more, and each group gets one buffer at its centre. All
+# leaves of the net then pass one more stage. The tree builder's dummy
+# loads go with the leaf buffers near them.
+proc load_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}]]
+}
+
+proc split_groups {iterms limit} {
+    lassign [load_span $iterms] span_x span_y
+    if {[llength $iterms] < 2 || $span_x + $span_y <= $limit} {
+        return [list $iterms]
+    }
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set keyed {}
+    foreach iterm $iterms {
+        lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] [[$iterm getInst] getName] $iterm]
+    }
+    set keyed [lsort -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set groups {}
+    foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+        set members {}
+        foreach entry $part {
+            lappend members [lindex $entry 2]
+        }
+        lappend groups {*}[split_groups $members $limit]
+    }
+    return $groups
+}
+
+if {[info exists cts_split_um]} {
+    set limit [expr {round($cts_split_um * $dbu)}]
+    set split_nets {}
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]] || [string match clknet_trunk_* [$net getName]]} continue
+        set loads {}
+        set leaf_only 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load_name [[$iterm getInst] getName]
+            if {![string match clkbuf_leaf_* $load_name] && ![string match clkload* $load_name]} {
+                set leaf_only 0
+            }
+            lappend loads $iterm
+        }
+        if {!$leaf_only || [llength $loads] < $cts_split_min_loads} continue
+        lassign [load_span $loads] span_x span_y
+        if {$span_x + $span_y > $limit} {
+            lappend split_nets [list $net $loads [expr {($span_x + $span_y) / double($dbu)}]]
+        }
+    }
+    set index 0
+    foreach entry $split_nets {
+        lassign $entry net loads span
+        set groups [split_groups $loads $limit]
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+            }
+            set buffer [odb::dbInst_create $block $buffer_master clkbuf_split_$index]
+            set output [odb::dbNet_create $block clknet_split_$index]
+            $output setSigType CLOCK
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach iterm $group {
+                $iterm connect $output
+            }
+            incr index
+        }
+        puts "cts: split [$net getName] ([llength $loads] leaf buffers over [format %.1f $span] um) into [llength $groups] groups"
+    }
+    puts "cts: $index split buffers"
+    global_connect
+    detailed_placement
+}
+
 
 # Each memory and block clock pin gets a branch of its own: a chain of
 # buffers, one every cts_repeater_um along an L-shaped path, the last beside

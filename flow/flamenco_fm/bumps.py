@@ -36,13 +36,18 @@ for name in ("VDD", "VSS"):
 # ----------------------------------------------------------------------------
 # Bumps and their feed points
 # ----------------------------------------------------------------------------
-# VDD bumps sit on every other VDD strap from the first, and VSS bumps on
-# every other VSS strap from the first that lies a quarter grid or more
-# east of it, half a grid higher. A rail's bumps are then one grid apart.
+# VDD bumps sit on the VDD straps one bump grid apart from the first, and
+# VSS bumps on the VSS straps one grid apart from the first that lies a
+# quarter grid or more east of it, half a grid higher. A rail's bumps are
+# then one grid apart.
 first_vdd = straps["VDD"][0][0]
+strap_pitch = straps["VDD"][1][0] - straps["VDD"][0][0]
+every = round(pitch / strap_pitch)
+if every < 1 or abs(every * strap_pitch - pitch) > 0.01:
+    fail(f"bump pitch {pitch} is not a multiple of the {layer} strap pitch {strap_pitch:.3f}")
 columns = {
-    "VDD": [strap for strap in straps["VDD"]][::2],
-    "VSS": [strap for strap in straps["VSS"] if strap[0] >= first_vdd + pitch / 4][::2],
+    "VDD": [strap for strap in straps["VDD"]][::every],
+    "VSS": [strap for strap in straps["VSS"] if strap[0] >= first_vdd + pitch / 4][::every],
 }
 rows = {"VDD": pitch / 2, "VSS": pitch}
 offsets = [-pad / 2 + step / 2 + k * step for k in range(int(pad / step))]

@@ -97,7 +97,12 @@ set scan_flop_map {
 # ----------------------------------------------------------------------------
 # Straps by layer: width, pitch and offset (um). VSS runs half a pitch from
 # VDD. M7 crosses the slices to their M6 pins, and M8 and M9 carry the
-# bumps, 50 um apart for each rail.
+# bumps, 50 um apart for each rail. The first top layout, with M7 at a
+# 10.8 um pitch and M8 and M9 straps of 1.6 um, dropped 4.5% on VDD and
+# 5.2% on VSS over the slices at sign-off: M8 and M9, whose straps the
+# rules limit to 2 um, now have 2.5 times the metal per rail, at half the
+# pitch. M7 at half its pitch left a strip at the west core edge that the
+# grid generator could not join (PDN-0179).
 set pdn_pin_layer    M9
 set pdn_tap_distance 25
 set pdn_rail_width   0.018
@@ -105,8 +110,8 @@ set pdn_straps {
     M5  0.12   5.4   0.300
     M6  0.288  5.4   0.513
     M7  0.544  10.8  2.000
-    M8  1.6    25.0  6.000
-    M9  1.6    25.0  6.000
+    M8  2.0    12.5  6.000
+    M9  2.0    12.5  6.000
 }
 
 # Via arrays at the platform's default pitch break the cut spacing rules

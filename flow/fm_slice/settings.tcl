@@ -161,6 +161,13 @@ set cts_trunks            {clk}
 # Buffers at the trunk's end ahead of the register tree
 set cts_root_delay_stages 0
 
+# Tree nets whose leaf buffers span more than this half-perimeter get a
+# buffer for each group of them that spans no more (second slice layout:
+# one beat_clk net fed 13 leaf buffers over about 400 um of routes, with
+# 349 ps of slew)
+set cts_split_um          100
+set cts_split_min_loads   4
+
 # Margins of the repair after the tree. The hold margin covers the few
 # picoseconds that flat timing reads worse than a block alone.
 set cts_setup_margin      20
@@ -183,7 +190,9 @@ set route_adjustments {
 # slew margin, in percent, keeps routed slews under the limit.
 set route_setup_margin   40
 set route_slew_margin    20
-set route_hold_margin    10
+# The hold margin covers what detailed routing cost after global routing
+# in the second routed run (-3.1 ps on global routes, -12.3 ps routed).
+set route_hold_margin    20
 set route_iterations     64
 set route_fill_cells {
     DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
