@@ -3,222 +3,222 @@
 
 [power]
 sources.VDD = [
-    ["M9", 19.580, 19.000],
-    ["M9", 19.580, 23.000],
-    ["M9", 19.580, 27.000],
-    ["M9", 19.580, 31.000],
-    ["M9", 19.580, 69.000],
-    ["M9", 19.580, 73.000],
-    ["M9", 19.580, 77.000],
-    ["M9", 19.580, 81.000],
-    ["M9", 19.580, 119.000],
-    ["M9", 19.580, 123.000],
-    ["M9", 19.580, 127.000],
-    ["M9", 19.580, 131.000],
-    ["M9", 19.580, 169.000],
-    ["M9", 19.580, 173.000],
-    ["M9", 19.580, 177.000],
-    ["M9", 19.580, 181.000],
-    ["M9", 19.580, 219.000],
-    ["M9", 19.580, 223.000],
-    ["M9", 19.580, 227.000],
-    ["M9", 19.580, 231.000],
-    ["M9", 19.580, 269.000],
-    ["M9", 19.580, 273.000],
-    ["M9", 19.580, 277.000],
-    ["M9", 19.580, 281.000],
-    ["M9", 69.580, 19.000],
-    ["M9", 69.580, 23.000],
-    ["M9", 69.580, 27.000],
-    ["M9", 69.580, 31.000],
-    ["M9", 69.580, 69.000],
-    ["M9", 69.580, 73.000],
-    ["M9", 69.580, 77.000],
-    ["M9", 69.580, 81.000],
-    ["M9", 69.580, 119.000],
-    ["M9", 69.580, 123.000],
-    ["M9", 69.580, 127.000],
-    ["M9", 69.580, 131.000],
-    ["M9", 69.580, 169.000],
-    ["M9", 69.580, 173.000],
-    ["M9", 69.580, 177.000],
-    ["M9", 69.580, 181.000],
-    ["M9", 69.580, 219.000],
-    ["M9", 69.580, 223.000],
-    ["M9", 69.580, 227.000],
-    ["M9", 69.580, 231.000],
-    ["M9", 69.580, 269.000],
-    ["M9", 69.580, 273.000],
-    ["M9", 69.580, 277.000],
-    ["M9", 69.580, 281.000],
-    ["M9", 119.580, 19.000],
-    ["M9", 119.580, 23.000],
-    ["M9", 119.580, 27.000],
-    ["M9", 119.580, 31.000],
-    ["M9", 119.580, 69.000],
-    ["M9", 119.580, 73.000],
-    ["M9", 119.580, 77.000],
-    ["M9", 119.580, 81.000],
-    ["M9", 119.580, 119.000],
-    ["M9", 119.580, 123.000],
-    ["M9", 119.580, 127.000],
-    ["M9", 119.580, 131.000],
-    ["M9", 119.580, 169.000],
-    ["M9", 119.580, 173.000],
-    ["M9", 119.580, 177.000],
-    ["M9", 119.580, 181.000],
-    ["M9", 119.580, 219.000],
-    ["M9", 119.580, 223.000],
-    ["M9", 119.580, 227.000],
-    ["M9", 119.580, 231.000],
-    ["M9", 119.580, 269.000],
-    ["M9", 119.580, 273.000],
-    ["M9", 119.580, 277.000],
-    ["M9", 119.580, 281.000],
-    ["M9", 169.580, 19.000],
-    ["M9", 169.580, 23.000],
-    ["M9", 169.580, 27.000],
-    ["M9", 169.580, 31.000],
-    ["M9", 169.580, 69.000],
-    ["M9", 169.580, 73.000],
-    ["M9", 169.580, 77.000],
-    ["M9", 169.580, 81.000],
-    ["M9", 169.580, 119.000],
-    ["M9", 169.580, 123.000],
-    ["M9", 169.580, 127.000],
-    ["M9", 169.580, 131.000],
-    ["M9", 169.580, 169.000],
-    ["M9", 169.580, 173.000],
-    ["M9", 169.580, 177.000],
-    ["M9", 169.580, 181.000],
-    ["M9", 169.580, 219.000],
-    ["M9", 169.580, 223.000],
-    ["M9", 169.580, 227.000],
-    ["M9", 169.580, 231.000],
-    ["M9", 169.580, 269.000],
-    ["M9", 169.580, 273.000],
-    ["M9", 169.580, 277.000],
-    ["M9", 169.580, 281.000],
-    ["M9", 219.580, 19.000],
-    ["M9", 219.580, 23.000],
-    ["M9", 219.580, 27.000],
-    ["M9", 219.580, 31.000],
-    ["M9", 219.580, 69.000],
-    ["M9", 219.580, 73.000],
-    ["M9", 219.580, 77.000],
-    ["M9", 219.580, 81.000],
-    ["M9", 219.580, 119.000],
-    ["M9", 219.580, 123.000],
-    ["M9", 219.580, 127.000],
-    ["M9", 219.580, 131.000],
-    ["M9", 219.580, 169.000],
-    ["M9", 219.580, 173.000],
-    ["M9", 219.580, 177.000],
-    ["M9", 219.580, 181.000],
-    ["M9", 219.580, 219.000],
-    ["M9", 219.580, 223.000],
-    ["M9", 219.580, 227.000],
-    ["M9", 219.580, 231.000],
-    ["M9", 219.580, 269.000],
-    ["M9", 219.580, 273.000],
-    ["M9", 219.580, 277.000],
-    ["M9", 219.580, 281.000],
-    ["M9", 269.580, 19.000],
-    ["M9", 269.580, 23.000],
-    ["M9", 269.580, 27.000],
-    ["M9", 269.580, 31.000],
-    ["M9", 269.580, 69.000],
-    ["M9", 269.580, 73.000],
-    ["M9", 269.580, 77.000],
-    ["M9", 269.580, 81.000],
-    ["M9", 269.580, 119.000],
-    ["M9", 269.580, 123.000],
-    ["M9", 269.580, 127.000],
-    ["M9", 269.580, 131.000],
-    ["M9", 269.580, 169.000],
-    ["M9", 269.580, 173.000],
-    ["M9", 269.580, 177.000],
-    ["M9", 269.580, 181.000],
-    ["M9", 269.580, 219.000],
-    ["M9", 269.580, 223.000],
-    ["M9", 269.580, 227.000],
-    ["M9", 269.580, 231.000],
-    ["M9", 269.580, 269.000],
-    ["M9", 269.580, 273.000],
-    ["M9", 269.580, 277.000],
-    ["M9", 269.580, 281.000],
-    ["M9", 319.580, 19.000],
-    ["M9", 319.580, 23.000],
-    ["M9", 319.580, 27.000],
-    ["M9", 319.580, 31.000],
-    ["M9", 319.580, 69.000],
-    ["M9", 319.580, 73.000],
-    ["M9", 319.580, 77.000],
-    ["M9", 319.580, 81.000],
-    ["M9", 319.580, 119.000],
-    ["M9", 319.580, 123.000],
-    ["M9", 319.580, 127.000],
-    ["M9", 319.580, 131.000],
-    ["M9", 319.580, 169.000],
-    ["M9", 319.580, 173.000],
-    ["M9", 319.580, 177.000],
-    ["M9", 319.580, 181.000],
-    ["M9", 319.580, 219.000],
-    ["M9", 319.580, 223.000],
-    ["M9", 319.580, 227.000],
-    ["M9", 319.580, 231.000],
-    ["M9", 319.580, 269.000],
-    ["M9", 319.580, 273.000],
-    ["M9", 319.580, 277.000],
-    ["M9", 319.580, 281.000],
-    ["M9", 369.580, 19.000],
-    ["M9", 369.580, 23.000],
-    ["M9", 369.580, 27.000],
-    ["M9", 369.580, 31.000],
-    ["M9", 369.580, 69.000],
-    ["M9", 369.580, 73.000],
-    ["M9", 369.580, 77.000],
-    ["M9", 369.580, 81.000],
-    ["M9", 369.580, 119.000],
-    ["M9", 369.580, 123.000],
-    ["M9", 369.580, 127.000],
-    ["M9", 369.580, 131.000],
-    ["M9", 369.580, 169.000],
-    ["M9", 369.580, 173.000],
-    ["M9", 369.580, 177.000],
-    ["M9", 369.580, 181.000],
-    ["M9", 369.580, 219.000],
-    ["M9", 369.580, 223.000],
-    ["M9", 369.580, 227.000],
-    ["M9", 369.580, 231.000],
-    ["M9", 369.580, 269.000],
-    ["M9", 369.580, 273.000],
-    ["M9", 369.580, 277.000],
-    ["M9", 369.580, 281.000],
-    ["M9", 419.580, 19.000],
-    ["M9", 419.580, 23.000],
-    ["M9", 419.580, 27.000],
-    ["M9", 419.580, 31.000],
-    ["M9", 419.580, 69.000],
-    ["M9", 419.580, 73.000],
-    ["M9", 419.580, 77.000],
-    ["M9", 419.580, 81.000],
-    ["M9", 419.580, 119.000],
-    ["M9", 419.580, 123.000],
-    ["M9", 419.580, 127.000],
-    ["M9", 419.580, 131.000],
-    ["M9", 419.580, 169.000],
-    ["M9", 419.580, 173.000],
-    ["M9", 419.580, 177.000],
-    ["M9", 419.580, 181.000],
-    ["M9", 419.580, 219.000],
-    ["M9", 419.580, 223.000],
-    ["M9", 419.580, 227.000],
-    ["M9", 419.580, 231.000],
-    ["M9", 419.580, 269.000],
-    ["M9", 419.580, 273.000],
-    ["M9", 419.580, 277.000],
-    ["M9", 419.580, 281.000]
+    ["M9", 13.330, 19.000],
+    ["M9", 13.330, 23.000],
+    ["M9", 13.330, 27.000],
+    ["M9", 13.330, 31.000],
+    ["M9", 13.330, 69.000],
+    ["M9", 13.330, 73.000],
+    ["M9", 13.330, 77.000],
+    ["M9", 13.330, 81.000],
+    ["M9", 13.330, 119.000],
+    ["M9", 13.330, 123.000],
+    ["M9", 13.330, 127.000],
+    ["M9", 13.330, 131.000],
+    ["M9", 13.330, 169.000],
+    ["M9", 13.330, 173.000],
+    ["M9", 13.330, 177.000],
+    ["M9", 13.330, 181.000],
+    ["M9", 13.330, 219.000],
+    ["M9", 13.330, 223.000],
+    ["M9", 13.330, 227.000],
+    ["M9", 13.330, 231.000],
+    ["M9", 13.330, 269.000],
+    ["M9", 13.330, 273.000],
+    ["M9", 13.330, 277.000],
+    ["M9", 13.330, 281.000],
+    ["M9", 63.330, 19.000],
+    ["M9", 63.330, 23.000],
+    ["M9", 63.330, 27.000],
+    ["M9", 63.330, 31.000],
+    ["M9", 63.330, 69.000],
+    ["M9", 63.330, 73.000],
+    ["M9", 63.330, 77.000],
+    ["M9", 63.330, 81.000],
+    ["M9", 63.330, 119.000],
+    ["M9", 63.330, 123.000],
+    ["M9", 63.330, 127.000],
+    ["M9", 63.330, 131.000],
+    ["M9", 63.330, 169.000],
+    ["M9", 63.330, 173.000],
+    ["M9", 63.330, 177.000],
+    ["M9", 63.330, 181.000],
+    ["M9", 63.330, 219.000],
+    ["M9", 63.330, 223.000],
+    ["M9", 63.330, 227.000],
+    ["M9", 63.330, 231.000],
+    ["M9", 63.330, 269.000],
+    ["M9", 63.330, 273.000],
+    ["M9", 63.330, 277.000],
+    ["M9", 63.330, 281.000],
+    ["M9", 113.330, 19.000],
+    ["M9", 113.330, 23.000],
+    ["M9", 113.330, 27.000],
+    ["M9", 113.330, 31.000],
+    ["M9", 113.330, 69.000],
+    ["M9", 113.330, 73.000],
+    ["M9", 113.330, 77.000],
+    ["M9", 113.330, 81.000],
+    ["M9", 113.330, 119.000],
+    ["M9", 113.330, 123.000],
+    ["M9", 113.330, 127.000],
+    ["M9", 113.330, 131.000],
+    ["M9", 113.330, 169.000],
+    ["M9", 113.330, 173.000],
+    ["M9", 113.330, 177.000],
+    ["M9", 113.330, 181.000],
+    ["M9", 113.330, 219.000],
+    ["M9", 113.330, 223.000],
+    ["M9", 113.330, 227.000],
+    ["M9", 113.330, 231.000],
+    ["M9", 113.330, 269.000],
+    ["M9", 113.330, 273.000],
+    ["M9", 113.330, 277.000],
+    ["M9", 113.330, 281.000],
+    ["M9", 163.330, 19.000],
+    ["M9", 163.330, 23.000],
+    ["M9", 163.330, 27.000],
+    ["M9", 163.330, 31.000],
+    ["M9", 163.330, 69.000],
+    ["M9", 163.330, 73.000],
+    ["M9", 163.330, 77.000],
+    ["M9", 163.330, 81.000],
+    ["M9", 163.330, 119.000],
+    ["M9", 163.330, 123.000],
+    ["M9", 163.330, 127.000],
+    ["M9", 163.330, 131.000],
+    ["M9", 163.330, 169.000],
+    ["M9", 163.330, 173.000],
+    ["M9", 163.330, 177.000],
+    ["M9", 163.330, 181.000],
+    ["M9", 163.330, 219.000],
+    ["M9", 163.330, 223.000],
+    ["M9", 163.330, 227.000],
+    ["M9", 163.330, 231.000],
+    ["M9", 163.330, 269.000],
+    ["M9", 163.330, 273.000],
+    ["M9", 163.330, 277.000],
+    ["M9", 163.330, 281.000],
+    ["M9", 213.330, 19.000],
+    ["M9", 213.330, 23.000],
+    ["M9", 213.330, 27.000],
+    ["M9", 213.330, 31.000],
+    ["M9", 213.330, 69.000],
+    ["M9", 213.330, 73.000],
+    ["M9", 213.330, 77.000],
+    ["M9", 213.330, 81.000],
+    ["M9", 213.330, 119.000],
+    ["M9", 213.330, 123.000],
+    ["M9", 213.330, 127.000],
+    ["M9", 213.330, 131.000],
+    ["M9", 213.330, 169.000],
+    ["M9", 213.330, 173.000],
+    ["M9", 213.330, 177.000],
+    ["M9", 213.330, 181.000],
+    ["M9", 213.330, 219.000],
+    ["M9", 213.330, 223.000],
+    ["M9", 213.330, 227.000],
+    ["M9", 213.330, 231.000],
+    ["M9", 213.330, 269.000],
+    ["M9", 213.330, 273.000],
+    ["M9", 213.330, 277.000],
+    ["M9", 213.330, 281.000],
+    ["M9", 263.330, 19.000],
+    ["M9", 263.330, 23.000],
+    ["M9", 263.330, 27.000],
+    ["M9", 263.330, 31.000],
+    ["M9", 263.330, 69.000],
+    ["M9", 263.330, 73.000],
+    ["M9", 263.330, 77.000],
+    ["M9", 263.330, 81.000],
+    ["M9", 263.330, 119.000],
+    ["M9", 263.330, 123.000],
+    ["M9", 263.330, 127.000],
+    ["M9", 263.330, 131.000],
+    ["M9", 263.330, 169.000],
+    ["M9", 263.330, 173.000],
+    ["M9", 263.330, 177.000],
+    ["M9", 263.330, 181.000],
+    ["M9", 263.330, 219.000],
+    ["M9", 263.330, 223.000],
+    ["M9", 263.330, 227.000],
+    ["M9", 263.330, 231.000],
+    ["M9", 263.330, 269.000],
+    ["M9", 263.330, 273.000],
+    ["M9", 263.330, 277.000],
+    ["M9", 263.330, 281.000],
+    ["M9", 313.330, 19.000],
+    ["M9", 313.330, 23.000],
+    ["M9", 313.330, 27.000],
+    ["M9", 313.330, 31.000],
+    ["M9", 313.330, 69.000],
+    ["M9", 313.330, 73.000],
+    ["M9", 313.330, 77.000],
+    ["M9", 313.330, 81.000],
+    ["M9", 313.330, 119.000],
+    ["M9", 313.330, 123.000],
+    ["M9", 313.330, 127.000],
+    ["M9", 313.330, 131.000],
+    ["M9", 313.330, 169.000],
+    ["M9", 313.330, 173.000],
+    ["M9", 313.330, 177.000],
+    ["M9", 313.330, 181.000],
+    ["M9", 313.330, 219.000],
+    ["M9", 313.330, 223.000],
+    ["M9", 313.330, 227.000],
+    ["M9", 313.330, 231.000],
+    ["M9", 313.330, 269.000],
+    ["M9", 313.330, 273.000],
+    ["M9", 313.330, 277.000],
+    ["M9", 313.330, 281.000],
+    ["M9", 363.330, 19.000],
+    ["M9", 363.330, 23.000],
+    ["M9", 363.330, 27.000],
+    ["M9", 363.330, 31.000],
+    ["M9", 363.330, 69.000],
+    ["M9", 363.330, 73.000],
+    ["M9", 363.330, 77.000],
+    ["M9", 363.330, 81.000],
+    ["M9", 363.330, 119.000],
+    ["M9", 363.330, 123.000],
+    ["M9", 363.330, 127.000],
+    ["M9", 363.330, 131.000],
+    ["M9", 363.330, 169.000],
+    ["M9", 363.330, 173.000],
+    ["M9", 363.330, 177.000],
+    ["M9", 363.330, 181.000],
+    ["M9", 363.330, 219.000],
+    ["M9", 363.330, 223.000],
+    ["M9", 363.330, 227.000],
+    ["M9", 363.330, 231.000],
+    ["M9", 363.330, 269.000],
+    ["M9", 363.330, 273.000],
+    ["M9", 363.330, 277.000],
+    ["M9", 363.330, 281.000],
+    ["M9", 413.330, 19.000],
+    ["M9", 413.330, 23.000],
+    ["M9", 413.330, 27.000],
+    ["M9", 413.330, 31.000],
+    ["M9", 413.330, 69.000],
+    ["M9", 413.330, 73.000],
+    ["M9", 413.330, 77.000],
+    ["M9", 413.330, 81.000],
+    ["M9", 413.330, 119.000],
+    ["M9", 413.330, 123.000],
+    ["M9", 413.330, 127.000],
+    ["M9", 413.330, 131.000],
+    ["M9", 413.330, 169.000],
+    ["M9", 413.330, 173.000],
+    ["M9", 413.330, 177.000],
+    ["M9", 413.330, 181.000],
+    ["M9", 413.330, 219.000],
+    ["M9", 413.330, 223.000],
+    ["M9", 413.330, 227.000],
+    ["M9", 413.330, 231.000],
+    ["M9", 413.330, 269.000],
+    ["M9", 413.330, 273.000],
+    ["M9", 413.330, 277.000],
+    ["M9", 413.330, 281.000]
 ]
 sources.VSS = [
     ["M9", 32.080, 44.000],

@@ -251,7 +251,10 @@ for name, inst in slices.items():
         gap = (column[2], box.yMin(), box.xMin(), box.yMax())
     odb.dbBlockage_create(block, *gap).setSoft()
 
-# Engine memories: west stack mirrored so that both pin edges face the channel
+# Engine memories: west stack mirrored so that both pin edges face the channel.
+# Memories in a stack stand stack_gap apart: abutting, a route to a pin at
+# the top of one broke M4 spacing against the next (first top layout).
+stack_gap = to_dbu(session.number("fp_stack_gap"))
 orients = {"north": ("MY", "R0"), "south": ("R180", "MX")}
 for engine, side in engine_places.items():
     for index, stack in enumerate(stacks[engine]):
@@ -261,10 +264,10 @@ for engine, side in engine_places.items():
         for inst in stack:
             if side == "north":
                 place(inst, x, y - inst.getMaster().getHeight(), orients[side][index])
-                y = inst.getBBox().yMin()
+                y = inst.getBBox().yMin() - stack_gap
             else:
                 place(inst, x, y, orients[side][index])
-                y = inst.getBBox().yMax()
+                y = inst.getBBox().yMax() + stack_gap
         if any(overlap(inst.getBBox(), spine) for inst in stack):
             fail(f"engine {engine} memories reach into the spine")
 
@@ -277,22 +280,52 @@ odb.dbBlockage_create(block, *keepout)
 for layer_name in words("fp_keepout_layers"):
     odb.dbObstruction_create(block, technology.findLayer(layer_name), *keepout)
 
+def cut_rows(cut, tag):
+    """Rows lose the part of them inside the box cut"""
+    for row in list(block.getRows()):
+        box = row.getBBox()
+        if not overlap(box, cut):
+            continue
+        name, row_site, orient = row.getName(), row.getSite(), row.getOrient()
+        origin_x, origin_y = row.getOrigin()
+        width = row_site.getWidth()
+        left = (cut[0] - origin_x) // width
+        right_x = origin_x + -(-(cut[2] - origin_x) // width) * width
+        right = (box.xMax() - right_x) // width
+        odb.dbRow_destroy(row)
+        if left > 0:
+            odb.dbRow_create(block, f"{name}_{tag}w", row_site, origin_x, origin_y, orient, "HORIZONTAL", left, width)
+        if right > 0:
+            odb.dbRow_create(block, f"{name}_{tag}e", row_site, right_x, origin_y, orient, "HORIZONTAL", right, width)
+
+
 # Rows stop at the keep-out, so no tap or end cap lands inside it
-for row in list(block.getRows()):
-    box = row.getBBox()
-    if not overlap(box, keepout):
-        continue
-    name, row_site, orient = row.getName(), row.getSite(), row.getOrient()
-    origin_x, origin_y = row.getOrigin()
-    width = row_site.getWidth()
-    left = (keepout[0] - origin_x) // width
-    right_x = origin_x + -(-(keepout[2] - origin_x) // width) * width
-    right = (box.xMax() - right_x) // width
-    odb.dbRow_destroy(row)
-    if left > 0:
-        odb.dbRow_create(block, f"{name}_west", row_site, origin_x, origin_y, orient, "HORIZONTAL", left, width)
-    if right > 0:
-        odb.dbRow_create(block, f"{name}_east", row_site, right_x, origin_y, orient, "HORIZONTAL", right, width)
+cut_rows(keepout, "k")
+
+# The strips between a slice's obstructions and the core's west or east
+# edge are narrower than one pitch of the M6 straps: the grid generator
+# cannot give them both rails (PDN-0179). They keep no rows, and carry an
+# obstruction on the strap layers named, so that they are no channel.
+strip_max = to_dbu(session.number("fp_strip_max"))
+strip_layers = words("fp_strip_layers")
+core_box = block.getCoreArea()
+obs_x = [(box.xMin(), box.xMax()) for box in slice_master.getObstructions()
+         if box.getTechLayer() is not None and box.getTechLayer().getName() in strip_layers]
+if not obs_x:
+    fail("the slice abstract has no obstruction on " + " ".join(strip_layers))
+obs_low, obs_high = min(x for x, _ in obs_x), max(x for _, x in obs_x)
+for name, inst in slices.items():
+    box = inst.getBBox()
+    flipped = inst.getOrient() in ("MY", "R180")
+    west = box.xMin() + (slice_width - obs_high if flipped else obs_low)
+    east = box.xMin() + (slice_width - obs_low if flipped else obs_high)
+    for strip in ((core_box.xMin(), box.yMin(), west, box.yMax()),
+                  (east, box.yMin(), core_box.xMax(), box.yMax())):
+        if 0 < strip[2] - strip[0] <= strip_max:
+            cut_rows(strip, "s")
+            for layer_name in strip_layers:
+                odb.dbObstruction_create(block, technology.findLayer(layer_name), *strip)
+            print(f"floorplan: strip beside {name} of {(strip[2] - strip[0]) / dbu:.3f} um closed")
 
 
 # ----------------------------------------------------------------------------

@@ -55,11 +55,17 @@ set fp_slices {
 set fp_channel       5.4
 set fp_spine_min     24.0
 
+# Strips at most this wide between a slice's obstructions and the core's
+# edge keep no rows and are closed on these layers
+set fp_strip_max     5.4
+set fp_strip_layers  {M6}
+
 # Centre column: the memories of each engine stand in two stacks at the die
 # edge, with their pin edges facing the engine's logic channel
 set fp_engine_pattern {^u_engine([01])\.}
 set fp_engine_rows    {0 north 1 south}
 set fp_engine_channel 24.0
+set fp_stack_gap      1.08
 
 # Process and thermal monitor keep-out, offset from the die centre (um)
 set fp_keepout_core   {12.0 12.0}
