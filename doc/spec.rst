@@ -407,6 +407,16 @@ write paths pay it in hold buffers. After placement of the branches, a
 branch more than 15 ps from its target is rebuilt with the estimate
 corrected by what it missed, for at most three rounds.
 
+The tree builder stops dividing a region once it holds few enough leaf
+clusters, so one of its nets can feed a dozen leaf buffers spread over
+the whole region. In the slice's second layout one such ``beat_clk`` net
+ran over about 400 um of routes, with 349 ps of slew at its far leaves and
+120 ps of skew. In the slice, a tree net whose loads are leaf buffers (and
+the builder's dummy loads) spread over more than 100 um of half-perimeter
+is therefore split: its loads are halved along the longer side until each
+group spans no more, and each group gets a BUFx12 at its centre, which all
+of that net's leaves pass.
+
 At the top, each slice's ``clk`` pin is fed the same way, with a lead equal
 to the slice's own mean register latency, which its views record. The
 slice's registers are then clocked with the top's. The slices' pins lie up
@@ -515,7 +525,9 @@ result stream on the east. A horizontal spine carries the fill bus, the
 requests and the returns, with the load path in its west arm, the crossbar
 at the centre and the merge in its east arm. A centre column holds engine
 0 north and engine 1 south of the spine, each with its five SRAMs in two
-stacks at the die edge, pin edges facing the engine's logic. The slices
+stacks at the die edge, pin edges facing the engine's logic, at least
+1.08 um apart in a stack (abutting SRAMs left one M4 spacing marker at a
+pin next to the other's edge in the first top layout). The slices
 stand in the quadrants, ``u_slice0`` north-west (R0), ``u_slice1``
 north-east (MY), ``u_slice2`` south-west (MX) and ``u_slice3`` south-east
 (R180), so that every port edge faces the spine and the request and return
@@ -554,12 +566,15 @@ The slice routes signals on M1 to M6. Its grid has M1 and M2 rails and M5
 and M6 straps at a 5.4 um pitch, and its supply pins are the M6 straps.
 The top routes signals on M1 to M7. Its logic regions have rails and M5 and
 M6 straps, M7 straps cross the slices and join their M6 pins, and an M8
-and M9 mesh at a 25 um pitch carries the chip's supply from the bumps
-(16 um pads on M9, 50 um apart for each rail).
+and M9 mesh of 2 um straps (the widest that the rules allow) at a 12.5 um
+pitch for each rail carries the chip's supply from the bumps (16 um pads
+on M9, 50 um apart for each rail). The strips, under one M6 strap pitch
+wide, between a slice's obstructions and the core's west or east edge keep
+no rows and are closed on M6, since the grid cannot give them both rails.
 
 The bumps of each rail stand on a 50 um grid over the die, VSS offset from
 VDD by half the grid in both directions, each centred on an M9 strap of its
-rail. The IR-drop analysis feeds each rail at four points along that strap
+rail, on every fourth strap of that rail. The IR-drop analysis feeds each rail at four points along that strap
 under each pad, 4 um apart. ``make power-sources`` writes the list from the
 top's floorplan into the sign-off configuration, and CI fails while the
 committed list differs.
