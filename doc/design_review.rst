@@ -65,9 +65,11 @@ ID    Failing case                                 Severity  Fix                
 S1    A query loaded into one engine searches only Serious   Every query is searched by both engines in all Bench ``test=full`` (results against
       two of the four trees, so its result depends           four trees, ``CHECK_LIMIT`` split between      the four-tree model)
       on its load position                                   them, 8 slots shared
-S2    The top's static IR drop would leave out the Serious   None in the design: the sign-off command adds  Top ir check: fails, 4.5% on VDD and
-      slices' current                                        each hardened slice at the power of its own    5.2% on VSS against 2%, worst over
-                                                             run                                            the slices (open)
+S2    The top's static IR drop would leave out the Serious   None in the design: the sign-off command adds  Top ir check: fails, 2.9% on VDD and
+      slices' current                                        each hardened slice at the power of its own    3.2% on VSS against 2% in the third
+                                                             run                                            top layout, worst over the slices
+                                                                                                            (open; 4.5% and 5.2% before the
+                                                                                                            M8 and M9 straps were widened)
 S3    A raw reset drops the stream handshakes      Serious   Handshake outputs are registers, cleared by    Bench ``test=resets``
       between clock edges                                    the synchronized reset one cycle ahead of the
                                                              logic behind them

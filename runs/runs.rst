@@ -23,11 +23,12 @@ Run                    Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC 
 ``fm_slice_route2``    GDS, sign-off   -36.0    -56.5    -12.3     0        0     4,816
 ``flamenco_fm_route2`` GDS, sign-off   +29.8    0        -8.0      0        1     8,587
 ``fm_slice_route3``    GDS, sign-off   -42.1    -158.6   +5.9      0        0     4,859
+``flamenco_fm_route3`` GDS, sign-off   +7.6     0        +3.3      0        0     8,736
 ====================== =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
 ``bench.rst``, ``fm_slice_route.rst``, ``flamenco_fm_route.rst``,
-``fm_slice_route2.rst``, ``flamenco_fm_route2.rst`` and
-``fm_slice_route3.rst``. The
+``fm_slice_route2.rst``, ``flamenco_fm_route2.rst``,
+``fm_slice_route3.rst`` and ``flamenco_fm_route3.rst``. The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.

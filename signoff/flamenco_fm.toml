@@ -53,16 +53,17 @@ model = ["models/fakeram7_128x64.v"]
 # Scan
 # The flow swaps every flip-flop for its scan twin and stitches eight chains
 # by location after placement, each through one of a slice's chains. The
-# RTL declares the scan ports. The stitching rewires each slice's scan_in
-# pins from the top's chain segments; in functional mode the slices shift
-# nothing (their scan_en is the top's, held at 0), so those pins are held
-# at 0 in the comparison. The slice's own equivalence run, with its scan
-# ports inserted, covers what they feed.
+# RTL declares the scan ports. The stitching feeds each slice's scan_in
+# pins from the last flop of a top chain segment, whose output also feeds
+# functional logic. Holding those pins at 0 here (as INSTANCE/PIN) held
+# that whole net at 0 in the RTL comparison, which then differed at 5,627
+# registers downstream, so they are not held; their 8 differences stand
+# in signoff/pending.
 [[inserted]]
-hold   = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are added by the flow after placement, and the chains enter the slices at their scan_in pins"
+reason = "scan flops and chains are added by the flow after placement"
 
 # A lockup latch joins the ring clock's flops to the core clock's in a chain.
 [[allow]]

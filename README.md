@@ -12,73 +12,104 @@ level `flamenco_fm`, with 46 SRAMs.
 
 The design is **not signed off**. Both levels have been built from
 synthesis to GDS and judged whole by the sign-off command. The slice's
-second layout gives SIGNOFF OPEN, with slack, clock slew and slew open in
-`signoff/pending`. The top's first whole run passes DRC, LVS,
-crossings, gate-level simulation, coverage, mutants, power and timing
-constraints (21 checks), and fails on hold by 6.9 ps, one routing spacing
-marker at an SRAM pin, one slew, its slices' LEF, IR drop, and on
-equivalence with the RTL; each miss stands in
-`signoff/pending`. The RTL is not frozen, because the top's comparison
-with the RTL is not yet understood.
+third layout gives SIGNOFF OPEN with 24 checks passed: hold is met, and
+setup (-42.1 ps), clock slew and slew are open in `signoff/pending`. The
+top's third layout routes clean and passes slack, DRC, LVS, routing,
+crossings, clocks, gate-level runs, coverage, mutants and power in its
+whole run; IR drop (2.9% and 3.2% against 2%), slew at the clock gates'
+test enables, and the slices' `scan_in` pins under the two comparisons
+are open in `signoff/pending`, and its level check is open while the
+slice is.
+
+**RTL freeze.** The RTL is frozen at commit `2895e9a`. The last change,
+packed arrays for the engines' query counters and queue entries, came
+from the top's RTL comparison: written one element per generate block,
+those unpacked arrays were grouped into different words by the RTL reader
+and by synthesis, so the comparison paired the wrong bits. With packed
+arrays, the sign-off command's `rtl` and `equiv` checks pass on the
+synthesized top netlist (a run with `--only rtl,equiv` on that netlist),
+and the slice's whole run passes `rtl`. From that commit on, an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The slice figures below come from its second layout, built at commit
-`9fbf3bf` (`runs/fm_slice_route2.rst`), and from its sign-off run at commit
-`cf1b296` (`runs/fm_slice_signoff4.txt`, `runs/signoff.csv`). The top's
-come from its layout built at commit `9fbf3bf` against the slice's
-clock-tree views of that commit (`runs/flamenco_fm_route2.rst`) and from
-its sign-off run at commit `93e2ea1` (`runs/flamenco_fm_signoff1.txt`).
-Timing is at SS for setup and FF for hold, with 5% derates and the
-specified uncertainty. Figures that rest on the SRAMs' typical-only views
-are estimates.
+The slice figures come from its third layout, built from the files of
+commit `2895e9a` (`runs/fm_slice_route3.rst`), and its sign-off run on a
+checkout of commit `3b9a449` (`runs/fm_slice_signoff5.txt`). The top's
+come from its third layout, built from the files of commit `cb960b2`
+against the slice's clock-tree views (`runs/flamenco_fm_route3.rst`), and
+its sign-off run on a checkout of commit `2935986`
+(`runs/flamenco_fm_signoff3.txt`); flat timing from
+`runs/flat_timing_signoff.txt`. Timing is at SS for setup and FF for hold,
+with 5% derates and the specified uncertainty. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: setup -36.0 ps (4 endpoints); top: met; flat, both levels: -36.0 ps inside the slices, +39.1 ps across their boundary | sign-off `slack` of each level; `make flat-timing FLAT_SOURCE=flow` |
-| Hold, all corners | 0 or better | slice: -12.3 ps at FF (17 scan inputs); top: -6.9 ps at FF (4 endpoints); flat: -12.3 ps | same |
-| Scan shift | 100 MHz | slice setup met; hold as above | same, `shift` mode |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: setup -42.1 ps (11 endpoints, lane 14); top: met (+7.6 ps in the flow's report); flat: -42.1 ps inside the slices, +61.4 ps across their boundary, +23.6 ps at the top | sign-off `slack` of each level; `make flat-timing` |
+| Hold, all corners | 0 or better | slice: met (+7.9 ps); top: met; flat: +3.1 ps | same |
+| Scan shift | 100 MHz | met at both levels and flat | same, `shift` mode |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
 | `search_cycles`, full map | at most 288 | 283 | bench `test=workload` |
 | `search_cycles`, 300 descriptors | none | 277 | bench `test=partial` |
-| Cells, all levels | about 114,000 | 177,791 at synthesis (4 x 32,392 + 48,223) | `make synth-*` |
+| Cells, all levels | about 114,000 | 179,935 at synthesis (4 x 32,392 + 50,367); 225,017 routed (4 x 41,461 + 60,173) | `make synth-*`, final reports |
 | SRAMs placed | 46 | 46 | placement runs |
-| Slice starting utilization | 52% | 51.6% of the free area, routed | `make check-layout-fm_slice` |
+| Slice starting utilization | 52% | 51.6% of the free area | layout check of the slice |
 | Top outline | 4:3 | 427.680 x 320.760 um | `make floorplan-flamenco_fm` |
-| Plain channels between slices | at most 12 um | 5.832 um | `make check-floorplan` |
-| Monitor keep-out | clear of cells, macros, M1 to M5 | clear in the routed top | `check_floorplan.py` on the top's final database |
-| SLVT share | at most 32% | slice 12.9%, top 4.7%, routed | layout checks of both levels |
+| Plain channels between slices | at most 12 um | 5.832 um | layout check of the top |
+| Monitor keep-out | clear of cells, macros, M1 to M5 | clear in the routed top | layout check of the top |
+| SLVT share | at most 32% | slice 16.2%, top 6.5%, routed | layout checks of both levels |
 | Signal layers | slice M1 to M6, top M1 to M7 | within them at both levels | sign-off `routing` |
-| Static IR drop per rail | 1% slice, 2% top | slice passes; top 4.5% VDD, 5.2% VSS | sign-off `ir` |
-| Slice power at the workload | none | 52.8 mW | sign-off `power` |
-| Mutants caught | 85% of all, 70% of control | slice 86.7% and 95%, top passes | sign-off `mutants` |
-| Sign-off | SIGNOFF PASS at both levels | slice OPEN (slack, clocks, electrical pending); top FAIL in its first run, its misses since listed as pending | `signoff run` of each level |
+| Static IR drop per rail | 1% slice, 2% top | slice passes; top 2.9% VDD, 3.2% VSS | sign-off `ir` |
+| Slice power at the workload | none | 53.1 mW | sign-off `power` |
+| Mutants caught | 85% of all, 70% of control | both levels pass the sign-off bars | sign-off `mutants` |
+| Sign-off | SIGNOFF PASS at both levels | slice OPEN; top: see its run record | `signoff run` of each level |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table
 (`doc/design_review.rst`), the bit-exact reference model and queue model
-(`model/`), the full-size RTL (`rtl/`), the self-checking testbench with 12
-passing runs (`tb/`), coverage and mutants at their bars, constraints for
-both modes at both levels, the flow from RTL to GDS with scan stitching,
-clock trees, routing and views, the slice's layout (DRC, LVS, routing, IR
-drop, equivalence and gate-level runs pass in its sign-off run), the
-top's layout as far as LVS, crossings, gate-level runs, coverage, mutants,
-clock trees and constraints go, the flat timing script, the
-four-state reset simulation, the scan shift simulation and the layout
-checks, each with its negative test.
+(`model/`), the full-size RTL (`rtl/`), frozen at commit `2895e9a`, the
+self-checking testbench with 12 passing runs (`tb/`), coverage and mutants
+at their bars, constraints for both modes at both levels, the flow from
+RTL to GDS with scan stitching, clock trees, routing and views, the
+slice's layout (DRC, LVS, routing, IR drop, hold, equivalence, RTL
+comparison and gate-level runs pass in its sign-off run), the top's layout
+as far as slack, DRC, LVS, routing, the slices' views, crossings, clocks,
+gate-level runs, coverage, mutants and constraints go, flat timing on the
+sign-off runs' extractions, the four-state reset simulation, the scan
+shift simulation and the layout checks, each with its negative test.
 
 Open, each with its figure in `signoff/pending` where the sign-off command
 judges it:
 
-- Slice slack, clock slew and slew: one branch net of the gated `beat_clk`
-  tree drives 13 leaf buffers over about 400 um of route. Its far leaves
-  see 350 ps slews and clock lane 14's query registers 120 ps late, which
-  costs 36.0 ps of setup at 4 endpoints. Hold misses by 12.3 ps at 17 scan
-  inputs at FF. Two tree-builder options left that net as it was. Repair on
-  the routed database (`make eco-fm_slice`) is scripted, but its last
-  detailed route did not converge, so the final stage does not use it.
+- Slice setup: -42.1 ps at SS on 11 of lane 14's difference registers.
+  Their launching registers' clock passes a buffer that the flow adds to
+  split a wide clock net, and that buffer is fed over the same long wire
+  from its branch buffer (126 ps in that stage), so they launch 83 ps
+  after the capture registers. Repeaters on that wire are the next change.
+  Repair on the routed database (`make eco-fm_slice`) is scripted, but its
+  last detailed route did not converge, so the final stage does not use
+  it.
+- Slice clock slew: 76.1 ps at TT against 60 at one lane 6 register.
+- Slew at both levels: the test enables of the clock gates hang on the
+  `scan_mode` net, which the flow holds by case analysis and so never
+  repairs (slice 406 ps, top 337 ps at SS against 320); the slice also has
+  19 data pins up to 325 ps at TT.
+- Top IR drop: 2.9% on VDD and 3.2% on VSS against 2%, worst over two
+  slices at the same points as in the earlier top layout (4.5% and 5.2%
+  there, before the M8 and M9 straps were widened).
+- Top equivalence and RTL comparison at the slices' `scan_in` pins: the
+  stitching feeds each of them from the last flop of a top chain segment,
+  whose output also feeds logic. `[[inserted]]` takes only ports, and
+  holding the pins as INSTANCE/PIN held that whole net at 0, which made
+  5,627 registers differ in the RTL comparison. The 8 pins are left unheld
+  and count as differences, in pending rows marked `tool:`; the slice's
+  own equivalence run, with its scan ports inserted, stands in for them. A
+  buffer of its own ahead of each slice `scan_in` pin would separate the
+  pin's net from the logic.
+- The top's level check, which stays open while the slice is open.
 - Mutants that survive: the slice's bench leaves five of the 30 drawn
   mutants alive. Reasoning from the RTL finds each of them invisible at the
   top's ports (the load clock gate held open, a leading-zero step that no
@@ -86,30 +117,13 @@ judges it:
   query SRAM enable outside read cycles, and `ret_index` while `ret_valid`
   is low); the last would be seen by a bench of the slice alone, which the
   sign-off configuration does not run.
-- Top hold: -6.9 ps at FF at 4 endpoints from scan inputs. Slew: one pin
-  at 442 ps. Routing: one M4 spacing marker at a data pin of an engine
-  SRAM, since the top's floorplan does not yet put its SRAMs on the M4
-  track grid as the slice's does.
-- Top IR drop: 4.5% on VDD and 5.2% on VSS against 2%, worst over the
-  slices.
-- Top LEF of the slices: the top was built with the slice's clock-tree
-  abstract, whose obstructions stop 0.228 um short of the routed slice's.
-  The views now write the obstructions to the die edge; the layouts
-  predate that.
-- Top against the RTL: 156 registers of the engines (the outstanding
-  counts and the queue entries among them) differ and 700 RTL registers
-  have no partner, while the final netlist matches the synthesized one.
-  The cause is not found yet.
-- Top equivalence at the slices' `scan_in` pins: the sign-off command's
-  `[[inserted]]` names ports only, so the eight slice scan inputs that the
-  stitching feeds count as differences. This is a pending row marked
-  `tool:`; the slice's own equivalence run stands in for them.
+- The top is implemented against the slice's clock-tree views, which give
+  the same LEF and a mean clock latency within 2.5 ps of the routed
+  slice's; sign-off times it with the routed slice's views.
 - The hand-off views of the top (`make handoff`) were not built in this
-  pass, and the flat timing ran on the flow's files, whose one extraction
-  serves both corners, and not on the sign-off runs' corner extractions.
-- The RTL freeze, which waits for the comparison of the top with its RTL.
-- The cell count is 56% over the plan's estimate, within the locked size
-  limits.
+  pass.
+- The cell count is 58% over the plan's estimate at synthesis, within the
+  locked size limits.
 
 ## Tools
 
