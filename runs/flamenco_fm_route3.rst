@@ -78,3 +78,25 @@ and of M1 to M5 shapes, SLVT 6.5%, 8 chains complete with 10,771 top scan
 flops and one lockup latch. The scan shift simulation of the final
 netlists (the command of ``make scan-sim-flamenco_fm``) shifted every one
 of the eight chains through, 6,986 cycles.
+
+Sign-off
+========
+
+``runs/flamenco_fm_signoff3.txt`` holds the verdict lines and failing
+items of the whole run. Slack (setup and hold at every corner), routing
+and the slice views now pass, so their pending rows, written for the
+earlier layout, were reported as rows with nothing under them and have
+been removed. IR drop fell to 2.9% on VDD and 3.2% on VSS (20.3 and
+22.1 mV) against 2%, worst at the same points over ``u_slice1`` and
+``u_slice3`` as before. Slew fails at 19 pins, worst 336.5 ps at SS at the
+test enable of an engine clock gate, on the ``scan_mode`` net.
+
+The RTL comparison fails on 5,627 of 10,660 registers (``error_broken``,
+``error_type``, ``fill_tready`` and ``ld_addr`` among the first) and on 87
+macro inputs. A run of ``--only rtl,equiv`` with the slice ``scan_in``
+pins no longer held gave the same 5,627 registers, so the hold is not the
+cause. The same RTL's synthesized netlist passed the comparison (7 of 7
+items, in a run of ``--only rtl,equiv`` on a database read from
+``1_synth.v``), and ``equiv`` finds the final netlist equal to the
+synthesized one, so the difference lies in how the final netlist is
+paired with the RTL; it is not explained yet.

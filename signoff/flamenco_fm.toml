@@ -54,11 +54,8 @@ model = ["models/fakeram7_128x64.v"]
 # The flow swaps every flip-flop for its scan twin and stitches eight chains
 # by location after placement, each through one of a slice's chains. The
 # RTL declares the scan ports. The stitching feeds each slice's scan_in
-# pins from the last flop of a top chain segment, whose output also feeds
-# functional logic. Holding those pins at 0 here (as INSTANCE/PIN) held
-# that whole net at 0 in the RTL comparison, which then differed at 5,627
-# registers downstream, so they are not held; their 8 differences stand
-# in signoff/pending.
+# pins from the last flop of a top chain segment. Those pins are not held:
+# their 8 differences stand in signoff/pending.
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

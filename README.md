@@ -14,12 +14,13 @@ The design is **not signed off**. Both levels have been built from
 synthesis to GDS and judged whole by the sign-off command. The slice's
 third layout gives SIGNOFF OPEN with 24 checks passed: hold is met, and
 setup (-42.1 ps), clock slew and slew are open in `signoff/pending`. The
-top's third layout routes clean and passes slack, DRC, LVS, routing,
+top's third layout routes clean and passes slack, LVS, routing,
 crossings, clocks, gate-level runs, coverage, mutants and power in its
-whole run; IR drop (2.9% and 3.2% against 2%), slew at the clock gates'
+whole run (its DRC check was still running when this was written); IR drop (2.9% and 3.2% against 2%), slew at the clock gates'
 test enables, and the slices' `scan_in` pins under the two comparisons
-are open in `signoff/pending`, and its level check is open while the
-slice is.
+are open in `signoff/pending`, as are its RTL comparison (5,627
+registers, cause not found; the synthesized netlist passes it) and its
+level check, open while the slice is.
 
 **RTL freeze.** The RTL is frozen at commit `2895e9a`. The last change,
 packed arrays for the engines' query counters and queue entries, came
@@ -76,7 +77,7 @@ at their bars, constraints for both modes at both levels, the flow from
 RTL to GDS with scan stitching, clock trees, routing and views, the
 slice's layout (DRC, LVS, routing, IR drop, hold, equivalence, RTL
 comparison and gate-level runs pass in its sign-off run), the top's layout
-as far as slack, DRC, LVS, routing, the slices' views, crossings, clocks,
+as far as slack, LVS, routing, the slices' views, crossings, clocks,
 gate-level runs, coverage, mutants and constraints go, flat timing on the
 sign-off runs' extractions, the four-state reset simulation, the scan
 shift simulation and the layout checks, each with its negative test.
@@ -100,15 +101,19 @@ judges it:
 - Top IR drop: 2.9% on VDD and 3.2% on VSS against 2%, worst over two
   slices at the same points as in the earlier top layout (4.5% and 5.2%
   there, before the M8 and M9 straps were widened).
-- Top equivalence and RTL comparison at the slices' `scan_in` pins: the
-  stitching feeds each of them from the last flop of a top chain segment,
-  whose output also feeds logic. `[[inserted]]` takes only ports, and
-  holding the pins as INSTANCE/PIN held that whole net at 0, which made
-  5,627 registers differ in the RTL comparison. The 8 pins are left unheld
-  and count as differences, in pending rows marked `tool:`; the slice's
-  own equivalence run, with its scan ports inserted, stands in for them. A
-  buffer of its own ahead of each slice `scan_in` pin would separate the
-  pin's net from the logic.
+- Top equivalence at the slices' `scan_in` pins: the stitching feeds each
+  of them from the last flop of a top chain segment, and `[[inserted]]`
+  takes only ports, so the 8 pins count as differences, in a pending row
+  marked `tool:`; the slice's own equivalence run, with its scan ports
+  inserted, stands in for them.
+- Top RTL comparison: on the third top layout 5,627 registers differ from
+  the RTL (load path and register outputs among the first), and 87 macro
+  inputs differ or have no partner, whether the slice `scan_in` pins are
+  held at 0 or not. The synthesized netlist of the same RTL passed that
+  comparison, and the final netlist matches the synthesized one under
+  `equiv`, so the fault lies in how the final netlist is paired with the
+  RTL. Its cause is not found. The RTL freeze stands on the passing
+  comparison of the synthesized netlist.
 - The top's level check, which stays open while the slice is open.
 - Mutants that survive: the slice's bench leaves five of the 30 drawn
   mutants alive. Reasoning from the RTL finds each of them invisible at the
