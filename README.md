@@ -14,9 +14,12 @@ The design is **not signed off**. Both levels have been built from
 synthesis to GDS and judged whole by the sign-off command. The slice's
 third layout gives SIGNOFF OPEN with 24 checks passed: hold is met, and
 setup (-42.1 ps), clock slew and slew are open in `signoff/pending`. The
-top's third layout routes clean and passes slack, LVS, routing,
-crossings, clocks, gate-level runs, coverage, mutants and power in its
-whole run (its DRC check was still running when this was written); IR drop (2.9% and 3.2% against 2%), slew at the clock gates'
+top's third layout routes clean and passes slack (setup +25.8 ps, hold
++1.1 ps), DRC (on the 284 of 1,419 windows that the command samples),
+LVS, routing, crossings, clocks, gate-level runs, coverage, mutants and
+power in its whole run, whose verdict was SIGNOFF FAIL only because three
+pending rows of the earlier layout no longer had anything under them
+(since removed); IR drop (2.9% and 3.2% against 2%), slew at the clock gates'
 test enables, and the slices' `scan_in` pins under the two comparisons
 are open in `signoff/pending`, as are its RTL comparison (5,627
 registers, cause not found; the synthesized netlist passes it) and its
@@ -47,8 +50,8 @@ SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: setup -42.1 ps (11 endpoints, lane 14); top: met (+7.6 ps in the flow's report); flat: -42.1 ps inside the slices, +61.4 ps across their boundary, +23.6 ps at the top | sign-off `slack` of each level; `make flat-timing` |
-| Hold, all corners | 0 or better | slice: met (+7.9 ps); top: met; flat: +3.1 ps | same |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: setup -42.1 ps (11 endpoints, lane 14); top: met (+25.8 ps); flat: -42.1 ps inside the slices, +61.4 ps across their boundary, +23.6 ps at the top | sign-off `slack` of each level; `make flat-timing` |
+| Hold, all corners | 0 or better | slice: met (+7.9 ps); top: met (+1.1 ps); flat: +3.1 ps | same |
 | Scan shift | 100 MHz | met at both levels and flat | same, `shift` mode |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
@@ -65,7 +68,7 @@ SRAMs' typical-only views are estimates.
 | Static IR drop per rail | 1% slice, 2% top | slice passes; top 2.9% VDD, 3.2% VSS | sign-off `ir` |
 | Slice power at the workload | none | 53.1 mW | sign-off `power` |
 | Mutants caught | 85% of all, 70% of control | both levels pass the sign-off bars | sign-off `mutants` |
-| Sign-off | SIGNOFF PASS at both levels | slice OPEN; top: see its run record | `signoff run` of each level |
+| Sign-off | SIGNOFF PASS at both levels | slice OPEN (24 passed); top FAIL on three stale pending rows, since removed, with rtl, ir, electrical and levels open (22 passed) | `signoff run` of each level |
 
 ## What is closed and what is open
 
@@ -77,7 +80,7 @@ at their bars, constraints for both modes at both levels, the flow from
 RTL to GDS with scan stitching, clock trees, routing and views, the
 slice's layout (DRC, LVS, routing, IR drop, hold, equivalence, RTL
 comparison and gate-level runs pass in its sign-off run), the top's layout
-as far as slack, LVS, routing, the slices' views, crossings, clocks,
+as far as slack, DRC (sampled windows), LVS, routing, the slices' views, crossings, clocks,
 gate-level runs, coverage, mutants and constraints go, flat timing on the
 sign-off runs' extractions, the four-state reset simulation, the scan
 shift simulation and the layout checks, each with its negative test.
