@@ -20,16 +20,16 @@ LVS, routing, crossings, clocks, gate-level runs, coverage, mutants and
 power in its whole run, whose verdict was SIGNOFF FAIL only because three
 pending rows of the earlier layout no longer had anything under them
 (since removed); IR drop (2.9% and 3.2% against 2%), slew at the clock gates'
-test enables, and the slices' `scan_in` pins under the two comparisons
-are open in `signoff/pending`, as are its RTL comparison (5,627
+test enables, and the slices' `scan_in` pins under equivalence are open in `signoff/pending`, as are its RTL comparison (5,627
 registers, cause not found; the synthesized netlist passes it) and its
 level check, open while the slice is.
 
 **RTL freeze.** The RTL is frozen at commit `2895e9a`. The last change,
 packed arrays for the engines' query counters and queue entries, came
-from the top's RTL comparison: written one element per generate block,
-those unpacked arrays were grouped into different words by the RTL reader
-and by synthesis, so the comparison paired the wrong bits. With packed
+from the top's RTL comparison on the earlier layout: those unpacked
+arrays, written one element per generate block, left one element's
+register bits of the netlist without a partner and the comparison read
+another element's as different. With packed
 arrays, the sign-off command's `rtl` and `equiv` checks pass on the
 synthesized top netlist (a run with `--only rtl,equiv` on that netlist),
 and the slice's whole run passes `rtl`. From that commit on, an RTL change
