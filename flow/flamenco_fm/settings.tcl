@@ -193,9 +193,11 @@ set cts_wire_ps_per_um    0.6
 # A branch longer than this gets a repeater for each such length. A branch
 # whose pin misses its target by more than the tolerance on the placed
 # branch is rebuilt with the estimate corrected, for at most the rounds.
+# Three rounds left u_slice1 47.7 ps late on the fourth top layout, rebuilt
+# in the last round and not checked again.
 set cts_repeater_um       50
 set cts_macro_tolerance   15
-set cts_macro_rounds      3
+set cts_macro_rounds      6
 
 # A branch's last buffer stands this far outside the macro's edge
 set cts_pin_offset_um     1.0
@@ -217,6 +219,11 @@ set cts_block_lead        0
 # picoseconds that flat timing reads worse than a block alone.
 set cts_setup_margin      20
 set cts_hold_margin       15
+
+# Delay cells for hold repair after the tree, as in the slice. On the
+# fourth top layout, buffers alone took 8,292 cells, 4,620 of them in
+# chains that end on scan inputs.
+set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Routing
