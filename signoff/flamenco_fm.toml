@@ -55,8 +55,12 @@ model = ["models/fakeram7_128x64.v"]
 # by location after placement. Each chain runs through one of a slice's
 # chains first, so the slices' scan_in pins keep the RTL's connection to
 # the scan_in ports. The RTL declares the scan ports.
+# The scan flops' SI pins are held too. They are unused while scan_en is
+# low, and without the hold the chain order and its lockup latches decided
+# whether the RTL comparison paired the merged and renamed registers (the
+# same final netlist failed with them free and passed with them held).
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "SDFH*/SI" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after placement"

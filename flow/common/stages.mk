@@ -188,10 +188,8 @@ build/%/5_route.odb: build/%/stamps/5_2_route
 # ----------------------------------------------------------------------------
 # Final database, netlist, DEF, parasitics and GDS
 # ----------------------------------------------------------------------------
-# Repair on the routed database, against its extracted parasitics, with
-# the changed nets routed again. Its detailed route did not converge on the
-# slice (see runs/fm_slice_route.rst), so the final stage does not take it
-# yet: make eco-LEVEL runs it alone.
+# Last repairs on the routed database, against its extracted parasitics.
+# The final stage takes its result.
 build/%/stamps/5_3_eco: build/%/5_route.odb FORCE
 	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) $(BLOCK_VIEWS_FF_$*) flow/common/eco.tcl flow/common/open.tcl flow/$*/func.sdc \
 	    --settings "flow/$*/settings.tcl:Repair on the routed database" $(TOOL_VERSIONS)
@@ -201,12 +199,12 @@ build/%/5_3_eco.odb: build/%/stamps/5_3_eco $(LIBS_FF)
 	    $(stage_env) $(corners_env) FLOW_INPUT=build/$*/5_route.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco.tcl)
 	@grep -E "^(worst slack|eco:)|DRT-0199" build/$*/logs/5_3_eco.log | tail -6
 
-build/%/stamps/6_final: build/%/5_route.odb FORCE
+build/%/stamps/6_final: build/%/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl --settings "flow/$*/settings.tcl:Final" $(TOOL_VERSIONS)
 
 build/%/6_final.odb build/%/6_final.v build/%/6_final.def build/%/6_final.spef &: build/%/stamps/6_final
 	@$(call run,build/$*/logs/6_final.log,\
-	    $(stage_env) FLOW_INPUT=build/$*/5_route.odb FLOW_FINAL=build/$*/6_final $(OPENROAD) flow/common/final.tcl)
+	    $(stage_env) FLOW_INPUT=build/$*/5_3_eco.odb FLOW_FINAL=build/$*/6_final $(OPENROAD) flow/common/final.tcl)
 
 build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $(BLOCK_GDS_$*)
 	@$(call run,build/$*/logs/6_gds.log,\

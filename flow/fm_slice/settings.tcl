@@ -213,6 +213,18 @@ set route_fill_cells {
 set eco_setup_margin     10
 set eco_hold_margin      10
 
+# Clock sinks over this slew at SS get a buffer of their own. A register
+# that misses setup may be clocked later by one delay buffer, whose delay
+# at SS is given, where its own paths and hold have the room.
+set eco_clock_slew_ps    60
+set eco_clock_buffer     BUFx12_ASAP7_75t_L
+set eco_skew_buffer      BUFx4_ASAP7_75t_L
+set eco_skew_delay_ps    25
+
+# Data loads over this slew at SS get a stronger driver
+set eco_slew_ps          300
+set eco_repair           1
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
