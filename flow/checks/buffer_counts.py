@@ -24,7 +24,8 @@ import odb
 # output (buffer_ports), clkbuf_N, clkbuf_leaf, clkbuf_regs, delaybuf and
 # clkload (clock tree). Names from the flow's scripts: clktrunk, clkbuf_macro
 # clkbuf_split and clkbuf_trim (cts.tcl), clkdelay and clkroot (cts_gates.tcl), PORT_buffer (resize.tcl), scan_out_buffer and
-# scan_lockup (scan_stitch.py).
+# scan_lockup (scan_stitch.py), eco_clkbuf and eco_skewbuf, each with a
+# number that insert_buffer appends (eco.tcl).
 
 KINDS = [
     ("Hold buffers",                   r"hold\d+"),
@@ -42,6 +43,8 @@ KINDS = [
     ("Repair gate clones",             r"clone\d+"),
     ("Port buffers",                   r"(input|output)\d+|\w+_buffer_?\d*"),
     ("Scan lockup latches",            r"scan_lockup_?\d*"),
+    ("Routed repair, clock slew",      r"eco_clkbuf_\d+"),
+    ("Routed repair, skew delay",      r"eco_skewbuf_\d+"),
 ]
 EXCLUDED = r"(FILLER|TAP_TAPCELL_ROW|PHY_EDGE_ROW)_.+"
 TIE = r"TIE(HI|LO)x\d+_ASAP7_75t_\w+"
