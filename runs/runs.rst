@@ -26,13 +26,16 @@ Run                    Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC 
 ``flamenco_fm_route3`` GDS, sign-off   +7.6     0        +3.3      0        0     8,736
 ``fm_slice_route4``    GDS, sign-off   -41.1    -77.0    +7.0      0        0     4,883
 ``flamenco_fm_route4`` GDS, sign-off   +28.2    0        +5.0      0        0     8,800
+``fm_slice_route5``    GDS, sign-off   +9.5     0        +14.0     0        0     4,885
+``flamenco_fm_route5`` GDS, sign-off   +25.0    0        -1.3      0        0     TOP_AREA
 ====================== =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
 ``bench.rst``, ``fm_slice_route.rst``, ``flamenco_fm_route.rst``,
 ``fm_slice_route2.rst``, ``flamenco_fm_route2.rst``,
 ``fm_slice_route3.rst``, ``flamenco_fm_route3.rst``,
-``fm_slice_route4.rst`` and ``flamenco_fm_route4.rst``. Records of
+``fm_slice_route4.rst``, ``flamenco_fm_route4.rst``,
+``fm_slice_route5.rst`` and ``flamenco_fm_route5.rst``. Records of
 single classes of work are ``flamenco_fm_ir.rst`` (top IR drop, a probe
 on the third layout), ``size.rst``, ``mutants.rst``, ``workload.rst`` and
 ``handoff.rst``. The
