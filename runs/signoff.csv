@@ -26,15 +26,15 @@ fm_slice,bench_latency_slice3,18
 fm_slice,bench_latency_spread,0
 fm_slice,bench_search_cycles,283
 fm_slice,bench_search_cycles_partial,277
-fm_slice,cell_area_um2,4882.56
+fm_slice,cell_area_um2,4885.1
 fm_slice,core_area_um2,22191.9
 fm_slice,die_area_um2,22608.1
 fm_slice,excepted_endpoints,0
 fm_slice,exceptions,4
-fm_slice,hold_slack_ns,0.010245
+fm_slice,hold_slack_ns,0.013974
 fm_slice,period_ns,1.111
-fm_slice,power_mw,53.5185
-fm_slice,setup_slack_ns,-0.04115
+fm_slice,power_mw,53.527
+fm_slice,setup_slack_ns,0.009526
 fm_slice,synth_cells,32392
 fm_slice,timed_endpoints,15276
-fm_slice,wire_length_um,303401
+fm_slice,wire_length_um,303355

@@ -16,7 +16,14 @@ stage on the routed database, gives SIGNOFF PASS with 28 checks passed
 (`runs/fm_slice_signoff7.txt`). The top's fifth layout, with the new power
 grid, hold delay cells and the scan inputs timed on `clk`, passes slack,
 electrical, clocks, crossings, IR drop, equivalence, gate-level runs,
-coverage and power at sign-off. TOP_VERDICT
+coverage, power and, with the scan flops' SI pins held, the RTL comparison
+at sign-off (`runs/flamenco_fm_signoff5.txt`). That run failed LVS (18
+shapes missing from the GDS) and the routing check (28,502 M2
+minimum-area errors among others), and was stopped before DRC and
+mutants. The repair stage, which only reports at the top, had written the
+routed database again after extraction, and the final stage took that
+copy. The stage now passes the database on unchanged (commit `326f39b`),
+and the top's final stage and sign-off are to be run again on it.
 
 **RTL freeze.** The RTL is frozen at commit `2895e9a`. With packed arrays
 for the engines' query counters and queue entries (its last change), the
@@ -41,8 +48,8 @@ the SRAMs' typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+9.5 ps); top: met (+25.0 ps in the flow, sign-off slack passes); FLAT_SETUP | sign-off `slack` of each level; `make flat-timing` |
-| Hold, all corners | 0 or better | slice: met (+14.0 ps); top: met (sign-off slack passes); FLAT_HOLD | same |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+9.5 ps); top: met (+25.0 ps in the flow, sign-off slack passes); flat on the sign-off extractions: +9.5 ps | sign-off `slack` of each level; `make flat-timing` |
+| Hold, all corners | 0 or better | slice: met (+14.0 ps); top: met (sign-off slack passes); flat: +0.5 ps at FF | same |
 | Scan shift | 100 MHz | met at both levels | same, `shift` mode; `make scan-sim-LEVEL` |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
@@ -59,7 +66,7 @@ the SRAMs' typical-only views are estimates.
 | Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice 336.2 and 129.1 ps; top 554.3 and 108.6 ps | `make clock-tree` |
 | Slice power at the workload | none | 53.5 mW | sign-off `power` |
 | Mutants caught | 85% of all, 70% of control | slice passes; top passes | sign-off `mutants` |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 passed); TOP_SHORT | `signoff run` of each level |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 passed); top FAIL (lvs and routing on a database rewritten after extraction; run stopped before drc and mutants) | `signoff run` of each level |
 
 ## What is closed and what is open
 
@@ -81,7 +88,11 @@ copies of the third layouts, `runs/handoff.rst`; integration notes in
 
 Open:
 
-TOP_OPEN
+- Top sign-off: the run on the fifth layout failed LVS and the routing
+  check on a routed database that the report-only repair stage had
+  written again after extraction. The stage is fixed (commit `326f39b`);
+  the top's final stage and sign-off have not been run again on it, and
+  DRC and mutants did not report in the stopped run.
 - Clock skew: 129.1 ps in the slice and 108.6 ps at the top against the
   specification's 55 ps (`make clock-tree`). The slice's routed tree
   spreads register latencies from 289.0 to 418.1 ps where the placement
