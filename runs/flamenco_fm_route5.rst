@@ -89,13 +89,15 @@ before DRC and mutants had reported::
             fail rules/Min_Area/M2: 28502 in .../routing/violations.txt ...
 
 The detailed router had finished with zero violations, and the fourth
-layout's routed database, which went to the final stage directly, passed
-both checks. In this run the repair stage, in its report-only mode at the
-top, wrote the database again after extracting it, and the final stage
-took that copy. The stage now passes the routed database on unchanged
-(commit ``326f39b``). Whether the rewrite was the whole cause is shown
-only by the final stage and sign-off on the unchanged database, which
-had not been run when this record was written.
+layout passed both checks. In this run the repair stage, in its
+report-only mode at the top, wrote the database again after extracting
+it, and the final stage took that copy. The stage was changed to pass the
+database on unchanged (commit ``326f39b``), and the final stage was run
+again. Its DEF has the same size (81,256,112 bytes) and the same 94,569
+patch rectangles as before, as does a DEF written from the routed
+database itself, so the rewrite is not the cause. The cause is not found.
+A second sign-off run on commit ``b0a5c74`` was started on the new final
+database.
 
 Flat timing on the sign-off extractions of both fifth layouts (``make
 flat-timing``, commit ``bcaaf12``)::

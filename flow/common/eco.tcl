@@ -59,10 +59,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# A level whose full detailed route takes hours only reports here. Its
-# database is passed on as it came. The top's copy written after
-# extraction failed sign-off's routing check with 28,502 M2 minimum-area
-# errors, where the same routed database written without the stage passed.
+# A level whose full detailed route takes hours only reports here, and
+# its database is passed on as it came.
 if {!$eco_repair} {
     puts "eco: report only"
     file copy -force $::env(FLOW_INPUT) $::env(FLOW_OUTPUT)

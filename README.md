@@ -20,10 +20,12 @@ coverage, power and, with the scan flops' SI pins held, the RTL comparison
 at sign-off (`runs/flamenco_fm_signoff5.txt`). That run failed LVS (18
 shapes missing from the GDS) and the routing check (28,502 M2
 minimum-area errors among others), and was stopped before DRC and
-mutants. The repair stage, which only reports at the top, had written the
-routed database again after extraction, and the final stage took that
-copy. The stage now passes the database on unchanged (commit `326f39b`),
-and the top's final stage and sign-off are to be run again on it.
+mutants. The routed database had finished with zero violations in the
+detailed router. The cause is not found. Passing the database through
+the report-only repair stage unchanged (commit `326f39b`) gave a final
+DEF of the same size with the same 94,569 patch rectangles, so that stage
+is not the cause. A second sign-off run on that database was started and
+had not finished when this was written.
 
 **RTL freeze.** The RTL is frozen at commit `2895e9a`. With packed arrays
 for the engines' query counters and queue entries (its last change), the
@@ -66,7 +68,7 @@ the SRAMs' typical-only views are estimates.
 | Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice 336.2 and 129.1 ps; top 554.3 and 108.6 ps | `make clock-tree` |
 | Slice power at the workload | none | 53.5 mW | sign-off `power` |
 | Mutants caught | 85% of all, 70% of control | slice passes; top passes | sign-off `mutants` |
-| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 passed); top FAIL (lvs and routing on a database rewritten after extraction; run stopped before drc and mutants) | `signoff run` of each level |
+| Sign-off | SIGNOFF PASS at both levels | slice PASS (28 passed); top FAIL (lvs and routing, cause not found; run stopped before drc and mutants) | `signoff run` of each level |
 
 ## What is closed and what is open
 
@@ -88,11 +90,12 @@ copies of the third layouts, `runs/handoff.rst`; integration notes in
 
 Open:
 
-- Top sign-off: the run on the fifth layout failed LVS and the routing
-  check on a routed database that the report-only repair stage had
-  written again after extraction. The stage is fixed (commit `326f39b`);
-  the top's final stage and sign-off have not been run again on it, and
-  DRC and mutants did not report in the stopped run.
+- Top sign-off: the fifth layout fails LVS (18 shapes on M2, inside
+  engine 1's registers, missing from the GDS) and the routing check
+  (28,502 M2 minimum-area errors, and corner spacing on M2 to M5), where
+  the detailed router ended with zero violations and the fourth layout
+  passed both. The cause is not found. DRC and mutants had not reported
+  when the first run was stopped.
 - Clock skew: 129.1 ps in the slice and 108.6 ps at the top against the
   specification's 55 ps (`make clock-tree`). The slice's routed tree
   spreads register latencies from 289.0 to 418.1 ps where the placement
