@@ -93,11 +93,26 @@ layout passed both checks. In this run the repair stage, in its
 report-only mode at the top, wrote the database again after extracting
 it, and the final stage took that copy. The stage was changed to pass the
 database on unchanged (commit ``326f39b``), and the final stage was run
-again. Its DEF has the same size (81,256,112 bytes) and the same 94,569
-patch rectangles as before, as does a DEF written from the routed
-database itself, so the rewrite is not the cause. The cause is not found.
-A second sign-off run on commit ``b0a5c74`` was started on the new final
-database.
+again. The new final DEF has the same size and the same 94,569 patch
+rectangles as the first, but streaming the first to GDS had reported
+joined path segments on M2 (``Joining path ... because of short-edged
+begin or end segments``), and the new one reports none. The wire
+encoding of the rewritten database was not compared, so the rewrite is
+the likely cause, not a shown one.
+
+The second run, on commit ``b0a5c74`` with the new final database
+(``runs/flamenco_fm_signoff6.txt``), passed LVS, routing and the RTL
+comparison::
+
+    PASS  routing      6 of 6 items passed, 1532 s
+    PASS  lvs          7 of 7 items passed, 1730 s
+    PASS  rtl          7 of 7 items passed, 2167 s
+    PASS  drc          3 of 3 items passed, 3469 s
+    SIGNOFF PASS flamenco_fm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +45.8 ps at SS and hold +0.8 ps on the command's own
+extraction. DRC ran on 284 of the die's 1,419 windows, as the command
+samples them. Power at the workload is 267.5 mW.
 
 Flat timing on the sign-off extractions of both fifth layouts (``make
 flat-timing``, commit ``bcaaf12``)::

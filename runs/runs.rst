@@ -27,7 +27,7 @@ Run                    Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC 
 ``fm_slice_route4``    GDS, sign-off   -41.1    -77.0    +7.0      0        0     4,883
 ``flamenco_fm_route4`` GDS, sign-off   +28.2    0        +5.0      0        0     8,800
 ``fm_slice_route5``    GDS, sign-off   +9.5     0        +14.0     0        0     4,885
-``flamenco_fm_route5`` GDS, sign-off   +25.0    0        -1.3      0        0     -
+``flamenco_fm_route5`` GDS, sign-off   +25.0    0        -1.3      0        0     8,745
 ====================== =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
