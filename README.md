@@ -75,10 +75,8 @@ bit-exact reference model and queue model (`model/`), the full-size RTL
 testbench with 12 passing runs and a bench of the slice alone (`tb/`),
 coverage and mutants at their bars, constraints for both modes at both
 levels, the flow from RTL to GDS with scan stitching, a clock structure of
-its own in the slice and a repair stage on the routed database, the
-slice's sign-off (SIGNOFF PASS), the top's layout as far as slack,
-electrical, clocks, crossings, IR drop, equivalence, gate-level runs,
-coverage and power go, the four-state reset simulation, the scan shift
+its own in the slice and a repair stage on the routed database, SIGNOFF PASS of the slice's and the top's fifth layouts in separate
+runs, flat timing across both levels, the four-state reset simulation, the scan shift
 simulation, the layout checks, the size and buffer counts and the
 clock-tree measure, each with its negative test, and the hand-off views
 with their read-back (`make handoff`, `make handoff-check`, built from
@@ -90,6 +88,10 @@ Open:
 - Sign-off of both levels came from separate runs on the fifth layouts,
   not from one clean `make signoff` run. The slice's repair stage ran
   outside make (see below), so a rebuild reruns it.
+- The first top run's LVS and routing failures went away once the
+  report-only repair stage passed the routed database on unchanged. The
+  rewritten database's wires were not compared, so that cause is likely,
+  not shown (`runs/flamenco_fm_route5.rst`).
 - Clock skew: 129.1 ps in the slice and 108.6 ps at the top against the
   specification's 55 ps (`make clock-tree`). The slice's routed tree
   spreads register latencies from 289.0 to 418.1 ps where the placement
