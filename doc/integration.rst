@@ -15,14 +15,18 @@ places ``flamenco_fm`` from its abstract and streams it from the merged
 GDS. The slice views are handed over as well, so that the chip can time
 the top against the slice models and budget the slice ports.
 
-The block is not signed off. The figures below come from the third layout
-of each level, which are the final databases that the hand-off files were
-written from, and from the sign-off runs of those layouts (records
-``runs/fm_slice_signoff5.txt`` and ``runs/flamenco_fm_signoff3.txt``, run
-folders ``build/signoff/fm_slice`` and ``build/signoff/flamenco_fm``). The
-hand-off files and their read-back are recorded in ``runs/handoff.rst``.
-The SRAMs are the platform's fake SRAMs with a typical view only, so every
-power, IR-drop and SRAM path figure below is an estimate.
+Both levels have passed the sign-off command (SIGNOFF PASS), each in a
+run of its own on its fifth layout: the slice with 28 checks passed
+(record ``runs/fm_slice_signoff7.txt``) and the top with 29
+(``runs/flamenco_fm_signoff6.txt``). The two layouts were not built by one
+clean ``make signoff`` run, and release 1.0 is not cut (README). The
+figures below come from those two layouts, which are the final databases
+that the hand-off files were written from, and from their sign-off runs
+(run folders ``build/signoff/fm_slice`` and ``build/signoff/flamenco_fm``).
+The hand-off files and their read-back are recorded in
+``runs/handoff.rst``. The SRAMs are the platform's fake SRAMs with a
+typical view only, so every power, IR-drop and SRAM path figure below is
+an estimate.
 
 2. Outline
 ==========
@@ -42,7 +46,7 @@ Level           Outline (um)            Signal layers     Supply layers
 The top's abstract obstructs M1 to M9 over the whole die, so the chip
 routes nothing across the block. The slice abstract obstructs M1 to M6
 and reaches its own north edge. The four slices are placed as listed
-below (lower-left and upper-right corners, database of the third top
+below (lower-left and upper-right corners, database of the fifth top
 layout).
 
 ============ ============= ========================================
@@ -62,7 +66,7 @@ Instance     Orientation   Box (um)
 
 The signal pins of ``flamenco_fm`` are grouped by edge as below. Each pin
 is 0.024 um wide on a routing track. Positions run along the edge, from
-the south-west corner, as found in the final database of the third top
+the south-west corner, as found in the final database of the fifth top
 layout.
 
 ======= ====== =============================================== =================
@@ -83,8 +87,8 @@ North   -      none
 ======= ====== =============================================== =================
 
 The supplies ``VDD`` and ``VSS`` are pins on the M9 straps of the top's
-mesh, 34 straps of 2 um for each rail at a 12.5 um pitch, which the bumps
-of section 5 land on.
+mesh, 2 um straps at a 6.25 um pitch for each rail (67 pin shapes on
+``VDD`` and 68 on ``VSS``), which the bumps of section 5 land on.
 
 3.2 Slice
 ---------
@@ -92,7 +96,7 @@ of section 5 land on.
 Every slice signal pin is on M5 at the slice's south edge in its own
 frame, which faces the spine in every placement. The groups are listed
 below from west to east in the slice frame, from the final database of
-the third slice layout.
+the fifth slice layout.
 
 ================= ===== ============== =====================================
 Group             Pins  x (um)         Ports
@@ -145,36 +149,41 @@ because it obstructs every layer over the whole die (section 9).
 
 The top is fed from the chip's bumps, 16 um pads on M9, 50 um apart for
 each rail. Each bump lands on an M9 strap of its rail. The positions below
-are the bump centres of the third top layout, written from its floorplan
+are the bump centres of the fifth top layout, written from its floorplan
 by ``flow/flamenco_fm/bumps.py`` into the feed points of its sign-off run
-(``signoff/flamenco_fm.power.toml`` at that run), which take four points
-4 um apart along the strap under each pad. A new grid rewrites them.
+(``signoff/flamenco_fm.power.toml``), which take four points 4 um apart
+along the strap under each pad. Each rail's columns are placed so that a
+column stands within 8.1 um (``VDD``) and 6.0 um (``VSS``) of the middle
+of every slice. A new grid rewrites them.
 
 ====== ====== ================================ ================================
 Rail   Bumps  x (um)                           y (um)
 ====== ====== ================================ ================================
-VDD    54     13.33 + 50 k, k = 0 to 8         25 + 50 j, j = 0 to 5
-VSS    48     32.08 + 50 k, k = 0 to 7         50 + 50 j, j = 0 to 5
+VDD    48     41.455 + 50 k, k = 0 to 7        25 + 50 j, j = 0 to 5
+VSS    48     38.330 + 50 k, k = 0 to 7        50 + 50 j, j = 0 to 5
 ====== ====== ================================ ================================
 
-Inside the top, the M8 and M9 mesh (2 um straps at 12.5 um for each rail)
-feeds M7 straps over the slices, which join the slices' M6 pins, and M5
-and M6 straps with M1 and M2 rails in the top's logic regions.
+Inside the top, the M8 and M9 mesh (2 um straps every 6.25 um for each
+rail) feeds M7 straps, which run in ``VSS`` and ``VDD`` pairs at a
+10.864 um pitch with one pair over the middle of every slice, and which
+join the slices' M6 pins. M5 and M6 straps with M1 and M2 rails feed the
+top's logic regions.
 
 5.2 Current
 -----------
 
 The current of each rail follows from the power of the sustained workload
 at 0.70 V. The powers come from the sign-off ``power`` check of each
-level, with the SRAM powers of the specification, and are estimates.
+level, with the SRAM powers of the specification, and are estimates
+(``runs/workload.rst``).
 
 ============== =============== ================= ============================
 Level          Power (mW),     Current per rail  Run
                estimate        (estimate)
 ============== =============== ================= ============================
-Whole block    265.8           380 mA            sign-off of the third top
+Whole block    267.5           382 mA            sign-off of the fifth top
                                                  layout
-One slice      53.1            76 mA             sign-off of the third slice
+One slice      53.5            76 mA             sign-off of the fifth slice
                                                  layout
 ============== =============== ================= ============================
 
@@ -183,19 +192,21 @@ One slice      53.1            76 mA             sign-off of the third slice
 
 The specification allows 3% static drop per rail. The drops of the two
 levels add, so 1.0% is given to the inside of a slice and 2.0% to the top.
-The measured drops below are from the sign-off ``ir`` checks of the third
+The measured drops below are from the sign-off ``ir`` checks of the fifth
 layouts, static, at 0.70 V, with ideal supplies at the slice pins or at
-the bump feed points. They rest on the SRAM powers and are estimates.
+the bump feed points. The top's analysis draws each slice at its own
+run's power. They rest on the SRAM powers and are estimates.
 
 ====== ================ ================ ================= ===============
 Rail   Slice (limit 1%) Top (limit 2%)   Sum (limit 3%)    State
 ====== ================ ================ ================= ===============
-VDD    0.43% (3.0 mV)   2.91% (20.3 mV)  3.34%             open at the top
-VSS    0.54% (3.8 mV)   3.16% (22.1 mV)  3.70%             open at the top
+VDD    0.46% (3.3 mV)   1.59% (11.1 mV)  2.05%             met
+VSS    0.55% (3.8 mV)   1.49% (10.4 mV)  2.04%             met
 ====== ================ ================ ================= ===============
 
-The top's worst points lie over ``u_slice1`` (VDD) and ``u_slice3`` (VSS).
-The top's drop is listed in ``signoff/pending``.
+The top's worst points lie at the pin middles of ``u_slice0`` (``VDD``)
+and ``u_slice2`` (``VSS``), where the solver joins each slice to the grid;
+the breakdown by layer is in ``runs/flamenco_fm_ir.rst``.
 
 6. Clocks
 =========
@@ -218,21 +229,28 @@ that mean are given below. The top's come from its sign-off timing, and
 the slice's from its views, which were written without a clock driver.
 The top's tree leads each slice's ``clk`` pin by the slice's own latency,
 so that the slices' registers are clocked with the top's. Measured with
-the models, their mean arrival at SS is 508.7, 512.5, 500.8 and 558.2 ps
-for ``u_slice0`` to ``u_slice3`` (``u_slice3``'s pin arrives late).
+the models in the hand-off run, their mean arrival at SS is 496.4, 559.6,
+506.7 and 526.5 ps for ``u_slice0`` to ``u_slice3``, against the top's
+519.7 ps: ``u_slice1``'s branch ends 40 ps late, since the top's tree
+builder did not settle that branch (``runs/flamenco_fm_route5.rst``).
 
 ============================== ============ ============ ============
 Clock pin to mean register     SS (ps)      TT (ps)      FF (ps)
 ============================== ============ ============ ============
-``flamenco_fm``, ``clk``       507.8        379.1        306.1
-``flamenco_fm``, ``ring_clk``  130.2        95.4         76.5
-``fm_slice``, ``clk``          306.1        228.4        184.2
+``flamenco_fm``, ``clk``       519.7        387.5        312.3
+``flamenco_fm``, ``ring_clk``  137.0        100.6        80.5
+``fm_slice``, ``clk``          291.2        221.0        181.3
 ============================== ============ ============ ============
 
 An input of the fill stream, for example, must therefore settle within
-400 ps of the mean arrival, which is 907.8 ps after the ``clk`` edge at
-the pin at SS. The skew of the top's ``clk`` tree is 91.1 ps, and the
-worst clock pin slew 49.6 ps (sign-off of the third top layout).
+400 ps of the mean arrival, which is 919.7 ps after the ``clk`` edge at
+the pin at SS. The sign-off ``clocks`` check gives a worst clock pin slew
+of 40.8 ps at TT and a port register skew of 25.8 ps at the top. The
+project's own measure of the register clock tree at SS (``make
+clock-tree``) gives an insertion delay of 554.3 ps and a skew of 108.6 ps
+at the top, and 336.2 ps and 129.1 ps in the slice, against the
+specification's 555 ps, 370 ps and 55 ps: the skew is open at both
+levels (section 11).
 
 7. Resets
 =========
@@ -261,29 +279,34 @@ high every internal reset is held inactive.
 =======
 
 The top has eight chains, shifted at 100 MHz with ``scan_en`` and
-``scan_mode`` at 1. Each chain runs through a segment of top-level
-flip-flops and then through one chain of a slice, and leaves at its
-``scan_out`` pin. The table below is from the chain lists of the third
-layouts, which come with the hand-off (section 10).
+``scan_mode`` at 1. Chain ``k`` enters at ``scan_in[k]``, runs first
+through chain ``k mod 2`` of slice ``k / 2``, whose ``scan_in`` pin hangs
+on that port as in the RTL, then through a segment of top-level
+flip-flops, and leaves at ``scan_out[k]``. The table below is from the
+chain lists of the fifth layouts, which come with the hand-off (section
+10).
 
-======= =========== ============ ================= ============ ===============
-Chain   Top flops   Slice chain  Slice flops       Total        Lockup latches
-======= =========== ============ ================= ============ ===============
-0       1,813       u_slice0, 0  1,552             3,365        1
-1       1,451       u_slice0, 1  1,551             3,002        0
-2       1,103       u_slice1, 0  1,552             2,655        0
-3       1,102       u_slice1, 1  1,551             2,653        0
-4       1,500       u_slice2, 0  1,552             3,052        0
-5       1,500       u_slice2, 1  1,551             3,051        0
-6       1,151       u_slice3, 0  1,552             2,703        0
-7       1,151       u_slice3, 1  1,551             2,702        0
-======= =========== ============ ================= ============ ===============
+======= ============ ================= =========== ============ ===============
+Chain   Slice chain  Slice flops       Top flops   Total        Lockup latches
+======= ============ ================= =========== ============ ===============
+0       u_slice0, 0  1,552             1,808       3,360        2
+1       u_slice0, 1  1,551             1,446       2,997        0
+2       u_slice1, 0  1,552             1,098       2,650        0
+3       u_slice1, 1  1,551             1,097       2,648        0
+4       u_slice2, 0  1,552             1,508       3,060        0
+5       u_slice2, 1  1,551             1,507       3,058        0
+6       u_slice3, 0  1,552             1,154       2,706        0
+7       u_slice3, 1  1,551             1,153       2,704        0
+======= ============ ================= =========== ============ ===============
 
-Chain 0 starts with the 361 ``ring_clk`` flip-flops, followed by the
-``DLLx1`` lockup latch ``scan_lockup_0``, which is open while ``ring_clk``
-is low, and then the ``clk`` flip-flops. All other chains are on ``clk``
-alone. The longest chain takes 3,365 shift cycles, 33.7 us at 100 MHz.
-The order of every flip-flop is in the chain lists.
+In chain 0, the slice's chain is followed by the ``DLLx1`` lockup latch
+``scan_lockup_0``, which is open while ``clk`` is low, then by the 361
+``ring_clk`` flip-flops, the lockup latch ``scan_lockup_1``, which is open
+while ``ring_clk`` is low, and the ``clk`` flip-flops. All other chains
+are on ``clk`` alone. The longest chain takes 3,360 shift cycles, 33.6 us
+at 100 MHz. The order of every flip-flop is in the chain lists, and the
+project's shift simulation passed through all eight chains of the fifth
+top layout's netlist (README).
 
 9. Port budgets
 ===============
@@ -300,8 +323,7 @@ Ports         ``func`` (ps)      ``shift`` (ps)      Clock
 ``fill_*``    0 to 400           0 to 4,000          ``clk``
 ``res_*``     0 to 550           0 to 4,000          ``clk``
 ``ring_*``    0 to 4,000         0 to 4,000          ``ring_clk``
-``scan_*``    0 to 550           0 to 4,000          ``clk`` (``scan_in[0]``
-                                                     on ``ring_clk``)
+``scan_*``    0 to 550           0 to 4,000          ``clk``
 ============= ================== =================== =====================
 
 9.2 Slice
@@ -317,41 +339,43 @@ arrival at the slice pin after the mean register clock of that slice, and
 for outputs, the time that the top's path needs before the next mean clock
 and the hold that it needs after the mean (at most 0 is within the
 budget). Setup use is at SS and hold use at FF, over all four slices, as
-measured in the hand-off run (``runs/handoff.rst``).
+measured in the hand-off run of the fifth layouts (``runs/handoff.rst``).
 
 ============================ ====== ===== =========== ============ ========== ========
 Group                        Dir    Pins  Budget (ps) Latest (ps)  Hold (ps)  Within
 ============================ ====== ===== =========== ============ ========== ========
-Writes (``ld_``)             in     268   0 to 600    253.4        -15.9      no
-Writes (``ld_credit``)       out    1     0 to 600    248.7        -14.3      yes
-Requests (``req_``)          in     23    0 to 600    214.4        0.4        yes
-Request credits              out    2     0 to 600    243.2        12.1       no
-Returns (``ret_``)           out    55    0 to 600    112.4        36.2       no
-Reset (``rst_n``)            in     1     0 to 600    235.2        41.5       yes
-Scan inputs                  in     4     0 to 600    323.0        -10.7      no
-Scan outputs                 out    2     0 to 600    753.4        -123.4     no
+Writes (``ld_``)             in     268   0 to 600    278.5        -16.4      no
+Writes (``ld_credit``)       out    1     0 to 600    234.7        -15.3      yes
+Requests (``req_``)          in     23    0 to 600    265.5        -8.0       no
+Request credits              out    2     0 to 600    191.8        -5.2       yes
+Returns (``ret_``)           out    55    0 to 600    235.0        11.4       no
+Reset (``rst_n``)            in     1     0 to 600    249.1        41.4       yes
+Scan inputs                  in     4     0 to 600    758.5        32.1       no
+Scan outputs                 out    2     0 to 600    527.7        28.1       no
 ============================ ====== ===== =========== ============ ========== ========
 
 In ``shift`` every port has 0 to 4,000 ps. The top's use is the same as
-above, except that the reset is held by ``scan_mode`` and the scan
-outputs need 4,197.8 ps.
+above, except that the reset is held by ``scan_mode``, the scan inputs
+arrive at 4,221.4 ps and the scan outputs need 4,972.2 ps.
 
-The latest use stays within 600 ps everywhere except at the scan outputs.
-Each slice chain ends at the top's ``scan_out`` port with no top register
-between, so the slice's 600 ps and the top port's own 550 ps apply to one
-path. In ``func`` these ports are idle, and the path still meets setup
-by 25.2 ps in the top's timing.
+The latest use stays within 600 ps everywhere except at the scan inputs.
+Each slice chain starts at the top's ``scan_in`` port with no top register
+between (section 8), so the top port's own budget and the slice's 600 ps
+apply to one path, and the same holds in ``shift`` at both ends of the
+slice chains. In ``func`` these ports are idle, and the paths meet setup
+in the top's timing.
 
-The hold use misses the zero minimum by up to 15.9 ps on inputs and
-36.2 ps on outputs. The slices' registers are not clocked exactly at the
-top's mean: at SS their mean arrival is 508.7, 512.5, 500.8 and 558.2 ps
-for ``u_slice0`` to ``u_slice3`` against the top's 507.8 ps, and at FF
-``u_slice3``'s is 335.3 ps against 306.1 ps, so data from the top reaches
-``u_slice3`` before its mean. The paths meet hold in the top's timing with
-the slice models (0.8 ps at FF) and in flat timing (3.1 ps), because the
-slice's own input and clock-to-output paths are longer than a zero budget
-assumes. A slice implemented against these budgets alone would not be
-safe for hold, so the budgeting SDC must be read with the margins above.
+The hold use misses the zero minimum by up to 16.4 ps on inputs and
+28.1 ps on outputs. The slices' registers are not clocked exactly at the
+top's mean: at SS their mean arrival is 496.4, 559.6, 506.7 and 526.5 ps
+for ``u_slice0`` to ``u_slice3`` against the top's 519.7 ps, and at FF
+305.9, 343.5, 311.2 and 323.3 ps against 312.3 ps, so data from the top
+reaches ``u_slice1`` before its mean. The paths meet hold in the top's
+sign-off timing with the slice models (0.8 ps at FF) and in flat timing on
+the sign-off extractions (0.5 ps), because the slice's own input and
+clock-to-output paths are longer than a zero budget assumes. A slice
+implemented against these budgets alone would not be safe for hold, so
+the budgeting SDC must be read with the margins above.
 
 10. Hand-off files
 ==================
@@ -389,36 +413,44 @@ Each port budget then refers to the clock pin of one register, the one
 nearest the mean clock arrival at all three corners. The layouts are
 rebuilt with ``make final-LEVEL`` and ``make views-LEVEL``, and the
 sign-off runs with ``make signoff``. ``HANDOFF_FROM`` names a copy of
-the databases and views in place of ``build``, which is how the files of
-this revision were written (``runs/handoff.rst``).
+the databases and views in place of ``build``. The files of this
+revision were written with ``make handoff-files`` from the fifth layouts
+in ``build`` (``runs/handoff.rst``).
 
 11. Open points
 ===============
 
 The points below are open at hand-off.
 
-* The block is not signed off. The slice misses setup by 42.1 ps at SS on
-  11 endpoints of lane 14, and its clock slew (76.1 ps at TT against 60)
-  and the slew at the clock gates' test enables of both levels are over
-  their limits. The top's RTL comparison and its equivalence at the
-  slices' ``scan_in`` pins are open. Each has its row in
-  ``signoff/pending``.
-* The top's IR drop is 2.91% on VDD and 3.16% on VSS against its 2%, and
-  the sum of both levels exceeds 3% on both rails (section 5.3).
+* Both levels passed the sign-off command on their fifth layouts, each in
+  a run of its own. One clean ``make signoff`` run that builds both
+  levels and passes them is not made, and release 1.0 is not cut. The
+  slice's repair stage on the routed database ran outside make at 5
+  threads, where make runs it at 8 (README).
+* The register clock skew, by the project's own measure at SS, is 129.1
+  ps in the slice and 108.6 ps at the top against the specification's
+  55 ps. The top's insertion delay, 554.3 ps, is 0.7 ps under its 555 ps
+  limit. ``u_slice1``'s clock branch ends 40 ps after the top's mean
+  (section 6).
+* Hold at the top is thin: 0.8 ps at FF in sign-off and 0.5 ps in flat
+  timing on the sign-off extractions. On the flow's own extraction, which
+  the hand-off SPEF is, the top with the slice models misses hold by
+  1.3 ps on two endpoints at FF (``runs/handoff.rst``).
 * The SRAM cells in the GDS are empty, since the platform's fake SRAMs
   have an abstract and a typical timing view only. The chip must provide
   their layouts, and every figure that rests on them is an estimate.
-* The merged GDS holds every shape twice in 186 cells that both the top's
-  and the slice's stream contain (177 library cells and 9 via cells). The
+* The merged GDS holds every shape twice in 194 cells that both the top's
+  and the slice's stream contain (185 library cells and 9 via cells). The
   copies are identical, so the geometry is unchanged, but the file is
   larger than it needs to be.
 * The top abstract obstructs every layer over the whole die, the monitor
   keep-out included. A chip that places its monitor inside the block
   needs an abstract with the keep-out cut out.
-* The slice budgets are not kept at the scan outputs (753.4 ps against
-  600 ps in ``func``) and not in hold on four groups (section 9.2). The
-  top meets timing with the slice models and flat, but a slice built to
-  the budgets alone would not be safe for hold.
+* The slice budgets are not kept at the scan inputs (758.5 ps against
+  600 ps in ``func``, 4,221.4 against 4,000 in ``shift``), at the scan
+  outputs in ``shift`` (4,972.2 ps), and not in hold on four groups
+  (section 9.2). The top meets timing with the slice models and flat, but
+  a slice built to the budgets alone would not be safe for hold.
 * The budgeting SDC holds clocks, case analysis, drivers, loads and port
   delays only. The derates (5%, and 10% on the SRAMs) come from the
   slice's own SDC of the mode.
@@ -429,8 +461,7 @@ The points below are open at hand-off.
   analysis to time them.
 * The top is implemented against the slice views of its clock-tree stage,
   whose abstract is identical to the routed slice's and whose latency is
-  within 2.5 ps of it. Sign-off and the hand-off use the routed slice's
-  views.
-* Repair on the routed database (``make eco-LEVEL``) is scripted but not
-  part of ``make signoff``, because its detailed route did not converge on
-  the slice.
+  8 ps under it at each corner (283.1 against 291.2 ps at SS). Sign-off
+  and the hand-off use the routed slice's views.
+* The top's repair stage on the routed database only reports: it passes
+  the database on unchanged (README).

@@ -1,30 +1,31 @@
 .. ==========================================================================
-.. handoff.rst : hand-off views of the third layouts and their read-back
+.. handoff.rst : hand-off views of the fifth layouts and their read-back
 .. ==========================================================================
 
 ==================================
 Run record: hand-off views
 ==================================
 
-The hand-off files were written with ``make handoff-files`` and read back
-with ``make handoff-check`` and ``make handoff-check-bad``, at four
-sessions a time, from the final databases and views of the third slice
-layout and the third top layout, which the sign-off runs of
-``runs/fm_slice_signoff5.txt`` and ``runs/flamenco_fm_signoff3.txt``
-judged. The layouts in ``build`` were being rebuilt during this run, so
-the databases and views were first copied to
-``build/handoff_check/source`` and named with ``HANDOFF_FROM``. Their
-SHA-256 sums equal the inputs recorded in both sign-off reports (final
-databases, GDS, slice LEF and the three slice models). ``make handoff``
-itself was not run, since its prerequisites would have started the layout
-flow on the databases being rebuilt. The flat timing that the top is
-compared with is ``runs/flat_timing_signoff.txt``
-(``HANDOFF_FLAT=runs/flat_timing_signoff.txt``).
+The hand-off files were written with ``make handoff-files -j3`` and read
+back with ``make handoff-check -j3`` and ``make handoff-check-bad -j3``,
+on a clean checkout of commit ``3941379``, from the final databases and
+views of the fifth slice layout and the fifth top layout in ``build``,
+which the sign-off runs of ``runs/fm_slice_signoff7.txt`` and
+``runs/flamenco_fm_signoff6.txt`` judged (both SIGNOFF PASS). The top's
+views had last been written from its fourth layout, so they were written
+again first from the fifth layout's final database and SPEF, one corner a
+session (``flow/common/views.tcl`` with ``FLOW_CORNER`` SS, TT and FF).
+``make handoff`` itself was not run: its prerequisites would have rerun
+both levels' repair stage, whose script changed after the slice's stage
+was run (README), and so rebuilt the layouts. The flat timing that the top
+is compared with is the fifth layouts' run on the sign-off extractions
+(``HANDOFF_FLAT`` set to its summary, figures in
+``runs/flamenco_fm_route5.rst``).
 
 Build
 =====
 
-``make handoff-files`` took 4 min 6 s and wrote 21 files into
+``make handoff-files`` took about 6 min and wrote 21 files into
 ``build/handoff``, listed with their sums in ``MANIFEST.txt``. The
 netlists, parasitics, abstracts, models and GDS are copies. The other
 files are written as follows.
@@ -39,24 +40,22 @@ files are written as follows.
   ``flow/handoff/budget_use.tcl`` on the top's database with its own
   hand-off SDC.
 * The scan chain lists, traced in the final databases by
-  ``flow/handoff/scan_chains.py``. The lists that the stitching writes in
-  ``build/LEVEL/reports`` had already been rewritten by a newer placement
-  of each level, so they no longer described the final databases.
+  ``flow/handoff/scan_chains.py``.
 
 The reference registers chosen are listed below.
 
 ============= ======== ============ ===============================================
 Level         Mode     Clock        Reference register
 ============= ======== ============ ===============================================
-fm_slice      func     ``clk``      ``g_lane[4].u_lane.align_square_q[16]_reg``
-fm_slice      shift    ``clk``      ``u_seq.cur_row_q[4]_reg``
-flamenco_fm   func     ``clk``      ``u_xbar.waiting[88]_reg``
-flamenco_fm   shift    ``clk``      ``u_xbar.hold[12]_reg``
-flamenco_fm   both     ``ring_clk`` ``u_ring.stage_data[12]_reg``
+fm_slice      func     ``clk``      ``u_seq.cur_slot_q[2]_reg``
+fm_slice      shift    ``clk``      ``u_seq.tag_rd_ptr_q[0]_reg``
+flamenco_fm   func     ``clk``      ``ld_data[703]_reg``
+flamenco_fm   shift    ``clk``      ``u_engine0.u_queue.entry[29]_reg``
+flamenco_fm   both     ``ring_clk`` ``u_ring.stage_data[174]_reg``
 ============= ======== ============ ===============================================
 
-The top's SDC holds 1,208 commands (2.7 MB, since the crossing bounds name
-all 10,771 registers by clock) and the slice's 1,084.
+The top's SDC of each mode has 44,376 lines (2.7 MB, since the crossing
+bounds name all 10,771 registers by clock) and the slice's 1,100.
 
 The first versions measured the budgets in the session that reads the
 flow's SDC, and three of them ran for minutes without a result. ``gdb``
@@ -76,7 +75,7 @@ Read-back
 =========
 
 Each check reads the hand-off files in a fresh session. ``make
-handoff-check`` took 3 min 3 s and ended with ``HANDOFF CHECK PASS``. Its
+handoff-check`` took about 4 min and ended with ``HANDOFF CHECK PASS``. Its
 results are listed below.
 
 ================================ ================================================ ========
@@ -85,7 +84,7 @@ Check                            What is compared                               
 Abstracts, models, netlists      Both LEFs against the final databases (outline,  PASS
 (``check_views.py``)             class, pin names, directions, layers and
                                  shapes, obstructions); the top netlist linked
-                                 to the slice LEF (205,146 instances, as in the
+                                 to the slice LEF (202,389 instances, as in the
                                  database, 4 slices, no pin unconnected); both
                                  netlists' ports against the LEFs; the six
                                  Liberty models' pins against the LEFs; both
@@ -113,11 +112,16 @@ figures are listed below (ps, flow SPEF, SS for setup and FF for hold).
 =============== ====== ============= ============ ============ ============= =====================
 Level           Mode   Setup SS      Hold SS      Setup FF     Hold FF       Constraint checks
 =============== ====== ============= ============ ============ ============= =====================
-fm_slice        func   -42.1 (11)    +15.9        +288.6       +5.9          clean
-fm_slice        shift  +5575.2       +41.8        +5754.1      +15.3         5,858 unconstrained
-flamenco_fm     func   +25.2         +5.1         +231.1       +0.8          clean
-flamenco_fm     shift  +569.6        +9.9         +857.7       +3.3          4,850 unconstrained
+fm_slice        func   +9.5          +29.0        +297.4       +9.9          clean
+fm_slice        shift  +5671.1       +36.9        +5805.8      +4.2          5,858 unconstrained
+flamenco_fm     func   +45.8         +9.7         +269.8       -1.3 (2)      clean
+flamenco_fm     shift  +561.4        +11.1        +854.4       +0.3          4,850 unconstrained
 =============== ====== ============= ============ ============ ============= =====================
+
+The top's ``func`` hold at FF misses by 1.3 ps on two endpoints (1.4 ps in
+all) on the flow's extraction, with the flow's SDC and the hand-off SDC
+alike. The sign-off run, on its own extraction with the same slice
+models, gave +0.8 ps, and flat timing on the sign-off extractions +0.5 ps.
 
 The unconstrained endpoints in ``shift`` are the registers behind clock
 gates. OpenSTA passes no clock through a gate whose test enable is held at
@@ -140,47 +144,51 @@ and the model's arcs in place of the slice's first and last stages.
 ====== ================= ================= ================= ============ ========
 Mode   Check             Slice models      Flat timing       Difference   Allowed
 ====== ================= ================= ================= ============ ========
-func   setup at SS       +25.2             +23.6             +1.6         20
-func   hold at FF        +0.8              +3.1              -2.3         5
-shift  setup at SS       +569.6            +569.6            0.0          20
-shift  hold at FF        +3.3              +3.1              +0.2         5
+func   setup at SS       +45.8             +31.3             +14.5        20
+func   hold at FF        -1.3              +0.5              -1.8         5
+shift  setup at SS       +561.4            +561.4            0.0          20
+shift  hold at FF        +0.3              +0.5              -0.2         5
 ====== ================= ================= ================= ============ ========
 
-The worst ``func`` setup path with the models runs from ``u_slice1``'s last
-chain flop through its ``scan_out[0]`` to the top's ``scan_out`` port
-(+25.2 ps). The top's sign-off, with the same models on its own
-extraction, gave +25.8 ps and +1.1 ps.
+With the models, the worst ``func`` setup path across a slice boundary
+has 118.8 ps, and the worst hold path across one 24.5 ps. The flat setup
+figure over the top and the boundary, 31.3 ps, is a boundary path, which
+the models read 14.5 ps more optimistic; the worst flat path of all
+(+9.5 ps) lies inside a slice, where the models do not reach.
 
 Port budgets
 ============
 
 The top's use of the slice budgets in ``func`` is listed below, over all
-four slices (``build/handoff/work/budgets_func.txt``). The integration
+four slices (``build/handoff/work/budget_use_func.tsv``). The integration
 notes give the reading of each column.
 
 ============================ ====== ===== ============ ============ ========== ========
 Group                        Dir    Pins  Budget (ps)  Latest (ps)  Hold (ps)  Within
 ============================ ====== ===== ============ ============ ========== ========
-Writes                       in     268   0 to 600     253.4        -15.9      no
-Write credit                 out    1     0 to 600     248.7        -14.3      yes
-Requests                     in     23    0 to 600     214.4        0.4        yes
-Request credits              out    2     0 to 600     243.2        12.1       no
-Returns                      out    55    0 to 600     112.4        36.2       no
-Reset                        in     1     0 to 600     235.2        41.5       yes
-Scan inputs                  in     4     0 to 600     323.0        -10.7      no
-Scan outputs                 out    2     0 to 600     753.4        -123.4     no
+Writes                       in     268   0 to 600     278.5        -16.4      no
+Write credit                 out    1     0 to 600     234.7        -15.3      yes
+Requests                     in     23    0 to 600     265.5        -8.0       no
+Request credits              out    2     0 to 600     191.8        -5.2       yes
+Returns                      out    55    0 to 600     235.0        11.4       no
+Reset                        in     1     0 to 600     249.1        41.4       yes
+Scan inputs                  in     4     0 to 600     758.5        32.1       no
+Scan outputs                 out    2     0 to 600     527.7        28.1       no
 ============================ ====== ===== ============ ============ ========== ========
 
-The slices' registers are clocked at 508.7, 512.5, 500.8 and 558.2 ps at
-SS against the top's mean of 507.8 ps. ``u_slice3``'s pin arrives late, as
-the third top layout recorded, which gives most of the hold misses. The
-scan outputs feed the top's ``scan_out`` ports directly, so their path
-carries both the slice's and the top port's budget.
+The slices' registers are clocked at 496.4, 559.6, 506.7 and 526.5 ps at
+SS against the top's mean of 519.7 ps; ``u_slice1``'s branch ends late,
+as the fifth top layout recorded, which gives most of the hold misses.
+Each slice chain starts at a top ``scan_in`` port with no register
+between, so the scan inputs' path carries both the top port's and the
+slice's budget. The budgeting SDC read on the slice netlist alone timed
+clean: ``func`` setup +68.3 ps and hold +46.1 ps at SS, +314.4 and +19.3
+ps at FF.
 
 Negative tests
 ==============
 
-``make handoff-check-bad`` (1 min 11 s) breaks one input of each
+``make handoff-check-bad`` (56 s) breaks one input of each
 read-back and passes only when the check fails with the expected line.
 All five cases passed.
 
@@ -192,9 +200,9 @@ views     slice LEF without the pin ``ret_valid``      ``FAIL abstract fm_slice 
 timing    top ``func`` SDC that sources the budget     ``FAIL ... line 1: source is not a plain SDC
           helper                                       command``
 compare   flat summary 50 ps better at the top         ``FAIL func ss setup against flat timing: ...
-                                                       difference -48.4 ps, allowed 20``
+                                                       difference -35.5 ps, allowed 20``
 gds       merged GDS with the slice cell emptied       ``FAIL fm_slice instances: 0 instances of 0 cells,
-                                                       database 84082``
+                                                       database 82914``
 budget    ``func`` budgets without the output delays   ``FAIL 120 port delays missing in
                                                        fm_slice_budget_func.sdc``
 ========= ============================================ ==================================================
@@ -209,9 +217,9 @@ missing input``.
 Not checked
 ===========
 
-The copy of the databases stands in for ``build``. The rule ``make
-handoff`` with its layout prerequisites, and the read-back against
-``build/flat/summary.txt`` from ``make flat-timing``, were not run. The
-merged GDS holds 186 cells with every shape twice (identical copies, see
-the integration notes), which the GDS check reports as a note. The SRAM
-cells are empty in the GDS, so no check covers their layout.
+The rule ``make handoff`` with its layout prerequisites was not run (see
+above), nor the read-back against ``build/flat/summary.txt`` from ``make
+flat-timing``, whose summary of the same extractions was named instead.
+The merged GDS holds 194 cells with every shape twice (identical copies,
+see the integration notes), which the GDS check reports as a note. The
+SRAM cells are empty in the GDS, so no check covers their layout.

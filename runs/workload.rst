@@ -107,10 +107,37 @@ workload run, 212.4 mW of the macro figure. The SRAM views are typical
 only and the activity comes from a run without cell delays, so the power
 figures are estimates without glitch power.
 
+Fifth layouts
+=============
+
+The whole sign-off runs of the fifth layouts (``runs/fm_slice_signoff7.txt``
+on commit ``8cf4af0`` and ``runs/flamenco_fm_signoff6.txt`` on commit
+``b0a5c74``, run folders ``build/signoff/fm_slice`` and
+``build/signoff/flamenco_fm``) ran the same workload. Their reports give
+the same bench figures: ``bench_latency_slice0`` to
+``bench_latency_slice3`` of 18 cycles each, ``bench_latency_spread`` 0 and
+``bench_search_cycles`` 283. The power that follows from that activity on
+each level's fifth layout, at TT in ``func`` over the whole run of
+20,977.7 ns:
+
+============================ ============== ==============
+Power figure (mW)            ``fm_slice``   ``flamenco_fm``
+============================ ============== ==============
+Total                        53.53          267.48
+Macros (SRAMs; at the top,   44.17          250.86
+the slices too)
+Internal                     27.38          35.45
+Switching                    3.91           5.34
+Leakage                      1.24           1.37
+============================ ============== ==============
+
+At the top each slice counts with the slice run's 53.53 mW, 214.1 mW of
+the macro figure. The same run's static IR analysis draws this power
+(integration notes, section Power).
+
 Open points
 ===========
 
 The map load takes 8,705 of the run's 18,882 cycles, so the power figure
 averages loading and searching. The configuration sets no power window,
-so no figure for the search alone was produced. Static IR drop was not
-run with this power.
+so no figure for the search alone was produced.

@@ -79,9 +79,9 @@ its own in the slice and a repair stage on the routed database, SIGNOFF PASS of 
 runs, flat timing across both levels, the four-state reset simulation, the scan shift
 simulation, the layout checks, the size and buffer counts and the
 clock-tree measure, each with its negative test, and the hand-off views
-with their read-back (`make handoff`, `make handoff-check`, built from
-copies of the third layouts, `runs/handoff.rst`; integration notes in
-`doc/integration.rst`).
+with their read-back (`make handoff-files`, `make handoff-check`, built
+from the fifth layouts, `runs/handoff.rst`; integration notes in
+`doc/integration.rst`; workload and power in `runs/workload.rst`).
 
 Open:
 
@@ -112,15 +112,20 @@ Open:
   scan shift paths between neighbouring flip-flops.
 - Three slice mutants survive in the project's own bench of the slice
   (`runs/mutants.rst`); the sign-off command's mutants check passes.
-- CI takes about 28 minutes, over its 20-minute aim.
+- CI took 2,656 s (44 minutes) in its last run, over its 20-minute aim.
 - The top is implemented against the slice's clock-tree views; sign-off
   times it with the routed slice's views.
 - The cell count is 58% over the plan's estimate at synthesis, within the
   locked size limits (`doc/spec.rst`, section 11).
-- The hand-off views and integration notes were built from the third
-  layouts, and describe the top's earlier grid, bumps and scan order.
-- Release 1.0 is not cut. No clean `make signoff` run was made, and the
-  top does not pass every check. `signoff run --release` was not run.
+- The hand-off views were written by `make handoff-files` from the fifth
+  layouts as they stand; `make handoff` itself, which first makes the
+  layouts, was not run on them. On the flow's extraction, which the
+  hand-off SPEF is, the top with the slice models misses hold by 1.3 ps
+  on two endpoints at FF, where sign-off gives +0.8 ps
+  (`runs/handoff.rst`).
+- Release 1.0 is not cut. No clean `make signoff` run has finished, and
+  the project's own clock measure fails at both levels. `signoff run
+  --release` was not run.
 
 ## Tools
 
