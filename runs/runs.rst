@@ -37,7 +37,7 @@ The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
 ``fm_slice_route4.rst``, ``flamenco_fm_route4.rst``,
 ``fm_slice_route5.rst`` and ``flamenco_fm_route5.rst``. Records of
 single classes of work are ``flamenco_fm_ir.rst`` (top IR drop, a probe
-on the third layout), ``size.rst``, ``mutants.rst``, ``workload.rst`` and
-``handoff.rst``. The
+on the third layout), ``size.rst``, ``mutants.rst``, ``workload.rst``,
+``clock_skew.rst`` and ``handoff.rst``. The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.
