@@ -86,8 +86,10 @@ from the fifth layouts, `runs/handoff.rst`; integration notes in
 Open:
 
 - Sign-off of both levels came from separate runs on the fifth layouts,
-  not from one clean `make signoff` run. The slice's repair stage ran
-  outside make (see below), so a rebuild reruns it.
+  not from one clean `make signoff` run. A build by make from an empty
+  folder at commit `3941379` gave the fifth slice layout byte for byte and
+  its SIGNOFF PASS (28 passed, `runs/clean_run.rst`); the top of that
+  build had not finished sign-off when this README was written.
 - The first top run's LVS and routing failures went away once the
   report-only repair stage passed the routed database on unchanged. The
   rewritten database's wires were not compared, so that cause is likely,
@@ -102,9 +104,8 @@ Open:
   every signal net again (about three hours). The detailed router of this
   release broke its connectivity check when only the changed nets were
   routed again (`runs/fm_slice_route5.rst`).
-- The slice's repair stage was run outside make at 5 threads and
-  installed under the stamp of its commit. A rebuild at the flow's 8
-  threads may route differently.
+- The slice's repair stage was run outside make at 5 threads for the
+  fifth layout; make's run of it at 8 threads gave the same database.
 - Two slice nets (`scan_en` tree, 368 ps, and one data net, 340 ps) are
   over 320 ps in the flow's own slew estimate, which is more pessimistic
   than sign-off's `electrical`, which passes.
