@@ -197,6 +197,9 @@ build/%/stamps/5_3_eco: build/%/5_route.odb FORCE
 build/%/5_3_eco.odb: build/%/stamps/5_3_eco $(LIBS_FF)
 	@$(call run,build/$*/logs/5_3_eco.log,\
 	    $(stage_env) $(corners_env) FLOW_INPUT=build/$*/5_route.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco.tcl)
+	@# The report-only mode copies its input, date included: date the
+	@# result now, or make takes it as older than its stamp every time
+	@touch $@
 	@grep -E "^(worst slack|eco:)|DRT-0199" build/$*/logs/5_3_eco.log | tail -6
 
 build/%/stamps/6_final: build/%/5_3_eco.odb FORCE
