@@ -22,8 +22,11 @@ run, on a final database that the report-only repair stage had written
 again after extraction, failed LVS and routing (`runs/flamenco_fm_signoff5.txt`).
 Both levels give SIGNOFF PASS in these runs. The design is not yet
 signed off as the specification defines it, which needs one clean `make
-signoff` run with the project's own scripts passing, and the project's
-clock measure still fails on skew. Release 1.0 is not cut.
+signoff` run with the project's own scripts passing. A build by make from
+an empty folder at commit `3941379` reproduced the slice and its SIGNOFF
+PASS, but its top layout came out different and fails sign-off on hold
+by 4.0 ps (`runs/clean_run.rst`), and the project's clock measure still
+fails on skew. Release 1.0 is not cut.
 
 **RTL freeze.** The RTL is frozen at commit `2895e9a`. With packed arrays
 for the engines' query counters and queue entries (its last change), the
@@ -88,8 +91,12 @@ Open:
 - Sign-off of both levels came from separate runs on the fifth layouts,
   not from one clean `make signoff` run. A build by make from an empty
   folder at commit `3941379` gave the fifth slice layout byte for byte and
-  its SIGNOFF PASS (28 passed, `runs/clean_run.rst`); the top of that
-  build had not finished sign-off when this README was written.
+  its SIGNOFF PASS (28 passed). Its top parts from the fifth top layout at
+  global placement, for an input not found, and fails sign-off on hold:
+  -4.0 ps at FF on 27 endpoints, the write data pins of one engine memory
+  whose clock branch ends 27.9 ps late (`runs/clean_run.rst`). The top's
+  repair stage, which only reports, would need to route the changed nets
+  alone to mend it.
 - The first top run's LVS and routing failures went away once the
   report-only repair stage passed the routed database on unchanged. The
   rewritten database's wires were not compared, so that cause is likely,
@@ -124,9 +131,9 @@ Open:
   hand-off SPEF is, the top with the slice models misses hold by 1.3 ps
   on two endpoints at FF, where sign-off gives +0.8 ps
   (`runs/handoff.rst`).
-- Release 1.0 is not cut. No clean `make signoff` run has finished, and
-  the project's own clock measure fails at both levels. `signoff run
-  --release` was not run.
+- Release 1.0 is not cut. The build from an empty folder fails at the
+  top, and the project's own clock measure fails at both levels.
+  `signoff run --release` was not run.
 
 ## Tools
 
