@@ -142,3 +142,30 @@ estimated wires; the routed wires took the rest. The repair stage on the
 routed database would mend them with delay cells, but at the top it only
 reports, since a change there routes every signal net again (about three
 hours). Routing only the changed nets again is the next step for it.
+
+Own checks
+==========
+
+Beside the top's sign-off run, ``make -k`` ran the project's own checks on
+this build, with the layout files taken as made (``make -o``):
+
+================================ ===========================================================
+Check                            Result
+================================ ===========================================================
+Layout checks, both levels       ``FLOORPLAN PASS`` at both; SLVT 13.1% (slice) and 6.7%
+                                 (top); channels 5.832 um; all chains complete
+Negative layout cases            ``BAD INPUTS PASS``
+Scan shift, both levels          ``SCAN PASS`` at both (2 slice chains, 8 top chains)
+Broken-chain cases               both fail as meant
+Four-state reset simulation      ``fourstate: PASS``, 1,822 ``clk`` and 200 ``ring_clk``
+                                 cycles, 0 errors; both negative cases caught
+Clock tree measure               ``clock tree: FAIL`` at both levels: slice skew 129.1 ps,
+                                 insertion 336.2 ps; top skew 97.6 ps (488.7 to 586.3 ps),
+                                 insertion 549.1 ps; limits 55, 370 and 555 ps
+Clock measure negative cases     both caught (limits, missing SPEF)
+================================ ===========================================================
+
+Flat timing (``make flat-timing``) and the hand-off read-back on this
+build were not run: they read the top's sign-off extraction, which came
+too late for them in this session. The hand-off files of this build were
+not written.
