@@ -63,9 +63,13 @@ Third      Trunk of 7 buffers from the ``clk`` port, register     94.1      541.
 Fourth     Three rebuild rounds, delay buffers beside a branch    93.9      548.1
            that stays early; ``u_slice1`` 47.7 ps late
 Fifth      Six rounds of the branch step, new grid                108.6     554.3
+Empty-      As the fifth, from a new global placement; slice pins  97.6      549.1
+folder     within 10.5 ps, one engine memory 27.9 ps late
+build
 ========== ====================================================== ========= ==========
 
-Best figure: 93.9 ps (fourth layout). At the top a slice counts as its
+Best figure: 93.9 ps (fourth layout); the build from an empty folder
+(``runs/clean_run.rst``) gave 97.6 ps, but fails sign-off on hold. At the top a slice counts as its
 pin's arrival plus its own latency. In both the fourth and the fifth
 layout the latest registers are those of ``u_slice1``, whose branch ended
 late (54.5 ps over its target after the sixth round of the fifth layout,

@@ -105,8 +105,9 @@ Open:
   specification's 55 ps (`make clock-tree`). The slice's routed tree
   spreads register latencies from 289.0 to 418.1 ps where the placement
   estimate gave 27 ps. At the top, the branch step's rounds do not settle
-  (`u_slice1` ends 54.5 ps late after six rounds). Keeping the best build
-  of each branch is the next change there.
+  (`u_slice1` ends 54.5 ps late after six rounds; in the build from an
+  empty folder the slices land within 10.5 ps and the skew is 97.6 ps).
+  Keeping the best build of each branch is the next change there.
 - The repair stage at the top only reports, since a change there routes
   every signal net again (about three hours). The detailed router of this
   release broke its connectivity check when only the changed nets were
