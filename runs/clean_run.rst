@@ -104,12 +104,10 @@ Sign-off of the top
     FAIL  slack        34 of 36 items passed, 442 s
             fail hold/func/FF: -0.003952 ns (at least 0), tw_data[207]_reg/QN to u_engine1.g_tree[1].u_leaf.u_ram/wd_in[15]; 27 of 23614 endpoints miss, by 0.05413 ns in all
 
-Every other check that had reported when this record was written
-passed: lock, size, placement, design, structure, bench, grid, equiv,
-crossings, macros, coverage, parasitics, electrical, corners, gatesim,
-power, mutants, routing, ir, exceptions, clocks, constrained, sdc, lvs
-and rtl. DRC was still running, so the run's verdict line is not in this
-record; with slack failing it cannot be SIGNOFF PASS.
+Every other check passed, DRC too (3,894 s, the long pole). The
+run's verdict line (``runs/flamenco_fm_signoff7.txt``)::
+
+    SIGNOFF FAIL flamenco_fm (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 The worst paths end at the write data pins of one engine memory,
 ``u_engine1.g_tree[1].u_leaf.u_ram``. Its clock pin is 27.9 ps after its

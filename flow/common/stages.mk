@@ -190,13 +190,17 @@ build/%/5_route.odb: build/%/stamps/5_2_route
 # ----------------------------------------------------------------------------
 # Last repairs on the routed database, against its extracted parasitics.
 # The final stage takes its result.
+# A level may name its own script in ECO_SCRIPT_LEVEL (the top: threshold
+# swaps, no routing); the default repairs and routes again.
+eco_script = $(or $(ECO_SCRIPT_$*),flow/common/eco.tcl)
+
 build/%/stamps/5_3_eco: build/%/5_route.odb FORCE
-	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) $(BLOCK_VIEWS_FF_$*) flow/common/eco.tcl flow/common/open.tcl flow/$*/func.sdc \
+	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) $(BLOCK_VIEWS_FF_$*) $(eco_script) flow/common/open.tcl flow/$*/func.sdc \
 	    --settings "flow/$*/settings.tcl:Repair on the routed database" $(TOOL_VERSIONS)
 
 build/%/5_3_eco.odb: build/%/stamps/5_3_eco $(LIBS_FF)
 	@$(call run,build/$*/logs/5_3_eco.log,\
-	    $(stage_env) $(corners_env) FLOW_INPUT=build/$*/5_route.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco.tcl)
+	    $(stage_env) $(corners_env) FLOW_INPUT=build/$*/5_route.odb FLOW_OUTPUT=$@ $(OPENROAD) $(eco_script))
 	@# The report-only mode copies its input, date included: date the
 	@# result now, or make takes it as older than its stamp every time
 	@touch $@

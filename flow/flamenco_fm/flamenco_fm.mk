@@ -20,6 +20,9 @@ BLOCK_VIEWS_FF_flamenco_fm := $(SLICE_VIEWS)/fm_slice_ff.lib
 BLOCK_CHAINS_flamenco_fm   := build/fm_slice/reports/scan_chains.txt
 BLOCK_GDS_flamenco_fm      := build/fm_slice/6_final.gds
 
+# Last hold misses are repaired by threshold swaps, which need no routing
+ECO_SCRIPT_flamenco_fm     := flow/common/eco_swap.tcl
+
 build/fm_slice/reports/scan_chains.txt: build/fm_slice/3_place.odb
 $(SLICE_VIEWS)/fm_slice_ss.latency: $(SLICE_VIEWS)/fm_slice_ss.lib
 

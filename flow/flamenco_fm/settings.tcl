@@ -266,9 +266,12 @@ set eco_skew_delay_ps    25
 # Data loads over this slew at SS get a stronger driver
 set eco_slew_ps          300
 
-# The stage only reports at the top. Any change there routes every signal
-# net again, which takes about three hours at the top.
+# The top repairs its last hold misses by threshold swaps alone
+# (eco_swap.tcl, set in the level's makefile), since a change that
+# needs routing would route every signal net again, about three hours
+# here. Each round gives every endpoint under the hold margin one swap.
 set eco_repair           0
+set eco_swap_rounds      4
 
 # ----------------------------------------------------------------------------
 # Final
