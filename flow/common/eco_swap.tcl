@@ -119,6 +119,7 @@ proc path_cells {path} {
 # first cell along its path that can take one. A swap that breaks a margin
 # is undone.
 set swaps 0
+set swapped {}
 set refused {}
 for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
@@ -145,6 +146,7 @@ for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
                 dict set refused $name 1
                 continue
             }
+            dict set swapped $name $twin
             puts "eco: round $round [get_full_name $inst] $master to $twin"
             incr swaps
             incr done
@@ -163,4 +165,31 @@ report_tns
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
 
 check_placement
-write_db $::env(FLOW_OUTPUT)
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+# extract_parasitics drops the routed wires' patches from the database, and
+# a database written after it loses them (the sign-off command then finds
+# wires missing from the GDS and spacing and area misses). The swaps are
+# therefore made again on a fresh copy of the input, which this session
+# has not extracted, and that copy is the result.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(FLOW_INPUT)
+set fresh_block [[$fresh getChip] getBlock]
+set swap_file [open $::env(FLOW_REPORTS)/5_3_eco_swaps.txt w]
+dict for {name master} $swapped {
+    set inst [$fresh_block findInst $name]
+    set twin [$fresh findMaster $master]
+    if {$inst eq "NULL" || $twin eq "NULL"} {
+        error "eco: $name or $master is not in the input database"
+    }
+    $inst swapMaster $twin
+    if {[[$inst getMaster] getName] ne $master} {
+        error "eco: $name did not take $master"
+    }
+    puts $swap_file "$name $master"
+}
+close $swap_file
+puts "eco: [dict size $swapped] swaps written to a fresh copy of the input"
+odb::write_db $fresh $::env(FLOW_OUTPUT)
