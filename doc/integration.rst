@@ -15,16 +15,18 @@ places ``flamenco_fm`` from its abstract and streams it from the merged
 GDS. The slice views are handed over as well, so that the chip can time
 the top against the slice models and budget the slice ports.
 
-Both levels have passed the sign-off command (SIGNOFF PASS), each in a
-run of its own on its fifth layout: the slice with 28 checks passed
-(record ``runs/fm_slice_signoff7.txt``) and the top with 29
-(``runs/flamenco_fm_signoff6.txt``). The two layouts were not built by one
-clean ``make signoff`` run, and release 1.0 is not cut (README). The
-figures below come from those two layouts, which are the final databases
-that the hand-off files were written from, and from their sign-off runs
-(run folders ``build/signoff/fm_slice`` and ``build/signoff/flamenco_fm``).
-The hand-off files and their read-back are recorded in
-``runs/handoff.rst``. The SRAMs are the platform's fake SRAMs with a
+These notes describe release 1.0. Both levels passed the sign-off
+command (SIGNOFF PASS) in one ``make signoff`` run on a clean checkout of
+commit ``aa03a09``: the slice with 28 checks passed (record
+``runs/fm_slice_signoff9.txt``) and the top with 29
+(``runs/flamenco_fm_signoff9.txt``), on the layouts of the build from an
+empty folder with the top's threshold swaps (``runs/release.rst``). The
+project's flat timing across both levels and its clock skew measure fail
+in that run (section 11). The figures below come from those layouts,
+which are the final databases that the hand-off files were written from,
+and from that run (run folders ``build/signoff/fm_slice`` and
+``build/signoff/flamenco_fm``). The hand-off files and their read-back are
+recorded in ``runs/handoff.rst``, section Release build. The SRAMs are the platform's fake SRAMs with a
 typical view only, so every power, IR-drop and SRAM path figure below is
 an estimate.
 
@@ -46,8 +48,8 @@ Level           Outline (um)            Signal layers     Supply layers
 The top's abstract obstructs M1 to M9 over the whole die, so the chip
 routes nothing across the block. The slice abstract obstructs M1 to M6
 and reaches its own north edge. The four slices are placed as listed
-below (lower-left and upper-right corners, database of the fifth top
-layout).
+below (lower-left and upper-right corners, final database of the
+release build, whose floorplan is the fifth top layout's).
 
 ============ ============= ========================================
 Instance     Orientation   Box (um)
@@ -66,8 +68,8 @@ Instance     Orientation   Box (um)
 
 The signal pins of ``flamenco_fm`` are grouped by edge as below. Each pin
 is 0.024 um wide on a routing track. Positions run along the edge, from
-the south-west corner, as found in the final database of the fifth top
-layout.
+the south-west corner, as found in the final database of the release
+build.
 
 ======= ====== =============================================== =================
 Edge    Layer  Ports, in order along the edge                  Span (um)
@@ -96,7 +98,7 @@ mesh, 2 um straps at a 6.25 um pitch for each rail (67 pin shapes on
 Every slice signal pin is on M5 at the slice's south edge in its own
 frame, which faces the spine in every placement. The groups are listed
 below from west to east in the slice frame, from the final database of
-the fifth slice layout.
+the release build (the fifth slice layout, byte for byte).
 
 ================= ===== ============== =====================================
 Group             Pins  x (um)         Ports
@@ -149,7 +151,7 @@ because it obstructs every layer over the whole die (section 9).
 
 The top is fed from the chip's bumps, 16 um pads on M9, 50 um apart for
 each rail. Each bump lands on an M9 strap of its rail. The positions below
-are the bump centres of the fifth top layout, written from its floorplan
+are the bump centres of the release build, written from its floorplan
 by ``flow/flamenco_fm/bumps.py`` into the feed points of its sign-off run
 (``signoff/flamenco_fm.power.toml``), which take four points 4 um apart
 along the strap under each pad. Each rail's columns are placed so that a
@@ -181,10 +183,10 @@ level, with the SRAM powers of the specification, and are estimates
 Level          Power (mW),     Current per rail  Run
                estimate        (estimate)
 ============== =============== ================= ============================
-Whole block    267.5           382 mA            sign-off of the fifth top
-                                                 layout
-One slice      53.5            76 mA             sign-off of the fifth slice
-                                                 layout
+Whole block    267.5           382 mA            sign-off of the release
+                                                 build
+One slice      53.5            76 mA             sign-off of the release
+                                                 build
 ============== =============== ================= ============================
 
 5.3 IR drop
@@ -192,8 +194,8 @@ One slice      53.5            76 mA             sign-off of the fifth slice
 
 The specification allows 3% static drop per rail. The drops of the two
 levels add, so 1.0% is given to the inside of a slice and 2.0% to the top.
-The measured drops below are from the sign-off ``ir`` checks of the fifth
-layouts, static, at 0.70 V, with ideal supplies at the slice pins or at
+The measured drops below are from the sign-off ``ir`` checks of the
+release run, static, at 0.70 V, with ideal supplies at the slice pins or at
 the bump feed points. The top's analysis draws each slice at its own
 run's power. They rest on the SRAM powers and are estimates.
 
@@ -225,29 +227,29 @@ Port         Period                Uncertainty             Mode
 
 Every port budget counts from the mean clock arrival at the level's
 registers, not from the clock pin. The latencies from each clock pin to
-that mean are given below. The top's come from its sign-off timing, and
-the slice's from its views, which were written without a clock driver.
-The top's tree leads each slice's ``clk`` pin by the slice's own latency,
-so that the slices' registers are clocked with the top's. Measured with
-the models in the hand-off run, their mean arrival at SS is 496.4, 559.6,
-506.7 and 526.5 ps for ``u_slice0`` to ``u_slice3``, against the top's
-519.7 ps: ``u_slice1``'s branch ends 40 ps late, since the top's tree
-builder did not settle that branch (``runs/flamenco_fm_route5.rst``).
+that mean are given below. The top's come from the hand-off files of the
+release build, timed with the slice models
+(``flow/handoff/pin_latency.tcl``), and the slice's from its views, which
+were written without a clock driver. The top's tree leads each slice's
+``clk`` pin by the slice's own latency, so that the slices' registers are
+clocked with the top's. Measured with the models in the hand-off run,
+their mean arrival at SS is 505.4, 521.5, 521.2 and 525.2 ps for
+``u_slice0`` to ``u_slice3``, against the top's 514.6 ps.
 
 ============================== ============ ============ ============
 Clock pin to mean register     SS (ps)      TT (ps)      FF (ps)
 ============================== ============ ============ ============
-``flamenco_fm``, ``clk``       519.7        387.5        312.3
-``flamenco_fm``, ``ring_clk``  137.0        100.6        80.5
+``flamenco_fm``, ``clk``       514.6        384.2        310.2
+``flamenco_fm``, ``ring_clk``  131.2        96.3         77.3
 ``fm_slice``, ``clk``          291.2        221.0        181.3
 ============================== ============ ============ ============
 
 An input of the fill stream, for example, must therefore settle within
-400 ps of the mean arrival, which is 919.7 ps after the ``clk`` edge at
+400 ps of the mean arrival, which is 914.6 ps after the ``clk`` edge at
 the pin at SS. The sign-off ``clocks`` check gives a worst clock pin slew
-of 40.8 ps at TT and a port register skew of 25.8 ps at the top. The
+of 40.0 ps at TT and a port register skew of 28.3 ps at the top. The
 project's own measure of the register clock tree at SS (``make
-clock-tree``) gives an insertion delay of 554.3 ps and a skew of 108.6 ps
+clock-tree``) gives an insertion delay of 549.1 ps and a skew of 97.6 ps
 at the top, and 336.2 ps and 129.1 ps in the slice, against the
 specification's 555 ps, 370 ps and 55 ps: the skew is open at both
 levels (section 11).
@@ -283,30 +285,30 @@ The top has eight chains, shifted at 100 MHz with ``scan_en`` and
 through chain ``k mod 2`` of slice ``k / 2``, whose ``scan_in`` pin hangs
 on that port as in the RTL, then through a segment of top-level
 flip-flops, and leaves at ``scan_out[k]``. The table below is from the
-chain lists of the fifth layouts, which come with the hand-off (section
+chain lists of the release build, which come with the hand-off (section
 10).
 
 ======= ============ ================= =========== ============ ===============
 Chain   Slice chain  Slice flops       Top flops   Total        Lockup latches
 ======= ============ ================= =========== ============ ===============
-0       u_slice0, 0  1,552             1,808       3,360        2
-1       u_slice0, 1  1,551             1,446       2,997        0
-2       u_slice1, 0  1,552             1,098       2,650        0
-3       u_slice1, 1  1,551             1,097       2,648        0
+0       u_slice0, 0  1,552             1,802       3,354        2
+1       u_slice0, 1  1,551             1,440       2,991        0
+2       u_slice1, 0  1,552             1,101       2,653        0
+3       u_slice1, 1  1,551             1,101       2,652        0
 4       u_slice2, 0  1,552             1,508       3,060        0
 5       u_slice2, 1  1,551             1,507       3,058        0
-6       u_slice3, 0  1,552             1,154       2,706        0
-7       u_slice3, 1  1,551             1,153       2,704        0
+6       u_slice3, 0  1,552             1,156       2,708        0
+7       u_slice3, 1  1,551             1,156       2,707        0
 ======= ============ ================= =========== ============ ===============
 
 In chain 0, the slice's chain is followed by the ``DLLx1`` lockup latch
 ``scan_lockup_0``, which is open while ``clk`` is low, then by the 361
 ``ring_clk`` flip-flops, the lockup latch ``scan_lockup_1``, which is open
 while ``ring_clk`` is low, and the ``clk`` flip-flops. All other chains
-are on ``clk`` alone. The longest chain takes 3,360 shift cycles, 33.6 us
+are on ``clk`` alone. The longest chain takes 3,354 shift cycles, 33.5 us
 at 100 MHz. The order of every flip-flop is in the chain lists, and the
-project's shift simulation passed through all eight chains of the fifth
-top layout's netlist (README).
+project's shift simulation passed through all eight chains of the release
+build's top netlist (``runs/release.rst``).
 
 9. Port budgets
 ===============
@@ -339,41 +341,41 @@ arrival at the slice pin after the mean register clock of that slice, and
 for outputs, the time that the top's path needs before the next mean clock
 and the hold that it needs after the mean (at most 0 is within the
 budget). Setup use is at SS and hold use at FF, over all four slices, as
-measured in the hand-off run of the fifth layouts (``runs/handoff.rst``).
+measured in the hand-off run of the release build (``runs/handoff.rst``).
 
 ============================ ====== ===== =========== ============ ========== ========
 Group                        Dir    Pins  Budget (ps) Latest (ps)  Hold (ps)  Within
 ============================ ====== ===== =========== ============ ========== ========
-Writes (``ld_``)             in     268   0 to 600    278.5        -16.4      no
-Writes (``ld_credit``)       out    1     0 to 600    234.7        -15.3      yes
-Requests (``req_``)          in     23    0 to 600    265.5        -8.0       no
-Request credits              out    2     0 to 600    191.8        -5.2       yes
-Returns (``ret_``)           out    55    0 to 600    235.0        11.4       no
-Reset (``rst_n``)            in     1     0 to 600    249.1        41.4       yes
-Scan inputs                  in     4     0 to 600    758.5        32.1       no
-Scan outputs                 out    2     0 to 600    527.7        28.1       no
+Writes (``ld_``)             in     268   0 to 600    264.1        2.0        yes
+Writes (``ld_credit``)       out    1     0 to 600    207.3        -30.6      yes
+Requests (``req_``)          in     23    0 to 600    247.6        6.1        yes
+Request credits              out    2     0 to 600    202.6        -8.3       yes
+Returns (``ret_``)           out    55    0 to 600    166.5        19.2       no
+Reset (``rst_n``)            in     1     0 to 600    238.3        44.0       yes
+Scan inputs                  in     4     0 to 600    765.3        20.0       no
+Scan outputs                 out    2     0 to 600    528.6        16.1       no
 ============================ ====== ===== =========== ============ ========== ========
 
 In ``shift`` every port has 0 to 4,000 ps. The top's use is the same as
 above, except that the reset is held by ``scan_mode``, the scan inputs
-arrive at 4,221.4 ps and the scan outputs need 4,972.2 ps.
+arrive at 4,219.9 ps and the scan outputs need 4,973.1 ps.
 
 The latest use stays within 600 ps everywhere except at the scan inputs.
 Each slice chain starts at the top's ``scan_in`` port with no top register
 between (section 8), so the top port's own budget and the slice's 600 ps
 apply to one path, and the same holds in ``shift`` at both ends of the
-slice chains. In ``func`` these ports are idle, and the paths meet setup
-in the top's timing.
+slice chains. In ``func`` these ports are idle; the paths meet setup in
+the top's timing with the slice models, but one of them misses by 6.6 ps
+in flat timing (section 11).
 
-The hold use misses the zero minimum by up to 16.4 ps on inputs and
-28.1 ps on outputs. The slices' registers are not clocked exactly at the
-top's mean: at SS their mean arrival is 496.4, 559.6, 506.7 and 526.5 ps
-for ``u_slice0`` to ``u_slice3`` against the top's 519.7 ps, and at FF
-305.9, 343.5, 311.2 and 323.3 ps against 312.3 ps, so data from the top
-reaches ``u_slice1`` before its mean. The paths meet hold in the top's
-sign-off timing with the slice models (0.8 ps at FF) and in flat timing on
-the sign-off extractions (0.5 ps), because the slice's own input and
-clock-to-output paths are longer than a zero budget assumes. A slice
+The hold use is within its budget on every input. On the outputs, the
+returns need 19.2 ps of hold after the mean and the scan outputs 16.1 ps,
+where the budget allows none. The slices' registers are not clocked
+exactly at the top's mean: at SS their mean arrival is 505.4, 521.5,
+521.2 and 525.2 ps for ``u_slice0`` to ``u_slice3``, and at FF 311.8,
+321.2, 317.9 and 322.2 ps. The return paths meet hold in the top's
+sign-off timing with the slice models, but flat timing on the sign-off
+extractions misses by 4.3 ps on 26 of them (section 11). A slice
 implemented against these budgets alone would not be safe for hold, so
 the budgeting SDC must be read with the margins above.
 
@@ -413,44 +415,48 @@ Each port budget then refers to the clock pin of one register, the one
 nearest the mean clock arrival at all three corners. The layouts are
 rebuilt with ``make final-LEVEL`` and ``make views-LEVEL``, and the
 sign-off runs with ``make signoff``. ``HANDOFF_FROM`` names a copy of
-the databases and views in place of ``build``. The files of this
-revision were written with ``make handoff-files`` from the fifth layouts
-in ``build`` (``runs/handoff.rst``).
+the databases and views in place of ``build``. The files of release 1.0
+were written by ``make handoff`` from the release build
+(``runs/handoff.rst``, section Release build).
 
 11. Open points
 ===============
 
-The points below are open at hand-off.
+The points below are open at hand-off of release 1.0.
 
-* Both levels passed the sign-off command on their fifth layouts, each in
-  a run of its own. One clean ``make signoff`` run that builds both
-  levels and passes them is not made, and release 1.0 is not cut. The
-  slice's repair stage on the routed database ran outside make at 5
-  threads, where make runs it at 8 (README).
+* Flat timing of both levels on the sign-off extractions fails: setup
+  -6.6 ps at SS in ``func`` on the path from ``scan_in[4]`` into
+  ``u_slice2`` (through a hold cell of the slice that takes 384.9 ps
+  there), and hold -4.3 ps at FF on 26 paths from the slices' return
+  registers to the crossbar's channel registers, which the top clocks up
+  to 51.8 ps after the slice's launching register. With the slice models
+  the top meets both (+41.9 and +3.0 ps in sign-off), so a chip that times
+  the block with the models must add these margins (``runs/release.rst``).
+* The hand-off read-back compares the top with the slice models against
+  flat timing: ``func`` setup differs by 48.5 ps where 20 ps is allowed,
+  on the path above (``runs/handoff.rst``).
 * The register clock skew, by the project's own measure at SS, is 129.1
-  ps in the slice and 108.6 ps at the top against the specification's
-  55 ps. The top's insertion delay, 554.3 ps, is 0.7 ps under its 555 ps
-  limit. ``u_slice1``'s clock branch ends 40 ps after the top's mean
-  (section 6).
-* Hold at the top is thin: 0.8 ps at FF in sign-off and 0.5 ps in flat
-  timing on the sign-off extractions. On the flow's own extraction, which
-  the hand-off SPEF is, the top with the slice models misses hold by
-  1.3 ps on two endpoints at FF (``runs/handoff.rst``).
+  ps in the slice and 97.6 ps at the top against the specification's
+  55 ps. The insertion delays, 336.2 and 549.1 ps, are within their 370
+  and 555 ps limits.
+* Hold at the top is thin: +3.0 ps at FF in sign-off, after threshold
+  swaps on 43 cells; 29 endpoints keep under 10 ps. On the flow's own
+  extraction, which the hand-off SPEF is, the top with the slice models
+  misses hold by 0.6 ps on four endpoints at FF.
 * The SRAM cells in the GDS are empty, since the platform's fake SRAMs
   have an abstract and a typical timing view only. The chip must provide
   their layouts, and every figure that rests on them is an estimate.
-* The merged GDS holds every shape twice in 194 cells that both the top's
-  and the slice's stream contain (185 library cells and 9 via cells). The
+* The merged GDS holds every shape twice in the cells that both the
+  top's and the slice's stream contain (library and via cells). The
   copies are identical, so the geometry is unchanged, but the file is
   larger than it needs to be.
 * The top abstract obstructs every layer over the whole die, the monitor
   keep-out included. A chip that places its monitor inside the block
   needs an abstract with the keep-out cut out.
-* The slice budgets are not kept at the scan inputs (758.5 ps against
-  600 ps in ``func``, 4,221.4 against 4,000 in ``shift``), at the scan
-  outputs in ``shift`` (4,972.2 ps), and not in hold on four groups
-  (section 9.2). The top meets timing with the slice models and flat, but
-  a slice built to the budgets alone would not be safe for hold.
+* The slice budgets are not kept at the scan inputs (765.3 ps against
+  600 ps in ``func``, 4,219.9 against 4,000 in ``shift``), at the scan
+  outputs in ``shift`` (4,973.1 ps), and in hold at the return and scan
+  outputs (section 9.2).
 * The budgeting SDC holds clocks, case analysis, drivers, loads and port
   delays only. The derates (5%, and 10% on the SRAMs) come from the
   slice's own SDC of the mode.
@@ -463,5 +469,3 @@ The points below are open at hand-off.
   whose abstract is identical to the routed slice's and whose latency is
   8 ps under it at each corner (283.1 against 291.2 ps at SS). Sign-off
   and the hand-off use the routed slice's views.
-* The top's repair stage on the routed database only reports: it passes
-  the database on unchanged (README).

@@ -174,3 +174,13 @@ Flat timing (``make flat-timing``) and the hand-off read-back on this
 build were not run: they read the top's sign-off extraction, which came
 too late for them in this session. The hand-off files of this build were
 not written.
+
+Release run on this build
+=========================
+
+The build folder of this record then served the release run
+(``runs/release.rst``): ``make signoff`` on a clean checkout of commit
+``aa03a09`` reran the top's repair stage, now threshold swaps
+(``runs/flamenco_fm_eco.rst``), which mended the hold misses above, and
+both levels gave SIGNOFF PASS. Flat timing and the hand-off read-back
+were run there on this build's layouts.

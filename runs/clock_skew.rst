@@ -69,7 +69,10 @@ build
 ========== ====================================================== ========= ==========
 
 Best figure: 93.9 ps (fourth layout); the build from an empty folder
-(``runs/clean_run.rst``) gave 97.6 ps, but fails sign-off on hold. At the top a slice counts as its
+(``runs/clean_run.rst``) gave 97.6 ps, and is the layout of release 1.0
+(``runs/release.rst``), where ``make clock-tree`` measured 97.6 ps and
+549.1 ps again after the top's threshold swaps, which touch no clock
+cell. The slice of release 1.0 is the fifth slice layout (129.1 ps). At the top a slice counts as its
 pin's arrival plus its own latency. In both the fourth and the fifth
 layout the latest registers are those of ``u_slice1``, whose branch ended
 late (54.5 ps over its target after the sixth round of the fifth layout,

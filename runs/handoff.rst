@@ -1,10 +1,88 @@
 .. ==========================================================================
-.. handoff.rst : hand-off views of the fifth layouts and their read-back
+.. handoff.rst : hand-off views and their read-back
 .. ==========================================================================
 
 ==================================
 Run record: hand-off views
 ==================================
+
+Release build
+=============
+
+``make handoff`` and ``make handoff-check`` ran in the second call of the
+release run (``runs/release.rst``, clean checkout of commit ``aa03a09``),
+on the final databases of that build, and ``make handoff-check-bad``
+after them. ``make handoff`` wrote the 21 files into ``build/handoff``
+with ``MANIFEST.txt``; it first wrote the top's views again from the
+final database with the threshold swaps, one corner a session. The
+reference registers of the top changed with its layout: ``clk`` budgets
+count from ``u_merge.best_key[287]_reg`` (``func``) and
+``u_xbar.waiting[174]_reg`` (``shift``), ``ring_clk`` budgets from
+``u_ring.stage_role[18]_reg``; the slice's are as below.
+
+``make handoff-check`` failed on one comparison and passed every other
+check (views, merged GDS, the four SDCs against the flow's SDC, the
+budgets read on the slice alone)::
+
+    FAIL func ss setup against flat timing: with the slice models 41.9 ps, flat -6.6 ps over the top and the boundary (inside the slices 9.5), difference +48.5 ps, allowed 20; across a slice boundary 111.5 ps with the models
+    PASS func ff hold against flat timing: with the slice models -0.6 ps, flat -4.3 ps over the top and the boundary (inside the slices 14.0), difference +3.7 ps, allowed 5; across a slice boundary 18.5 ps with the models
+
+=============== ====== ============= ============ ============ =============
+Level           Mode   Setup SS      Hold SS      Setup FF     Hold FF
+=============== ====== ============= ============ ============ =============
+fm_slice        func   +9.5          +29.0        +297.4       +9.9
+fm_slice        shift  +5671.1       +36.9        +5805.8      +4.2
+flamenco_fm     func   +41.9         +15.2        +270.1       -0.6 (4)
+flamenco_fm     shift  +555.2        +25.1        +850.1       -0.6 (4)
+=============== ====== ============= ============ ============ =============
+
+The figures are on the flow's extraction (the hand-off SPEF), with the
+flow's SDC and the hand-off SDC alike. The top's hold at FF misses by
+0.6 ps on 4 endpoints there, where sign-off, on its own extraction with
+the same slice models, gives +3.0 ps. The flat timing that the top is
+compared with is that of the same call (``runs/flat_timing_release.txt``),
+which fails.
+
+====== ================= ================= ================= ============ ========
+Mode   Check             Slice models      Flat timing       Difference   Allowed
+====== ================= ================= ================= ============ ========
+func   setup at SS       +41.9             -6.6              +48.5        20
+func   hold at FF        -0.6              -4.3              +3.7         5
+shift  setup at SS       +555.2            +555.2            0.0          20
+shift  hold at FF        -0.6              -4.3              +3.7         5
+====== ================= ================= ================= ============ ========
+
+The top's use of the slice budgets in ``func``
+(``build/handoff/work/budget_use_func.tsv``):
+
+============================ ====== ===== ============ ============ ========== ========
+Group                        Dir    Pins  Budget (ps)  Latest (ps)  Hold (ps)  Within
+============================ ====== ===== ============ ============ ========== ========
+Writes                       in     268   0 to 600     264.1        2.0        yes
+Write credit                 out    1     0 to 600     207.3        -30.6      yes
+Requests                     in     23    0 to 600     247.6        6.1        yes
+Request credits              out    2     0 to 600     202.6        -8.3       yes
+Returns                      out    55    0 to 600     166.5        19.2       no
+Reset                        in     1     0 to 600     238.3        44.0       yes
+Scan inputs                  in     4     0 to 600     765.3        20.0       no
+Scan outputs                 out    2     0 to 600     528.6        16.1       no
+============================ ====== ===== ============ ============ ========== ========
+
+The slices' registers are clocked at 505.4, 521.5, 521.2 and 525.2 ps at
+SS and 311.8, 321.2, 317.9 and 322.2 ps at FF (``u_slice0`` to
+``u_slice3``). The return outputs need 19.2 ps of hold after the mean,
+which is the class of the flat hold misses. In ``shift`` the scan inputs
+arrive at 4,219.9 ps and the scan outputs need 4,973.1 ps, against 4,000.
+
+``make handoff-check-bad`` caught four of its five cases (views, timing,
+gds, budget). The case ``compare`` adds 50 ps to the flat setup figures
+of ``func`` at SS and expects the comparison to fail; on this run the
+base comparison already failed by 48.5 ps, and the added 50 ps brought
+the flat figure within the margin, so the broken input passed. The case
+depends on a passing base and is a listed weakness of the negative test.
+
+Fifth layouts
+=============
 
 The hand-off files were written with ``make handoff-files -j3`` and read
 back with ``make handoff-check -j3`` and ``make handoff-check-bad -j3``,

@@ -13,31 +13,35 @@ and with the built tree and extracted parasitics after routing (hold at
 FF). Area is the standard-cell area. Overflow and DRC are empty until
 a run reaches global routing and detailed routing.
 
-====================== =============== ======== ======== ========= ======== ===== ===========
-Run                    Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2)
-====================== =============== ======== ======== ========= ======== ===== ===========
-``fm_slice_place``     Placement       0        0        +12.1     -        -     4,380
-``flamenco_fm_place``  Placement       0        0        +12.5     -        -     7,688
-``fm_slice_route``     GDS, sign-off   -71.3    -931.8   -59.8     0        0     4,775
-``flamenco_fm_route``  Global route    +6.6     0        +10.2     0        -     -
-``fm_slice_route2``    GDS, sign-off   -36.0    -56.5    -12.3     0        0     4,816
-``flamenco_fm_route2`` GDS, sign-off   +29.8    0        -8.0      0        1     8,587
-``fm_slice_route3``    GDS, sign-off   -42.1    -158.6   +5.9      0        0     4,859
-``flamenco_fm_route3`` GDS, sign-off   +7.6     0        +3.3      0        0     8,736
-``fm_slice_route4``    GDS, sign-off   -41.1    -77.0    +7.0      0        0     4,883
-``flamenco_fm_route4`` GDS, sign-off   +28.2    0        +5.0      0        0     8,800
-``fm_slice_route5``    GDS, sign-off   +9.5     0        +14.0     0        0     4,885
-``flamenco_fm_route5`` GDS, sign-off   +25.0    0        -1.3      0        0     8,745
-====================== =============== ======== ======== ========= ======== ===== ===========
+========================= =============== ======== ======== ========= ======== ===== ===========
+Run                       Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow DRC   Area (um2)
+========================= =============== ======== ======== ========= ======== ===== ===========
+``fm_slice_place``        Placement       0        0        +12.1     -        -     4,380
+``flamenco_fm_place``     Placement       0        0        +12.5     -        -     7,688
+``fm_slice_route``        GDS, sign-off   -71.3    -931.8   -59.8     0        0     4,775
+``flamenco_fm_route``     Global route    +6.6     0        +10.2     0        -     -
+``fm_slice_route2``       GDS, sign-off   -36.0    -56.5    -12.3     0        0     4,816
+``flamenco_fm_route2``    GDS, sign-off   +29.8    0        -8.0      0        1     8,587
+``fm_slice_route3``       GDS, sign-off   -42.1    -158.6   +5.9      0        0     4,859
+``flamenco_fm_route3``    GDS, sign-off   +7.6     0        +3.3      0        0     8,736
+``fm_slice_route4``       GDS, sign-off   -41.1    -77.0    +7.0      0        0     4,883
+``flamenco_fm_route4``    GDS, sign-off   +28.2    0        +5.0      0        0     8,800
+``fm_slice_route5``       GDS, sign-off   +9.5     0        +14.0     0        0     4,885
+``flamenco_fm_route5``    GDS, sign-off   +25.0    0        -1.3      0        0     8,745
+``fm_slice_release``      GDS, sign-off   +9.5     0        +14.0     0        0     4,885
+``flamenco_fm_release``   GDS, sign-off   +41.9    0        +3.0      0        0     8,756
+========================= =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
 ``bench.rst``, ``fm_slice_route.rst``, ``flamenco_fm_route.rst``,
 ``fm_slice_route2.rst``, ``flamenco_fm_route2.rst``,
 ``fm_slice_route3.rst``, ``flamenco_fm_route3.rst``,
 ``fm_slice_route4.rst``, ``flamenco_fm_route4.rst``,
-``fm_slice_route5.rst`` and ``flamenco_fm_route5.rst``. Records of
+``fm_slice_route5.rst``, ``flamenco_fm_route5.rst`` and, for the two
+release rows, ``release.rst``, whose slack figures are sign-off's. Records of
 single classes of work are ``flamenco_fm_ir.rst`` (top IR drop, a probe
 on the third layout), ``size.rst``, ``mutants.rst``, ``workload.rst``,
-``clock_skew.rst`` and ``handoff.rst``. The
+``clock_skew.rst``, ``handoff.rst``, ``clean_run.rst`` (the build from
+an empty folder) and ``flamenco_fm_eco.rst`` (the top's threshold swaps). The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.
