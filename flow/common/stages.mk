@@ -209,9 +209,22 @@ build/%/5_3_eco.odb: build/%/stamps/5_3_eco $(LIBS_FF)
 build/%/stamps/6_final: build/%/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl --settings "flow/$*/settings.tcl:Final" $(TOOL_VERSIONS)
 
-build/%/6_final.odb build/%/6_final.v build/%/6_final.def build/%/6_final.spef &: build/%/stamps/6_final
+# The stage writes the database first and the netlist, DEF and SPEF after
+# it. As a grouped pattern rule of all four, GNU make 4.4 ran it again on
+# every call: once the stamp's own recipe had run in the call, make took
+# the stamp as changed for the second file of the group, though its date
+# was older. So the rule names the database alone, and the other files
+# hang on it and are only checked.
+build/%/6_final.odb: build/%/stamps/6_final
 	@$(call run,build/$*/logs/6_final.log,\
 	    $(stage_env) FLOW_INPUT=build/$*/5_3_eco.odb FLOW_FINAL=build/$*/6_final $(OPENROAD) flow/common/final.tcl)
+
+build/%/6_final.v: build/%/6_final.odb
+	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
+build/%/6_final.def: build/%/6_final.odb
+	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
+build/%/6_final.spef: build/%/6_final.odb
+	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
 
 build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $(BLOCK_GDS_$*)
 	@$(call run,build/$*/logs/6_gds.log,\

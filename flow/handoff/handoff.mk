@@ -197,11 +197,13 @@ handoff-check-bad-timing:
 	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/flamenco_fm/flamenco_fm_func.sdc; } > $(BAD)/timing/flamenco_fm_func.sdc
 	@$(call handoff_bad,timing,$(call handoff_timing,flamenco_fm,func,$(BAD)/timing/flamenco_fm_func.sdc,$(BAD)/timing/timing.txt))
 
-# Flat timing 50 ps better at the top than the top timed with the models
+# Flat timing 5 ns better at the top and across the boundary than the top
+# timed with the models. A fixed figure, not a shift of the run's own: a
+# shift of 50 ps brought a failing comparison within its margin.
 handoff-check-bad-compare:
 	@test -s $(GOOD)/timing_flamenco_fm_func.txt || { echo "handoff-check-bad: run make handoff-check first"; exit 1; }
 	@rm -rf $(BAD)/compare && mkdir -p $(BAD)/compare
-	@awk '$$1 == "func" && $$2 == "SS" && NF == 8 { $$5 += 50; $$4 += 50 } { print }' $(HANDOFF_FLAT) > $(BAD)/compare/summary.txt
+	@awk '$$1 == "func" && $$2 == "SS" && NF == 8 { $$5 = 5000; $$4 = 5000 } { print }' $(HANDOFF_FLAT) > $(BAD)/compare/summary.txt
 	@$(call handoff_bad,compare,$(PYTHON) flow/handoff/compare_timing.py --result $(GOOD)/timing_flamenco_fm_func.txt \
 	    --reference $(HANDOFF)/work/timing_flamenco_fm_func.txt --flat $(BAD)/compare/summary.txt \
 	    --setup-margin $(HANDOFF_SETUP_MARGIN) --hold-margin $(HANDOFF_HOLD_MARGIN))
