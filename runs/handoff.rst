@@ -79,7 +79,11 @@ gds, budget). The case ``compare`` adds 50 ps to the flat setup figures
 of ``func`` at SS and expects the comparison to fail; on this run the
 base comparison already failed by 48.5 ps, and the added 50 ps brought
 the flat figure within the margin, so the broken input passed. The case
-depends on a passing base and is a listed weakness of the negative test.
+depended on a passing base. After 1.0 (commit ``809f387``) it sets the
+flat figures to 5 ns instead; ``make handoff-check-bad-compare`` on the
+release build then failed as meant::
+
+    handoff-check-bad: compare: FAIL func ss setup against flat timing: with the slice models 41.9 ps, flat 5000.0 ps over the top and the boundary (inside the slices 9.5), difference -4958.1 ps, allowed 20
 
 Fifth layouts
 =============

@@ -110,7 +110,8 @@ Clock measure negative cases     both caught (limits, missing SPEF)
 Hand-off read-back               ``make handoff-check`` fails on one comparison; the
                                  rest pass (``runs/handoff.rst``)
 Hand-off negative cases          four of five caught; ``compare`` passed where it should
-                                 fail (``runs/handoff.rst``)
+                                 fail (``runs/handoff.rst``; changed after 1.0, and caught
+                                 then)
 ================================ ===========================================================
 
 Flat timing on the sign-off extractions::

@@ -86,7 +86,7 @@ either level, since not everything at either level passes. The `make
 signoff` call stopped at the failing flat timing check; its remaining
 targets (the negative cases of flat timing, the clock measure and its
 negative cases, `handoff` and `handoff-check`) ran in a second call,
-`make -k`, on the same checkout. The commits after `aa03a09` change records and documents, and add `flow/handoff/pin_latency.tcl`, which measured the clock latencies of the integration notes and which no make target runs.
+`make -k`, on the same checkout. The commits from `aa03a09` to the tag `v1.0` change records and documents, and add `flow/handoff/pin_latency.tcl`, which measured the clock latencies of the integration notes and which no make target runs. Commit `809f387`, after the release, changes two make rules (see Open).
 
 ## What is closed and what is open
 
@@ -120,10 +120,11 @@ Open:
   tried: each needs routing at the top.
 - `make handoff-check` fails on the same setup path: the top with the
   slice models and flat timing differ by 48.5 ps in `func` setup, where
-  20 ps is allowed. Its other comparisons pass. Its negative case
-  `compare` adds 50 ps to the flat setup figures, which on this run
-  brings the failing comparison within its margin, so the case passed
-  where it should fail; the case depends on a passing base.
+  20 ps is allowed. Its other comparisons pass. In 1.0 its negative case
+  `compare` added 50 ps to the flat setup figures, which on this run
+  brought the failing comparison within its margin, so the case passed
+  where it should fail. After 1.0 (commit `809f387`) the case sets the
+  figures to 5 ns, and on the release build it fails as meant.
 - Clock skew: 129.1 ps in the slice and 97.6 ps at the top against the
   specification's 55 ps (`make clock-tree`, `runs/clock_skew.rst`, three
   layouts of each level). The slice's routed tree spreads register
@@ -131,13 +132,14 @@ Open:
   27 ps. At the top the earliest and latest registers are 488.7 and
   586.3 ps. Keeping the best build of each branch in the top's branch
   step is the next change there.
-- Make runs the final stage of each level again on every call, although
-  its stamp is unchanged: as a grouped pattern rule, GNU make 4.4 takes
-  the stamp, whose recipe ran in the same call, as changed for the
-  second file of the group. The result is the same database each time
-  (checked for the slice), so only time is lost. A rule for the database
-  alone, with the netlist, DEF and SPEF checked after it, removes the
-  rerun in a trial; it is not in 1.0.
+- Make ran the final stage of each level again on every call in 1.0,
+  although its stamp was unchanged: as a grouped pattern rule, GNU make
+  4.4 took the stamp, whose recipe ran in the same call, as changed for
+  the second file of the group. The result was the same database each
+  time (checked for the slice), so only time was lost. Commit `809f387`,
+  after 1.0, gives the database a rule of its own; `make final-fm_slice
+  final-flamenco_fm` and then `make final-fm_slice` on the release build
+  reran nothing. No `make signoff` has run with it.
 - The top's tree builder left one engine memory's clock 27.9 ps late,
   which gave the hold misses that the threshold swaps mend; 29 endpoints
   keep under 10 ps of hold (3.0 ps at least).
@@ -190,8 +192,8 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 `build/` holds every result and is not committed. Every result can be
 rebuilt from the committed files and the installed tools. A stage reruns
-only when the content of its inputs changes, except the final stage,
-which make runs again on every call (see Open). The flow runs at a fixed 8
+only when the content of its inputs changes (in 1.0 the final stage
+ran again on every call; see Open). The flow runs at a fixed 8
 threads, since the results depend on the thread count.
 
 ## Layout
