@@ -115,9 +115,13 @@ Open:
   across a slice boundary keeps 111.5 ps), and hold
   -4.3 ps at FF on 26 paths from slice return registers to the crossbar's
   channel registers; on the worst one the top clocks the capturing
-  register 51.8 ps after the launching register inside the slice. With the slice models, sign-off reads +41.9 ps and +3.0 ps.
-  The fifth layouts passed flat timing (+9.5 and +0.5 ps). No fix was
-  tried: each needs routing at the top.
+  register 51.8 ps after the launching register inside the slice. With
+  the slice models, sign-off reads +41.9 ps and +3.0 ps. The fifth
+  layouts passed flat timing (+9.5 and +0.5 ps). No fix was tried. The
+  hold paths have no top cell between the slice pin and the capturing
+  register, so a threshold swap cannot delay them, and delay cells need
+  routing at the top. On the setup path, a faster threshold for the top's
+  port buffer (`wire1967`, RVT) is a candidate that needs no routing.
 - `make handoff-check` fails on the same setup path: the top with the
   slice models and flat timing differ by 48.5 ps in `func` setup, where
   20 ps is allowed. Its other comparisons pass. In 1.0 its negative case
