@@ -136,3 +136,14 @@ read-back), the worst hold path across a slice boundary keeps +18.5 ps,
 model's arcs was not traced. The fifth layouts passed flat timing, with a top tree that
 clocked ``u_slice1`` 40 ps late. Both misses need routing at the top to
 mend, which did not fit this release; they stay open with these figures.
+
+A probe after the run, not part of it: flat timing of ``func`` at SS and
+FF, by ``flow/flat/flat_timing.py`` with one line added to a copy of its
+Tcl session (``replace_cell wire1967 BUFx16f_ASAP7_75t_SL`` after the
+constraints), on the same netlists and extractions. The top's port buffer
+on the setup path, RVT in the layout, then made the path meet: setup
++9.7 ps across the slice boundary and +9.5 ps overall at SS (inside a
+slice), hold +9.5 ps at SS, and at FF hold -4.3 ps on the same 26
+endpoints as before. A threshold swap keeps the wires, so this path could
+be mended without routing; the hold misses could not, since no top cell
+lies on them.

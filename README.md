@@ -120,8 +120,10 @@ Open:
   layouts passed flat timing (+9.5 and +0.5 ps). No fix was tried. The
   hold paths have no top cell between the slice pin and the capturing
   register, so a threshold swap cannot delay them, and delay cells need
-  routing at the top. On the setup path, a faster threshold for the top's
-  port buffer (`wire1967`, RVT) is a candidate that needs no routing.
+  routing at the top. On the setup path, a probe of flat timing at SS
+  with the top's port buffer `wire1967` swapped from RVT to SLVT (no
+  routing) gave +9.7 ps across the boundary and +9.5 ps overall, with
+  hold unchanged (`runs/release.rst`); the swap is not in the layout.
 - `make handoff-check` fails on the same setup path: the top with the
   slice models and flat timing differ by 48.5 ps in `func` setup, where
   20 ps is allowed. Its other comparisons pass. In 1.0 its negative case
