@@ -147,3 +147,9 @@ slice), hold +9.5 ps at SS, and at FF hold -4.3 ps on the same 26
 endpoints as before. A threshold swap keeps the wires, so this path could
 be mended without routing; the hold misses could not, since no top cell
 lies on them.
+
+A second probe of the same kind swapped the crossbar's 212 LVT channel
+flip-flops (``u_xbar.channel*_reg``, the capturing registers of the hold
+misses) to RVT. Their hold time grows more than their clock pin's arrival
+changes: hold at FF went from -4.3 ps on 26 endpoints to -4.9 ps on 15,
+and setup at SS stayed at -6.6 ps. That swap is no fix.

@@ -124,6 +124,8 @@ Open:
   with the top's port buffer `wire1967` swapped from RVT to SLVT (no
   routing) gave +9.7 ps across the boundary and +9.5 ps overall, with
   hold unchanged (`runs/release.rst`); the swap is not in the layout.
+  Swapping the crossbar's capturing flip-flops to RVT made the hold
+  misses worse (-4.9 ps), since their hold time grows.
 - `make handoff-check` fails on the same setup path: the top with the
   slice models and flat timing differ by 48.5 ps in `func` setup, where
   20 ps is allowed. Its other comparisons pass. In 1.0 its negative case
