@@ -25,7 +25,8 @@ import odb
 # clkload (clock tree). Names from the flow's scripts: clktrunk, clkbuf_macro
 # clkbuf_split and clkbuf_trim (cts.tcl), clkdelay and clkroot (cts_gates.tcl), PORT_buffer (resize.tcl), scan_out_buffer and
 # scan_lockup (scan_stitch.py), eco_clkbuf and eco_skewbuf, each with a
-# number that insert_buffer appends (eco.tcl).
+# number that insert_buffer appends (eco.tcl), eco_holdbuf and eco_slewbuf
+# likewise (eco_route.tcl).
 
 KINDS = [
     ("Hold buffers",                   r"hold\d+"),
@@ -45,6 +46,8 @@ KINDS = [
     ("Scan lockup latches",            r"scan_lockup_?\d*"),
     ("Routed repair, clock slew",      r"eco_clkbuf_\d+"),
     ("Routed repair, skew delay",      r"eco_skewbuf_\d+"),
+    ("Routed repair, boundary hold",   r"eco_holdbuf_\d+"),
+    ("Routed repair, boundary slew",   r"eco_slewbuf_\d+"),
 ]
 EXCLUDED = r"(FILLER|TAP_TAPCELL_ROW|PHY_EDGE_ROW)_.+"
 TIE = r"TIE(HI|LO)x\d+_ASAP7_75t_\w+"

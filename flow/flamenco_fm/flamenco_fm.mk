@@ -67,6 +67,48 @@ build/flamenco_fm/stamps/3_2_resize: build/flamenco_fm/3_1_gplace.odb $(flamenco
 build/flamenco_fm/reports/3_place_func.rpt build/flamenco_fm/reports/3_place_shift.rpt: $(flamenco_fm_VIEWS)
 
 # ----------------------------------------------------------------------------
+# Repairs at the slice boundaries
+# ----------------------------------------------------------------------------
+# After the swaps, eco_route.tcl buffers slice inputs of high slew and puts
+# delay cells ahead of the registers that slice outputs feed, against the
+# routed slice's views, and routes the nets that it splits. The final
+# stage takes its result, so these two rules stand in for the shared ones.
+ECO_ROUTE_VIEWS := build/fm_slice/views
+ECO_ROUTE_VIEW_FILES := $(ECO_ROUTE_VIEWS)/fm_slice.lef $(ECO_ROUTE_VIEWS)/fm_slice_ss.lib \
+    $(ECO_ROUTE_VIEWS)/fm_slice_ff.lib
+
+build/flamenco_fm/5_3_eco.spef: build/flamenco_fm/5_3_eco.odb
+	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
+
+build/flamenco_fm/stamps/5_4_eco_route: build/flamenco_fm/5_3_eco.odb build/flamenco_fm/5_3_eco.spef \
+    $(ECO_ROUTE_VIEW_FILES) FORCE
+	@$(STAMP) $@ $< build/flamenco_fm/5_3_eco.spef $(ECO_ROUTE_VIEW_FILES) flow/common/eco_route.tcl \
+	    flow/common/open.tcl flow/flamenco_fm/func.sdc \
+	    --settings "flow/flamenco_fm/settings.tcl:Repairs at the slice boundaries" $(TOOL_VERSIONS)
+
+build/flamenco_fm/5_4_eco_route.odb: build/flamenco_fm/stamps/5_4_eco_route $(LIBS_FF)
+	@$(call run,build/flamenco_fm/logs/5_4_eco_route.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports $(corners_env) \
+	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_3_eco.odb \
+	    FLOW_SPEF=build/flamenco_fm/5_3_eco.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco_route.tcl)
+	@grep -E "^(worst slack|eco:.*(buffered|took a delay cell|nets to route))|DRT-0199" \
+	    build/flamenco_fm/logs/5_4_eco_route.log | tail -8
+
+build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_4_eco_route.odb FORCE
+	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl \
+	    --settings "flow/flamenco_fm/settings.tcl:Final" $(TOOL_VERSIONS)
+
+build/flamenco_fm/6_final.odb: build/flamenco_fm/stamps/6_final
+	@$(call run,build/flamenco_fm/logs/6_final.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports \
+	    FLOW_INPUT=build/flamenco_fm/5_4_eco_route.odb FLOW_FINAL=build/flamenco_fm/6_final \
+	    $(OPENROAD) flow/common/final.tcl)
+
+.PHONY: eco-route-flamenco_fm
+eco-route-flamenco_fm: build/flamenco_fm/5_4_eco_route.odb
+eco-flamenco_fm: build/flamenco_fm/5_4_eco_route.odb
+
+# ----------------------------------------------------------------------------
 # Early sign-off on the synthesized netlist
 # ----------------------------------------------------------------------------
 .PHONY: early-flamenco_fm

@@ -274,6 +274,20 @@ set eco_repair           0
 set eco_swap_rounds      4
 
 # ----------------------------------------------------------------------------
+# Repairs at the slice boundaries
+# ----------------------------------------------------------------------------
+# After the swaps, eco_route.tcl repairs what the slice's model hides from
+# the top, against the routed slice's views, and routes only the nets that
+# it splits. The model gives each clocked output its latest arrival;
+# against flat timing, hold at the registers that slice outputs feed read
+# up to 19.4 ps better in the model (u_xbar.channel[109]_reg in the
+# release build). Those endpoints are repaired to that gap plus the hold
+# margin above. Slice inputs over eco_slew_ps get a buffer of this kind
+# halfway along their net.
+set eco_crossing_hold_margin 30
+set eco_block_slew_buffer    BUFx8_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 # Filler and decap cells of every Vt, since a gap takes the implant of the

@@ -235,3 +235,13 @@ foreach vt {L R SL} {
     lappend final_fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
         DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# write_timing_model gives the model's pins no slew limit, so no repair or
+# check at the top would bound the slew of a net into the slice. The
+# routed views give every input the cells' own limit, the default
+# max_transition of the ASAP7 libraries. The views that the top is
+# implemented against (the slice with its built tree) stay without it.
+set view_input_max_transition 320
