@@ -192,7 +192,18 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# A new cell keeps one site clear on each side. Abutted to an existing
+# cell, it took the only access point of that cell's pin, and the
+# detailed router stopped with DRT-1231 on a net that was not touched.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![info exists before([$inst getName])]} {
+        lappend new_cells [$inst getName]
+    }
+}
+set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -220,6 +231,33 @@ dict for {name net} $split_nets {
         odb::dbWire_destroy $wire
     }
 }
+# Pins that the new cells leave without an access point: their nets lose
+# their wires too and are routed again with the split nets.
+proc nets_without_access {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
+            if {![llength [$iterm getPrefAccessPoints]]} {
+                puts "eco: [$inst getName]/[[$iterm getMTerm] getName] has no access point"
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return $nets
+}
+pin_access
+set unreachable [nets_without_access]
+dict for {name net} $unreachable {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    dict set split_nets $name $net
+}
+puts "eco: [dict size $unreachable] nets with a pin without access point"
 puts "eco: [dict size $split_nets] nets to route again"
 global_route -end_incremental
 global_connect
