@@ -231,8 +231,13 @@ dict for {name net} $split_nets {
         odb::dbWire_destroy $wire
     }
 }
-# Pins that the new cells leave without an access point: their nets lose
-# their wires too and are routed again with the split nets.
+# A pin that the new cells leave without an access point stops the
+# detailed router (DRT-1231). Its net then loses its wires too, is routed
+# globally again, and the detailed router runs once more. A run that
+# called pin_access ahead of the router, with the padding above, counted
+# over 10,000 violations at 80% of the router's first pass, against 625 at
+# 60% in the run without either, and was stopped; which of the two changes
+# caused it was not found. The padding stays.
 proc nets_without_access {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -248,16 +253,6 @@ proc nets_without_access {} {
     }
     return $nets
 }
-pin_access
-set unreachable [nets_without_access]
-dict for {name net} $unreachable {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    dict set split_nets $name $net
-}
-puts "eco: [dict size $unreachable] nets with a pin without access point"
 puts "eco: [dict size $split_nets] nets to route again"
 global_route -end_incremental
 global_connect
@@ -269,8 +264,27 @@ report_worst_slack -min
 report_tns
 
 set reports $::env(FLOW_REPORTS)
-if {[dict size $split_nets]} {
-    detailed_route -output_drc $reports/5_4_eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+set attempts 0
+while {[dict size $split_nets]} {
+    incr attempts
+    if {![catch {detailed_route -output_drc $reports/5_4_eco_route_drc.rpt \
+                     -droute_end_iter $route_iterations -verbose 1} message]} {
+        break
+    }
+    set unreachable [nets_without_access]
+    if {$attempts >= 3 || ![string match *DRT-1231* $message] || ![dict size $unreachable]} {
+        error "eco: detailed routing failed ($message) after $attempts attempts"
+    }
+    puts "eco: attempt $attempts stopped on a pin without access point,\
+        [dict size $unreachable] nets routed again"
+    global_route -start_incremental
+    dict for {name net} $unreachable {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
 }
 check_antennas -report_file $reports/5_4_eco_route_antennas.rpt
 
