@@ -231,27 +231,35 @@ dict for {name net} $split_nets {
         odb::dbWire_destroy $wire
     }
 }
-# A pin that the new cells leave without an access point stops the
-# detailed router (DRT-1231). Its net then loses its wires too, is routed
-# globally again, and the detailed router runs once more. A run that
-# called pin_access ahead of the router, with the padding above, counted
-# over 10,000 violations at 80% of the router's first pass, against 625 at
-# 60% in the run without either, and was stopped; which of the two changes
-# caused it was not found. The padding stays.
-proc nets_without_access {} {
-    set nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] in {POWER GROUND}} continue
-            if {![llength [$iterm getPrefAccessPoints]]} {
-                puts "eco: [$inst getName]/[[$iterm getMTerm] getName] has no access point"
-                dict set nets [$net getName] $net
-            }
-        }
+# The detailed router can stop with DRT-1231 (a pin without access point)
+# on a net that this stage did not touch. The pins that it named on this
+# layout are listed in the level's eco_route_pins file; their nets lose
+# their wires too and are routed again. A retry in the same session, after
+# a stop, was tried and dropped: the router's state after the stop had no
+# access points for the new cells, and its first pass counted 4,342
+# violations at 30% against 355 in a fresh session.
+set reroute_pins {}
+if {[info exists eco_route_pins_file] && [file exists $eco_route_pins_file]} {
+    set pins_file [open $eco_route_pins_file r]
+    foreach line [split [read $pins_file] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend reroute_pins $line
     }
-    return $nets
+    close $pins_file
+}
+foreach name $reroute_pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        error "eco: pin $name of $eco_route_pins_file is not in the design"
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    dict set split_nets [$net getName] $net
+    puts "eco: $name listed without access point, net [$net getName] routed again"
 }
 puts "eco: [dict size $split_nets] nets to route again"
 global_route -end_incremental
@@ -264,27 +272,8 @@ report_worst_slack -min
 report_tns
 
 set reports $::env(FLOW_REPORTS)
-set attempts 0
-while {[dict size $split_nets]} {
-    incr attempts
-    if {![catch {detailed_route -output_drc $reports/5_4_eco_route_drc.rpt \
-                     -droute_end_iter $route_iterations -verbose 1} message]} {
-        break
-    }
-    set unreachable [nets_without_access]
-    if {$attempts >= 3 || ![string match *DRT-1231* $message] || ![dict size $unreachable]} {
-        error "eco: detailed routing failed ($message) after $attempts attempts"
-    }
-    puts "eco: attempt $attempts stopped on a pin without access point,\
-        [dict size $unreachable] nets routed again"
-    global_route -start_incremental
-    dict for {name net} $unreachable {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    global_route -end_incremental
+if {[dict size $split_nets]} {
+    detailed_route -output_drc $reports/5_4_eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $reports/5_4_eco_route_antennas.rpt
 

@@ -71,8 +71,11 @@ build/flamenco_fm/reports/3_place_func.rpt build/flamenco_fm/reports/3_place_shi
 # ----------------------------------------------------------------------------
 # After the swaps, eco_route.tcl buffers slice inputs of high slew and puts
 # delay cells ahead of the registers that slice outputs feed, against the
-# routed slice's views, and routes the nets that it splits. The final
-# stage takes its result, so these two rules stand in for the shared ones.
+# routed slice's views, and routes the nets that it splits
+# (runs/flamenco_fm_eco_route.rst). It has not yet routed to the end, so it
+# runs only with ECO_ROUTE=1, and the final stage then takes its result in
+# place of the swap stage's.
+ECO_ROUTE ?= 0
 ECO_ROUTE_VIEWS := build/fm_slice/views
 ECO_ROUTE_VIEW_FILES := $(ECO_ROUTE_VIEWS)/fm_slice.lef $(ECO_ROUTE_VIEWS)/fm_slice_ss.lib \
     $(ECO_ROUTE_VIEWS)/fm_slice_ff.lib
@@ -83,7 +86,7 @@ build/flamenco_fm/5_3_eco.spef: build/flamenco_fm/5_3_eco.odb
 build/flamenco_fm/stamps/5_4_eco_route: build/flamenco_fm/5_3_eco.odb build/flamenco_fm/5_3_eco.spef \
     $(ECO_ROUTE_VIEW_FILES) FORCE
 	@$(STAMP) $@ $< build/flamenco_fm/5_3_eco.spef $(ECO_ROUTE_VIEW_FILES) flow/common/eco_route.tcl \
-	    flow/common/open.tcl flow/flamenco_fm/func.sdc \
+	    flow/common/open.tcl flow/flamenco_fm/func.sdc flow/flamenco_fm/eco_route_pins.txt \
 	    --settings "flow/flamenco_fm/settings.tcl:Repairs at the slice boundaries" $(TOOL_VERSIONS)
 
 build/flamenco_fm/5_4_eco_route.odb: build/flamenco_fm/stamps/5_4_eco_route $(LIBS_FF)
@@ -94,6 +97,7 @@ build/flamenco_fm/5_4_eco_route.odb: build/flamenco_fm/stamps/5_4_eco_route $(LI
 	@grep -E "^(worst slack|eco:.*(buffered|took a delay cell|nets to route))|DRT-0199" \
 	    build/flamenco_fm/logs/5_4_eco_route.log | tail -8
 
+ifeq ($(ECO_ROUTE),1)
 build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_4_eco_route.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl \
 	    --settings "flow/flamenco_fm/settings.tcl:Final" $(TOOL_VERSIONS)
@@ -103,10 +107,10 @@ build/flamenco_fm/6_final.odb: build/flamenco_fm/stamps/6_final
 	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports \
 	    FLOW_INPUT=build/flamenco_fm/5_4_eco_route.odb FLOW_FINAL=build/flamenco_fm/6_final \
 	    $(OPENROAD) flow/common/final.tcl)
+endif
 
 .PHONY: eco-route-flamenco_fm
 eco-route-flamenco_fm: build/flamenco_fm/5_4_eco_route.odb
-eco-flamenco_fm: build/flamenco_fm/5_4_eco_route.odb
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the synthesized netlist

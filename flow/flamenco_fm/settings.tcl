@@ -287,6 +287,9 @@ set eco_swap_rounds      4
 set eco_crossing_hold_margin 30
 set eco_block_slew_buffer    BUFx8_ASAP7_75t_R
 
+# Pins that the detailed router left without access point on this layout
+set eco_route_pins_file      flow/flamenco_fm/eco_route_pins.txt
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
