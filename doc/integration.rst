@@ -400,7 +400,7 @@ File                                             Contents                       
 ``flamenco_fm/flamenco_fm_{func,shift}.sdc``     Top constraints of each mode, plain SDC  ``flow/handoff/resolve_sdc.tcl``
 ``flamenco_fm/flamenco_fm_scan_chains.txt``      Top chain list                           ``flow/handoff/scan_chains.py``
 ``fm_slice/fm_slice.lef``                        Slice abstract                           ``make views-fm_slice``
-``fm_slice/fm_slice_{ss,tt,ff}.lib``             Slice timing models, one session each    ``make views-fm_slice``
+``fm_slice/fm_slice_{ss,tt,ff}.lib``             Slice timing models (section 10.1)       ``make views-fm_slice``
 ``fm_slice/fm_slice.v``                          Slice netlist                            ``make final-fm_slice``
 ``fm_slice/fm_slice.spef``                       Slice parasitics                         ``make final-fm_slice``
 ``fm_slice/fm_slice_{func,shift}.sdc``           Slice constraints of each mode           ``flow/handoff/resolve_sdc.tcl``
@@ -419,6 +419,33 @@ the databases and views in place of ``build``. The files of release 1.0
 were written by ``make handoff`` from the release build
 (``runs/handoff.rst``, section Release build).
 
+10.1 Timing models
+------------------
+
+The Liberty models of both levels are written by OpenSTA's
+``write_timing_model``, one corner per session, from constraints without
+an input driver. Such a model keeps one value per arc, and a chip that
+times the block with it should know three properties of it:
+
+* A check at an input is a scalar, taken at an ideal input slew. Where the
+  input feeds a cell whose delay grows with its input slew, such as a hold
+  cell, a slow net into the pin costs setup that the model does not show:
+  on the release build a 358 ps slew at ``u_slice2/scan_in[0]`` cost the
+  path 142 ps against the model (``runs/flamenco_fm_eco_route.rst``).
+* write_timing_model gives the pins no slew limit. The slice's routed
+  models give every input the kit's 320 ps (``max_transition``), which
+  sign-off at the top then checks. The top's own models carry no limit:
+  keep the slew at the block's inputs under 320 ps.
+* A clocked output carries the latest arrival at the pin, and the chip's
+  early derate then applies to it. Hold at a register that such an output
+  feeds therefore reads better with the model than with the netlist: by
+  16.9 to 24.7 ps at FF over the 220 top endpoints fed by the slices that
+  keep under 45 ps in flat timing of the release build. The top repairs
+  those endpoints to 30 ps with the models in its boundary repair stage
+  (``runs/flamenco_fm_eco_route.rst``). The spread of the
+  top's own outputs was not measured; a chip should time hold at the
+  block's outputs on the netlist and SPEF, or keep 25 ps of margin there.
+
 11. Open points
 ===============
 
@@ -432,6 +459,15 @@ The points below are open at hand-off of release 1.0.
   to 51.8 ps after the slice's launching register. With the slice models
   the top meets both (+41.9 and +3.0 ps in sign-off), so a chip that times
   the block with the models must add these margins (``runs/release.rst``).
+  Both gaps come from the slice model (section 10.1): the top's net into
+  ``u_slice2/scan_in[0]`` has 364.6 ps of slew at SS, and the model's
+  clocked outputs carry the latest arrival. The slice's routed views now
+  limit its inputs to 320 ps, and sign-off of the release top with them
+  fails its slew check on that pin. The top's boundary repair stage, which
+  buffers that net and adds delay cells at the registers that slice
+  outputs feed, has not yet routed to the end
+  (``runs/flamenco_fm_eco_route.rst``). The hand-off slice views of
+  release 1.0 have no slew limit.
 * The hand-off read-back compares the top with the slice models against
   flat timing: ``func`` setup differs by 48.5 ps where 20 ps is allowed,
   on the path above (``runs/handoff.rst``).

@@ -42,6 +42,8 @@ release rows, ``release.rst``, whose slack figures are sign-off's. Records of
 single classes of work are ``flamenco_fm_ir.rst`` (top IR drop, a probe
 on the third layout), ``size.rst``, ``mutants.rst``, ``workload.rst``,
 ``clock_skew.rst``, ``handoff.rst``, ``clean_run.rst`` (the build from
-an empty folder) and ``flamenco_fm_eco.rst`` (the top's threshold swaps). The
+an empty folder), ``flamenco_fm_eco.rst`` (the top's threshold swaps) and
+``flamenco_fm_eco_route.rst`` (the cause of the flat timing misses of 1.0
+and the top's boundary repair stage, which has not yet routed to the end). The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.

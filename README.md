@@ -29,6 +29,28 @@ ps, top 97.6 ps, against 55 ps). The block is therefore not signed off as
 the specification defines it, and `signoff run --release` was not run.
 The figures below come from that run.
 
+**After 1.0.** The cause of both flat timing misses was found in the
+slice's Liberty model (`runs/flamenco_fm_eco_route.rst`). Its input
+checks are scalars at an ideal input slew and its pins carry no slew
+limit, so the top's net into `u_slice2/scan_in[0]` reached 364.6 ps of
+slew at SS unseen, and the slice's hold cell behind that pin cost 142 ps
+more than the model shows. Its clocked outputs carry the latest arrival,
+so hold at the top registers that slice outputs feed reads 16.9 to 24.7 ps
+better with the model than in flat timing. The routed slice views now
+give every input the kit's 320 ps limit, and a new repair stage for the
+top (`flow/common/eco_route.tcl`, `make final-flamenco_fm ECO_ROUTE=1`)
+buffers that input and puts delay cells ahead of the 91 registers that
+the model puts under 30 ps, routing only the nets it splits. Its runs on
+the release build stopped in detailed routing on a pin without access
+point (DRT-1231) on a net it had not touched; the last run, which routes
+that net again, is recorded in the same file. The stage is therefore
+opt-in, the default flow is that of 1.0, and no layout after 1.0 has been
+signed off. With the new views, sign-off of the 1.0 top layout fails its
+slew check on that one pin (364.6 ps against 320), so `make signoff` with
+the default flow no longer passes at the top. In `make -k signoff` at commit `8efa7d3` on the release build,
+the slice gave `SIGNOFF PASS fm_slice: 28 passed` again with the new
+views, and its final stage did not run again.
+
 **RTL freeze.** The RTL is frozen at commit `2895e9a`. With packed arrays
 for the engines' query counters and queue entries (its last change), the
 sign-off command's `rtl` and `equiv` checks pass on the synthesized top
@@ -111,21 +133,29 @@ Open:
 - Flat timing of both levels on the sign-off extractions fails
   (`runs/flat_timing_release.txt`): setup -6.6 ps at SS in `func` on one
   path from `scan_in[4]` through a hold cell inside `u_slice2` (385 ps
-  there in flat timing; with the slice models the worst setup path
-  across a slice boundary keeps 111.5 ps), and hold
-  -4.3 ps at FF on 26 paths from slice return registers to the crossbar's
-  channel registers; on the worst one the top clocks the capturing
-  register 51.8 ps after the launching register inside the slice. With
-  the slice models, sign-off reads +41.9 ps and +3.0 ps. The fifth
-  layouts passed flat timing (+9.5 and +0.5 ps). No fix was tried. The
-  hold paths have no top cell between the slice pin and the capturing
-  register, so a threshold swap cannot delay them, and delay cells need
-  routing at the top. On the setup path, a probe of flat timing at SS
-  with the top's port buffer `wire1967` swapped from RVT to SLVT (no
-  routing) gave +9.7 ps across the boundary and +9.5 ps overall, with
-  hold unchanged (`runs/release.rst`); the swap is not in the layout.
-  Swapping the crossbar's capturing flip-flops to RVT made the hold
-  misses worse (-4.9 ps), since their hold time grows.
+  there in flat timing; with the slice models the same path keeps
+  +136.0 ps), and hold -4.3 ps at FF on 26 paths from slice return
+  registers to the crossbar's channel registers. With the slice models,
+  sign-off reads +41.9 ps and +3.0 ps. The fifth layouts passed flat
+  timing (+9.5 and +0.5 ps). The cause is the slice model (see After 1.0
+  above and `runs/flamenco_fm_eco_route.rst`): the top's net into
+  `u_slice2/scan_in[0]` has 364.6 ps of slew at SS, over the kit's 320
+  ps, which neither the top's repair nor sign-off saw, since the model's
+  pins had no limit; and the model's clocked outputs carry the latest
+  arrival. The boundary repair stage that mends both has not yet routed
+  to the end (four runs, the last recorded there). Earlier probes without
+  routing: the top's port buffer `wire1967` swapped from RVT to SLVT gave
+  +9.7 ps across the boundary in flat timing, and the crossbar's
+  capturing flip-flops swapped to RVT made the hold misses worse (-4.9
+  ps) (`runs/release.rst`); neither is in the layout.
+- The routed slice views now limit every input to 320 ps, and sign-off of
+  the release top with them fails `electrical` on `u_slice2/scan_in[0]`:
+  364.6 ps at SS, 354.3 at TT, 349.6 at FF, in both modes (`signoff run
+  --only electrical` at commit `6b1de93`,
+  `runs/flamenco_fm_electrical_views.txt`). So at this commit `make
+  signoff` no longer passes at the top with the default flow, until the
+  boundary repair stage is in the layout. The release's own sign-off ran
+  with the views of 1.0, which had no limit.
 - `make handoff-check` fails on the same setup path: the top with the
   slice models and flat timing differ by 48.5 ps in `func` setup, where
   20 ps is allowed. Its other comparisons pass. In 1.0 its negative case
@@ -147,7 +177,8 @@ Open:
   time (checked for the slice), so only time was lost. Commit `809f387`,
   after 1.0, gives the database a rule of its own; `make final-fm_slice
   final-flamenco_fm` and then `make final-fm_slice` on the release build
-  reran nothing. No `make signoff` has run with it.
+  reran nothing, and in `make -k signoff` at `8efa7d3` the slice's final
+  stage did not run again. No whole `make signoff` has passed since.
 - The top's tree builder left one engine memory's clock 27.9 ps late,
   which gave the hold misses that the threshold swaps mend; 29 endpoints
   keep under 10 ps of hold (3.0 ps at least).
@@ -161,7 +192,7 @@ Open:
   scan shift paths between neighbouring flip-flops.
 - Three slice mutants survive in the project's own bench of the slice
   (`runs/mutants.rst`); the sign-off command's mutants check passes.
-- CI took 2,494 s (42 minutes) in its last run, over its 20-minute aim.
+- CI took 2,559 s (43 minutes) in its last run, over its 20-minute aim.
 - The top is implemented against the slice's clock-tree views; sign-off
   times it with the routed slice's views.
 - The cell count is 58% over the plan's estimate at synthesis, within the
