@@ -101,10 +101,16 @@ Hand-run     ``8efa7d3`` The stage's script as committed there, run by hand befo
 A            ``8efa7d3`` ``make -k signoff``. The router stopped 34 minutes in, at about 60% of its first pass (621 violations), with ``[ERROR DRT-1231] Pin u_load.beat_data\[241\]_reg/SE does not have access point``. That pin is 20 um or more from every new cell, on a net that the stage had not touched.
 B            ``a2262b3`` New cells legalized with one site of padding on each side, and a standalone ``pin_access`` ahead of the router to find pins without access point: it found none, and the router's first pass counted 10,257 violations at 80% (24 minutes, 21 GB). Stopped by hand.
 C            ``c50346b`` Padding, no ``pin_access``; on DRT-1231, route the nets with a pin without access point again in the same session. The first pass stopped on the same pin at about 60% (621 violations). The stopped router had left only the new cells without access points, so the retry rerouted the 184 nets again, and its first pass counted 4,342 violations at 30%. Stopped by hand.
-D            ``6b1de93`` The pin that runs A and C named is listed in ``flow/flamenco_fm/eco_route_pins.txt``, and its net is routed again with the split nets. RESULT_D
+D            ``6b1de93`` The pin that runs A and C named is listed in ``flow/flamenco_fm/eco_route_pins.txt``, and its net is routed again with the split nets (185 nets). The router passed that pin: its first pass ended after 39 minutes with 1,006 violations (21.6 GB), and its second pass held 986 at 80% after 25 minutes, so the count hardly falls. The run was still in detailed routing when this record was written (11:05, 2 h 15 min after its start); its result is not in this record.
 ============ ========== =================================================================
 
-Since no run has routed to the end, the stage is opt-in: ``make
+The full detailed route of the top in the build from an empty folder
+took 3 h 6 min in eight passes, from 20,082 violations after the first
+through 2,429 and 1,430 to 26 and then 0 (``runs/clean_run.rst``). Here
+the first pass on the routed top with 185 nets to route takes 39
+minutes, as long as a full pass, so each run of the stage costs about an
+hour before its second pass. Since no run has
+routed to the end, the stage is opt-in: ``make
 final-flamenco_fm ECO_ROUTE=1`` runs it, and by default the final stage
 takes the swap stage's result, as in release 1.0. Which of the two
 changes of run B, the padding or ``pin_access``, raised its violation
