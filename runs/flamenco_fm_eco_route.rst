@@ -101,7 +101,7 @@ Hand-run     ``8efa7d3`` The stage's script as committed there, run by hand befo
 A            ``8efa7d3`` ``make -k signoff``. The router stopped 34 minutes in, at about 60% of its first pass (621 violations), with ``[ERROR DRT-1231] Pin u_load.beat_data\[241\]_reg/SE does not have access point``. That pin is 20 um or more from every new cell, on a net that the stage had not touched.
 B            ``a2262b3`` New cells legalized with one site of padding on each side, and a standalone ``pin_access`` ahead of the router to find pins without access point: it found none, and the router's first pass counted 10,257 violations at 80% (24 minutes, 21 GB). Stopped by hand.
 C            ``c50346b`` Padding, no ``pin_access``; on DRT-1231, route the nets with a pin without access point again in the same session. The first pass stopped on the same pin at about 60% (621 violations). The stopped router had left only the new cells without access points, so the retry rerouted the 184 nets again, and its first pass counted 4,342 violations at 30%. Stopped by hand.
-D            ``6b1de93`` The pin that runs A and C named is listed in ``flow/flamenco_fm/eco_route_pins.txt``, and its net is routed again with the split nets (185 nets). The router passed that pin: its first pass ended after 39 minutes with 1,006 violations (21.6 GB), and its second pass held 986 at 80% after 25 minutes, so the count hardly falls. The run was still in detailed routing when this record was written (11:05, 2 h 15 min after its start); its result is not in this record.
+D            ``6b1de93`` The pin that runs A and C named is listed in ``flow/flamenco_fm/eco_route_pins.txt``, and its net is routed again with the split nets (185 nets). The router passed that pin: its first pass ended after 39 minutes with 1,006 violations (21.6 GB), its second with 976, and its third stopped at 10% with ``[ERROR DRT-1231] Pin u_engine0.g_slice\[2\].u_cand.g_entry\[8\].entry_data\[3\]_reg/SE does not have access point``, another scan enable pin of an untouched flip-flop, 1 h 42 min after the run's start. That pin is now listed too; no run has been made with it.
 ============ ========== =================================================================
 
 The full detailed route of the top in the build from an empty folder
@@ -115,7 +115,13 @@ final-flamenco_fm ECO_ROUTE=1`` runs it, and by default the final stage
 takes the swap stage's result, as in release 1.0. Which of the two
 changes of run B, the padding or ``pin_access``, raised its violation
 count was not found; run C, with the padding alone, counted as many
-violations as run A.
+violations as run A. Run D shows that the stops are not one pin's: each
+run costs an hour and a half before the next stop can show, and the
+router cleared under 3% of its violations in its second pass, where the
+full route of the top cleared 88% in its own. The next attempt is the
+run with both pins listed; if it stops again, routing the scan enable
+nets of the regions that the router touches, or a full detailed route of
+the top from its guides (about three hours), are the options left.
 
 Slice sign-off with the new views
 =================================

@@ -43,9 +43,10 @@ buffers that input and puts delay cells ahead of the 91 registers that
 the model puts under 30 ps, routing only the nets it splits. Its runs on
 the release build stopped in detailed routing on a pin without access
 point (DRT-1231) on a net it had not touched; the last run, which routes
-that net again, passed it and was still in detailed routing when this
-was written (1,006 violations after its first pass, 986 late in its
-second). The stage is therefore
+that net again, passed it, left 1,006 and then 976 violations after its
+first two passes, and stopped in its third on another such pin, the scan
+enable of an untouched flip-flop. That pin is now listed too, and no run
+has been made with it. The stage is therefore
 opt-in, the default flow is that of 1.0, and no layout after 1.0 has been
 signed off. With the new views, sign-off of the 1.0 top layout fails its
 slew check on that one pin (364.6 ps against 320), so `make signoff` with
@@ -145,7 +146,9 @@ Open:
   ps, which neither the top's repair nor sign-off saw, since the model's
   pins had no limit; and the model's clocked outputs carry the latest
   arrival. The boundary repair stage that mends both has not yet routed
-  to the end (five runs, the last still routing when this was written). Earlier probes without
+  to the end (five runs, each stopped by hand or on a pin without access
+point; the violations fell only from 1,006 to 976 in the last run's
+second pass). Earlier probes without
   routing: the top's port buffer `wire1967` swapped from RVT to SLVT gave
   +9.7 ps across the boundary in flat timing, and the crossbar's
   capturing flip-flops swapped to RVT made the hold misses worse (-4.9
