@@ -117,7 +117,7 @@ changes of run B, the padding or ``pin_access``, raised its violation
 count was not found; run C, with the padding alone, counted as many
 violations as run A. Run D shows that the stops are not one pin's: each
 run costs an hour and a half before the next stop can show, and the
-router cleared under 3% of its violations in its second pass, where the
+router cleared 3% of its violations in its second pass, where the
 full route of the top cleared 88% in its own. The next attempt is the
 run with both pins listed; if it stops again, routing the scan enable
 nets of the regions that the router touches, or a full detailed route of
