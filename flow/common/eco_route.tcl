@@ -263,6 +263,33 @@ foreach name $reroute_pins {
 }
 puts "eco: [dict size $split_nets] nets to route again"
 global_route -end_incremental
+
+# With eco_route_all_nets set, every signal net loses its wires and is
+# routed again from its guide; the clock nets keep theirs, so that the
+# tree's latencies stay as they were. On this layout the detailed router
+# did not converge around the kept wiring (1,013 violations after its
+# first pass, 976 after its second) and stopped on untouched pins without
+# access point (runs/flamenco_fm_eco_route.rst); from the guides alone it
+# starts from the same state as the route stage.
+if {[info exists eco_route_all_nets] && $eco_route_all_nets} {
+    set destroyed 0
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        if {[$net getSigType] ne "SIGNAL"} {
+            incr kept
+            continue
+        }
+        if {![llength [$net getGuides]]} {
+            error "eco: net [$net getName] has wires but no guide"
+        }
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    puts "eco: $destroyed signal nets routed again from their guides, $kept clock nets keep their wires"
+}
 global_connect
 check_supplies
 
@@ -272,6 +299,9 @@ report_worst_slack -min
 report_tns
 
 set reports $::env(FLOW_REPORTS)
+if {[info exists eco_route_threads]} {
+    set_thread_count $eco_route_threads
+}
 if {[dict size $split_nets]} {
     detailed_route -output_drc $reports/5_4_eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }

@@ -97,15 +97,32 @@ build/flamenco_fm/5_4_eco_route.odb: build/flamenco_fm/stamps/5_4_eco_route $(LI
 	@grep -E "^(worst slack|eco:.*(buffered|took a delay cell|nets to route))|DRT-0199" \
 	    build/flamenco_fm/logs/5_4_eco_route.log | tail -8
 
+# The routing of every signal net again can move hold by a few ps, so a
+# second pass of threshold swaps follows, against the routed slice's views.
+# Its list of swaps goes to a folder of its own, since the script names
+# the file after the first pass.
+build/flamenco_fm/stamps/5_5_eco_swap: build/flamenco_fm/5_4_eco_route.odb $(ECO_ROUTE_VIEW_FILES) FORCE
+	@$(STAMP) $@ $< $(ECO_ROUTE_VIEW_FILES) flow/common/eco_swap.tcl flow/common/open.tcl \
+	    flow/flamenco_fm/func.sdc --settings "flow/flamenco_fm/settings.tcl:Repair on the routed database" \
+	    $(TOOL_VERSIONS)
+
+build/flamenco_fm/5_5_eco_swap.odb: build/flamenco_fm/stamps/5_5_eco_swap $(LIBS_FF)
+	@mkdir -p build/flamenco_fm/reports/5_5_eco_swap
+	@$(call run,build/flamenco_fm/logs/5_5_eco_swap.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports/5_5_eco_swap $(corners_env) \
+	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_4_eco_route.odb FLOW_OUTPUT=$@ \
+	    $(OPENROAD) flow/common/eco_swap.tcl)
+	@grep -E "^(worst slack|eco:)" build/flamenco_fm/logs/5_5_eco_swap.log | tail -6
+
 ifeq ($(ECO_ROUTE),1)
-build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_4_eco_route.odb FORCE
+build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_5_eco_swap.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl \
 	    --settings "flow/flamenco_fm/settings.tcl:Final" $(TOOL_VERSIONS)
 
 build/flamenco_fm/6_final.odb: build/flamenco_fm/stamps/6_final
 	@$(call run,build/flamenco_fm/logs/6_final.log,\
 	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports \
-	    FLOW_INPUT=build/flamenco_fm/5_4_eco_route.odb FLOW_FINAL=build/flamenco_fm/6_final \
+	    FLOW_INPUT=build/flamenco_fm/5_5_eco_swap.odb FLOW_FINAL=build/flamenco_fm/6_final \
 	    $(OPENROAD) flow/common/final.tcl)
 endif
 

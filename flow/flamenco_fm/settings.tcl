@@ -290,6 +290,13 @@ set eco_block_slew_buffer    BUFx8_ASAP7_75t_R
 # Pins that the detailed router left without access point on this layout
 set eco_route_pins_file      flow/flamenco_fm/eco_route_pins.txt
 
+# Every signal net is routed again from its guide, the clock nets keep
+# their wires (eco_route.tcl). The stage's detailed route runs at a thread
+# count of its own, pinned here, since it is the one stage that runs alone
+# for hours; a second pass of threshold swaps (5_5_eco_swap) follows it.
+set eco_route_all_nets       1
+set eco_route_threads        14
+
 # ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
