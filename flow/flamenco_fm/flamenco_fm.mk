@@ -71,11 +71,9 @@ build/flamenco_fm/reports/3_place_func.rpt build/flamenco_fm/reports/3_place_shi
 # ----------------------------------------------------------------------------
 # After the swaps, eco_route.tcl buffers slice inputs of high slew and puts
 # delay cells ahead of the registers that slice outputs feed, against the
-# routed slice's views, and routes the nets that it splits
-# (runs/flamenco_fm_eco_route.rst). It has not yet routed to the end, so it
-# runs only with ECO_ROUTE=1, and the final stage then takes its result in
-# place of the swap stage's.
-ECO_ROUTE ?= 0
+# routed slice's views, and routes every signal net again from its guide
+# (runs/flamenco_fm_eco_route.rst). A second pass of threshold swaps
+# follows, and the final stage takes its result.
 ECO_ROUTE_VIEWS := build/fm_slice/views
 ECO_ROUTE_VIEW_FILES := $(ECO_ROUTE_VIEWS)/fm_slice.lef $(ECO_ROUTE_VIEWS)/fm_slice_ss.lib \
     $(ECO_ROUTE_VIEWS)/fm_slice_ff.lib
@@ -114,7 +112,6 @@ build/flamenco_fm/5_5_eco_swap.odb: build/flamenco_fm/stamps/5_5_eco_swap $(LIBS
 	    $(OPENROAD) flow/common/eco_swap.tcl)
 	@grep -E "^(worst slack|eco:)" build/flamenco_fm/logs/5_5_eco_swap.log | tail -6
 
-ifeq ($(ECO_ROUTE),1)
 build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_5_eco_swap.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl \
 	    --settings "flow/flamenco_fm/settings.tcl:Final" $(TOOL_VERSIONS)
@@ -124,7 +121,6 @@ build/flamenco_fm/6_final.odb: build/flamenco_fm/stamps/6_final
 	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports \
 	    FLOW_INPUT=build/flamenco_fm/5_5_eco_swap.odb FLOW_FINAL=build/flamenco_fm/6_final \
 	    $(OPENROAD) flow/common/final.tcl)
-endif
 
 .PHONY: eco-route-flamenco_fm
 eco-route-flamenco_fm: build/flamenco_fm/5_4_eco_route.odb
