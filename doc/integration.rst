@@ -463,14 +463,21 @@ The points below are open at hand-off of release 1.0.
   ``u_slice2/scan_in[0]`` has 364.6 ps of slew at SS, and the model's
   clocked outputs carry the latest arrival. The slice's routed views now
   limit its inputs to 320 ps, and sign-off of the release top with them
-  fails its slew check on that pin. The top's boundary repair stage, which
-  buffers that net and adds delay cells at the registers that slice
-  outputs feed, has not yet routed to the end
-  (``runs/flamenco_fm_eco_route.rst``). The hand-off slice views of
-  release 1.0 have no slew limit.
+  fails its slew check on that pin. The hand-off slice views of release
+  1.0 have no slew limit. After 1.0 the top's boundary repair stage,
+  which buffers that net, adds delay cells at the registers that slice
+  outputs feed and routes the top's signal nets again, joined the
+  default flow; on its layout (run E, ``runs/flamenco_fm_eco_route.rst``)
+  sign-off passes with the limited views and flat timing passes (setup
+  +9.5 ps, hold +3.1 ps; across the slice boundaries +19.6 and +9.7 ps).
+  That layout is not a release.
 * The hand-off read-back compares the top with the slice models against
   flat timing: ``func`` setup differs by 48.5 ps where 20 ps is allowed,
-  on the path above (``runs/handoff.rst``).
+  on the path above (``runs/handoff.rst``). On the layout of run E after
+  1.0 it differs by 25.2 ps, on a path from ``scan_in[0]`` through the
+  hold cell at the scan input of ``u_slice0`` (255.6 ps in flat timing),
+  which the model checks at an ideal input slew: a chip that drives a
+  slice's scan inputs should leave that margin.
 * The register clock skew, by the project's own measure at SS, is 129.1
   ps in the slice and 97.6 ps at the top against the specification's
   55 ps. The insertion delays, 336.2 and 549.1 ps, are within their 370

@@ -75,8 +75,20 @@ Fix
   10 ps. The margin of 30 ps covers the largest gap measured above (24.7
   ps). Every other cell is locked while the new cells are legalized, and
   the stage fails if any of them moved. The nets that a new cell splits
-  lose their wires and are routed again, globally and in detail, with the
-  rest of the routing kept.
+  lose their wires and are routed again globally. Up to commit
+  ``6b1de93`` only those nets were routed again in detail, with the rest
+  of the routing kept; that did not converge (runs A to D below). From
+  commit ``8f19ae8`` on, every signal net loses its wires after the
+  global route and is routed again in detail from its guide, while the
+  1,429 clock nets keep theirs, so that the tree's latencies stay as they
+  were (``eco_route_all_nets``). The stage's detailed route runs at 14
+  threads (``eco_route_threads``, pinned in the settings), since it runs
+  alone.
+* A second pass of threshold swaps, ``5_5_eco_swap`` (the swap stage's
+  script again, on the stage's result, against the routed slice's views),
+  mends hold misses that the new routing may bring. The final stage takes
+  its result. From commit ``1979bc0`` on, both stages are part of the
+  default flow.
 
 Runs
 ====
@@ -101,27 +113,100 @@ Hand-run     ``8efa7d3`` The stage's script as committed there, run by hand befo
 A            ``8efa7d3`` ``make -k signoff``. The router stopped 34 minutes in, at about 60% of its first pass (621 violations), with ``[ERROR DRT-1231] Pin u_load.beat_data\[241\]_reg/SE does not have access point``. That pin is 20 um or more from every new cell, on a net that the stage had not touched.
 B            ``a2262b3`` New cells legalized with one site of padding on each side, and a standalone ``pin_access`` ahead of the router to find pins without access point: it found none, and the router's first pass counted 10,257 violations at 80% (24 minutes, 21 GB). Stopped by hand.
 C            ``c50346b`` Padding, no ``pin_access``; on DRT-1231, route the nets with a pin without access point again in the same session. The first pass stopped on the same pin at about 60% (621 violations). The stopped router had left only the new cells without access points, so the retry rerouted the 184 nets again, and its first pass counted 4,342 violations at 30%. Stopped by hand.
-D            ``6b1de93`` The pin that runs A and C named is listed in ``flow/flamenco_fm/eco_route_pins.txt``, and its net is routed again with the split nets (185 nets). The router passed that pin: its first pass ended after 39 minutes with 1,006 violations (21.6 GB), its second with 976, and its third stopped at 10% with ``[ERROR DRT-1231] Pin u_engine0.g_slice\[2\].u_cand.g_entry\[8\].entry_data\[3\]_reg/SE does not have access point``, another scan enable pin of an untouched flip-flop, 1 h 42 min after the run's start. That pin is now listed too; no run has been made with it.
+D            ``6b1de93`` The pin that runs A and C named is listed in ``flow/flamenco_fm/eco_route_pins.txt``, and its net is routed again with the split nets (185 nets). The router passed that pin: its first pass ended after 39 minutes with 1,006 violations (21.6 GB), its second with 976, and its third stopped at 10% with ``[ERROR DRT-1231] Pin u_engine0.g_slice\[2\].u_cand.g_entry\[8\].entry_data\[3\]_reg/SE does not have access point``, another scan enable pin of an untouched flip-flop, 1 h 42 min after the run's start. That pin is now listed too.
+E            ``8f19ae8`` Every signal net routed again from its guide, clock nets kept, 14 threads (both listed pins' nets are among them). 57,270 signal nets lost their wires. The router's passes counted 20,103, 2,538, 1,766, 30, 2, 2 and 0 violations, in 1 h 58 min (peak 27.1 GB); no antenna violation. The whole stage took 2 h 6 min. Routed to the end.
 ============ ========== =================================================================
 
 The full detailed route of the top in the build from an empty folder
-took 3 h 6 min in eight passes, from 20,082 violations after the first
-through 2,429 and 1,430 to 26 and then 0 (``runs/clean_run.rst``). Here
-the first pass on the routed top with 185 nets to route takes 39
-minutes, as long as a full pass, so each run of the stage costs about an
-hour before its second pass. Since no run has
-routed to the end, the stage is opt-in: ``make
-final-flamenco_fm ECO_ROUTE=1`` runs it, and by default the final stage
-takes the swap stage's result, as in release 1.0. Which of the two
-changes of run B, the padding or ``pin_access``, raised its violation
-count was not found; run C, with the padding alone, counted as many
-violations as run A. Run D shows that the stops are not one pin's: each
-run costs an hour and a half before the next stop can show, and the
-router cleared 3% of its violations in its second pass, where the
-full route of the top cleared 88% in its own. The next attempt is the
-run with both pins listed; if it stops again, routing the scan enable
-nets of the regions that the router touches, or a full detailed route of
-the top from its guides (about three hours), are the options left.
+took 3 h 6 min at 8 threads in eight passes, from 20,082 violations after
+the first through 2,429 and 1,430 to 26 and then 0 (``runs/clean_run.rst``).
+Runs A to D kept the routing of the untouched nets. Their first pass
+took 39 minutes, as long as a full pass, and ended with about 1,000
+violations, 97% of them metal spacing on M1 and M2; the second pass
+cleared 3% of them, where the full route cleared 88% in its own, and
+runs A, C and D stopped on scan enable pins of untouched flip-flops, 20
+um or more from every new cell, without access point. Which geometry
+the router could not mend around the kept wiring was not found: the
+stage writes no violation report before it ends. Run E gave up the kept
+wiring instead and routed from the guides, as the route stage does; its
+passes follow the full route's, at 14 threads in place of 8.
+
+Result of run E
+===============
+
+Run E at commit ``8f19ae8``, in the release build (its stages up to the
+swap stage unchanged), then the second swap pass, the final stage,
+``signoff run signoff/flamenco_fm.toml --record`` (59 min) and ``make
+flat-timing FLAT_SOURCE=flow``. The stage's repairs were the same as in
+runs A to D. The second swap pass put 8 cells on a higher threshold
+(``BUFx2`` input buffers and ``SDFHx1`` flip-flops, LVT to RVT), with 36
+endpoints under its 10 ps hold margin before and 28 after. Sign-off
+excerpt: ``runs/flamenco_fm_signoff10.txt``; flat timing:
+``runs/flat_timing_eco_route.txt``.
+
+==================================== ======================= ==========================
+Figure                               Release 1.0 top layout  Run E
+==================================== ======================= ==========================
+Sign-off with the routed slice views FAIL, ``electrical``:   ``SIGNOFF PASS
+                                     364.6 ps at             flamenco_fm: 29 passed``
+                                     ``u_slice2/scan_in[0]``
+Setup, ``func``, SS (sign-off)       +41.9 ps                +44.8 ps
+Hold, ``func``, FF (sign-off)        +3.0 ps                 +3.1 ps
+Worst data slew (sign-off)           364.6 ps (SS)           253.2 ps (FF)
+Flat timing, setup ``func`` SS       -6.6 ps                 +9.5 ps
+Flat timing, hold FF                 -4.3 ps (26 endpoints)  +3.1 ps (``func`` and
+                                                             ``shift``)
+Flat timing verdict                  FAIL                    PASS
+Routed cells (sign-off)              58,260                  58,338
+Signal wire length                   460,371 um              459,477 um
+Vias                                 611,449                 602,886
+==================================== ======================= ==========================
+
+The sign-off figures of the release layout are those of its release run
+and of ``runs/flamenco_fm_electrical_views.txt``; its flat figures are
+those of ``runs/flat_timing_release.txt``. Flat timing of run E above
+reads the flow's extraction of both levels (``FLAT_SOURCE=flow``); the
+run on sign-off's extraction, below, gave the same slack figures.
+
+Own checks on run E
+-------------------
+
+``make -k own-checks handoff handoff-check`` at commit ``1979bc0`` (the
+flow of ``8f19ae8`` with the boundary repair in the default flow), in the
+same build, after the sign-off run above:
+
+* Layout checks of both levels, their negative cases, scan shift
+  simulation of both levels (8 chains, 10,771 flops at the top) with its
+  negative cases, and the four-state reset simulation with its negative
+  cases: pass.
+* Flat timing on sign-off's extractions: ``FLAT TIMING PASS``
+  (``runs/flat_timing_eco_route.txt``): setup +9.5 ps (``func``, SS,
+  inside a slice copy), hold +3.1 ps (FF, at the top); across the slice
+  boundaries setup +19.6 ps and hold +9.7 ps, where the release layout
+  had -6.6 and -4.3 ps. Its negative cases fail as meant.
+* Clock measure: fails on skew as before, slice 129.1 ps (the slice
+  layout is that of 1.0) and top 97.3 ps against 55 ps; insertion delay
+  336.2 and 549.8 ps within 370 and 555 ps. The clock nets kept their
+  wires, so the top's figures moved only by the new loads (97.6 and
+  549.1 ps in 1.0).
+* ``make handoff`` wrote its 21 files; ``make handoff-check`` read them
+  back: views, GDS, the slice's timing in both modes, the top's ``shift``
+  timing and the budgets pass. It fails on one comparison::
+
+    FAIL func ss setup against flat timing: with the slice models 44.8 ps, flat 19.6 ps over the top and the boundary (inside the slices 9.5), difference +25.2 ps, allowed 20; across a slice boundary 109.7 ps with the models
+
+  The release layout differed by 48.5 ps here. The flat path is
+  ``scan_in[0]`` into ``u_slice0/beat_last_q_reg/SI`` through the
+  slice's hold cell ``hold12459`` (``HB4xp67``), which takes 255.6 ps in
+  flat timing; the model's check at the slice's ``scan_in[0]`` is a
+  scalar taken at an ideal input slew, so with the models the path keeps
+  109.7 ps. The boundary repair buffers only inputs over 300 ps, and this
+  input is under it. The margin of 20 ps stays as the integration notes
+  give it. The check's negative cases did not run in this call.
+* The hand-off check's hold comparison against the flow's SDC reads -0.6
+  ps at FF on 3 endpoints with the flow's extraction read once for both
+  corners, as in 1.0 (4 endpoints there); sign-off, which reads each
+  corner, gives +3.1 ps.
 
 Slice sign-off with the new views
 =================================

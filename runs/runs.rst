@@ -30,6 +30,7 @@ Run                       Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow D
 ``flamenco_fm_route5``    GDS, sign-off   +25.0    0        -1.3      0        0     8,745
 ``fm_slice_release``      GDS, sign-off   +9.5     0        +14.0     0        0     4,885
 ``flamenco_fm_release``   GDS, sign-off   +41.9    0        +3.0      0        0     8,756
+``flamenco_fm_eco_route`` GDS, sign-off   +44.8    0        +3.1      0        0     8,761
 ========================= =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
@@ -38,12 +39,16 @@ The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
 ``fm_slice_route3.rst``, ``flamenco_fm_route3.rst``,
 ``fm_slice_route4.rst``, ``flamenco_fm_route4.rst``,
 ``fm_slice_route5.rst``, ``flamenco_fm_route5.rst`` and, for the two
-release rows, ``release.rst``, whose slack figures are sign-off's. Records of
+release rows, ``release.rst``, whose slack figures are sign-off's, as are
+those of the ``flamenco_fm_eco_route`` row (run E of
+``flamenco_fm_eco_route.rst``, the release top after the boundary repair
+stage and a second swap pass). Records of
 single classes of work are ``flamenco_fm_ir.rst`` (top IR drop, a probe
 on the third layout), ``size.rst``, ``mutants.rst``, ``workload.rst``,
 ``clock_skew.rst``, ``handoff.rst``, ``clean_run.rst`` (the build from
 an empty folder), ``flamenco_fm_eco.rst`` (the top's threshold swaps) and
 ``flamenco_fm_eco_route.rst`` (the cause of the flat timing misses of 1.0
-and the top's boundary repair stage, which has not yet routed to the end). The
+and the top's boundary repair stage, whose run E routed to the end and
+passed sign-off and flat timing). The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.

@@ -8,9 +8,9 @@ matches with a ratio test. It is built on ASAP7 at 900 MHz as four hardened
 memory-bank partitions (`fm_slice`) around a central crossbar in the top
 level `flamenco_fm`, with 46 SRAMs.
 
-![Top layout of release 1.0 from the merged GDS: the four slices with their SRAMs, the engines' SRAMs in the centre column, and the monitor keep-out in red](runs/flamenco_fm_release.png)
+![Top layout after the boundary repair (run E) from the merged GDS: the four slices with their SRAMs, the engines' SRAMs in the centre column, and the monitor keep-out in red](runs/flamenco_fm_eco_route.png)
 
-*Picture: `flow/common/gds_picture.py` on the merged GDS of the release run (`runs/release.rst`).*
+*Picture: `make picture-gds-flamenco_fm` (`flow/common/gds_picture.py`) on the merged GDS of run E of the boundary repair stage, commit `8f19ae8` (`runs/flamenco_fm_eco_route.rst`). The release 1.0 layout is in `runs/flamenco_fm_release.png`.*
 
 **Release 1.0** is the flow and design of commit `aa03a09`. One `make
 signoff` on a clean checkout of that commit gives SIGNOFF PASS at both
@@ -29,30 +29,44 @@ ps, top 97.6 ps, against 55 ps). The block is therefore not signed off as
 the specification defines it, and `signoff run --release` was not run.
 The figures below come from that run.
 
-**After 1.0.** The cause of both flat timing misses was found in the
-slice's Liberty model (`runs/flamenco_fm_eco_route.rst`). Its input
-checks are scalars at an ideal input slew and its pins carry no slew
+**After 1.0.** The cause of both flat timing misses of 1.0 was found in
+the slice's Liberty model (`runs/flamenco_fm_eco_route.rst`). Its input
+checks are scalars at an ideal input slew and its pins carried no slew
 limit, so the top's net into `u_slice2/scan_in[0]` reached 364.6 ps of
 slew at SS unseen, and the slice's hold cell behind that pin cost 142 ps
 more than the model shows. Its clocked outputs carry the latest arrival,
 so hold at the top registers that slice outputs feed reads 16.9 to 24.7 ps
 better with the model than in flat timing. The routed slice views now
-give every input the kit's 320 ps limit, and a new repair stage for the
-top (`flow/common/eco_route.tcl`, `make final-flamenco_fm ECO_ROUTE=1`)
-buffers that input and puts delay cells ahead of the 91 registers that
-the model puts under 30 ps, routing only the nets it splits. Its runs on
-the release build stopped in detailed routing on a pin without access
-point (DRT-1231) on a net it had not touched; the last run, which routes
-that net again, passed it, left 1,006 and then 976 violations after its
-first two passes, and stopped in its third on another such pin, the scan
-enable of an untouched flip-flop. That pin is now listed too, and no run
-has been made with it. The stage is therefore
-opt-in, the default flow is that of 1.0, and no layout after 1.0 has been
-signed off. With the new views, sign-off of the 1.0 top layout fails its
-slew check on that one pin (364.6 ps against 320), so `make signoff` with
-the default flow no longer passes at the top. In `make -k signoff` at
-commit `8efa7d3` on the release build, the slice gave `SIGNOFF PASS fm_slice: 28 passed` again with the new
-views, and its final stage did not run again.
+give every input the kit's 320 ps limit, and two new stages follow the
+top's threshold swaps in the default flow: a boundary repair
+(`flow/common/eco_route.tcl`, `5_4_eco_route`) that buffers that input,
+puts delay cells ahead of the 91 registers that the model puts under 30
+ps and routes every signal net again from its guide, the clock nets
+keeping their wires; and a second pass of threshold swaps
+(`5_5_eco_swap`). Four earlier runs that kept the rest of the routing did
+not converge. Run E at commit `8f19ae8`, on the release build, routed to
+zero violations in 1 h 58 min at 14 threads, and on its layout:
+
+- `SIGNOFF PASS flamenco_fm: 29 passed` with the routed slice views and
+  their slew limit (`runs/flamenco_fm_signoff10.txt`): setup +44.8 ps,
+  hold +3.1 ps, worst data slew 253.2 ps. With the same views the 1.0
+  top layout fails `electrical` (364.6 ps).
+- Flat timing passes (`runs/flat_timing_eco_route.txt`): setup +9.5 ps,
+  hold +3.1 ps, across the slice boundaries +19.6 and +9.7 ps.
+- The layout, scan shift and four-state checks pass with their negative
+  cases; the clock measure still fails on skew (slice 129.1 ps, top 97.3
+  ps, against 55 ps).
+- `make handoff-check` still fails one comparison: `func` setup with the
+  slice models (+44.8 ps) and flat (+19.6 ps, `scan_in[0]` through a
+  hold cell inside `u_slice0`) differ by 25.2 ps, where 20 ps is allowed
+  (48.5 ps in 1.0). Its other comparisons pass.
+
+The slice's layout is that of 1.0; its sign-off with the new views gave
+`SIGNOFF PASS fm_slice: 28 passed` at commit `8efa7d3`. These runs were
+made stage by stage in the release build, not as one `make signoff`
+from a clean checkout, and the block is still not signed off as the
+specification defines it, because of the clock skew. No release has
+been made since 1.0.
 
 **RTL freeze.** The RTL is frozen at commit `2895e9a`. With packed arrays
 for the engines' query counters and queue entries (its last change), the
@@ -66,19 +80,21 @@ a review or a failing test. Four findings of the per-unit cell count
 Every figure below comes from the `make signoff` run on a clean checkout
 of commit `aa03a09` (`runs/release.rst`), on the layouts that the build
 from an empty folder at commit `3941379` made, with the top's repair
-stage of `aa03a09`. Timing is at SS for setup and FF for hold, with 5%
+stage of `aa03a09`, and, where marked run E, from the runs on the top
+after the boundary repair (sign-off at commit `8f19ae8`, own checks at
+`1979bc0`, `runs/flamenco_fm_eco_route.rst`). Timing is at SS for setup and FF for hold, with 5%
 derates and the specified uncertainty. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+9.5 ps); top: met (+41.9 ps); flat on the sign-off extractions: **missed, -6.6 ps** on one path from `scan_in[4]` into `u_slice2` | sign-off `slack` of each level; `make flat-timing` |
-| Hold, all corners | 0 or better | slice: met (+14.0 ps); top: met (+3.0 ps); flat: **missed, -4.3 ps** on 26 slice return paths | same |
-| Scan shift | 100 MHz | met at both levels in sign-off; flat hold in `shift` misses as above | same, `shift` mode; `make scan-sim-LEVEL` |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+9.5 ps); top: met (+41.9 ps), run E +44.8 ps; flat on the sign-off extractions: 1.0 **missed, -6.6 ps** on one path from `scan_in[4]` into `u_slice2`, run E met (+9.5 ps) | sign-off `slack` of each level; `make flat-timing` |
+| Hold, all corners | 0 or better | slice: met (+14.0 ps); top: met (+3.0 ps), run E +3.1 ps; flat: 1.0 **missed, -4.3 ps** on 26 slice return paths, run E met (+3.1 ps) | same |
+| Scan shift | 100 MHz | met at both levels in sign-off; flat hold in `shift`: 1.0 misses as above, run E met | same, `shift` mode; `make scan-sim-LEVEL` |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
 | `search_cycles`, full map | at most 288 | 283 | bench `test=workload` |
-| Cells, all levels | about 114,000 | 179,921 at synthesis (4 x 32,392 + 50,353); 220,580 routed (4 x 40,580 + 58,260), of which 19,378 are hold cells (4 x 3,474 + 5,482) | `make synth-*`, `make size-buffers` |
+| Cells, all levels | about 114,000 | 179,921 at synthesis (4 x 32,392 + 50,353); 220,580 routed (4 x 40,580 + 58,260), of which 19,378 are hold cells (4 x 3,474 + 5,482); run E top 58,338 routed | `make synth-*`, `make size-buffers` |
 | SRAMs placed | 46 | 46 | placement runs |
 | Slice starting utilization | 52% | 51.6% of the free area | layout check of the slice |
 | Outline | slice 22,609 um2, top 137,183 um2, 4:3 | 164.184 x 137.700 um; 427.680 x 320.760 um | sign-off `goals`; layout checks |
@@ -86,12 +102,12 @@ typical-only views are estimates.
 | Monitor keep-out | clear of cells, macros, M1 to M5 | clear in the routed top | layout check of the top |
 | SLVT share | at most 32% | slice 13.1%, top 6.7%, routed | layout checks of both levels |
 | Signal layers | slice M1 to M6, top M1 to M7 | within them at both levels | sign-off `routing` |
-| Static IR drop per rail | 1% slice, 2% top | slice VDD 0.46%, VSS 0.55%; top VDD 1.59%, VSS 1.49% | sign-off `ir` |
-| Worst data slew | 320 ps | slice 307.5 ps (FF), top 274.6 ps (SS) | sign-off `electrical` |
-| Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice 336.2 and **129.1** ps; top 549.1 and **97.6** ps | `make clock-tree` |
-| Power at the workload | none | slice 53.5 mW, whole block 267.5 mW (estimates) | sign-off `power` |
+| Static IR drop per rail | 1% slice, 2% top | slice VDD 0.46%, VSS 0.55%; top VDD 1.59%, VSS 1.49% (run E the same) | sign-off `ir` |
+| Worst data slew | 320 ps | slice 307.5 ps (FF), top 274.6 ps (SS) with views without input limits; run E top 253.2 ps (FF) with them | sign-off `electrical` |
+| Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice 336.2 and **129.1** ps; top 549.1 and **97.6** ps, run E 549.8 and **97.3** ps | `make clock-tree` |
+| Power at the workload | none | slice 53.5 mW, whole block 267.5 mW (estimates; run E the same) | sign-off `power` |
 | Mutants caught | 85% of all, 70% of control | slice passes; top passes | sign-off `mutants` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 passed); top: SIGNOFF PASS (29 passed) | `signoff run` of each level, within `make signoff` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 passed, again at `8efa7d3` with the routed views' input limits); top: SIGNOFF PASS (29 passed), run E SIGNOFF PASS (29 passed) with those views | `signoff run` of each level, within `make signoff` |
 
 ## Release 1.0
 
@@ -122,8 +138,9 @@ testbench with 12 passing runs and a bench of the slice alone (`tb/`),
 coverage and mutants at their bars, constraints for both modes at both
 levels, the flow from RTL to GDS with scan stitching, a clock structure of
 its own in the slice and repair stages on the routed databases (the
-slice's repairs and routes again, the top's swaps thresholds without
-routing), SIGNOFF PASS of both levels in one `make signoff`, the
+slice's repairs and routes again; the top's swaps thresholds, then
+repairs at the slice boundaries, routes every signal net again and swaps
+once more), SIGNOFF PASS of both levels in one `make signoff`, the
 four-state reset simulation, the scan shift simulation, the layout
 checks, the size and buffer counts and the clock-tree measure, each with
 its negative test, and the hand-off views with their read-back
@@ -133,43 +150,39 @@ notes in `doc/integration.rst`; workload and power in
 
 Open:
 
-- Flat timing of both levels on the sign-off extractions fails
+- Release 1.0's layout fails flat timing on the sign-off extractions
   (`runs/flat_timing_release.txt`): setup -6.6 ps at SS in `func` on one
-  path from `scan_in[4]` through a hold cell inside `u_slice2` (385 ps
-  there in flat timing; with the slice models the same path keeps
-  +136.0 ps), and hold -4.3 ps at FF on 26 paths from slice return
-  registers to the crossbar's channel registers. With the slice models,
-  sign-off reads +41.9 ps and +3.0 ps. The fifth layouts passed flat
-  timing (+9.5 and +0.5 ps). The cause is the slice model (see After 1.0
-  above and `runs/flamenco_fm_eco_route.rst`): the top's net into
-  `u_slice2/scan_in[0]` has 364.6 ps of slew at SS, over the kit's 320
-  ps, which neither the top's repair nor sign-off saw, since the model's
-  pins had no limit; and the model's clocked outputs carry the latest
-  arrival. The boundary repair stage that mends both has not yet routed
-  to the end (five runs, each stopped by hand or on a pin without access
-point; the violations fell only from 1,006 to 976 in the last run's
-second pass). Earlier probes without
-  routing: the top's port buffer `wire1967` swapped from RVT to SLVT gave
-  +9.7 ps across the boundary in flat timing, and the crossbar's
-  capturing flip-flops swapped to RVT made the hold misses worse (-4.9
-  ps) (`runs/release.rst`); neither is in the layout.
-- The routed slice views now limit every input to 320 ps, and sign-off of
-  the release top with them fails `electrical` on `u_slice2/scan_in[0]`:
-  364.6 ps at SS, 354.3 at TT, 349.6 at FF, in both modes (`signoff run
-  --only electrical` at commit `6b1de93`,
-  `runs/flamenco_fm_electrical_views.txt`). So at this commit `make
-  signoff` no longer passes at the top with the default flow, until the
-  boundary repair stage is in the layout. The release's own sign-off ran
-  with the views of 1.0, which had no limit.
-- `make handoff-check` fails on the same setup path: the top with the
-  slice models and flat timing differ by 48.5 ps in `func` setup, where
-  20 ps is allowed. Its other comparisons pass. In 1.0 its negative case
+  path from `scan_in[4]` through a hold cell inside `u_slice2`, and hold
+  -4.3 ps at FF on 26 paths from slice return registers to the
+  crossbar's channel registers, where the slice models read +41.9 and
+  +3.0 ps; and with the routed slice views of today, which limit every
+  slice input to 320 ps, its sign-off fails `electrical` on
+  `u_slice2/scan_in[0]` (364.6 ps at SS, `runs/flamenco_fm_electrical_views.txt`).
+  Both are mended in the layout of run E (see After 1.0), which is not a
+  release and was not built by one `make signoff` from a clean checkout.
+  The cause lies in the slice's Liberty model, which the boundary repair
+  stage works around with a fixed margin of 30 ps on the crossing
+  endpoints; the model itself is unchanged.
+- The boundary repair stage routes every signal net of the top again,
+  which adds about two hours at 14 threads to `make signoff` (the stage
+  took 2 h 6 min in run E). Runs that kept the routing of the untouched
+  nets did not converge (about 1,000 violations, 97% M1 and M2 spacing,
+  cleared 3% in a pass) and stopped on scan enable pins of untouched
+  flip-flops without access point; which geometry the router could not
+  mend was not found.
+- `make handoff-check` fails on the `func` setup comparison: the top with
+  the slice models and flat timing differ by 48.5 ps in 1.0 and by 25.2
+  ps on run E's layout, where 20 ps is allowed. On run E the flat path
+  runs from `scan_in[0]` through the hold cell `HB4xp67` at the scan
+  input of `u_slice0`, which takes 255.6 ps there, while the model checks
+  that input at an ideal slew; the boundary repair buffers only slice
+  inputs over 300 ps. Its other comparisons pass. In 1.0 its negative case
   `compare` added 50 ps to the flat setup figures, which on this run
   brought the failing comparison within its margin, so the case passed
   where it should fail. After 1.0 (commit `809f387`) the case sets the
   figures to 5 ns, and on the release build it fails as meant.
-- Clock skew: 129.1 ps in the slice and 97.6 ps at the top against the
-  specification's 55 ps (`make clock-tree`, `runs/clock_skew.rst`, three
+- Clock skew: 129.1 ps in the slice and 97.6 ps at the top (97.3 ps in
+  run E) against the specification's 55 ps (`make clock-tree`, `runs/clock_skew.rst`, three
   layouts of each level). The slice's routed tree spreads register
   latencies from 289.0 to 418.1 ps where the placement estimate gave
   27 ps. At the top the earliest and latest registers are 488.7 and
@@ -186,7 +199,8 @@ second pass). Earlier probes without
   stage did not run again. No whole `make signoff` has passed since.
 - The top's tree builder left one engine memory's clock 27.9 ps late,
   which gave the hold misses that the threshold swaps mend; 29 endpoints
-  keep under 10 ps of hold (3.0 ps at least).
+  keep under 10 ps of hold in 1.0 (3.0 ps at least), and 28 in run E
+  after its second swap pass (3.1 ps at least).
 - The top's global placement differs from the fifth layout's for an
   input not found; it repeats exactly from the same floorplan
   (`runs/clean_run.rst`).
@@ -222,6 +236,7 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views |
 | `make final-fm_slice`, `make final-flamenco_fm` | A level through scan stitching, clock tree, routing, final database, SPEF and GDS, with reports and a picture |
 | `make eco-fm_slice`, `make eco-flamenco_fm` | The repair stage on the routed database: in the slice, repairs and a new detailed route; at the top, threshold swaps on the last hold misses, with no routing |
+| `make eco-route-flamenco_fm` | The top's boundary repair after its swaps: a buffer on slice inputs over 300 ps, delay cells at the registers that slice outputs feed, and every signal net routed again from its guide (about two hours at 14 threads); `make final-flamenco_fm` then runs a second pass of swaps and takes its result |
 | `make flat-timing`, `make flat-timing-bad` | Timing of the top with its four slices flat, on the sign-off extractions, and the negative cases |
 | `make views-fm_slice` | The routed slice's LEF abstract and Liberty models at SS, TT and FF, one corner a session |
 | `make handoff`, `make handoff-check` | GDS, LEF, Liberty, netlist, SPEF, self-contained SDC and slice budgets of both levels in `build/handoff`, and their read-back |
