@@ -95,13 +95,14 @@ Runs
 
 Every run below started from the release build's routed top after the
 threshold swaps (``build/flamenco_fm/5_3_eco.odb`` and its extraction),
-at 8 threads. The stage's repairs came out the same in each: one slice
+at 8 threads, but for run E's detailed route at 14. The stage's repairs came out the same in each: one slice
 input over 300 ps (``u_slice2/scan_in[0]``, 364.6 ps at SS, estimated
 122.9 ps after the buffer) and 91 crossing endpoints under 30 ps (15.1
 ps at least), all lifted over it with the models (30.1 ps at least): 85
 with ``HB1xp67`` and 6 with ``HB2xp67``. Setup at those endpoints stays
 above 571 ps. Legalizing the 92 new cells moved them by 1.0 um at most,
-and no other cell moved. 184 nets were left to route; the worst slack
+and no other cell moved. 184 nets were split (with the listed pins'
+nets, 185 in run D and 186 in run E); the worst slack
 with their estimates stayed at +41.87 ps (setup, SS) and +3.04 ps (hold,
 FF), the figures before the stage, since the worst endpoints lie
 elsewhere.
