@@ -66,7 +66,9 @@ The slice's layout is that of 1.0; its sign-off with the new views gave
 made stage by stage in the release build, not as one `make signoff`
 from a clean checkout, and the block is still not signed off as the
 specification defines it, because of the clock skew. No release has
-been made since 1.0.
+been made since 1.0. `signoff/pending` lists the two own checks that
+miss (the clock measure and the hand-off comparison) with their figures;
+it holds no row of the sign-off command's checks.
 
 **RTL freeze.** The RTL is frozen at commit `2895e9a`. With packed arrays
 for the engines' query counters and queue entries (its last change), the
