@@ -204,6 +204,11 @@ same build, after the sign-off run above:
   109.7 ps. The boundary repair buffers only inputs over 300 ps, and this
   input is under it. The margin of 20 ps stays as the integration notes
   give it. The check's negative cases did not run in this call.
+* ``make size-buffers-flamenco_fm`` on run E's final database (run by
+  hand after the call above): 5,482 hold buffers as in 1.0, 91 boundary
+  hold cells (85 ``HB1xp67``, 6 ``HB2xp67``) and 1 boundary slew buffer
+  (``BUFx8``); 58,352 cells with fill, decap and taps apart (sign-off
+  counts 58,338 placed cells).
 * The hand-off check's hold comparison against the flow's SDC reads -0.6
   ps at FF on 3 endpoints with the flow's extraction read once for both
   corners, as in 1.0 (4 endpoints there); sign-off, which reads each
