@@ -96,7 +96,7 @@ typical-only views are estimates.
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
 | `search_cycles`, full map | at most 288 | 283 | bench `test=workload` |
-| Cells, all levels | about 114,000 | 179,921 at synthesis (4 x 32,392 + 50,353); 220,580 routed (4 x 40,580 + 58,260), of which 19,378 are hold cells (4 x 3,474 + 5,482); run E top 58,338 routed | `make synth-*`, `make size-buffers` |
+| Cells, all levels | about 114,000 | 179,921 at synthesis (4 x 32,392 + 50,353); 220,580 routed (4 x 40,580 + 58,260), of which 19,378 are hold cells (4 x 3,474 + 5,482); run E top 58,338 routed (sign-off; 58,352 by `make size-buffers`), with 5,573 hold cells (5,482 + 91 boundary delay cells) | `make synth-*`, `make size-buffers` |
 | SRAMs placed | 46 | 46 | placement runs |
 | Slice starting utilization | 52% | 51.6% of the free area | layout check of the slice |
 | Outline | slice 22,609 um2, top 137,183 um2, 4:3 | 164.184 x 137.700 um; 427.680 x 320.760 um | sign-off `goals`; layout checks |
