@@ -213,7 +213,11 @@ Open:
   scan shift paths between neighbouring flip-flops.
 - Three slice mutants survive in the project's own bench of the slice
   (`runs/mutants.rst`); the sign-off command's mutants check passes.
-- CI took 2,559 s (43 minutes) in its last run, over its 20-minute aim.
+- CI took 2,911 s (49 minutes) in its last run on the CI machine, with
+  its steps one after another, over its 20-minute aim. Its steps now run
+  in three groups side by side (commit after `a7ac68e`); a local run of
+  `make ci` from a fresh clone took 971 s (2,177 s one after another at
+  `d98b50b`). The CI machine's time with the new order is not yet known.
 - The top is implemented against the slice's clock-tree views; sign-off
   times it with the routed slice's views.
 - The cell count is 58% over the plan's estimate at synthesis, within the
@@ -234,7 +238,7 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, vectors, `signoff --only lock,design,bench,coverage,mutants` at the top, the four-state reset simulation, the slice through placement with its checks, and the early sign-off runs of both levels. |
+| `make ci` | The test command: model tests, vectors, `signoff --only lock,design,bench,coverage,mutants` at the top, the four-state reset simulation, the slice through placement with its checks, and the early sign-off runs of both levels; the last three groups run side by side. |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views |
 | `make final-fm_slice`, `make final-flamenco_fm` | A level through scan stitching, clock tree, routing, final database, SPEF and GDS, with reports and a picture |
 | `make eco-fm_slice`, `make eco-flamenco_fm` | The repair stage on the routed database: in the slice, repairs and a new detailed route; at the top, threshold swaps on the last hold misses, with no routing |
