@@ -215,7 +215,7 @@ Open:
   (`runs/mutants.rst`); the sign-off command's mutants check passes.
 - CI took 2,911 s (49 minutes) in its last run on the CI machine, with
   its steps one after another, over its 20-minute aim. Its steps now run
-  in three groups side by side (commit after `a7ac68e`); a local run of
+  in three groups side by side (commit `1add66a`); a local run of
   `make ci` from a fresh clone took 971 s (2,177 s one after another at
   `d98b50b`). The CI machine's time with the new order is not yet known.
 - The top is implemented against the slice's clock-tree views; sign-off
