@@ -112,14 +112,30 @@ build/flamenco_fm/5_5_eco_swap.odb: build/flamenco_fm/stamps/5_5_eco_swap $(LIBS
 	    $(OPENROAD) flow/common/eco_swap.tcl)
 	@grep -E "^(worst slack|eco:)" build/flamenco_fm/logs/5_5_eco_swap.log | tail -6
 
-build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_5_eco_swap.odb FORCE
+# The slice's model checks its inputs at an ideal slew, so the drivers of
+# slice inputs of high slew get their faster threshold twins, without
+# routing (runs/flamenco_fm_eco_drive.rst).
+build/flamenco_fm/stamps/5_6_eco_drive: build/flamenco_fm/5_5_eco_swap.odb $(ECO_ROUTE_VIEW_FILES) FORCE
+	@$(STAMP) $@ $< $(ECO_ROUTE_VIEW_FILES) flow/common/eco_drive.tcl flow/common/open.tcl \
+	    flow/flamenco_fm/func.sdc --settings "flow/flamenco_fm/settings.tcl:Drive of the block inputs" \
+	    $(TOOL_VERSIONS)
+
+build/flamenco_fm/5_6_eco_drive.odb: build/flamenco_fm/stamps/5_6_eco_drive $(LIBS_FF)
+	@mkdir -p build/flamenco_fm/reports/5_6_eco_drive
+	@$(call run,build/flamenco_fm/logs/5_6_eco_drive.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports/5_6_eco_drive $(corners_env) \
+	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_5_eco_swap.odb FLOW_OUTPUT=$@ \
+	    $(OPENROAD) flow/common/eco_drive.tcl)
+	@grep -E "^(worst slack|eco:)" build/flamenco_fm/logs/5_6_eco_drive.log | tail -6
+
+build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_6_eco_drive.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl \
 	    --settings "flow/flamenco_fm/settings.tcl:Final" $(TOOL_VERSIONS)
 
 build/flamenco_fm/6_final.odb: build/flamenco_fm/stamps/6_final
 	@$(call run,build/flamenco_fm/logs/6_final.log,\
 	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports \
-	    FLOW_INPUT=build/flamenco_fm/5_5_eco_swap.odb FLOW_FINAL=build/flamenco_fm/6_final \
+	    FLOW_INPUT=build/flamenco_fm/5_6_eco_drive.odb FLOW_FINAL=build/flamenco_fm/6_final \
 	    $(OPENROAD) flow/common/final.tcl)
 
 .PHONY: eco-route-flamenco_fm

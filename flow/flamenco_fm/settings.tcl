@@ -298,6 +298,16 @@ set eco_route_all_nets       1
 set eco_route_threads        14
 
 # ----------------------------------------------------------------------------
+# Drive of the block inputs
+# ----------------------------------------------------------------------------
+# After the second pass of threshold swaps, eco_drive.tcl swaps the driver
+# of each slice input whose slew at SS exceeds this figure, about half the
+# kit's limit, for its faster threshold twin: the slice's model checks its
+# inputs at an ideal slew and hides what a slow edge costs behind the pin
+# (runs/flamenco_fm_eco_drive.rst). No wire changes.
+set eco_drive_slew_ps        150
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 # Filler and decap cells of every Vt, since a gap takes the implant of the
