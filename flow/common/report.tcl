@@ -22,9 +22,18 @@ foreach port $flow_gate_test_ports {
     }
 }
 
+# The extraction is read for each corner. Read once, it annotated the
+# corners together and gave hold at FF 3.7 ps worse than the repair stages
+# and sign-off, which read it for each corner (runs/handoff.rst).
 if {[info exists ::env(FLOW_SPEF)]} {
     set_propagated_clock [all_clocks]
-    read_spef $::env(FLOW_SPEF)
+    if {[info exists flow_corners]} {
+        foreach corner [string tolower $flow_corners] {
+            read_spef -corner $corner $::env(FLOW_SPEF)
+        }
+    } else {
+        read_spef $::env(FLOW_SPEF)
+    }
 } else {
     set_routing_layers -signal [join $place_signal_layers -] -clock [join $place_clock_layers -]
     estimate_parasitics -placement

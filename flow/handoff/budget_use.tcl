@@ -10,7 +10,11 @@
 set mode $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 source flow/common/open.tcl
-read_spef $::env(HANDOFF_SPEF)
+# The parasitics are read for each corner, as in the repair stages and
+# sign-off; read once, hold at FF came out 3.7 ps worse
+foreach corner [string tolower $flow_corners] {
+    read_spef -corner $corner $::env(HANDOFF_SPEF)
+}
 read_sdc_strict $::env(HANDOFF_SDC)
 suppress_msg 1010
 

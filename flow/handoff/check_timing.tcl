@@ -151,7 +151,11 @@ if {[llength $untimed]} {
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-read_spef $spef
+# Read for each corner, as in the repair stages and sign-off; read once,
+# hold at FF came out 3.7 ps worse
+foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+}
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]

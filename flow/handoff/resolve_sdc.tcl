@@ -16,7 +16,11 @@ set timing    $::env(HANDOFF_TIMING)
 
 set ::clock_tree_built 1
 source flow/common/open.tcl
-read_spef $spef
+# The parasitics are read for each corner, as in the repair stages and
+# sign-off; read once, hold at FF came out 3.7 ps worse
+foreach corner [string tolower $flow_corners] {
+    read_spef -corner $corner $spef
+}
 read_sdc_strict flow/$level/$mode.sdc
 suppress_msg 1010
 
