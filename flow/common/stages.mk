@@ -226,7 +226,9 @@ build/%/6_final.def: build/%/6_final.odb
 build/%/6_final.spef: build/%/6_final.odb
 	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
 
-build/%/6_final.gds: build/%/6_final.def flow/common/gds.py $(BLOCK_GDS_$*)
+# A level that merges block layouts names them as prerequisites of its
+# GDS in its own makefile; $(BLOCK_GDS_$*) is empty in this line.
+build/%/6_final.gds: build/%/6_final.def flow/common/gds.py
 	@$(call run,build/$*/logs/6_gds.log,\
 	    FLOW_LEVEL=$* $(PYTHON) flow/common/gds.py build/$*/6_final.def $@ $(BLOCK_GDS_$*))
 

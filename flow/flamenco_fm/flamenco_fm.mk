@@ -24,6 +24,11 @@ BLOCK_GDS_flamenco_fm      := build/fm_slice/6_final.gds
 ECO_SCRIPT_flamenco_fm     := flow/common/eco_swap.tcl
 
 build/fm_slice/reports/scan_chains.txt: build/fm_slice/3_place.odb
+
+# The merged GDS takes the slice's layout. The pattern rule's
+# $(BLOCK_GDS_$*) is empty when make reads its prerequisites, so the top's
+# GDS names the slice's here.
+build/flamenco_fm/6_final.gds: $(BLOCK_GDS_flamenco_fm)
 $(SLICE_VIEWS)/fm_slice_ss.latency: $(SLICE_VIEWS)/fm_slice_ss.lib
 
 $(eval $(call level_rules,flamenco_fm))
