@@ -15,20 +15,23 @@ places ``flamenco_fm`` from its abstract and streams it from the merged
 GDS. The slice views are handed over as well, so that the chip can time
 the top against the slice models and budget the slice ports.
 
-These notes describe release 1.0. Both levels passed the sign-off
-command (SIGNOFF PASS) in one ``make signoff`` run on a clean checkout of
-commit ``aa03a09``: the slice with 28 checks passed (record
-``runs/fm_slice_signoff9.txt``) and the top with 29
-(``runs/flamenco_fm_signoff9.txt``), on the layouts of the build from an
-empty folder with the top's threshold swaps (``runs/release.rst``). The
-project's flat timing across both levels and its clock skew measure fail
-in that run (section 11). The figures below come from those layouts,
-which are the final databases that the hand-off files were written from,
-and from that run (run folders ``build/signoff/fm_slice`` and
-``build/signoff/flamenco_fm``). The hand-off files and their read-back are
-recorded in ``runs/handoff.rst``, section Release build. The SRAMs are the platform's fake SRAMs with a
-typical view only, so every power, IR-drop and SRAM path figure below is
-an estimate.
+These notes describe release 1.1. Both levels passed the sign-off
+command (SIGNOFF PASS) in one ``make -k signoff`` run on a clean checkout
+of commit ``5e64f06``: the slice with 28 checks passed (record
+``runs/fm_slice_signoff10.txt``) and the top with 29
+(``runs/flamenco_fm_signoff11.txt``, run record ``runs/release_1_1.rst``).
+The slice's layout is that of release 1.0; the top's is release 1.0's
+after the boundary repair stage, a second pass of threshold swaps and
+the faster drivers of the slice inputs. In that run the project's flat
+timing, layout, scan shift and four-state checks and the hand-off
+read-back pass; the clock skew measure fails at both levels (section 11).
+The figures below come from those layouts, which are the final databases
+that the hand-off files were written from, and from that run (run
+folders ``build/signoff/fm_slice`` and ``build/signoff/flamenco_fm``),
+except where a section names release 1.0. The hand-off files and their
+read-back are recorded in ``runs/handoff.rst``, section Release 1.1. The
+SRAMs are the platform's fake SRAMs with a typical view only, so every
+power, IR-drop and SRAM path figure below is an estimate.
 
 2. Outline
 ==========
@@ -49,7 +52,7 @@ The top's abstract obstructs M1 to M9 over the whole die, so the chip
 routes nothing across the block. The slice abstract obstructs M1 to M6
 and reaches its own north edge. The four slices are placed as listed
 below (lower-left and upper-right corners, final database of the
-release build, whose floorplan is the fifth top layout's).
+release 1.1, whose floorplan is the fifth top layout's).
 
 ============ ============= ========================================
 Instance     Orientation   Box (um)
@@ -98,7 +101,7 @@ mesh, 2 um straps at a 6.25 um pitch for each rail (67 pin shapes on
 Every slice signal pin is on M5 at the slice's south edge in its own
 frame, which faces the spine in every placement. The groups are listed
 below from west to east in the slice frame, from the final database of
-the release build (the fifth slice layout, byte for byte).
+release 1.1 (the fifth slice layout, byte for byte).
 
 ================= ===== ============== =====================================
 Group             Pins  x (um)         Ports
@@ -151,7 +154,7 @@ because it obstructs every layer over the whole die (section 9).
 
 The top is fed from the chip's bumps, 16 um pads on M9, 50 um apart for
 each rail. Each bump lands on an M9 strap of its rail. The positions below
-are the bump centres of the release build, written from its floorplan
+are the bump centres of release 1.1, written from its floorplan
 by ``flow/flamenco_fm/bumps.py`` into the feed points of its sign-off run
 (``signoff/flamenco_fm.power.toml``), which take four points 4 um apart
 along the strap under each pad. Each rail's columns are placed so that a
@@ -227,14 +230,16 @@ Port         Period                Uncertainty             Mode
 
 Every port budget counts from the mean clock arrival at the level's
 registers, not from the clock pin. The latencies from each clock pin to
-that mean are given below. The top's come from the hand-off files of the
-release build, timed with the slice models
-(``flow/handoff/pin_latency.tcl``), and the slice's from its views, which
-were written without a clock driver. The top's tree leads each slice's
-``clk`` pin by the slice's own latency, so that the slices' registers are
-clocked with the top's. Measured with the models in the hand-off run,
-their mean arrival at SS is 505.4, 521.5, 521.2 and 525.2 ps for
-``u_slice0`` to ``u_slice3``, against the top's 514.6 ps.
+that mean are given below. The top's come from the hand-off files of
+release 1.0, timed with the slice models
+(``flow/handoff/pin_latency.tcl``, which no make target runs; it was not
+run on 1.1, whose top keeps 1.0's clock tree and its wires), and the
+slice's from its views, which were written without a clock driver. The
+top's tree leads each slice's ``clk`` pin by the slice's own latency, so
+that the slices' registers are clocked with the top's. Measured with the
+models in the hand-off run of 1.1, their mean arrival at SS is 503.6,
+522.2, 521.8 and 525.5 ps for ``u_slice0`` to ``u_slice3``, against the
+top's 514.6 ps of 1.0.
 
 ============================== ============ ============ ============
 Clock pin to mean register     SS (ps)      TT (ps)      FF (ps)
@@ -246,10 +251,10 @@ Clock pin to mean register     SS (ps)      TT (ps)      FF (ps)
 
 An input of the fill stream, for example, must therefore settle within
 400 ps of the mean arrival, which is 914.6 ps after the ``clk`` edge at
-the pin at SS. The sign-off ``clocks`` check gives a worst clock pin slew
-of 40.0 ps at TT and a port register skew of 28.3 ps at the top. The
+the pin at SS. The sign-off ``clocks`` check of 1.1 gives a worst clock
+pin slew of 38.0 ps at TT and a port register skew of 28.8 ps at the top. The
 project's own measure of the register clock tree at SS (``make
-clock-tree``) gives an insertion delay of 549.1 ps and a skew of 97.6 ps
+clock-tree``) gives an insertion delay of 549.8 ps and a skew of 97.3 ps
 at the top, and 336.2 ps and 129.1 ps in the slice, against the
 specification's 555 ps, 370 ps and 55 ps: the skew is open at both
 levels (section 11).
@@ -285,8 +290,7 @@ The top has eight chains, shifted at 100 MHz with ``scan_en`` and
 through chain ``k mod 2`` of slice ``k / 2``, whose ``scan_in`` pin hangs
 on that port as in the RTL, then through a segment of top-level
 flip-flops, and leaves at ``scan_out[k]``. The table below is from the
-chain lists of the release build, which come with the hand-off (section
-10).
+chain lists of release 1.1, which come with the hand-off (section 10).
 
 ======= ============ ================= =========== ============ ===============
 Chain   Slice chain  Slice flops       Top flops   Total        Lockup latches
@@ -307,8 +311,8 @@ In chain 0, the slice's chain is followed by the ``DLLx1`` lockup latch
 while ``ring_clk`` is low, and the ``clk`` flip-flops. All other chains
 are on ``clk`` alone. The longest chain takes 3,354 shift cycles, 33.5 us
 at 100 MHz. The order of every flip-flop is in the chain lists, and the
-project's shift simulation passed through all eight chains of the release
-build's top netlist (``runs/release.rst``).
+project's shift simulation passed through all eight chains of the top
+netlist of release 1.1 (``runs/release_1_1.rst``).
 
 9. Port budgets
 ===============
@@ -341,43 +345,46 @@ arrival at the slice pin after the mean register clock of that slice, and
 for outputs, the time that the top's path needs before the next mean clock
 and the hold that it needs after the mean (at most 0 is within the
 budget). Setup use is at SS and hold use at FF, over all four slices, as
-measured in the hand-off run of the release build (``runs/handoff.rst``).
+measured in the hand-off run of release 1.1 (``runs/handoff.rst``).
 
 ============================ ====== ===== =========== ============ ========== ========
 Group                        Dir    Pins  Budget (ps) Latest (ps)  Hold (ps)  Within
 ============================ ====== ===== =========== ============ ========== ========
-Writes (``ld_``)             in     268   0 to 600    264.1        2.0        yes
-Writes (``ld_credit``)       out    1     0 to 600    207.3        -30.6      yes
-Requests (``req_``)          in     23    0 to 600    247.6        6.1        yes
-Request credits              out    2     0 to 600    202.6        -8.3       yes
-Returns (``ret_``)           out    55    0 to 600    166.5        19.2       no
-Reset (``rst_n``)            in     1     0 to 600    238.3        44.0       yes
-Scan inputs                  in     4     0 to 600    765.3        20.0       no
-Scan outputs                 out    2     0 to 600    528.6        16.1       no
+Writes (``ld_``)             in     268   0 to 600    263.7        6.5        yes
+Writes (``ld_credit``)       out    1     0 to 600    207.1        -27.2      yes
+Requests (``req_``)          in     23    0 to 600    224.3        11.8       yes
+Request credits              out    2     0 to 600    200.3        -6.8       yes
+Returns (``ret_``)           out    55    0 to 600    169.9        15.7       no
+Reset (``rst_n``)            in     1     0 to 600    238.6        49.4       yes
+Scan inputs                  in     4     0 to 600    755.5        25.0       no
+Scan outputs                 out    2     0 to 600    527.1        20.9       no
 ============================ ====== ===== =========== ============ ========== ========
 
 In ``shift`` every port has 0 to 4,000 ps. The top's use is the same as
 above, except that the reset is held by ``scan_mode``, the scan inputs
-arrive at 4,219.9 ps and the scan outputs need 4,973.1 ps.
+arrive at 4,209.7 ps and the scan outputs need 4,971.6 ps.
 
 The latest use stays within 600 ps everywhere except at the scan inputs.
 Each slice chain starts at the top's ``scan_in`` port with no top register
 between (section 8), so the top port's own budget and the slice's 600 ps
 apply to one path, and the same holds in ``shift`` at both ends of the
 slice chains. In ``func`` these ports are idle; the paths meet setup in
-the top's timing with the slice models, but one of them misses by 6.6 ps
-in flat timing (section 11).
+the top's timing with the slice models and in flat timing, where the
+worst keeps +36.3 ps (``scan_in[0]`` into ``u_slice0``) against +121.4 ps
+with the models across the slice boundaries (sections 10.1 and 11).
 
 The hold use is within its budget on every input. On the outputs, the
-returns need 19.2 ps of hold after the mean and the scan outputs 16.1 ps,
+returns need 15.7 ps of hold after the mean and the scan outputs 20.9 ps,
 where the budget allows none. The slices' registers are not clocked
-exactly at the top's mean: at SS their mean arrival is 505.4, 521.5,
-521.2 and 525.2 ps for ``u_slice0`` to ``u_slice3``, and at FF 311.8,
-321.2, 317.9 and 322.2 ps. The return paths meet hold in the top's
-sign-off timing with the slice models, but flat timing on the sign-off
-extractions misses by 4.3 ps on 26 of them (section 11). A slice
-implemented against these budgets alone would not be safe for hold, so
-the budgeting SDC must be read with the margins above.
+exactly at the top's mean: at SS their mean arrival is 503.6, 522.2,
+521.8 and 525.5 ps for ``u_slice0`` to ``u_slice3``, and at FF 313.0,
+324.2, 321.5 and 325.7 ps. The return paths meet hold in the top's
+sign-off timing with the slice models and in flat timing on the sign-off
+extractions (+9.7 ps across the slice boundaries at FF), after the top's
+boundary repair put delay cells ahead of 91 registers that slice outputs
+feed; release 1.0 missed by 4.3 ps on 26 of them. A slice implemented
+against these budgets alone would not be safe for hold, so the budgeting
+SDC must be read with the margins above.
 
 10. Hand-off files
 ==================
@@ -408,6 +415,20 @@ File                                             Contents                       
 ``fm_slice/fm_slice_scan_chains.txt``            Slice chain list                         ``flow/handoff/scan_chains.py``
 ================================================ ======================================== ==============================
 
+The read-back times the top from its hand-off files with the slice
+models and compares its worst slack, over the top's own paths and the
+paths across a slice boundary, with flat timing of both netlists on
+their extractions. The margin is 20 ps for setup at SS and 5 ps for hold
+at FF, in each mode (``HANDOFF_SETUP_MARGIN`` and ``HANDOFF_HOLD_MARGIN``
+in ``flow/handoff/handoff.mk``). In release 1.1 the two differ by 8.5 ps
+in ``func`` setup and by 0.0 ps elsewhere; the slice boundaries alone
+differ more (section 10.1).
+
+Each level's SPEF is one extraction, the flow's final one, for every
+corner. OpenSTA should read it once for each corner (``read_spef -corner``);
+read once with several corners defined, it gave hold at FF 3.7 ps worse
+at the top (``runs/handoff.rst``, section Release 1.1).
+
 The constraints of each mode are those of ``flow/LEVEL/MODE.sdc``,
 read on the final database with its parasitics at SS, TT and FF and
 written out with every object named, so that they read no other file.
@@ -415,9 +436,9 @@ Each port budget then refers to the clock pin of one register, the one
 nearest the mean clock arrival at all three corners. The layouts are
 rebuilt with ``make final-LEVEL`` and ``make views-LEVEL``, and the
 sign-off runs with ``make signoff``. ``HANDOFF_FROM`` names a copy of
-the databases and views in place of ``build``. The files of release 1.0
-were written by ``make handoff`` from the release build
-(``runs/handoff.rst``, section Release build).
+the databases and views in place of ``build``. The files of release 1.1
+were written by ``make handoff`` in its release run
+(``runs/handoff.rst``, section Release 1.1).
 
 10.1 Timing models
 ------------------
@@ -430,8 +451,12 @@ times the block with it should know three properties of it:
 * A check at an input is a scalar, taken at an ideal input slew. Where the
   input feeds a cell whose delay grows with its input slew, such as a hold
   cell, a slow net into the pin costs setup that the model does not show:
-  on the release build a 358 ps slew at ``u_slice2/scan_in[0]`` cost the
-  path 142 ps against the model (``runs/flamenco_fm_eco_route.rst``).
+  on the release 1.0 build a 358 ps slew at ``u_slice2/scan_in[0]`` cost
+  the path 142 ps against the model (``runs/flamenco_fm_eco_route.rst``).
+  In release 1.1 the top buffers slice inputs over 300 ps and gives
+  faster drivers to those over 150 ps (``runs/flamenco_fm_eco_drive.rst``),
+  and across the slice boundaries ``func`` setup at SS still reads +121.4
+  ps with the models and +36.3 ps in flat timing.
 * write_timing_model gives the pins no slew limit. The slice's routed
   models give every input the kit's 320 ps (``max_transition``), which
   sign-off at the top then checks. The top's own models carry no limit:
@@ -440,7 +465,7 @@ times the block with it should know three properties of it:
   early derate then applies to it. Hold at a register that such an output
   feeds therefore reads better with the model than with the netlist: by
   16.9 to 24.7 ps at FF over the 220 top endpoints fed by the slices that
-  keep under 45 ps in flat timing of the release build. The top repairs
+  keep under 45 ps in flat timing of the release 1.0 build. The top repairs
   those endpoints to 30 ps with the models in its boundary repair stage
   (``runs/flamenco_fm_eco_route.rst``). The spread of the
   top's own outputs was not measured; a chip should time hold at the
@@ -449,43 +474,25 @@ times the block with it should know three properties of it:
 11. Open points
 ===============
 
-The points below are open at hand-off of release 1.0.
+The points below are open at hand-off of release 1.1.
 
-* Flat timing of both levels on the sign-off extractions fails: setup
-  -6.6 ps at SS in ``func`` on the path from ``scan_in[4]`` into
-  ``u_slice2`` (through a hold cell of the slice that takes 384.9 ps
-  there), and hold -4.3 ps at FF on 26 paths from the slices' return
-  registers to the crossbar's channel registers, which the top clocks up
-  to 51.8 ps after the slice's launching register. With the slice models
-  the top meets both (+41.9 and +3.0 ps in sign-off), so a chip that times
-  the block with the models must add these margins (``runs/release.rst``).
-  Both gaps come from the slice model (section 10.1): the top's net into
-  ``u_slice2/scan_in[0]`` has 364.6 ps of slew at SS, and the model's
-  clocked outputs carry the latest arrival. The slice's routed views now
-  limit its inputs to 320 ps, and sign-off of the release top with them
-  fails its slew check on that pin. The hand-off slice views of release
-  1.0 have no slew limit. After 1.0 the top's boundary repair stage,
-  which buffers that net, adds delay cells at the registers that slice
-  outputs feed and routes the top's signal nets again, joined the
-  default flow; on its layout (run E, ``runs/flamenco_fm_eco_route.rst``)
-  sign-off passes with the limited views and flat timing passes (setup
-  +9.5 ps, hold +3.1 ps; across the slice boundaries +19.6 and +9.7 ps).
-  That layout is not a release.
-* The hand-off read-back compares the top with the slice models against
-  flat timing: ``func`` setup differs by 48.5 ps where 20 ps is allowed,
-  on the path above (``runs/handoff.rst``). On the layout of run E after
-  1.0 it differs by 25.2 ps, on a path from ``scan_in[0]`` through the
-  hold cell at the scan input of ``u_slice0`` (255.6 ps in flat timing),
-  which the model checks at an ideal input slew: a chip that drives a
-  slice's scan inputs should leave that margin.
 * The register clock skew, by the project's own measure at SS, is 129.1
-  ps in the slice and 97.6 ps at the top against the specification's
-  55 ps. The insertion delays, 336.2 and 549.1 ps, are within their 370
-  and 555 ps limits.
-* Hold at the top is thin: +3.0 ps at FF in sign-off, after threshold
-  swaps on 43 cells; 29 endpoints keep under 10 ps. On the flow's own
-  extraction, which the hand-off SPEF is, the top with the slice models
-  misses hold by 0.6 ps on four endpoints at FF.
+  ps in the slice and 97.3 ps at the top against the specification's
+  55 ps. The insertion delays, 336.2 and 549.8 ps, are within their 370
+  and 555 ps limits. Three layouts of each level missed the skew
+  (``runs/clock_skew.rst``).
+* The slice's model hides what a slow edge at an input costs inside the
+  slice (section 10.1): across the slice boundaries ``func`` setup at SS
+  reads +121.4 ps with the models and +36.3 ps in flat timing. The
+  hand-off comparison, which takes the worst slack over the top and the
+  boundaries, passes (+44.8 against +36.3 ps, 20 allowed), but a chip
+  that drives a slice input itself, the scan inputs above all, should
+  keep that margin or time the slice flat.
+* Hold at the top is thin: +3.1 ps at FF in sign-off and in flat timing,
+  after swaps to a slower threshold on 51 cells (43 before the boundary
+  repair and 8 after it) and 91 boundary delay cells; after the second
+  pass of swaps 28 endpoints were under 10 ps (not counted again after the
+  faster drivers).
 * The SRAM cells in the GDS are empty, since the platform's fake SRAMs
   have an abstract and a typical timing view only. The chip must provide
   their layouts, and every figure that rests on them is an estimate.
@@ -496,9 +503,9 @@ The points below are open at hand-off of release 1.0.
 * The top abstract obstructs every layer over the whole die, the monitor
   keep-out included. A chip that places its monitor inside the block
   needs an abstract with the keep-out cut out.
-* The slice budgets are not kept at the scan inputs (765.3 ps against
-  600 ps in ``func``, 4,219.9 against 4,000 in ``shift``), at the scan
-  outputs in ``shift`` (4,973.1 ps), and in hold at the return and scan
+* The slice budgets are not kept at the scan inputs (755.5 ps against
+  600 ps in ``func``, 4,209.7 against 4,000 in ``shift``), at the scan
+  outputs in ``shift`` (4,971.6 ps), and in hold at the return and scan
   outputs (section 9.2).
 * The budgeting SDC holds clocks, case analysis, drivers, loads and port
   delays only. The derates (5%, and 10% on the SRAMs) come from the

@@ -92,3 +92,18 @@ has three layouts whose trees missed the limit for the reasons given; the
 top has three, whose changes were all to the branch step. Both
 levels meet setup and hold at sign-off with these trees (fifth layouts,
 README).
+
+Release 1.1
+===========
+
+The release run of 1.1 (``runs/release_1_1.rst``) measured the slice's
+layout of 1.0 and the top's layout after the boundary repair, whose
+routing kept the clock nets' wires. ``make clock-tree`` gave::
+
+    fm_slice     3103 register clock pins, insertion 336.2 ps (limit 370),
+                 earliest 289.0 ps, latest 418.1 ps, skew 129.1 ps (limit 55)
+    flamenco_fm  10415 register clock pins, insertion 549.8 ps (limit 555),
+                 earliest 489.6 ps, latest 586.9 ps, skew 97.3 ps (limit 55)
+
+No change to either tree was made for 1.1; the skew stays open with
+these figures and the attempts above.

@@ -6,8 +6,106 @@
 Run record: hand-off views
 ==================================
 
-Release build
-=============
+Release 1.1
+===========
+
+``make handoff`` and ``make handoff-check`` ran at the end of the
+release run of 1.1 (``runs/release_1_1.rst``, ``make -k signoff`` on a
+clean checkout of commit ``5e64f06``), and ``make handoff-check-bad``
+after it on the same checkout. From that commit on, every hand-off
+session (``resolve_sdc.tcl``, ``budget_use.tcl``, ``check_timing.tcl``)
+and the flow's report read the extraction once for each corner. Read once,
+as in 1.0, the corners were annotated together, and hold at FF came out
+3.7 ps worse than in the repair stages and sign-off, which read each
+corner: the top's final report gave -0.6 ps on 4 endpoints on run E's
+layout, and +3.1 ps with the reading for each corner. The hand-off SPEF
+itself is the same file, the flow's final extraction.
+
+``make handoff`` wrote the 21 files with ``MANIFEST.txt`` (20:31 to
+20:48); the top's views were written again first, one corner a session.
+The reference registers: ``clk`` budgets of the slice count from
+``g_lane[6].u_lane.align_square_q[8]_reg`` (``func``) and
+``u_seq.tag_rd_ptr_q[0]_reg`` (``shift``), of the top from
+``u_xbar.channel[57]_reg`` and ``u_merge.second_key[62]_reg``, and
+``ring_clk`` budgets from ``u_ring.stage_role[19]_reg``. With the
+reading for each corner, the slice's ``func`` reference moved from
+``u_seq.cur_slot_q[2]_reg``, since the mean arrival at FF changed.
+
+``make handoff-check`` passed every check (views, merged GDS, the four
+SDCs against the flow's SDC, the budgets read on the slice alone, and the
+top with the slice models against the flat timing of the same call,
+``runs/flat_timing_release_1_1.txt``)::
+
+    PASS func ss setup against flat timing: with the slice models 44.8 ps, flat 36.3 ps over the top and the boundary (inside the slices 9.5), difference +8.5 ps, allowed 20; across a slice boundary 121.4 ps with the models
+    PASS func ff hold against flat timing: with the slice models 3.1 ps, flat 3.1 ps over the top and the boundary (inside the slices 14.0), difference +0.0 ps, allowed 5; across a slice boundary 28.1 ps with the models
+    HANDOFF CHECK PASS, logs in build/handoff_check/good
+
+====== ================= ================= ================= ============ ========
+Mode   Check             Slice models      Flat timing       Difference   Allowed
+====== ================= ================= ================= ============ ========
+func   setup at SS       +44.8             +36.3             +8.5         20
+func   hold at FF        +3.1              +3.1              0.0          5
+shift  setup at SS       +561.1            +561.1            0.0          20
+shift  hold at FF        +3.1              +3.1              0.0          5
+====== ================= ================= ================= ============ ========
+
+The comparison takes the worst slack over the top's own paths and the
+paths across a slice boundary: +44.8 ps with the models, the figure of
+flat timing's worst path at the top (a clock gate enable in
+``u_engine0``), and +36.3 ps in flat timing, across a boundary
+(``scan_in[0]`` into ``u_slice0``). Across the
+slice boundaries alone the models read +121.4 ps and flat timing +36.3
+ps in ``func`` setup at SS, 85.1 ps apart; the check does not compare
+that class on its own. The gap is the model's scalar check at an ideal
+input slew (``runs/flamenco_fm_eco_drive.rst``): a chip that times the
+block with the models must keep that margin at the slice inputs that
+feed hold cells, the scan inputs above all.
+
+Timing of each level with its hand-off files (ps, flow SPEF read for
+each corner, SS for setup and FF for hold; the flow's SDC gave the same
+figures):
+
+=============== ====== ============= ============ ============ =============
+Level           Mode   Setup SS      Hold SS      Setup FF     Hold FF
+=============== ====== ============= ============ ============ =============
+fm_slice        func   +9.5          +29.0        +291.3       +14.0
+fm_slice        shift  +5671.1       +36.9        +5801.9      +5.3
+flamenco_fm     func   +44.8         +15.8        +250.0       +3.1
+flamenco_fm     shift  +561.1        +28.8        +840.5       +3.1
+=============== ====== ============= ============ ============ =============
+
+The top's use of the slice budgets in ``func``
+(``build/handoff/work/budgets_func.txt``):
+
+============================ ====== ===== ============ ============ ========== ========
+Group                        Dir    Pins  Budget (ps)  Latest (ps)  Hold (ps)  Within
+============================ ====== ===== ============ ============ ========== ========
+Writes                       in     268   0 to 600     263.7        6.5        yes
+Write credit                 out    1     0 to 600     207.1        -27.2      yes
+Requests                     in     23    0 to 600     224.3        11.8       yes
+Request credits              out    2     0 to 600     200.3        -6.8       yes
+Returns                      out    55    0 to 600     169.9        15.7       no
+Reset                        in     1     0 to 600     238.6        49.4       yes
+Scan inputs                  in     4     0 to 600     755.5        25.0       no
+Scan outputs                 out    2     0 to 600     527.1        20.9       no
+============================ ====== ===== ============ ============ ========== ========
+
+The slices' registers are clocked at 503.6, 522.2, 521.8 and 525.5 ps at
+SS and 313.0, 324.2, 321.5 and 325.7 ps at FF (``u_slice0`` to
+``u_slice3``). In ``shift`` the scan inputs arrive at 4,209.7 ps and the
+scan outputs need 4,971.6 ps, against 4,000.
+
+``make handoff-check-bad`` caught all five of its cases (21:00 to
+21:02)::
+
+    handoff-check-bad: views: FAIL abstract fm_slice pin names: 358 pins, not in the abstract ['ret_valid']
+    handoff-check-bad: timing: FAIL build/handoff_check/bad/timing/flamenco_fm_func.sdc line 1: source is not a plain SDC command
+    handoff-check-bad: compare: FAIL func ss setup against flat timing: with the slice models 44.8 ps, flat 5000.0 ps over the top and the boundary (inside the slices 9.5), difference -4955.2 ps, allowed 20; ...
+    handoff-check-bad: gds: FAIL fm_slice instances: 0 instances of 0 cells, database 82914; ...
+    handoff-check-bad: budget: FAIL 120 port delays missing in fm_slice_budget_func.sdc, ...
+
+Release 1.0 build
+=================
 
 ``make handoff`` and ``make handoff-check`` ran in the second call of the
 release run (``runs/release.rst``, clean checkout of commit ``aa03a09``),

@@ -31,6 +31,8 @@ Run                       Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow D
 ``fm_slice_release``      GDS, sign-off   +9.5     0        +14.0     0        0     4,885
 ``flamenco_fm_release``   GDS, sign-off   +41.9    0        +3.0      0        0     8,756
 ``flamenco_fm_eco_route`` GDS, sign-off   +44.8    0        +3.1      0        0     8,761
+``fm_slice_release11``    GDS, sign-off   +9.5     0        +14.0     0        0     4,885
+``flamenco_fm_release11`` GDS, sign-off   +44.8    0        +3.1      0        0     8,761
 ========================= =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
@@ -42,7 +44,9 @@ The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
 release rows, ``release.rst``, whose slack figures are sign-off's, as are
 those of the ``flamenco_fm_eco_route`` row (run E of
 ``flamenco_fm_eco_route.rst``, the release top after the boundary repair
-stage and a second swap pass). Records of
+stage and a second swap pass), and of the two rows of release 1.1,
+``release_1_1.rst`` (the slice of 1.0, the top of run E with the faster
+drivers of the slice inputs, ``flamenco_fm_eco_drive.rst``). Records of
 single classes of work are ``flamenco_fm_ir.rst`` (top IR drop, a probe
 on the third layout), ``size.rst``, ``mutants.rst``, ``workload.rst``,
 ``clock_skew.rst``, ``handoff.rst``, ``clean_run.rst`` (the build from

@@ -6,19 +6,19 @@ flamenco_fm,bench_latency_slice3,18
 flamenco_fm,bench_latency_spread,0
 flamenco_fm,bench_search_cycles,283
 flamenco_fm,bench_search_cycles_partial,277
-flamenco_fm,cell_area_um2,8755.8
+flamenco_fm,cell_area_um2,8761.37
 flamenco_fm,core_area_um2,135571
 flamenco_fm,die_area_um2,137183
 flamenco_fm,excepted_endpoints,460
 flamenco_fm,exceptions,16
-flamenco_fm,hold_slack_ns,0.003039
+flamenco_fm,hold_slack_ns,0.00311
 flamenco_fm,max_delays_ns,1.111
 flamenco_fm,period_ns,1.111
-flamenco_fm,power_mw,267.482
-flamenco_fm,setup_slack_ns,0.041872
+flamenco_fm,power_mw,267.474
+flamenco_fm,setup_slack_ns,0.044762
 flamenco_fm,synth_cells,50353
 flamenco_fm,timed_endpoints,47418
-flamenco_fm,wire_length_um,460371
+flamenco_fm,wire_length_um,459477
 fm_slice,bench_latency_slice0,18
 fm_slice,bench_latency_slice1,18
 fm_slice,bench_latency_slice2,18

@@ -8,67 +8,49 @@ matches with a ratio test. It is built on ASAP7 at 900 MHz as four hardened
 memory-bank partitions (`fm_slice`) around a central crossbar in the top
 level `flamenco_fm`, with 46 SRAMs.
 
-![Top layout after the boundary repair (run E) from the merged GDS: the four slices with their SRAMs, the engines' SRAMs in the centre column, and the monitor keep-out in red](runs/flamenco_fm_eco_route.png)
+![Top layout of release 1.1 from the merged GDS: the four slices with their SRAMs, the engines' SRAMs in the centre column, and the monitor keep-out in red](runs/flamenco_fm_release_1_1.png)
 
-*Picture: `make picture-gds-flamenco_fm` (`flow/common/gds_picture.py`) on the merged GDS of run E of the boundary repair stage, commit `8f19ae8` (`runs/flamenco_fm_eco_route.rst`). The release 1.0 layout is in `runs/flamenco_fm_release.png`.*
+*Picture: the command of `make picture-gds-flamenco_fm` (`flow/common/gds_picture.py`), run by hand on the merged GDS of the release 1.1 run, commit `5e64f06` (`runs/release_1_1.rst`).*
 
-**Release 1.0** is the flow and design of commit `aa03a09`. One `make
+**Release 1.1** is the flow and design of commit `5e64f06`. One `make -k
 signoff` on a clean checkout of that commit gives SIGNOFF PASS at both
-levels: `SIGNOFF PASS fm_slice: 28 passed` and `SIGNOFF PASS flamenco_fm:
-29 passed` (`runs/fm_slice_signoff9.txt`, `runs/flamenco_fm_signoff9.txt`,
-record `runs/release.rst`). The run reused the build folder of the build
-from an empty folder at commit `3941379` (`runs/clean_run.rst`), whose
-stages up to the routed databases have the same inputs at `aa03a09`, and
-reran the top's repair stage, which now swaps cells for slower threshold
-twins on its last hold misses without routing (`runs/flamenco_fm_eco.rst`).
-Of the project's own checks, the layout checks, scan shift and four-state
-simulations pass with their negative cases, but **flat timing fails**
-(setup -6.6 ps on one scan input path in `func`, hold -4.3 ps on 26 slice
-return paths at FF) and **the clock measure fails on skew** (slice 129.1
-ps, top 97.6 ps, against 55 ps). The block is therefore not signed off as
-the specification defines it, and `signoff run --release` was not run.
-The figures below come from that run.
+levels: `SIGNOFF PASS fm_slice: 28 passed` and `SIGNOFF PASS
+flamenco_fm: 29 passed` (`runs/fm_slice_signoff10.txt`,
+`runs/flamenco_fm_signoff11.txt`, record `runs/release_1_1.rst`). Of the
+project's own checks, flat timing, the layout checks, scan shift, the
+four-state reset simulation and the hand-off read-back pass, each with its
+negative cases, but **the clock measure fails on skew** (slice 129.1 ps,
+top 97.3 ps, against 55 ps; insertion delays within their limits). The
+block is therefore not signed off as the specification defines it, and
+`signoff run --release` was not run. `-k` let make go on past the clock
+measure to the hand-off, the last target; the call exited with 2 for the
+clock measure alone. The run reused the build folder that holds the
+layouts below, whose stages have the same inputs at `5e64f06`, and made
+the sign-off runs, the own checks and the hand-off anew. Every figure in
+this README comes from that run unless it names another.
 
-**After 1.0.** The cause of both flat timing misses of 1.0 was found in
-the slice's Liberty model (`runs/flamenco_fm_eco_route.rst`). Its input
-checks are scalars at an ideal input slew and its pins carried no slew
-limit, so the top's net into `u_slice2/scan_in[0]` reached 364.6 ps of
-slew at SS unseen, and the slice's hold cell behind that pin cost 142 ps
-more than the model shows. Its clocked outputs carry the latest arrival,
-so hold at the top registers that slice outputs feed reads 16.9 to 24.7 ps
-better with the model than in flat timing. The routed slice views now
-give every input the kit's 320 ps limit, and two new stages follow the
-top's threshold swaps in the default flow: a boundary repair
-(`flow/common/eco_route.tcl`, `5_4_eco_route`) that buffers that input,
-puts delay cells ahead of the 91 registers that the model puts under 30
-ps and routes every signal net again from its guide, the clock nets
-keeping their wires; and a second pass of threshold swaps
-(`5_5_eco_swap`). Four earlier runs that kept the rest of the routing did
-not converge. Run E at commit `8f19ae8`, on the release build, routed to
-zero violations in 1 h 58 min at 14 threads, and on its layout:
+Against release 1.0 (commit `aa03a09`, `runs/release.rst`), 1.1 keeps the
+RTL, the slice's layout and the top's placement, tree and first route,
+and changes the top after its routing and the views:
 
-- `SIGNOFF PASS flamenco_fm: 29 passed` with the routed slice views and
-  their slew limit (`runs/flamenco_fm_signoff10.txt`): setup +44.8 ps,
-  hold +3.1 ps, worst data slew 253.2 ps. With the same views the 1.0
-  top layout fails `electrical` (364.6 ps).
-- Flat timing passes (`runs/flat_timing_eco_route.txt`): setup +9.5 ps,
-  hold +3.1 ps, across the slice boundaries +19.6 and +9.7 ps.
-- The layout, scan shift and four-state checks pass with their negative
-  cases; the clock measure still fails on skew (slice 129.1 ps, top 97.3
-  ps, against 55 ps).
-- `make handoff-check` still fails one comparison: `func` setup with the
-  slice models (+44.8 ps) and flat (+19.6 ps, `scan_in[0]` through a
-  hold cell inside `u_slice0`) differ by 25.2 ps, where 20 ps is allowed
-  (48.5 ps in 1.0). Its other comparisons pass.
+- The routed slice views give every slice input the kit's 320 ps slew
+  limit, which the top's sign-off then checks.
+- A boundary repair stage (`5_4_eco_route`, `flow/common/eco_route.tcl`)
+  buffers slice inputs over 300 ps, puts delay cells ahead of the 91
+  registers that the slice model puts under 30 ps of hold, and routes
+  every signal net of the top again from its guide, the clock nets keeping
+  their wires (`runs/flamenco_fm_eco_route.rst`; run E, 2 h 6 min at 14
+  threads). A second pass of threshold swaps follows (`5_5_eco_swap`).
+- A stage of faster drivers (`5_6_eco_drive`, `flow/common/eco_drive.tcl`)
+  gives the driver of each slice input over 150 ps at SS its
+  lower-threshold twin, without routing: 35 cells
+  (`runs/flamenco_fm_eco_drive.rst`).
+- The flow's reports and the hand-off sessions read the extraction once
+  for each corner; read once, hold at FF came out 3.7 ps worse.
 
-The slice's layout is that of 1.0; its sign-off with the new views gave
-`SIGNOFF PASS fm_slice: 28 passed` at commit `8efa7d3`. These runs were
-made stage by stage in the release build, not as one `make signoff`
-from a clean checkout, and the block is still not signed off as the
-specification defines it, because of the clock skew. No release has
-been made since 1.0. `signoff/pending` lists the two own checks that
-miss (the clock measure and the hand-off comparison) with their figures;
-it holds no row of the sign-off command's checks.
+With them, flat timing passes (1.0: setup -6.6 ps, hold -4.3 ps) and the
+hand-off comparison of the top's slice-model timing with flat timing
+passes (1.0: 48.5 ps apart, 20 allowed; 1.1: 8.5 ps).
 
 **RTL freeze.** The RTL is frozen at commit `2895e9a`. With packed arrays
 for the engines' query counters and queue entries (its last change), the
@@ -79,24 +61,21 @@ a review or a failing test. Four findings of the per-unit cell count
 
 ## Targets and results
 
-Every figure below comes from the `make signoff` run on a clean checkout
-of commit `aa03a09` (`runs/release.rst`), on the layouts that the build
-from an empty folder at commit `3941379` made, with the top's repair
-stage of `aa03a09`, and, where marked run E, from the runs on the top
-after the boundary repair (sign-off at commit `8f19ae8`, own checks at
-`1979bc0`, `runs/flamenco_fm_eco_route.rst`). Timing is at SS for setup and FF for hold, with 5%
-derates and the specified uncertainty. Figures that rest on the SRAMs'
-typical-only views are estimates.
+Every figure below comes from the `make -k signoff` run of release 1.1 on
+a clean checkout of commit `5e64f06` (`runs/release_1_1.rst`). Timing is
+at SS for setup and FF for hold, with 5% derates and the specified
+uncertainty. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+9.5 ps); top: met (+41.9 ps), run E +44.8 ps; flat on the sign-off extractions: 1.0 **missed, -6.6 ps** on one path from `scan_in[4]` into `u_slice2`, run E met (+9.5 ps) | sign-off `slack` of each level; `make flat-timing` |
-| Hold, all corners | 0 or better | slice: met (+14.0 ps); top: met (+3.0 ps), run E +3.1 ps; flat: 1.0 **missed, -4.3 ps** on 26 slice return paths, run E met (+3.1 ps) | same |
-| Scan shift | 100 MHz | met at both levels in sign-off; flat hold in `shift`: 1.0 misses as above, run E met | same, `shift` mode; `make scan-sim-LEVEL` |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+9.5 ps); top: met (+44.8 ps); flat on the sign-off extractions: met (+9.5 ps, inside a slice; +36.3 ps across the slice boundaries) | sign-off `slack` of each level; `make flat-timing` |
+| Hold, all corners | 0 or better | slice: met (+14.0 ps); top: met (+3.1 ps); flat: met (+3.1 ps; +9.7 ps across the slice boundaries) | same |
+| Scan shift | 100 MHz | met at both levels (`shift` setup +5,642.8 and +561.1 ps at SS); the shift simulation passes through all chains of both levels | same, `shift` mode; `make scan-sim-LEVEL` |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
 | `search_cycles`, full map | at most 288 | 283 | bench `test=workload` |
-| Cells, all levels | about 114,000 | 179,921 at synthesis (4 x 32,392 + 50,353); 220,580 routed (4 x 40,580 + 58,260), of which 19,378 are hold cells (4 x 3,474 + 5,482); run E top 58,338 routed (sign-off; 58,352 by `make size-buffers`), with 5,573 hold cells (5,482 + 91 boundary delay cells) | `make synth-*`, `make size-buffers` |
+| Cells, all levels | about 114,000 | 179,921 at synthesis (4 x 32,392 + 50,353); 220,672 routed (4 x 40,580 + 58,352), of which 19,469 are hold cells (4 x 3,474 + 5,482 + 91 boundary delay cells) | `make synth-*`, `make size-buffers` |
 | SRAMs placed | 46 | 46 | placement runs |
 | Slice starting utilization | 52% | 51.6% of the free area | layout check of the slice |
 | Outline | slice 22,609 um2, top 137,183 um2, 4:3 | 164.184 x 137.700 um; 427.680 x 320.760 um | sign-off `goals`; layout checks |
@@ -104,32 +83,35 @@ typical-only views are estimates.
 | Monitor keep-out | clear of cells, macros, M1 to M5 | clear in the routed top | layout check of the top |
 | SLVT share | at most 32% | slice 13.1%, top 6.7%, routed | layout checks of both levels |
 | Signal layers | slice M1 to M6, top M1 to M7 | within them at both levels | sign-off `routing` |
-| Static IR drop per rail | 1% slice, 2% top | slice VDD 0.46%, VSS 0.55%; top VDD 1.59%, VSS 1.49% (run E the same) | sign-off `ir` |
-| Worst data slew | 320 ps | slice 307.5 ps (FF), top 274.6 ps (SS) with views without input limits; run E top 253.2 ps (FF) with them | sign-off `electrical` |
-| Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice 336.2 and **129.1** ps; top 549.1 and **97.6** ps, run E 549.8 and **97.3** ps | `make clock-tree` |
-| Power at the workload | none | slice 53.5 mW, whole block 267.5 mW (estimates; run E the same) | sign-off `power` |
+| Static IR drop per rail | 1% slice, 2% top | slice VDD 0.46%, VSS 0.55%; top VDD 1.59%, VSS 1.49% | sign-off `ir` |
+| Worst data slew | 320 ps | slice 307.5 ps (FF), top 253.2 ps (FF), with slice views that limit every slice input to 320 ps | sign-off `electrical` |
+| Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice 336.2 and **129.1** ps; top 549.8 and **97.3** ps | `make clock-tree` |
+| Power at the workload | none | slice 53.5 mW, whole block 267.5 mW (estimates) | sign-off `power` |
 | Mutants caught | 85% of all, 70% of control | slice passes; top passes | sign-off `mutants` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 passed, again at `8efa7d3` with the routed views' input limits); top: SIGNOFF PASS (29 passed), run E SIGNOFF PASS (29 passed) with those views | `signoff run` of each level, within `make signoff` |
+| Hand-off read-back | the top with the slice models within 20 ps (setup) and 5 ps (hold) of flat timing | 8.5 ps and 0.0 ps apart; every view read back | `make handoff-check` |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 passed); top: SIGNOFF PASS (29 passed) | `signoff run` of each level, within `make signoff` |
 
-## Release 1.0
+## Releases
 
-Release 1.0 holds the specification and interface, the frozen RTL, the
-testbench, constraints of both modes at both levels, the flow from RTL to
-GDS with its repair stages, the sign-off configuration, the project's own
-checks, and the hand-off views that `make handoff` writes from the final
-databases, with their read-back (`runs/handoff.rst`) and the integration
-notes (`doc/integration.rst`). Its layouts are those of the run above.
-Both levels give SIGNOFF PASS in one `make signoff`. Open in 1.0, each
-with its figure in the list below: flat timing across both levels (-6.6
-ps setup, -4.3 ps hold), the register clock skew at both levels, the
-hand-off comparison of the top's slice-model timing with flat timing in
-`func` setup (48.5 ps apart, 20 allowed), and the slice port budgets at
-the return outputs and scan ports. `signoff run --release` was not run at
-either level, since not everything at either level passes. The `make
-signoff` call stopped at the failing flat timing check; its remaining
-targets (the negative cases of flat timing, the clock measure and its
-negative cases, `handoff` and `handoff-check`) ran in a second call,
-`make -k`, on the same checkout. The commits from `aa03a09` to the tag `v1.0` change records and documents, and add `flow/handoff/pin_latency.tcl`, which measured the clock latencies of the integration notes and which no make target runs. Commit `809f387`, after the release, changes two make rules (see Open).
+Release 1.1 (commit `5e64f06`) holds the specification and interface, the
+frozen RTL, the testbench, constraints of both modes at both levels, the
+flow from RTL to GDS with its repair stages, the sign-off configuration,
+the project's own checks, and the hand-off views that `make handoff`
+writes from the final databases, with their read-back (`runs/handoff.rst`,
+section Release 1.1) and the integration notes (`doc/integration.rst`).
+Its layouts are those of the run above. Both levels give SIGNOFF PASS in
+that run, and every own check passes but the clock measure, whose skew
+is open at both levels (`signoff/pending`, row `clock-tree`, and
+`runs/clock_skew.rst`, three layouts of each level). `signoff run
+--release` was not run at either level, since not everything at either
+level passes. The commits after `5e64f06` change records and documents,
+and one make rule (commit `82b0f0f`, the merged GDS's prerequisite; see
+Open).
+
+Release 1.0 (commit `aa03a09`, tag `v1.0`, `runs/release.rst`) gave
+SIGNOFF PASS at both levels in one `make signoff`, with flat timing
+failing (-6.6 ps setup, -4.3 ps hold), the skew open at both levels and
+the hand-off comparison 48.5 ps apart. Its slice layout is that of 1.1.
 
 ## What is closed and what is open
 
@@ -140,91 +122,73 @@ testbench with 12 passing runs and a bench of the slice alone (`tb/`),
 coverage and mutants at their bars, constraints for both modes at both
 levels, the flow from RTL to GDS with scan stitching, a clock structure of
 its own in the slice and repair stages on the routed databases (the
-slice's repairs and routes again; the top's swaps thresholds, then
-repairs at the slice boundaries, routes every signal net again and swaps
-once more), SIGNOFF PASS of both levels in one `make signoff`, the
-four-state reset simulation, the scan shift simulation, the layout
-checks, the size and buffer counts and the clock-tree measure, each with
-its negative test, and the hand-off views with their read-back
-(`make handoff`, `make handoff-check`, `runs/handoff.rst`; integration
-notes in `doc/integration.rst`; workload and power in
-`runs/workload.rst`).
+slice's repairs and routes again; the top's swaps thresholds, repairs at
+the slice boundaries and routes every signal net again, swaps once more,
+and gives the slice inputs of high slew faster drivers), SIGNOFF PASS of
+both levels in one `make signoff` from a clean checkout, flat timing
+across both levels, the four-state reset simulation, the scan shift
+simulation, the layout checks, the size and buffer counts, each with its
+negative test, the clock-tree measure of insertion delay, and the hand-off
+views with their read-back (`make handoff`, `make handoff-check`,
+`runs/handoff.rst`; integration notes in `doc/integration.rst`; workload
+and power in `runs/workload.rst`).
 
 Open:
 
-- Release 1.0's layout fails flat timing on the sign-off extractions
-  (`runs/flat_timing_release.txt`): setup -6.6 ps at SS in `func` on one
-  path from `scan_in[4]` through a hold cell inside `u_slice2`, and hold
-  -4.3 ps at FF on 26 paths from slice return registers to the
-  crossbar's channel registers, where the slice models read +41.9 and
-  +3.0 ps; and with the routed slice views of today, which limit every
-  slice input to 320 ps, its sign-off fails `electrical` on
-  `u_slice2/scan_in[0]` (364.6 ps at SS, `runs/flamenco_fm_electrical_views.txt`).
-  Both are mended in the layout of run E (see After 1.0), which is not a
-  release and was not built by one `make signoff` from a clean checkout.
-  The cause lies in the slice's Liberty model, which the boundary repair
-  stage works around with a fixed margin of 30 ps on the crossing
-  endpoints; the model itself is unchanged.
+- Clock skew: 129.1 ps in the slice and 97.3 ps at the top against the
+  specification's 55 ps (`make clock-tree`, `runs/clock_skew.rst`, three
+  layouts of each level; `signoff/pending`, row `clock-tree`). The slice's
+  routed tree spreads register latencies from 289.0 to 418.1 ps where the
+  placement estimate gave 27 ps. At the top the earliest and latest
+  registers are 489.6 and 586.9 ps. Keeping the best build of each branch
+  in the top's branch step is the next change there. The block is not
+  signed off as the specification defines it until this closes.
+- The slice's Liberty model checks its inputs as scalars at an ideal
+  input slew and gives its clocked outputs their latest arrival. The
+  top's boundary repair and faster drivers work around both (fixed
+  margins of 30 ps on hold at the registers that slice outputs feed, 300
+  and 150 ps on input slew); the model itself is unchanged. Across the
+  slice boundaries alone `func` setup at SS reads +121.4 ps with the
+  models and +36.3 ps in flat timing. The hand-off comparison takes the
+  worst slack over the top and the boundaries (+44.8 against +36.3 ps)
+  and passes; it does not compare the boundary class on its own.
 - The boundary repair stage routes every signal net of the top again,
-  which adds about two hours at 14 threads to `make signoff` (the stage
-  took 2 h 6 min in run E). Runs that kept the routing of the untouched
-  nets did not converge (about 1,000 violations, 97% M1 and M2 spacing,
-  cleared 3% in a pass) and stopped on scan enable pins of untouched
-  flip-flops without access point; which geometry the router could not
-  mend was not found.
-- `make handoff-check` fails on the `func` setup comparison: the top with
-  the slice models and flat timing differ by 48.5 ps in 1.0 and by 25.2
-  ps on run E's layout, where 20 ps is allowed. On run E the flat path
-  runs from `scan_in[0]` through the hold cell `HB4xp67` at the scan
-  input of `u_slice0`, which takes 255.6 ps there, while the model checks
-  that input at an ideal slew; the boundary repair buffers only slice
-  inputs over 300 ps. Its other comparisons pass. In 1.0 its negative case
-  `compare` added 50 ps to the flat setup figures, which on this run
-  brought the failing comparison within its margin, so the case passed
-  where it should fail. After 1.0 (commit `809f387`) the case sets the
-  figures to 5 ns, and on the release build it fails as meant.
-- Clock skew: 129.1 ps in the slice and 97.6 ps at the top (97.3 ps in
-  run E) against the specification's 55 ps (`make clock-tree`, `runs/clock_skew.rst`, three
-  layouts of each level). The slice's routed tree spreads register
-  latencies from 289.0 to 418.1 ps where the placement estimate gave
-  27 ps. At the top the earliest and latest registers are 488.7 and
-  586.3 ps. Keeping the best build of each branch in the top's branch
-  step is the next change there.
-- Make ran the final stage of each level again on every call in 1.0,
-  although its stamp was unchanged: as a grouped pattern rule, GNU make
-  4.4 took the stamp, whose recipe ran in the same call, as changed for
-  the second file of the group. The result was the same database each
-  time (checked for the slice), so only time was lost. Commit `809f387`,
-  after 1.0, gives the database a rule of its own; `make final-fm_slice
-  final-flamenco_fm` and then `make final-fm_slice` on the release build
-  reran nothing, and in `make -k signoff` at `8efa7d3` the slice's final
-  stage did not run again. No whole `make signoff` has passed since.
+  which adds about two hours at 14 threads to a `make signoff` from an
+  empty folder (the stage took 2 h 6 min in run E). Runs that kept the
+  routing of the untouched nets did not converge (about 1,000
+  violations, 97% M1 and M2 spacing, cleared 3% in a pass) and stopped on
+  scan enable pins of untouched flip-flops without access point; which
+  geometry the router could not mend was not found.
+- The release run reused a build folder, as 1.0's did; no build of 1.1
+  from an empty folder has been made. Rules that hang on file dates
+  rather than stamps (reports, views, GDS, pictures) run again on a fresh
+  checkout; in the 1.1 run they gave the same results. The merged top
+  GDS did not depend on the slice's GDS in make (the pattern rule's
+  prerequisite was empty); commit `82b0f0f`, after the release, names it.
 - The top's tree builder left one engine memory's clock 27.9 ps late,
-  which gave the hold misses that the threshold swaps mend; 29 endpoints
-  keep under 10 ps of hold in 1.0 (3.0 ps at least), and 28 in run E
-  after its second swap pass (3.1 ps at least).
+  which gave the hold misses that the threshold swaps mend; after the
+  second swap pass 28 endpoints were under 10 ps of hold (3.1 ps at
+  least in sign-off).
 - The top's global placement differs from the fifth layout's for an
   input not found; it repeats exactly from the same floorplan
   (`runs/clean_run.rst`).
 - Two slice nets (`scan_en` tree, 368 ps, and one data net, 340 ps) are
   over 320 ps in the flow's own slew estimate, which is more pessimistic
   than sign-off's `electrical`, which passes.
-- Hold cells: 3,474 in each slice and 5,482 at the top, most of them on
-  scan shift paths between neighbouring flip-flops.
+- Hold cells: 3,474 in each slice and 5,573 at the top (5,482 and 91
+  boundary delay cells), most of them on scan shift paths between
+  neighbouring flip-flops.
 - Three slice mutants survive in the project's own bench of the slice
   (`runs/mutants.rst`); the sign-off command's mutants check passes.
-- CI took 2,911 s (49 minutes) in its last run on the CI machine, with
-  its steps one after another, over its 20-minute aim. Its steps now run
-  in three groups side by side (commit `1add66a`); a local run of
-  `make ci` from a fresh clone took 971 s (2,177 s one after another at
-  `d98b50b`). The CI machine's time with the new order is not yet known.
 - The top is implemented against the slice's clock-tree views; sign-off
   times it with the routed slice's views.
 - The cell count is 58% over the plan's estimate at synthesis, within the
   locked size limits (`doc/spec.rst`, section 11).
-- The flow's final report at the top reads the SPEF once for both
-  corners and gives hold -0.6 ps at FF on 4 endpoints, where sign-off and
-  the flow's repair stage, which read each corner, give +3.0 ps.
+- The slice port budgets are not kept at the scan ports and in hold at
+  the return and scan outputs (`doc/integration.rst`, section 9.2).
+
+CI (`make ci`) passed on the CI machine in 965 s at commit `4bee8a8`,
+within its 20-minute aim, with its steps in three groups side by side.
 
 ## Tools
 
@@ -239,10 +203,10 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, vectors, `signoff --only lock,design,bench,coverage,mutants` at the top, the four-state reset simulation, the slice through placement with its checks, and the early sign-off runs of both levels; the last three groups run side by side. |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views with their read-back; with `-k` it goes on past a failing target (the clock measure fails on skew today) |
 | `make final-fm_slice`, `make final-flamenco_fm` | A level through scan stitching, clock tree, routing, final database, SPEF and GDS, with reports and a picture |
 | `make eco-fm_slice`, `make eco-flamenco_fm` | The repair stage on the routed database: in the slice, repairs and a new detailed route; at the top, threshold swaps on the last hold misses, with no routing |
-| `make eco-route-flamenco_fm` | The top's boundary repair after its swaps: a buffer on slice inputs over 300 ps, delay cells at the registers that slice outputs feed, and every signal net routed again from its guide (about two hours at 14 threads); `make final-flamenco_fm` then runs a second pass of swaps and takes its result |
+| `make eco-route-flamenco_fm` | The top's boundary repair after its swaps: a buffer on slice inputs over 300 ps, delay cells at the registers that slice outputs feed, and every signal net routed again from its guide (about two hours at 14 threads); `make final-flamenco_fm` then runs a second pass of swaps (`5_5_eco_swap`) and the faster drivers of the slice inputs (`5_6_eco_drive`), and takes their result |
 | `make flat-timing`, `make flat-timing-bad` | Timing of the top with its four slices flat, on the sign-off extractions, and the negative cases |
 | `make views-fm_slice` | The routed slice's LEF abstract and Liberty models at SS, TT and FF, one corner a session |
 | `make handoff`, `make handoff-check` | GDS, LEF, Liberty, netlist, SPEF, self-contained SDC and slice budgets of both levels in `build/handoff`, and their read-back |
@@ -257,9 +221,10 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 `build/` holds every result and is not committed. Every result can be
 rebuilt from the committed files and the installed tools. A stage reruns
-only when the content of its inputs changes (in 1.0 the final stage
-ran again on every call; see Open). The flow runs at a fixed 8
-threads, since the results depend on the thread count.
+only when the content of its inputs changes; reports, views, GDS and
+pictures hang on file dates and run again on a fresh checkout. The flow
+runs at a fixed 8 threads, since the results depend on the thread count
+(the boundary repair's detailed route at a fixed 14).
 
 ## Layout
 
