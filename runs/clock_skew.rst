@@ -47,7 +47,9 @@ same tree spreads them over 93 ps. The group means meet after routing as
 they did before, so the spread lies inside the groups, on the leaf nets.
 The tree is balanced with clock wires estimated on M5, and the router
 puts the leaf nets on M4 to M6 with detours around the lane array, so the
-estimate misses what the leaves cost. The useful skew of the fifth layout
+estimate misses what the leaves cost. (This reading was not borne out by the probe of release 1.1 below,
+which found the leaf nets adding at most 6 ps and the spread between and
+inside the clock-gate groups' trees.) The useful skew of the fifth layout
 delays a few registers on purpose and widens the spread slightly.
 
 Top
@@ -107,3 +109,59 @@ routing kept the clock nets' wires. ``make clock-tree`` gave::
 
 No change to either tree was made for 1.1; the skew stays open with
 these figures and the attempts above.
+
+Where the skew lies in release 1.1
+----------------------------------
+
+A probe of this session, not a make target: a copy of the first lines of
+``flow/checks/clock_tree.tcl`` (the same database, SPEF, SDC and SS
+corner as ``make clock-tree``) that lists, for every clock buffer that
+drives register clock pins, its output arrival and the earliest and
+latest arrival at its sinks, grouped by the clock net's name. The
+figures below are its own (``arrival_max_rise``, ps).
+
+Slice (3,103 registers, 321 driving buffers). The leaf nets add 0.1 to
+6 ps; the spread is above the leaves:
+
+============ ======== ========= ============================ ==============
+Group        Leaves   Registers Leaf buffer output, mean     Sinks
+============ ======== ========= ============================ ==============
+free         42       415       307.2                        299.5 - 335.5
+``gate_4``   4        43        325.2                        325.2 - 327.4
+``gate_1``   27       267       326.7                        320.5 - 332.5
+``gate_0``   165      1,604     327.6                        289.0 - 361.0
+``gate_2``   26       256       331.6                        325.5 - 339.6
+``gate_3``   54       512       389.1                        353.4 - 418.1
+============ ======== ========= ============================ ==============
+
+``gate_3`` is the tree of ``u_beat_gate``: the beat registers
+``desc_beat[*]`` and the lanes' ``query_elem`` registers, spread over
+the whole lane array. Its gate is clocked at 173.9 ps, behind the delay
+buffers ``clkdelay_8`` and ``clkdelay_19`` (``u_tree_gate`` at 128.9 ps,
+behind one), and below the gate two
+branch stages take 79.1 and 79.5 ps each on 38.1 and 11.1 fF, so its
+leaves end 60 ps after the other groups' on average and spread over 63
+ps among themselves. ``gate_0``'s leaves lie within 322.3 and 334.0 ps
+from the 5th to the 95th percentile; its extremes are one register
+driven alone by a branch buffer (``clkbuf_4_15__f_clknet_gate_0``, 289.0
+ps, the level's earliest register) and three small leaves at 356 to 358
+ps. Shifting ``gate_3`` by arithmetic on these figures: 30 ps earlier
+gives 99.1 ps of skew, 60 ps earlier 72.0 ps, which is then the spread of
+the other groups (289.0 to 361.0 ps). The next change in the slice is
+therefore the beat group's tree: shorter branches with more leaf buffers,
+and its gate's delay set against the routed arrival of the others.
+
+Top (10,415 register clock pins). The main register tree (``clk_regs``,
+6,041 registers) spans 534.4 to 586.9 ps, 52.5 ps. The early registers
+are the engines' pipeline groups (``pipe_clk``, 325 registers each):
+489.6 to 503.8 ps in ``u_engine1`` and 501.6 to 518.3 ps in
+``u_engine0``; the other gated groups of ``u_engine1`` start at 516.2
+ps, those of ``u_engine0`` at 546.4 ps. The top's skew of 97.3 ps is
+thus the engines' gated groups, about 45 ps early for the pipeline
+groups and about 18 ps earlier in ``u_engine1`` than in ``u_engine0``,
+against the main tree. Delay ahead of those gates, set against the
+routed arrivals, is the next change at the top.
+
+Neither change was made: both move clock nets of routed layouts, and a
+top whose slice or own tree changes is routed again (about five hours
+with the boundary repair), which did not fit this session.

@@ -139,10 +139,14 @@ Open:
   specification's 55 ps (`make clock-tree`, `runs/clock_skew.rst`, three
   layouts of each level; `signoff/pending`, row `clock-tree`). The slice's
   routed tree spreads register latencies from 289.0 to 418.1 ps where the
-  placement estimate gave 27 ps. At the top the earliest and latest
-  registers are 489.6 and 586.9 ps. Keeping the best build of each branch
-  in the top's branch step is the next change there. The block is not
-  signed off as the specification defines it until this closes.
+  placement estimate gave 27 ps. A probe of release 1.1
+  (`runs/clock_skew.rst`, section Where the skew lies in release 1.1)
+  puts the spread above the leaf nets: in the slice the tree of the beat
+  registers' clock gate ends 60 ps after the other groups on average; at
+  the top the main register tree spans 52.5 ps, and the engines' gated
+  groups, the pipeline groups above all, are up to about 45 ps early.
+  Those two groups are the next changes. The block is not signed off as
+  the specification defines it until this closes.
 - The slice's Liberty model checks its inputs as scalars at an ideal
   input slew and gives its clocked outputs their latest arrival. The
   top's boundary repair and faster drivers work around both (fixed
