@@ -113,7 +113,7 @@ these figures and the attempts above.
 Where the skew lies in release 1.1
 ----------------------------------
 
-A probe of this session, not a make target: a copy of the first lines of
+A probe after the release run of 1.1, run by hand and not a make target: a copy of the first lines of
 ``flow/checks/clock_tree.tcl`` (the same database, SPEF, SDC and SS
 corner as ``make clock-tree``) that lists, for every clock buffer that
 drives register clock pins, its output arrival and the earliest and
@@ -164,4 +164,4 @@ routed arrivals, is the next change at the top.
 
 Neither change was made: both move clock nets of routed layouts, and a
 top whose slice or own tree changes is routed again (about five hours
-with the boundary repair), which did not fit this session.
+with the boundary repair), which was not done for 1.1.
