@@ -27,11 +27,15 @@ name = "shift"
 sdc  = ["flow/flamenco_fm/shift.sdc"]
 
 # Hardened slice
+# The command takes one model a corner. The fast corner gets the early
+# model, whose outputs leave at their earliest arrival, since hold binds
+# there and setup at FF has hundreds of picoseconds to spare. Flat timing
+# checks both corners with both levels' netlists.
 [[macro]]
 name = "fm_slice"
 lef  = "$slice_views/fm_slice.lef"
 gds  = "build/fm_slice/6_final.gds"
-lib  = { slow = "$slice_views/fm_slice_ss.lib", typical = "$slice_views/fm_slice_tt.lib", fast = "$slice_views/fm_slice_ff.lib" }
+lib  = { slow = "$slice_views/fm_slice_ss.lib", typical = "$slice_views/fm_slice_tt.lib", fast = "$slice_views/fm_slice_ff_early.lib" }
 
 # Memories
 [[macro]]

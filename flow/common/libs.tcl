@@ -35,10 +35,14 @@ foreach macro $design_macros {
 }
 
 # Hardened blocks of the level, as {lef liberty} pairs, where %s in the
-# Liberty name stands for the corner
+# Liberty name stands for the corner. Each block model has an early twin
+# for the shortest paths, which open.tcl reads with -min.
+set block_early_lib_files {}
 if {[info exists design_blocks]} {
     foreach {block_lef block_lib} [concat {*}$design_blocks] {
         lappend lef_files $block_lef
-        lappend lib_files [format $block_lib [string tolower $flow_corner]]
+        set block_file [format $block_lib [string tolower $flow_corner]]
+        lappend lib_files $block_file
+        lappend block_early_lib_files [file rootname $block_file]_early.lib
     }
 }

@@ -20,10 +20,16 @@ if {[info exists ::env(FLOW_CORNERS)]} {
         foreach lib $lib_files {
             read_liberty -corner [string tolower $flow_corner] $lib
         }
+        foreach lib $block_early_lib_files {
+            read_liberty -corner [string tolower $flow_corner] -min $lib
+        }
     }
 } else {
     foreach lib $lib_files {
         read_liberty $lib
+    }
+    foreach lib $block_early_lib_files {
+        read_liberty -min $lib
     }
 }
 read_db $::env(FLOW_INPUT)

@@ -28,6 +28,9 @@ OPENROAD_PY := openroad -no_splash -threads $(THREADS) -python -exit
 PYTHON      := python3
 STAMP       := $(PYTHON) flow/common/stamp.py
 
+# Scripts that the views session runs besides views.tcl
+VIEW_SCRIPTS := flow/common/view_checks.tcl flow/common/model_tables.py
+
 TOOL_VERSIONS := --value "$(shell $(YOSYS) -V)" --value "$(shell openroad -version)" --value "threads $(THREADS)"
 
 # A step runs with its log in build/LEVEL/logs. On failure the end of the
@@ -292,15 +295,15 @@ build/$(1)/reports/%.png: build/$(1)/%.odb flow/common/picture.py flow/common/ex
 	    $$(PYTHON_EXE) flow/common/picture.py build/$(1)/reports/$$*.def $$@ $$$$(cat build/$(1)/reports/$$*.def.lefs))
 	@rm -f build/$(1)/reports/$$*.def build/$(1)/reports/$$*.def.lefs
 
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib &: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib &: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/views.tcl $(VIEW_SCRIPTS) flow/$(1)/func.sdc flow/$(1)/settings.tcl
 	@$$(call run,build/$(1)/logs/views_ss.log,\
 	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=SS $$(OPENROAD) flow/common/views.tcl)
 
-build/$(1)/views/$(1)_tt.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_TT) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
+build/$(1)/views/$(1)_tt.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_TT) flow/common/views.tcl $(VIEW_SCRIPTS) flow/$(1)/func.sdc flow/$(1)/settings.tcl
 	@$$(call run,build/$(1)/logs/views_tt.log,\
 	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=TT $$(OPENROAD) flow/common/views.tcl)
 
-build/$(1)/views/$(1)_ff.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_FF) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
+build/$(1)/views/$(1)_ff.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_FF) flow/common/views.tcl $(VIEW_SCRIPTS) flow/$(1)/func.sdc flow/$(1)/settings.tcl
 	@$$(call run,build/$(1)/logs/views_ff.log,\
 	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=FF $$(OPENROAD) flow/common/views.tcl)
 

@@ -37,45 +37,30 @@ set latency [open $views/${design_top}_$corner.latency w]
 puts $latency [format %.1f [mean_clock_arrival clk]]
 close $latency
 
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $views/${design_top}_$corner.lib
+# Levels with view_check_slews get a late and an early model, with their
+# input checks measured over the input slew and their clocked outputs at
+# the latest and the earliest arrival (view_checks.tcl, model_tables.py).
+set lib $views/${design_top}_$corner.lib
+if {![info exists view_check_slews]} {
+    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $lib
+} else {
+    set model $views/${design_top}_$corner.model.lib
+    set measured $views/${design_top}_$corner.checks.tsv
+    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $model
 
-# The routed views give each input pin a slew limit (settings.tcl, Views).
-# Bus groups and the supply pins, which the model lists as inputs, take
-# none.
-if {[info exists ::env(FLOW_SPEF)] && [info exists view_input_max_transition]} {
+    set ::env(FLOW_CHECKS) $measured
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/common/view_checks.tcl \
+        >@ stdout 2>@ stderr
+
     set inputs 0
     foreach bterm [[ord::get_db_block] getBTerms] {
         if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ni {POWER GROUND}} {
             incr inputs
         }
     }
-    set lib_file [open $views/${design_top}_$corner.lib r]
-    set lines [split [read $lib_file] \n]
-    close $lib_file
-    set limited 0
-    set pin ""
-    set out {}
-    foreach line $lines {
-        lappend out $line
-        if {[regexp {^\s*(pin|bus)\("([^"]+)"\) \{$} $line -> kind name]} {
-            set pin [expr {$kind eq "pin" ? $name : ""}]
-            continue
-        }
-        if {$pin ne "" && [regexp {^(\s*)direction : input;$} $line -> indent]} {
-            if {[llength [get_ports -quiet $pin]] && $pin ni {VDD VSS}} {
-                lappend out "${indent}max_transition : $view_input_max_transition;"
-                incr limited
-            }
-        }
-        set pin ""
-    }
-    if {$limited != $inputs} {
-        error "views: $limited input pins took a slew limit, the block has $inputs"
-    }
-    set lib_file [open $views/${design_top}_$corner.lib w]
-    puts -nonewline $lib_file [join $out \n]
-    close $lib_file
-    puts "views: $limited input pins limited to $view_input_max_transition ps"
+    exec python3 flow/common/model_tables.py --model $model --measured $measured \
+        --late $lib --early $views/${design_top}_${corner}_early.lib --library ${design_top}_$corner \
+        --max-transition $view_input_max_transition --inputs $inputs >@ stdout 2>@ stderr
 }
 
 # The abstract is written once, from the slow session. The top places the

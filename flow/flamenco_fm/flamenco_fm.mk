@@ -9,14 +9,14 @@ flamenco_fm_RTL ?= $(shell $(PYTHON) flow/common/design_files.py design.json)
 # The top is implemented against the views of the slice with its built
 # tree (see fm_slice.mk), and signed off with the routed slice's views.
 SLICE_VIEWS       ?= build/fm_slice/cts_views
-flamenco_fm_VIEWS := $(SLICE_VIEWS)/fm_slice.lef $(SLICE_VIEWS)/fm_slice_ss.lib
+flamenco_fm_VIEWS := $(SLICE_VIEWS)/fm_slice.lef $(SLICE_VIEWS)/fm_slice_ss.lib $(SLICE_VIEWS)/fm_slice_ss_early.lib
 export SLICE_VIEWS
 
 # What the top's later stages take from the slice: its views at the fast
 # corner for hold repair, its scan chain list, its clock latency and its
 # layout
 BLOCK_VIEWS_flamenco_fm    := $(flamenco_fm_VIEWS) $(SLICE_VIEWS)/fm_slice_ss.latency
-BLOCK_VIEWS_FF_flamenco_fm := $(SLICE_VIEWS)/fm_slice_ff.lib
+BLOCK_VIEWS_FF_flamenco_fm := $(SLICE_VIEWS)/fm_slice_ff.lib $(SLICE_VIEWS)/fm_slice_ff_early.lib
 BLOCK_CHAINS_flamenco_fm   := build/fm_slice/reports/scan_chains.txt
 BLOCK_GDS_flamenco_fm      := build/fm_slice/6_final.gds
 
@@ -74,14 +74,20 @@ build/flamenco_fm/reports/3_place_func.rpt build/flamenco_fm/reports/3_place_shi
 # ----------------------------------------------------------------------------
 # Repairs at the slice boundaries
 # ----------------------------------------------------------------------------
-# After the swaps, eco_route.tcl buffers slice inputs of high slew and puts
-# delay cells ahead of the registers that slice outputs feed, against the
-# routed slice's views, and routes every signal net again from its guide
-# (runs/flamenco_fm_eco_route.rst). A second pass of threshold swaps
-# follows, and the final stage takes its result.
+# The slice models give the top's repairs before routing the slew at each
+# slice input and the earliest arrival at each slice output, so the routed
+# top needs no boundary stage of its own. A second pass of threshold swaps
+# times the routed top against the routed slice's views, and the final
+# stage takes its result.
+#
+# eco_route.tcl, which buffered slice inputs of high slew, put delay cells
+# ahead of the registers that slice outputs feed and routed every signal
+# net again (runs/flamenco_fm_eco_route.rst), stays as a target of its own
+# outside the default flow: make eco-route-flamenco_fm.
 ECO_ROUTE_VIEWS := build/fm_slice/views
 ECO_ROUTE_VIEW_FILES := $(ECO_ROUTE_VIEWS)/fm_slice.lef $(ECO_ROUTE_VIEWS)/fm_slice_ss.lib \
-    $(ECO_ROUTE_VIEWS)/fm_slice_ff.lib
+    $(ECO_ROUTE_VIEWS)/fm_slice_ss_early.lib $(ECO_ROUTE_VIEWS)/fm_slice_ff.lib \
+    $(ECO_ROUTE_VIEWS)/fm_slice_ff_early.lib
 
 build/flamenco_fm/5_3_eco.spef: build/flamenco_fm/5_3_eco.odb
 	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
@@ -100,11 +106,9 @@ build/flamenco_fm/5_4_eco_route.odb: build/flamenco_fm/stamps/5_4_eco_route $(LI
 	@grep -E "^(worst slack|eco:.*(buffered|took a delay cell|nets to route))|DRT-0199" \
 	    build/flamenco_fm/logs/5_4_eco_route.log | tail -8
 
-# The routing of every signal net again can move hold by a few ps, so a
-# second pass of threshold swaps follows, against the routed slice's views.
-# Its list of swaps goes to a folder of its own, since the script names
-# the file after the first pass.
-build/flamenco_fm/stamps/5_5_eco_swap: build/flamenco_fm/5_4_eco_route.odb $(ECO_ROUTE_VIEW_FILES) FORCE
+# The second pass of threshold swaps writes its list of swaps to a folder
+# of its own, since the script names the file after the first pass.
+build/flamenco_fm/stamps/5_5_eco_swap: build/flamenco_fm/5_3_eco.odb $(ECO_ROUTE_VIEW_FILES) FORCE
 	@$(STAMP) $@ $< $(ECO_ROUTE_VIEW_FILES) flow/common/eco_swap.tcl flow/common/open.tcl \
 	    flow/flamenco_fm/func.sdc --settings "flow/flamenco_fm/settings.tcl:Repair on the routed database" \
 	    $(TOOL_VERSIONS)
@@ -113,7 +117,7 @@ build/flamenco_fm/5_5_eco_swap.odb: build/flamenco_fm/stamps/5_5_eco_swap $(LIBS
 	@mkdir -p build/flamenco_fm/reports/5_5_eco_swap
 	@$(call run,build/flamenco_fm/logs/5_5_eco_swap.log,\
 	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports/5_5_eco_swap $(corners_env) \
-	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_4_eco_route.odb FLOW_OUTPUT=$@ \
+	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_3_eco.odb FLOW_OUTPUT=$@ \
 	    $(OPENROAD) flow/common/eco_swap.tcl)
 	@grep -E "^(worst slack|eco:)" build/flamenco_fm/logs/5_5_eco_swap.log | tail -6
 

@@ -276,14 +276,12 @@ set eco_swap_rounds      4
 # ----------------------------------------------------------------------------
 # Repairs at the slice boundaries
 # ----------------------------------------------------------------------------
-# After the swaps, eco_route.tcl repairs what the slice's model hides from
-# the top, against the routed slice's views, and routes only the nets that
-# it splits. The model gives each clocked output its latest arrival;
-# against flat timing, hold at the registers that slice outputs feed read
-# up to 19.4 ps better in the model (u_xbar.channel[109]_reg in the
-# release build). Those endpoints are repaired to that gap plus the hold
-# margin above. Slice inputs over eco_slew_ps get a buffer of this kind
-# halfway along their net.
+# eco_route.tcl is outside the default flow (make eco-route-flamenco_fm).
+# It was written for slice models that gave each clocked output its latest
+# arrival only, against which hold at the registers that slice outputs
+# feed read up to 19.4 ps better than flat timing. Those endpoints are
+# repaired to that gap plus the hold margin above. Slice inputs over
+# eco_slew_ps get a buffer of this kind halfway along their net.
 set eco_crossing_hold_margin 30
 set eco_block_slew_buffer    BUFx8_ASAP7_75t_R
 
@@ -302,9 +300,9 @@ set eco_route_threads        14
 # ----------------------------------------------------------------------------
 # After the second pass of threshold swaps, eco_drive.tcl swaps the driver
 # of each slice input whose slew at SS exceeds this figure, about half the
-# kit's limit, for its faster threshold twin: the slice's model checks its
-# inputs at an ideal slew and hides what a slow edge costs behind the pin
-# (runs/flamenco_fm_eco_drive.rst). No wire changes.
+# kit's limit, for its faster threshold twin, where the margins hold. A
+# slow edge costs setup behind the pin (runs/flamenco_fm_eco_drive.rst).
+# No wire changes.
 set eco_drive_slew_ps        150
 
 # ----------------------------------------------------------------------------

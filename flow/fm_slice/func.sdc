@@ -40,11 +40,16 @@ set_timing_derate -late 1.10 -cell_delay -cell_check $sram_cells
 # ----------------------------------------------------------------------------
 # Every input is registered at the slice edge and every output leaves a
 # register, so the top keeps 600 ps of the cycle for the channel outside.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set inputs [all_inputs -no_clocks]
+# The session that measures the model's input checks sets its own delays
+# of zero, and OpenSTA can't replace a delay that names a reference pin,
+# so it reads the file without these.
+if {![info exists ::view_checks]} {
+    source /opt/signoff/sdc.tcl
+    set outside [at_mean_arrival clk]
+    set inputs [all_inputs -no_clocks]
 
-set_input_delay {*}$outside -max 600 $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 600 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+    set_input_delay {*}$outside -max 600 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 600 [all_outputs]
+    set_output_delay {*}$outside -min 0 [all_outputs]
+}

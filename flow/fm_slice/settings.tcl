@@ -240,8 +240,11 @@ foreach vt {L R SL} {
 # Views
 # ----------------------------------------------------------------------------
 # write_timing_model gives the model's pins no slew limit, so no repair or
-# check at the top would bound the slew of a net into the slice. The
-# routed views give every input the cells' own limit, the default
-# max_transition of the ASAP7 libraries. The views that the top is
-# implemented against (the slice with its built tree) stay without it.
+# check at the top would bound the slew of a net into the slice. Every
+# view gives each input the cells' own limit, the default max_transition
+# of the ASAP7 libraries.
 set view_input_max_transition 320
+
+# Input slews (ps) at which the model's setup and hold checks are
+# tabulated, from a strong driver to the limit above
+set view_check_slews {5 40 100 200 320}
