@@ -12,6 +12,12 @@ SHELL        := /bin/bash
 .PHONY: FORCE
 FORCE:
 
+# The stage rules name a level's blocks by the stem, as in
+# $$(BLOCK_VIEWS_$$*), which make knows only in the second expansion. With
+# one $, the name was empty when make read the rule, so a top's stage did
+# not wait for its block's views.
+.SECONDEXPANSION:
+
 # ----------------------------------------------------------------------------
 # Tools
 # ----------------------------------------------------------------------------
@@ -129,7 +135,7 @@ build/%/3_3_dplace.odb: build/%/stamps/3_place
 
 # Scan chains are stitched on legal locations. A top's chains run through
 # its blocks' own chains, whose lists come with the blocks' views.
-build/%/stamps/3_4_stitch: build/%/3_3_dplace.odb FORCE
+build/%/stamps/3_4_stitch: build/%/3_3_dplace.odb $$(BLOCK_CHAINS_$$*) FORCE
 	@$(STAMP) $@ $< $(BLOCK_CHAINS_$*) flow/common/scan_stitch.py flow/common/flow.py \
 	    --settings "flow/$*/settings.tcl:Scan chains" $(TOOL_VERSIONS)
 
@@ -146,7 +152,7 @@ build/%/3_place.odb: build/%/stamps/3_4_stitch
 # corners together.
 corners_env = FLOW_CORNERS="SS FF"
 
-build/%/stamps/4_1_cts: build/%/3_place.odb FORCE
+build/%/stamps/4_1_cts: build/%/3_place.odb $$(BLOCK_VIEWS_$$*) FORCE
 	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) flow/common/cts.tcl flow/common/open.tcl flow/$*/func.sdc \
 	    --settings "flow/$*/settings.tcl:Clock tree" $(TOOL_VERSIONS)
 
@@ -155,7 +161,7 @@ build/%/4_1_cts.odb: build/%/stamps/4_1_cts
 	    $(stage_env) FLOW_INPUT=build/$*/3_place.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/cts.tcl)
 	@grep -E "^cts: .*(arrives|mean)" build/$*/logs/4_1_cts.log
 
-build/%/stamps/4_cts: build/%/4_1_cts.odb FORCE
+build/%/stamps/4_cts: build/%/4_1_cts.odb $$(BLOCK_VIEWS_$$*) $$(BLOCK_VIEWS_FF_$$*) FORCE
 	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) $(BLOCK_VIEWS_FF_$*) flow/common/cts_repair.tcl flow/common/open.tcl flow/$*/func.sdc \
 	    --settings "flow/$*/settings.tcl:Clock tree" $(TOOL_VERSIONS)
 
@@ -167,7 +173,7 @@ build/%/4_cts.odb: build/%/stamps/4_cts $(LIBS_FF)
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-build/%/stamps/5_1_grt: build/%/4_cts.odb FORCE
+build/%/stamps/5_1_grt: build/%/4_cts.odb $$(BLOCK_VIEWS_$$*) $$(BLOCK_VIEWS_FF_$$*) FORCE
 	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) $(BLOCK_VIEWS_FF_$*) flow/common/global_route.tcl flow/common/open.tcl flow/$*/func.sdc \
 	    --settings "flow/$*/settings.tcl:Routing" $(TOOL_VERSIONS)
 
@@ -176,7 +182,7 @@ build/%/5_1_grt.odb: build/%/stamps/5_1_grt
 	    $(stage_env) $(corners_env) FLOW_INPUT=build/$*/4_cts.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/global_route.tcl)
 	@grep -E "^(worst slack|tns)|Total overflow|^Total  " build/$*/logs/5_1_grt.log | tail -6
 
-build/%/stamps/5_2_route: build/%/5_1_grt.odb FORCE
+build/%/stamps/5_2_route: build/%/5_1_grt.odb $$(BLOCK_VIEWS_$$*) FORCE
 	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) flow/common/detail_route.tcl flow/common/open.tcl \
 	    --settings "flow/$*/settings.tcl:Routing" $(TOOL_VERSIONS)
 
@@ -194,7 +200,7 @@ build/%/5_route.odb: build/%/stamps/5_2_route
 # swaps, no routing); the default repairs and routes again.
 eco_script = $(or $(ECO_SCRIPT_$*),flow/common/eco.tcl)
 
-build/%/stamps/5_3_eco: build/%/5_route.odb FORCE
+build/%/stamps/5_3_eco: build/%/5_route.odb $$(BLOCK_VIEWS_$$*) $$(BLOCK_VIEWS_FF_$$*) FORCE
 	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) $(BLOCK_VIEWS_FF_$*) $(eco_script) flow/common/open.tcl flow/$*/func.sdc \
 	    --settings "flow/$*/settings.tcl:Repair on the routed database" $(TOOL_VERSIONS)
 
@@ -226,9 +232,8 @@ build/%/6_final.def: build/%/6_final.odb
 build/%/6_final.spef: build/%/6_final.odb
 	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
 
-# A level that merges block layouts names them as prerequisites of its
-# GDS in its own makefile; $(BLOCK_GDS_$*) is empty in this line.
-build/%/6_final.gds: build/%/6_final.def flow/common/gds.py
+# A level merges the layouts of its blocks (BLOCK_GDS_LEVEL)
+build/%/6_final.gds: build/%/6_final.def $$(BLOCK_GDS_$$*) flow/common/gds.py
 	@$(call run,build/$*/logs/6_gds.log,\
 	    FLOW_LEVEL=$* $(PYTHON) flow/common/gds.py build/$*/6_final.def $@ $(BLOCK_GDS_$*))
 
@@ -265,13 +270,16 @@ views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib \
 # A report that fails its constraint checks stays for reading.
 .PRECIOUS: build/$(1)/reports/%_func.rpt build/$(1)/reports/%_shift.rpt
 
-# The final stage is timed on its extracted parasitics at both corners.
-build/$(1)/reports/6_final_func.rpt: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/report.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl $$(LIBS_FF)
+# The final stage is timed on its extracted parasitics at both corners,
+# with its blocks' models at both.
+build/$(1)/reports/6_final_func.rpt: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/report.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl $$(LIBS_FF) \
+    $$(filter %.lib,$$(BLOCK_VIEWS_$(1))) $$(BLOCK_VIEWS_FF_$(1))
 	@$$(call run,build/$(1)/logs/report_6_final_func.log,\
 	    FLOW_LEVEL=$(1) FLOW_MODE=func $$(corners_env) FLOW_SPEF=build/$(1)/6_final.spef FLOW_INPUT=$$< FLOW_REPORT=$$@ $$(OPENROAD) flow/common/report.tcl)
 	@sed -n '1,8p' $$@
 
-build/$(1)/reports/6_final_shift.rpt: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/report.tcl flow/$(1)/shift.sdc flow/$(1)/settings.tcl $$(LIBS_FF)
+build/$(1)/reports/6_final_shift.rpt: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/report.tcl flow/$(1)/shift.sdc flow/$(1)/settings.tcl $$(LIBS_FF) \
+    $$(filter %.lib,$$(BLOCK_VIEWS_$(1))) $$(BLOCK_VIEWS_FF_$(1))
 	@$$(call run,build/$(1)/logs/report_6_final_shift.log,\
 	    FLOW_LEVEL=$(1) FLOW_MODE=shift $$(corners_env) FLOW_SPEF=build/$(1)/6_final.spef FLOW_INPUT=$$< FLOW_REPORT=$$@ $$(OPENROAD) flow/common/report.tcl)
 	@sed -n '1,8p' $$@
@@ -292,17 +300,29 @@ build/$(1)/reports/%.png: build/$(1)/%.odb flow/common/picture.py flow/common/ex
 	    $$(PYTHON_EXE) flow/common/picture.py build/$(1)/reports/$$*.def $$@ $$$$(cat build/$(1)/reports/$$*.def.lefs))
 	@rm -f build/$(1)/reports/$$*.def build/$(1)/reports/$$*.def.lefs
 
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib &: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
+# Each corner's session reads the blocks' models of its corner, and writes
+# the mean register latency beside its model.
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib &: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl \
+    $$(filter %.lib,$$(BLOCK_VIEWS_$(1)))
 	@$$(call run,build/$(1)/logs/views_ss.log,\
 	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=SS $$(OPENROAD) flow/common/views.tcl)
 
-build/$(1)/views/$(1)_tt.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_TT) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
+build/$(1)/views/$(1)_tt.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_TT) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl \
+    $$(BLOCK_VIEWS_TT_$(1))
 	@$$(call run,build/$(1)/logs/views_tt.log,\
 	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=TT $$(OPENROAD) flow/common/views.tcl)
 
-build/$(1)/views/$(1)_ff.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_FF) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl
+build/$(1)/views/$(1)_ff.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_FF) flow/common/views.tcl flow/$(1)/func.sdc flow/$(1)/settings.tcl \
+    $$(BLOCK_VIEWS_FF_$(1))
 	@$$(call run,build/$(1)/logs/views_ff.log,\
 	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=FF $$(OPENROAD) flow/common/views.tcl)
+
+build/$(1)/views/$(1)_ss.latency: build/$(1)/views/$(1)_ss.lib
+build/$(1)/views/$(1)_tt.latency: build/$(1)/views/$(1)_tt.lib
+build/$(1)/views/$(1)_ff.latency: build/$(1)/views/$(1)_ff.lib
+
+# The stitch stage writes the level's chain list with its database
+build/$(1)/reports/scan_chains.txt: build/$(1)/3_place.odb
 
 check-floorplan-$(1): build/$(1)/3_place.odb build/$(1)/2_1_floorplan.odb
 	@$$(call run,build/$(1)/logs/check_floorplan.log,\

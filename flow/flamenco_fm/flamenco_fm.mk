@@ -13,9 +13,10 @@ flamenco_fm_VIEWS := $(SLICE_VIEWS)/fm_slice.lef $(SLICE_VIEWS)/fm_slice_ss.lib
 export SLICE_VIEWS
 
 # What the top's later stages take from the slice: its views at the fast
-# corner for hold repair, its scan chain list, its clock latency and its
-# layout
+# corner for hold repair (and the typical one for the top's own views),
+# its scan chain list, its clock latency and its layout
 BLOCK_VIEWS_flamenco_fm    := $(flamenco_fm_VIEWS) $(SLICE_VIEWS)/fm_slice_ss.latency
+BLOCK_VIEWS_TT_flamenco_fm := $(SLICE_VIEWS)/fm_slice_tt.lib
 BLOCK_VIEWS_FF_flamenco_fm := $(SLICE_VIEWS)/fm_slice_ff.lib
 BLOCK_CHAINS_flamenco_fm   := build/fm_slice/reports/scan_chains.txt
 BLOCK_GDS_flamenco_fm      := build/fm_slice/6_final.gds
@@ -23,12 +24,6 @@ BLOCK_GDS_flamenco_fm      := build/fm_slice/6_final.gds
 # Last hold misses are repaired by threshold swaps, which need no routing
 ECO_SCRIPT_flamenco_fm     := flow/common/eco_swap.tcl
 
-build/fm_slice/reports/scan_chains.txt: build/fm_slice/3_place.odb
-
-# The merged GDS takes the slice's layout. The pattern rule's
-# $(BLOCK_GDS_$*) is empty when make reads its prerequisites, so the top's
-# GDS names the slice's here.
-build/flamenco_fm/6_final.gds: $(BLOCK_GDS_flamenco_fm)
 $(SLICE_VIEWS)/fm_slice_ss.latency: $(SLICE_VIEWS)/fm_slice_ss.lib
 
 $(eval $(call level_rules,flamenco_fm))
