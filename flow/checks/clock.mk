@@ -17,17 +17,20 @@ clock_tree = FLOW_LEVEL=$(1) FLOW_INPUT=build/$(1)/6_final.odb FLOW_SPEF=$(2) FL
 
 clock-tree: clock-tree-fm_slice clock-tree-flamenco_fm
 
-clock-tree-fm_slice clock-tree-flamenco_fm: clock-tree-%: build/%/6_final.odb $(LIBS_SS)
+clock-tree-fm_slice clock-tree-flamenco_fm: clock-tree-%: build/%/6_final.odb build/%/6_final.spef $(LIBS_SS)
 	@mkdir -p $(CLOCK_OUT)
 	@$(call run,$(CLOCK_OUT)/$*.log,$(call clock_tree,$*,build/$*/6_final.spef,$(CLOCK_LIMITS_$*),$*))
 	@cat $(CLOCK_OUT)/$*.txt
+
+# The top also reads the slice's latency file
+clock-tree-flamenco_fm: $(filter %.latency,$(CLOCK_BLOCKS_flamenco_fm))
 
 # ----------------------------------------------------------------------------
 # Negative test
 # ----------------------------------------------------------------------------
 # Limits of 1 ps must fail on both counts, and a missing parasitics file
 # must stop the script.
-clock-tree-bad: build/fm_slice/6_final.odb $(LIBS_SS)
+clock-tree-bad: build/fm_slice/6_final.odb build/fm_slice/6_final.spef $(LIBS_SS)
 	@mkdir -p $(CLOCK_OUT)/bad
 	@if $(call clock_tree,fm_slice,build/fm_slice/6_final.spef,1 1,bad/limits) > $(CLOCK_OUT)/bad/limits.log 2>&1; then \
 	    echo "clock-tree-bad: limits of 1 ps passed"; exit 1; fi

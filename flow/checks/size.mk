@@ -2,9 +2,7 @@
 # size.mk : cells per unit and added buffers of both levels
 # ============================================================================
 # Included after flow/common/stages.mk, whose PYTHON and library
-# lists it uses. The flow's netlists and databases are read as
-# they stand, never rebuilt from here, and the scripts fail on a missing
-# one. Results go to build/size.
+# lists it uses. Results go to build/size.
 
 .PHONY: size size-units size-buffers size-bad
 
@@ -23,7 +21,7 @@ size: size-units size-buffers
 .PHONY: $(SIZE_LEVELS:%=size-units-%)
 size-units: $(SIZE_LEVELS:%=size-units-%)
 
-$(SIZE_LEVELS:%=size-units-%): size-units-%: $(LIBS_SS)
+$(SIZE_LEVELS:%=size-units-%): size-units-%: build/%/1_synth.v flow/checks/unit_cells.py $(LIBS_SS)
 	@mkdir -p $(SIZE_OUT)/$*
 	@$(PYTHON) flow/checks/unit_cells.py $* --out $(SIZE_OUT)/$* --netlist build/$*/1_synth.v \
 	    --threads $(SIZE_THREADS) > $(SIZE_OUT)/$*/unit_cells.log 2>&1 || \
@@ -36,7 +34,7 @@ $(SIZE_LEVELS:%=size-units-%): size-units-%: $(LIBS_SS)
 .PHONY: $(SIZE_LEVELS:%=size-buffers-%)
 size-buffers: $(SIZE_LEVELS:%=size-buffers-%)
 
-$(SIZE_LEVELS:%=size-buffers-%): size-buffers-%:
+$(SIZE_LEVELS:%=size-buffers-%): size-buffers-%: build/%/6_final.odb build/%/2_1_floorplan.odb flow/checks/buffer_counts.py
 	@mkdir -p $(SIZE_OUT)/$*
 	@$(SIZE_OPENROAD) flow/checks/buffer_counts.py $* build/$*/6_final.odb build/$*/2_1_floorplan.odb \
 	    $(SIZE_OUT)/$*/buffer_counts.txt > $(SIZE_OUT)/$*/buffer_counts.log 2>&1 || \
@@ -63,7 +61,7 @@ size_expect_netlist  = FAIL unit_cells fm_slice: netlist $(SIZE_BAD)/no_such_net
 size_expect_module   = FAIL unit_cells fm_slice: unknown module fm_unknown
 size_expect_database = FAIL buffer_counts fm_slice: missing database $(SIZE_BAD)/no_such.odb
 
-$(SIZE_BAD)/unknown_stat.json: FORCE
+$(SIZE_BAD)/unknown_stat.json: size-units-fm_slice
 	@mkdir -p $(dir $@)
 	@test -f $(SIZE_OUT)/fm_slice/unit_stat.json || { echo "size-bad: run size-units-fm_slice first"; exit 1; }
 	@sed 's/fm_slice_seq\$$/fm_unknown$$/g' $(SIZE_OUT)/fm_slice/unit_stat.json > $@
@@ -71,6 +69,8 @@ $(SIZE_BAD)/unknown_stat.json: FORCE
 .PHONY: $(SIZE_BAD_CASES:%=size-bad-%)
 size-bad: $(SIZE_BAD_CASES:%=size-bad-%)
 size-bad-module: $(SIZE_BAD)/unknown_stat.json
+size-bad-netlist: size-units-fm_slice
+size-bad-database: build/fm_slice/2_1_floorplan.odb
 
 $(SIZE_BAD_CASES:%=size-bad-%): size-bad-%:
 	@mkdir -p $(SIZE_BAD)/$*
