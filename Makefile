@@ -34,13 +34,34 @@ clean:
 # ----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, the sign-off command on each,
 # the slice first, and the project's own checks. Each sign-off run has its
-# own folder, since a run empties its folder first.
-signoff: signoff-fm_slice signoff-flamenco_fm own-checks handoff handoff-check
+# own folder, since a run empties its folder first. The top comes first in
+# the list because make -j starts ready jobs in this order, and the top's
+# stages are the longest chain.
+signoff: signoff-flamenco_fm signoff-fm_slice own-checks handoff handoff-check
 
-signoff-fm_slice: final-fm_slice views-fm_slice
+signoff-fm_slice: final-fm_slice views-fm_slice build/signoff/fm_slice/report.json
+signoff-flamenco_fm: final-flamenco_fm build/signoff/flamenco_fm/report.json
+
+# A run writes its report last, and the checks that read a run's netlist
+# or extraction wait for that report. A run named on the command line
+# (signoff, signoff-LEVEL) is made every time, since the command judges
+# more than make sees. Otherwise it is made when the layout or views that
+# it judges change.
+signoff_again = $(if $(filter signoff signoff-$(1),$(MAKECMDGOALS)),FORCE)
+
+# The report of a failing run stays for reading
+.PRECIOUS: build/signoff/%/report.json
+
+build/signoff/fm_slice/report.json: build/fm_slice/1_synth.v build/fm_slice/6_final.odb build/fm_slice/6_final.gds \
+    signoff/fm_slice.toml signoff/fm_slice.limits.toml $(call signoff_again,fm_slice)
 	signoff run signoff/fm_slice.toml --record --out build/signoff/fm_slice
 
-signoff-flamenco_fm: final-flamenco_fm check-power-sources signoff-fm_slice
+# The top's run reads the routed slice's views and layout, and the slice's
+# own run. Its bump file must match the floorplan first.
+build/signoff/flamenco_fm/report.json: build/flamenco_fm/1_synth.v build/flamenco_fm/6_final.odb build/flamenco_fm/6_final.gds \
+    build/fm_slice/6_final.gds $(foreach view,.lef _ss.lib _tt.lib _ff.lib,build/fm_slice/views/fm_slice$(view)) \
+    build/signoff/fm_slice/report.json signoff/flamenco_fm.toml signoff/flamenco_fm.limits.toml \
+    signoff/flamenco_fm.power.toml $(call signoff_again,flamenco_fm) | check-power-sources
 	signoff run signoff/flamenco_fm.toml --record --out build/signoff/flamenco_fm
 
 own-checks: check-layout-fm_slice check-layout-flamenco_fm check-bad-inputs \

@@ -30,6 +30,12 @@ FLAT_TOP_SPEF_SS   ?= $(FLAT_TOP_RUN)/parasitics/SS.spef
 FLAT_TOP_SPEF_FF   ?= $(FLAT_TOP_RUN)/parasitics/FF.spef
 FLAT_SLICE_SPEF_SS ?= $(FLAT_SLICE_RUN)/parasitics/SS.spef
 FLAT_SLICE_SPEF_FF ?= $(FLAT_SLICE_RUN)/parasitics/FF.spef
+
+# A sign-off run writes its report last, after its netlist and extraction
+$(FLAT_TOP_RUN)/layout/final.v $(FLAT_TOP_RUN)/parasitics/SS.spef $(FLAT_TOP_RUN)/parasitics/FF.spef: \
+    $(FLAT_TOP_RUN)/report.json
+$(FLAT_SLICE_RUN)/layout/final.v $(FLAT_SLICE_RUN)/parasitics/SS.spef $(FLAT_SLICE_RUN)/parasitics/FF.spef: \
+    $(FLAT_SLICE_RUN)/report.json
 endif
 
 FLAT_SDC_func        ?= flow/flamenco_fm/func.sdc
@@ -37,6 +43,9 @@ FLAT_SDC_shift       ?= flow/flamenco_fm/shift.sdc
 FLAT_OUT             ?= build/flat
 FLAT_JOBS            ?= 2
 FLAT_MAX_UNANNOTATED ?= 0
+
+FLAT_INPUTS := $(sort $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF_SS) $(FLAT_TOP_SPEF_FF) \
+    $(FLAT_SLICE_SPEF_SS) $(FLAT_SLICE_SPEF_FF)) flow/flat/flat_timing.py flow/flat/flat_timing.tcl
 
 flat_timing = $(PYTHON) flow/flat/flat_timing.py \
     --top-netlist $(FLAT_TOP_NETLIST) --slice-netlist $(FLAT_SLICE_NETLIST) \
@@ -47,10 +56,12 @@ flat_timing = $(PYTHON) flow/flat/flat_timing.py \
 # ----------------------------------------------------------------------------
 # Both modes at both corners
 # ----------------------------------------------------------------------------
-flat-timing: $(LIBS_SS) $(LIBS_FF)
+flat-timing: $(FLAT_INPUTS) $(FLAT_SDC_func) $(FLAT_SDC_shift) $(LIBS_SS) $(LIBS_FF)
 	@case "$(FLAT_SOURCE)" in signoff|flow) ;; *) echo "flat-timing: FLAT_SOURCE is signoff or flow, not $(FLAT_SOURCE)"; exit 1;; esac
 	@echo "flow: flat timing from the $(FLAT_SOURCE) files, $(FLAT_JOBS) sessions at a time"
 	@$(flat_timing) --sdc func=$(FLAT_SDC_func) --sdc shift=$(FLAT_SDC_shift) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
+
+$(FLAT_OUT)/summary.txt: flat-timing
 
 # ----------------------------------------------------------------------------
 # Negative test
@@ -83,7 +94,7 @@ $(FLAT_BAD)/unlinked.v: FORCE
 	@mkdir -p $(dir $@)
 	@printf '// Written by flow/checks/flat.mk: a netlist without the fm_slice module\nmodule fm_slice_missing;\nendmodule\n' > $@
 
-$(FLAT_BAD)/broken.v: FORCE
+$(FLAT_BAD)/broken.v: $(FLAT_SLICE_NETLIST) FORCE
 	@mkdir -p $(dir $@)
 	@head -c 200000 $(FLAT_SLICE_NETLIST) > $@
 
@@ -95,7 +106,7 @@ flat-timing-bad-unlinked: $(FLAT_BAD)/unlinked.v
 flat-timing-bad-broken: $(FLAT_BAD)/broken.v
 flat-timing-bad-constraints: $(FLAT_BAD)/func.sdc
 
-$(FLAT_BAD_CASES:%=flat-timing-bad-%): flat-timing-bad-%: $(LIBS_SS)
+$(FLAT_BAD_CASES:%=flat-timing-bad-%): flat-timing-bad-%: $(FLAT_INPUTS) $(FLAT_SDC_func) $(LIBS_SS)
 	@mkdir -p $(FLAT_BAD)/$*
 	@log=$(FLAT_BAD)/$*/flat_timing.log; \
 	if $(flat_timing) --sdc func=$(FLAT_SDC_func) --corners SS --jobs 1 --out $(FLAT_BAD)/$* \

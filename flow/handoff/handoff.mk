@@ -32,7 +32,16 @@ HANDOFF_SDCS := $(foreach level,fm_slice flamenco_fm,$(foreach mode,$(HANDOFF_MO
 HANDOFF_BUDGETS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/fm_slice/fm_slice_budget_$(mode).sdc)
 HANDOFF_CHAINS  := $(foreach level,fm_slice flamenco_fm,$(HANDOFF)/$(level)/$(level)_scan_chains.txt)
 
-handoff: final-fm_slice views-fm_slice final-flamenco_fm views-flamenco_fm
+# make handoff writes the hand-off again when a database, a view or a
+# script that it comes from has changed. Its sub-makes make only files in
+# $(HANDOFF), so they never work beside this make on the same file.
+HANDOFF_SCRIPTS := $(foreach level,fm_slice flamenco_fm,flow/$(level)/settings.tcl $(HANDOFF_MODES:%=flow/$(level)/%.sdc)) \
+    flow/handoff/resolve_sdc.tcl flow/handoff/budget_use.tcl flow/handoff/scan_chains.py flow/handoff/budgets.py \
+    signoff/fm_slice.toml signoff/fm_slice.limits.toml
+
+handoff: $(HANDOFF)/MANIFEST.txt
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_SOURCES) $(HANDOFF_SCRIPTS) $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	@$(MAKE) --no-print-directory handoff-files
 
 handoff-files: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
@@ -110,7 +119,8 @@ HANDOFF_RESULTS := $(GOOD)/views.ok $(GOOD)/gds.ok \
     $(foreach level,fm_slice flamenco_fm,$(foreach mode,$(HANDOFF_MODES),$(GOOD)/timing_$(level)_$(mode).ok)) \
     $(foreach mode,$(HANDOFF_MODES),$(GOOD)/budget_$(mode).ok)
 
-handoff-check: $(LIBS_SS) $(LIBS_FF)
+handoff-check: $(HANDOFF)/MANIFEST.txt $(HANDOFF_FLAT) $(LIBS_SS) $(LIBS_FF) \
+    $(HANDOFF_FROM)/fm_slice/6_final.odb $(HANDOFF_FROM)/flamenco_fm/6_final.odb $(HANDOFF_FROM)/fm_slice/6_final.gds
 	@test -s $(HANDOFF)/MANIFEST.txt || { echo "handoff-check: no hand-off in $(HANDOFF), make handoff first"; exit 1; }
 	@test -s $(HANDOFF_FLAT) || { echo "handoff-check: no flat timing summary $(HANDOFF_FLAT), make flat-timing first"; exit 1; }
 	@rm -rf $(GOOD) && mkdir -p $(GOOD)
@@ -169,7 +179,7 @@ $(GOOD)/budget_%.ok:
 # ----------------------------------------------------------------------------
 # Each case breaks one hand-off file, or the flat figure that the top is
 # compared with, and passes only when its read-back fails with the message
-# below. The good read-back must have run.
+# below. The cases that read the good read-back's results wait for it.
 BAD := $(HANDOFF_CHECK)/bad
 HANDOFF_BAD_CASES := views timing compare gds budget
 
@@ -183,7 +193,7 @@ handoff_expect_budget  = FAIL [0-9]+ port delays missing
 handoff-check-bad: $(HANDOFF_BAD_CASES:%=handoff-check-bad-%)
 
 # The slice abstract without the pin ret_valid
-handoff-check-bad-views: $(GOOD)/db_fm_slice.json $(GOOD)/db_flamenco_fm.json
+handoff-check-bad-views: handoff-check
 	@rm -rf $(BAD)/views && mkdir -p $(BAD)/views/handoff/fm_slice
 	@ln -s $(CURDIR)/$(HANDOFF)/flamenco_fm $(BAD)/views/handoff/flamenco_fm
 	@for file in $(HANDOFF)/fm_slice/*; do ln -s $(CURDIR)/$$file $(BAD)/views/handoff/fm_slice/; done
@@ -192,7 +202,7 @@ handoff-check-bad-views: $(GOOD)/db_fm_slice.json $(GOOD)/db_flamenco_fm.json
 	@$(call handoff_bad,views,SLICE_VIEWS=$(BAD)/views/handoff/fm_slice $(HANDOFF_OPENROAD_PY) flow/handoff/check_views.py $(BAD)/views/handoff $(GOOD))
 
 # The top's SDC sourcing the budget helper again
-handoff-check-bad-timing:
+handoff-check-bad-timing: $(HANDOFF)/MANIFEST.txt $(LIBS_SS) $(LIBS_FF)
 	@rm -rf $(BAD)/timing && mkdir -p $(BAD)/timing
 	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/flamenco_fm/flamenco_fm_func.sdc; } > $(BAD)/timing/flamenco_fm_func.sdc
 	@$(call handoff_bad,timing,$(call handoff_timing,flamenco_fm,func,$(BAD)/timing/flamenco_fm_func.sdc,$(BAD)/timing/timing.txt))
@@ -200,7 +210,7 @@ handoff-check-bad-timing:
 # Flat timing 5 ns better at the top and across the boundary than the top
 # timed with the models. A fixed figure, not a shift of the run's own: a
 # shift of 50 ps brought a failing comparison within its margin.
-handoff-check-bad-compare:
+handoff-check-bad-compare: handoff-check
 	@test -s $(GOOD)/timing_flamenco_fm_func.txt || { echo "handoff-check-bad: run make handoff-check first"; exit 1; }
 	@rm -rf $(BAD)/compare && mkdir -p $(BAD)/compare
 	@awk '$$1 == "func" && $$2 == "SS" && NF == 8 { $$5 = 5000; $$4 = 5000 } { print }' $(HANDOFF_FLAT) > $(BAD)/compare/summary.txt
@@ -210,7 +220,7 @@ handoff-check-bad-compare:
 
 # The merged GDS with the slice cell emptied, and the cells that only the
 # slice used removed
-handoff-check-bad-gds: $(GOOD)/db_fm_slice.json $(GOOD)/db_flamenco_fm.json
+handoff-check-bad-gds: handoff-check
 	@rm -rf $(BAD)/gds && mkdir -p $(BAD)/gds
 	@$(PYTHON_EXE) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
 	    layout.cell('fm_slice').clear(); \
@@ -220,7 +230,7 @@ handoff-check-bad-gds: $(GOOD)/db_fm_slice.json $(GOOD)/db_flamenco_fm.json
 	@$(call handoff_bad,gds,$(PYTHON_EXE) flow/handoff/check_gds.py $(BAD)/gds/flamenco_fm.gds $(GOOD) $(HANDOFF_FROM)/fm_slice/6_final.gds)
 
 # The func budgets without their output delays
-handoff-check-bad-budget:
+handoff-check-bad-budget: $(HANDOFF)/MANIFEST.txt $(LIBS_SS) $(LIBS_FF)
 	@rm -rf $(BAD)/budget && mkdir -p $(BAD)/budget
 	@awk '/^set_output_delay/ { skip = 1 } skip && !/\\$$/ { skip = 0; next } !skip { print }' \
 	    $(HANDOFF)/fm_slice/fm_slice_budget_func.sdc > $(BAD)/budget/fm_slice_budget_func.sdc
