@@ -391,9 +391,10 @@ SDC must be read with the margins above.
 
 ``make handoff`` builds the files below into ``build/handoff`` from the
 final databases and views of both levels, after it has made sure they
-are up to date. ``make handoff-files`` writes them from the databases as
-they stand, and ``make handoff-check`` reads every one back (record
-``runs/handoff.rst``). ``MANIFEST.txt`` lists the files with their
+are up to date, and writes them again only when one of those or a
+script of the hand-off has changed. ``make handoff-files`` writes them
+from the databases as they stand, and ``make handoff-check`` reads every
+one back (record ``runs/handoff.rst``). ``MANIFEST.txt`` lists the files with their
 SHA-256 sums and those of the two final databases.
 
 ================================================ ======================================== ==============================

@@ -207,11 +207,11 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model tests, vectors, `signoff --only lock,design,bench,coverage,mutants` at the top, the four-state reset simulation, the slice through placement with its checks, and the early sign-off runs of both levels; the last three groups run side by side. |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views with their read-back; with `-k` it goes on past a failing target (the clock measure fails on skew today) |
+| `make -k -j2 signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views with their read-back, as one command (see below); with `-k` it goes on past a failing target (the clock measure fails on skew today) |
 | `make final-fm_slice`, `make final-flamenco_fm` | A level through scan stitching, clock tree, routing, final database, SPEF and GDS, with reports and a picture |
 | `make eco-fm_slice`, `make eco-flamenco_fm` | The repair stage on the routed database: in the slice, repairs and a new detailed route; at the top, threshold swaps on the last hold misses, with no routing |
 | `make eco-route-flamenco_fm` | The top's boundary repair after its swaps: a buffer on slice inputs over 300 ps, delay cells at the registers that slice outputs feed, and every signal net routed again from its guide (about two hours at 14 threads); `make final-flamenco_fm` then runs a second pass of swaps (`5_5_eco_swap`) and the faster drivers of the slice inputs (`5_6_eco_drive`), and takes their result |
-| `make flat-timing`, `make flat-timing-bad` | Timing of the top with its four slices flat, on the sign-off extractions, and the negative cases |
+| `make flat-timing`, `make flat-timing-bad` | Timing of the top with its four slices flat, on the sign-off extractions, and the negative cases; a sign-off run is made first when its report is missing or older than the layout it judges |
 | `make views-fm_slice` | The routed slice's LEF abstract and Liberty models at SS, TT and FF, one corner a session |
 | `make handoff`, `make handoff-check` | GDS, LEF, Liberty, netlist, SPEF, self-contained SDC and slice budgets of both levels in `build/handoff`, and their read-back |
 | `make clock-tree`, `make clock-tree-bad` | Insertion delay and skew of both routed levels against the specification's limits, and the negative test |
@@ -222,6 +222,23 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make fourstate`, `make fourstate-bad` | Four-state reset simulation of the top RTL in Icarus, and its negative cases |
 | `make power-sources` | Rewrites the top's bump feed points from its floorplan |
 | `PYTHONPATH=model python3 tests/gen_cases.py` | Regenerates the testbench vectors from the reference model |
+
+Every target names the files that its recipe reads, so `make -j` keeps
+the order of a serial build. `make -k -j2 signoff` should take about 5.6
+hours from an empty folder. This is an estimate from the stage times in
+`runs/clean_run.rst` and `runs/release_1_1.rst` without the boundary
+repair stage, not a measured run. Serially it would take about 9 hours.
+Two jobs at a time keep two OpenROAD stages of 8 threads, or one stage
+beside a sign-off run, on the machine's 15 cores. A third job does not
+shorten the build, because the top's stages form one chain of about 4.4
+hours (its detailed route alone takes about 3) and the top's sign-off
+run of about an hour follows it, so the slice and the checks fit beside
+that chain in the second slot. A third job would only crowd the cores.
+A load limit (`-l`) is not used, because it also holds back the top's
+next stage while other work loads the machine. A sign-off run that fails
+keeps its report, and with `-k` the checks that read its files wait for
+another call (`make flat-timing handoff-check`), which takes the run as
+it stands.
 
 `build/` holds every result and is not committed. Every result can be
 rebuilt from the committed files and the installed tools. A stage reruns
