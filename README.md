@@ -230,10 +230,11 @@ hours from an empty folder. This is an estimate from the stage times in
 repair stage, not a measured run. Serially it would take about 9 hours.
 Two jobs at a time keep two OpenROAD stages of 8 threads, or one stage
 beside a sign-off run, on the machine's 15 cores. A third job does not
-shorten the build, because the top's stages form one chain of about 4.4
-hours (its detailed route alone takes about 3) and the top's sign-off
-run of about an hour follows it, so the slice and the checks fit beside
-that chain in the second slot. A third job would only crowd the cores.
+shorten the build, because the slice's stages up to its tree and the
+top's stages form one chain of about 4.4 hours (the top's detailed route
+alone takes about 3), and the top's sign-off run of about an hour follows
+it, so the rest of the slice and the checks fit beside that chain in the
+second slot. A third job would only crowd the cores.
 A load limit (`-l`) is not used, because it also holds back the top's
 next stage while other work loads the machine. A sign-off run that fails
 keeps its report, and with `-k` the checks that read its files wait for
