@@ -151,9 +151,9 @@ module flamenco_fm_tb;
     period = 1.111;
     if ($value$plusargs("period_ns=%f", period))
       clk_period_ns = period;
-    high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
-    low_ns  = clk_period_ns - high_ns;
     forever begin
+      high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+      low_ns  = clk_period_ns - high_ns;
       #(low_ns);
       cycle++;
       clk_edge_time = $realtime;
@@ -1042,6 +1042,25 @@ module flamenco_fm_tb;
     reg_write(REG_RATIO, RATIO_RESET);
   endtask
 
+  // Register accesses with clk slowed for a while. At the nominal clocks
+  // the acknowledge always returns in the same ring cycle after a request;
+  // at 4.4 ns it returns one cycle later at some phases, and at 7.7 ns one
+  // or two cycles later, as the interface allows (three to five cycles).
+  // The answers must not depend on which.
+  task automatic ring_slow_core(input real period_ns);
+    real nominal;
+    nominal       = clk_period_ns;
+    clk_period_ns = period_ns;
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(REG_ID, ID_VALUE);
+      reg_write(REG_RATIO, 16'h00B5 ^ 16'(n));
+      reg_expect(REG_RATIO, 16'h00B5 ^ 16'(n));
+    end
+    reg_write(REG_RATIO, RATIO_RESET);
+    clk_period_ns = nominal;
+    wait_cycles(2);
+  endtask
+
   task automatic run_smoke();
     logic [16:0] flits [$];
     check_defaults();
@@ -1085,6 +1104,9 @@ module flamenco_fm_tb;
     reg_write(REG_LAT_CLEAR, 16'h0001);
     for (int s = 0; s < 4; s++)
       reg_expect(REG_LATENCY0 + 8'(s), LATENCY_RESET);
+
+    ring_slow_core(4.4);
+    ring_slow_core(7.7);
   endtask
 
   task automatic run_full();
