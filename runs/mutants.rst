@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. mutants.rst : slice mutation check, slice testbench and survivors
+.. mutants.rst : mutation checks of both levels and their survivors
 .. ==========================================================================
 
-==================================
-Run record: slice mutation check
-==================================
+============================
+Run record: mutation checks
+============================
 
 The slice's mutation check draws 30 mutants over all of its modules and 20
 more in its control logic. Until this run the only bench was the top-level
@@ -50,8 +50,8 @@ input register's clock gate held open, and failed on wrong distances in
 every seed tried, and against a copy of ``fm_slice_seq.sv`` with the two
 ``req_credit`` bits swapped, and failed on the first credit.
 
-Run
-===
+Slice run
+=========
 
 The check was run with ``signoff run signoff/fm_slice.toml --only
 bench,mutants --out build/signoff/mut_slice -j 4`` and took 8 min 41 s.
@@ -86,8 +86,8 @@ The bench check runs only the design's own bench, so the four new runs
 appear in the mutation check alone. A release counts the design's own
 bench only, which gives 26 of 30, still at the bar.
 
-Survivors
-=========
+Slice survivors
+===============
 
 The five mutants of the earlier run are listed below with the outcome of
 this run.
@@ -156,8 +156,160 @@ check's rule for reads that no output uses would set this mutant aside,
 but its analysis did not run on this design ("survivors were not tried
 for differences that no output uses: the design is too large").
 
+Top level
+=========
+
+The top's mutation check draws 30 mutants over all modules and 20 more in
+control logic, and tries each against the 12 runs of the top-level
+testbench. In the sign-off run of release 1.1 it caught 26 of 30 and 19 of
+20, at its bars, and five mutants survived. The bench run record gave a
+one-line reason for four kinds of them, but none was shown by a test or an
+analysis. Each one was looked at again from the specification, the
+interface and the memory models, with a mutated copy of the RTL outside
+the repository where a test could see it.
+
+Top survivors
+-------------
+
+The five survivors of release 1.1 are listed below with the outcome.
+
+==== ======================= ========================================== ===========================
+No.  Place                   Change                                     Outcome
+==== ======================= ========================================== ===========================
+0    ``fm_dist_add.sv:55``   ``propagate_bits[153]`` of the squarer's   Not visible at any port
+                             adder in lane 8 of ``u_slice2`` stuck at 0
+2    ``fm_engine.sv:460``    ``u_engine1.held_valid`` inverted          Caught by the bench on the
+                                                                        RTL, not visible in the
+                                                                        check's design
+3    ``fm_ring.sv:160``      Bit 4 of each ring answer entry inverted   Caught by ``test=smoke``
+                             in every cycle in which it is not loaded
+15   ``fm_ratio.sv:81``      Bit 7 of ``u_merge.u_ratio.best_exponent`` Not visible at any port
+                             inverted in every cycle
+96   ``fm_engine.sv:460``    ``u_engine1.held_leaf`` stuck at 0         As 2
+==== ======================= ========================================== ===========================
+
+**3, caught.** The mutant loads bit 4 of an access table entry inverted
+when the access completes, and inverts it again at every ``ring_clk``
+edge until the entry is next loaded. The response takes the entry a fixed
+number of ring cycles after its request frame, so the bit reads right
+whenever the completion lies an even number of cycles before that. At
+the nominal clocks the core's acknowledge comes back within about 3.3 ns
+of the request toggle, always ahead of the next ``ring_clk`` edge, so
+every access completes in the same ring cycle and every answer was right.
+
+The smoke run now ends with 26 register accesses with ``clk`` slowed, 13
+at 4.4 ns and 13 at 7.7 ns: reads of ``ID``, and writes and reads of
+``RATIO`` with bit 4 set. At these periods the acknowledge misses the next
+``ring_clk`` edge at some phases of the two clocks, so an access completes
+one or two ring cycles later, which the interface allows (three to five
+``ring_clk`` cycles). Every answer must still carry the register value.
+The run passes on the RTL. On a copy of the RTL with the mutant written in
+(``entry_rdata[i][4]`` inverted in every cycle without a load, and loaded
+inverted on completion) it fails from the first slowed access::
+
+    ERROR 10703.808 ns cycle 9520: register 00 reads 465d, expected 464d
+    ERROR 10874.454 ns cycle 9559: write of 00b5 to register 02: answered 1 bad_addr 0 not_ready 0 data 00a5
+    BENCH FAIL smoke: 17 errors, first: register 00 reads 465d, expected 464d
+
+**2 and 96, caught by the bench on the RTL, not visible in the check's
+design.** While the engine stalls on a full leaf FIFO, it reads the tree
+memories again at the address of its last advancing cycle, because the
+SRAM model gives an unknown output after a cycle with ``ce_in`` low.
+``held_valid`` and ``held_leaf`` decide whether that read happens and in
+which memory. Either mutant leaves the leaf memory's enable low in a stall,
+and the leaf step after the stall takes an unknown row. The bench already
+sees this. On copies of the RTL with each mutant written in for engine 1
+alone, ``test=queue4`` failed with 4 result mismatches and
+``test=shallow`` with 2, for both mutants. Every leaf of ``queue4`` names
+one slice, so the engines stall there often.
+
+The check does not simulate the memory model as written. It reads the
+RTL and the models with Yosys, whose ``opt_expr -mux_undef`` replaces the
+unknown branch of the output register with the memory read, so in the
+check's design every tree memory returns the addressed row in every cycle
+whatever ``ce_in`` is. The address in a stall comes from ``held_addr``,
+which neither mutant touches, and a write needs ``we_in``, which is high
+only with the enable high. Neither mutant then changes any output of the
+check's design, and no test can catch them there. The check's rule for
+reads that no output uses would set them aside, but its analysis did not
+run on this design ("survivors were not tried for differences that no
+output uses: the design is too large").
+
+**0, not visible at any port.** Yosys stores the 7 x 30-bit unpacked
+array ``propagate_bits`` with element 0 at the top, so bit 153 is bit 3 of
+element 1: the propagate of bits 3 and 2 after the first level of the
+Han-Carlson tree. In the check's netlist that net has two readers, the
+generate of bits 3 to 0 (with the generate of bits 1 and 0) and the
+propagate of bits 5 to 2. Every term of the prefix tree that contains it
+is either ANDed with the group generate of bits 1 and 0, or is the
+propagate of a group that starts at bit 0, which only the compound sum
+uses, and the squarer's adder has none. That group generate is always
+0. Bit 0 of the carry row is the constant 0, and bit 1 takes the carries
+out of bit 0, where the partial products hold only ``value[0]``, so no
+full adder there ever carries. (Over all inputs the carry row is 0 in
+bits 0 to 5.) A simulation of
+``fm_dist_square`` over all 32,768 inputs with the bit held at 0 changed
+no square. The same harness with the first-level propagate held at 0 at
+any bit from 8 to 28 changed between 64 and 3,577 squares.
+
+**15, not visible at any port.** ``best_exponent`` is read only in the
+multiply steps of the ratio test, which always take the eight cycles
+after the capture cycle, with no input that can hold them. A ``start`` in
+between only captures again. The alignment uses the exponent difference of the
+last multiply cycle, read seven edges after the capture edge, so with the
+mutant the bit has been inverted eight times by then and holds its right
+value. A comparison of ``fm_ratio`` with a mutated copy over two million
+cycles of random operands, starts (some in mid-sequence) and resets gave
+61,369 results and no difference in ``done`` or ``pass``. With bit 7
+inverted only at capture, the same harness found 30,429 differences.
+
+Top run
+-------
+
+The check was run with ``signoff run signoff/flamenco_fm.toml --only
+bench,mutants --out build/signoff_mut -j 2`` at commit ``b28ead7`` on a
+machine shared with other runs (load average between 10 and 54). It took
+24 min 39 s, of which 535 s for the bench. Its summary::
+
+    PASS  bench        16 of 16 items passed, 535 s
+    PASS  mutants      2 of 2 items passed, 1475 s
+            note: survivors were not tried for differences that no output uses: the design is too large
+            note: survivor 0 (all): rtl/fm_dist_add.sv:55: u_slice2.g_lane[8].u_lane.u_square.u_add.propagate_bits[153] stuck at 0
+            note: survivor 2 (all): rtl/fm_engine.sv:460: u_engine1.held_valid inverted
+            note: survivor 15 (all): rtl/fm_ratio.sv:81: bit 7 of the value after 'if (busy && step == CAPTURE) begin' inverted, [...]
+            note: survivor 96 (control): rtl/fm_engine.sv:460: u_engine1.held_leaf stuck at 0
+
+    all: 90 % (at least 85), 27 of 30 caught
+    control: 95 % (at least 70), 19 of 20 caught
+
+The draw is the same as in release 1.1, and mutant 3 is the only verdict
+that changed. The table below compares the two runs.
+
+============================== ================ ================ ============
+Figure                         Release 1.1      After            Bar
+============================== ================ ================ ============
+Mutants, all modules           26 of 30         27 of 30         26 (85%)
+Mutants, control logic         19 of 20         19 of 20         14 (70%)
+Survivors                      0, 2, 3, 15, 96  0, 2, 15, 96     -
+Bench runs                     12               12               12 at most
+``rtl_simulation_s``           35.7             39.3             40
+``FIGURE search_cycles``       283              283              288
+``FIGURE latency_slice0..3``   18 each          18 each          19
+============================== ================ ================ ============
+
+The new accesses add 4.4 us of simulated time, 800 ``clk`` cycles, to
+the smoke run. On this machine they added between 0.05 and 0.5 s of CPU
+time to it (fastest and median of six runs of each build). Summed from
+the simulator's logs, the smoke run took 3.3 s against 2.6 s in release
+1.1, and the eleven unchanged runs 37.9 s against 36.4 s, so much of the
+rise of ``rtl_simulation_s`` comes from the load on the machine. The
+figure is now within 1 s of the 40 s that the design description gives
+all runs of the bench together.
+
 Not run
 =======
 
 Coverage was not rerun with the slice bench. Gate-level simulation does
-not use the extra bench.
+not use the extra bench. For the top, coverage and gate-level simulation
+were not rerun with the new accesses, which gate-level simulation repeats
+on both netlists; this build folder holds no netlists.
