@@ -230,10 +230,12 @@ check's design every tree memory returns the addressed row in every cycle
 whatever ``ce_in`` is. The address in a stall comes from ``held_addr``,
 which neither mutant touches, and a write needs ``we_in``, which is high
 only with the enable high. Neither mutant then changes any output of the
-check's design, and no test can catch them there. The check's rule for
-reads that no output uses would set them aside, but its analysis did not
-run on this design ("survivors were not tried for differences that no
-output uses: the design is too large").
+check's design, and no test can catch them there. In the check's own
+build of the run below, ``test=queue4`` and ``test=shallow`` pass with
+either mutant switched on (``+signoff_mutant=2`` and ``96``). The
+check's rule for reads that no output uses would set them aside, but its
+analysis did not run on this design ("survivors were not tried for
+differences that no output uses: the design is too large").
 
 **0, not visible at any port.** Yosys stores the 7 x 30-bit unpacked
 array ``propagate_bits`` with element 0 at the top, so bit 153 is bit 3 of
@@ -306,10 +308,17 @@ rise of ``rtl_simulation_s`` comes from the load on the machine. The
 figure is now within 1 s of the 40 s that the design description gives
 all runs of the bench together.
 
+Coverage and gate-level simulation were run on the new bench too, each
+in its own folder at ``-j 2``. Coverage (``build/signoff_cov``, 4 min
+46 s) gives lines 99.8% (1,308 of 1,310) and branches 99.5% (622 of 625),
+as before. Gate-level simulation (``build/signoff_gates``, 14 min) passed
+its 24 items on the synthesized and final netlists of release 1.1
+(commit ``5e64f06``, whose RTL is unchanged), copied into the build
+folder, and the smoke run passed from all eight of its starts.
+
 Not run
 =======
 
 Coverage was not rerun with the slice bench. Gate-level simulation does
-not use the extra bench. For the top, coverage and gate-level simulation
-were not rerun with the new accesses, which gate-level simulation repeats
-on both netlists; this build folder holds no netlists.
+not use the extra bench. The other checks of the top were not run for
+this record, since neither its RTL nor its layout changed.
