@@ -253,11 +253,11 @@ if {[llength $bare]} {
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-# At the top, the paths that end at a slice pin or start at a slice's clock
-# pin are also given apart: they cross a slice boundary through its model.
-# Those queries go slice by slice, with the clocks named at the other end.
-# Only failing or worst paths are listed, since every path object stays in
-# the interpreter.
+# Each endpoint's worst path is classed as flat timing classes it. At the
+# top, a path that ends at a slice pin or starts at a slice's clock pin
+# crosses a slice boundary through the model, and any other stays at the
+# top. In the slice, a path from an input or to an output port is timed
+# against a port budget, and any other stays inside.
 set blocks {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -267,6 +267,35 @@ foreach library [[ord::get_db] getLibs] {
             }
         }
     }
+}
+if {[llength $blocks]} {
+    set boundary_class crossing
+    set other_class top
+    set finals {}
+    set starts {}
+    foreach instance $blocks {
+        foreach pin [get_pins $instance/*] {
+            if {[get_property $pin direction] ne "input"} continue
+            if {[get_property $pin lib_pin_name] eq "clk"} {
+                lappend starts $pin
+            } else {
+                lappend finals $pin
+            }
+        }
+    }
+} else {
+    set boundary_class port
+    set other_class inside
+    set finals [all_outputs]
+    set starts [all_inputs -no_clocks]
+}
+set final_names {}
+foreach object $finals {
+    dict set final_names [get_full_name $object] 1
+}
+set start_names {}
+foreach object $starts {
+    dict set start_names [get_full_name $object] 1
 }
 
 proc worst_of {ends} {
@@ -278,6 +307,58 @@ proc worst_of {ends} {
         }
     }
     return $worst
+}
+
+# Worst slack of the boundary class: every path into a final pin, and the
+# endpoints whose own worst path starts at a start pin. A query frees the
+# path objects of the one before, so each result is read at once.
+proc boundary_worst {corner side} {
+    set worst [worst_of [find_timing_paths -to $::finals -scenes $corner -path_delay $side -group_path_count 1]]
+    set count 100
+    while 1 {
+        set ends [find_timing_paths -from $::starts -scenes $corner -path_delay $side -group_path_count $count \
+            -endpoint_path_count 1 -sort_by_slack]
+        set listed [lmap end $ends {list [$end pin] [sta::time_sta_ui [$end slack]]}]
+        foreach item $listed {
+            lassign $item pin slack
+            if {$worst ne "" && $slack >= $worst} {
+                return $worst
+            }
+            if {[dict exists $::final_names [get_full_name $pin]]} continue
+            set own [worst_of [find_timing_paths -to $pin -scenes $corner -path_delay $side -group_path_count 1]]
+            if {$slack <= $own + 0.01} {
+                return $slack
+            }
+        }
+        if {[llength $listed] < $count} {
+            return $worst
+        }
+        set count [expr {$count * 10}]
+    }
+}
+
+# Worst slack of the endpoints whose own worst path neither starts at a
+# start pin nor ends at a final pin
+proc other_worst {corner side} {
+    set count 100
+    set seen {}
+    while 1 {
+        set ends [find_timing_paths -scenes $corner -path_delay $side -group_path_count $count \
+            -endpoint_path_count 1 -sort_by_slack]
+        set listed [lmap end $ends {list [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]] \
+            [sta::time_sta_ui [$end slack]]}]
+        foreach item $listed {
+            lassign $item name start slack
+            if {[dict exists $seen $name]} continue
+            dict set seen $name 1
+            if {[dict exists $::final_names $name] || [dict exists $::start_names $start]} continue
+            return $slack
+        }
+        if {[llength $listed] < $count} {
+            return ""
+        }
+        set count [expr {$count * 10}]
+    }
 }
 
 set out [open $result w]
@@ -296,27 +377,15 @@ foreach corner {ss ff} {
         set line [format "timing %s %s %s wns %.1f tns %.1f failing %d" $mode $corner $check $worst $total $failing]
         puts $out $line
         puts "handoff: $line"
-        set crossing {}
-        foreach instance $blocks {
-            set inputs {}
-            foreach pin [get_pins $instance/*] {
-                if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
-                    lappend inputs $pin
-                }
-            }
-            # A query frees the path objects of the one before, so each
-            # result is read at once.
-            lappend crossing [worst_of [find_timing_paths -to $inputs -scenes $corner -path_delay $side -group_path_count 1]]
-            lappend crossing [worst_of [find_timing_paths -from [get_pins $instance/clk] -scenes $corner -path_delay $side \
-                -group_path_count 1]]
-        }
-        set crossing [lsort -real [lsearch -all -inline -not -exact $crossing ""]]
-        set crossing [lindex $crossing 0]
-        if {$crossing ne ""} {
-            set line [format "class %s %s %s crossing %.1f" $mode $corner $check $crossing]
+        set start [clock seconds]
+        foreach class [list $boundary_class $other_class] slack [list [boundary_worst $corner $side] [other_worst $corner $side]] {
+            set line [format "class %s %s %s %s %s" $mode $corner $check $class \
+                [expr {$slack eq "" ? "none" : [format %.1f $slack]}]]
             puts $out $line
             puts "handoff: $line"
         }
+        puts "handoff: classes of $corner $check in [expr {[clock seconds] - $start}] s"
+        flush stdout
     }
 }
 close $out

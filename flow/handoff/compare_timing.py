@@ -36,7 +36,7 @@ def read_timing(path):
         match = CLASS.match(line)
         if match:
             mode, corner, check, name, slack = match.groups()
-            classes[(mode, corner, check, name)] = float(slack)
+            classes[(mode, corner, check, name)] = None if slack == "none" else float(slack)
         match = CHECKS.match(line)
         if match:
             checks[match.group(1)] = match.group(2)
@@ -62,16 +62,55 @@ def read_flat(path):
             header = line
             continue
         if header and len(words) == 8 and words[1] in ("SS", "FF"):
-            values = [float(word) if word != "-" else None for word in words[2:]]
+            # - is a session without results, none a class without endpoints
             keys = [(check, part) for check in ("setup", "hold") for part in ("inside", "crossing", "top")]
-            for key, value in zip(keys, values):
-                flat[(words[0], words[1].lower(), *key)] = value
+            for key, word in zip(keys, words[2:]):
+                if word != "-":
+                    flat[(words[0], words[1].lower(), *key)] = None if word == "none" else float(word)
         elif header and not words:
             if flat:
                 break
     if not flat:
         report(False, "flat timing", f"{path} holds no table of slack by path class")
     return flat
+
+
+# Where each class is timed apart from flat timing. The top with the slice
+# models gives its own paths and those across a slice boundary; the paths
+# inside a slice are not in that timing, and the slice's own read-back
+# gives them.
+SOURCE = {
+    "top": "with the slice models",
+    "crossing": "with the slice models",
+    "inside": "in the slice's own timing",
+}
+ELSEWHERE = {
+    "inside": "not in the top's timing with the slice models; compared in the slice's own read-back",
+    "port": "the slice's port paths are timed against its budgets and have no counterpart in flat timing",
+}
+
+
+def compare_class(classes, flat, mode, corner, check, name, margin):
+    label = f"{mode} {corner} {check} {name} against flat timing"
+    if name not in SOURCE:
+        print(f"note: {mode} {corner} {check} {name}: {ELSEWHERE[name]}", flush=True)
+        return
+    key = (mode, corner, check, name)
+    if key not in classes:
+        report(False, label, "no figure in the read-back")
+        return
+    if key not in flat:
+        report(False, label, "no figure in flat timing")
+        return
+    model, reference = classes[key], flat[key]
+    if model is None or reference is None:
+        report(model is None and reference is None, label,
+               f"{SOURCE[name]} {'none' if model is None else f'{model:.1f} ps'}, "
+               f"flat {'none' if reference is None else f'{reference:.1f} ps'}")
+        return
+    report(abs(model - reference) <= margin, label,
+           f"{SOURCE[name]} {model:.1f} ps, flat {reference:.1f} ps, difference {model - reference:+.1f} ps, "
+           f"allowed {margin:.0f}")
 
 
 def main():
@@ -112,27 +151,19 @@ def main():
                f"WNS {got[0]:.1f} ps, TNS {got[1]:.1f} ps, {got[2]} failing endpoints; "
                f"flow's SDC {want[0]:.1f}, {want[1]:.1f}, {want[2]}")
 
-    # The top timed with the slice models against the flat timing: the
-    # worst slack over the top's own paths and the paths across a slice
-    # boundary, setup at SS and hold at FF
+    # Each class of paths against the same class in flat timing, setup at
+    # SS and hold at FF in every mode
     if options.flat:
         flat = read_flat(options.flat)
-        checks = [(mode, corner, check, margin) for mode in sorted({key[0] for key in result})
-                  for corner, check, margin in (("ss", "setup", options.setup_margin), ("ff", "hold", options.hold_margin))]
-        for mode, corner, check, margin in checks:
-            parts = [flat.get((mode, corner, check, part)) for part in ("crossing", "top")]
-            parts = [part for part in parts if part is not None]
-            if not parts or (mode, corner, check) not in result:
-                report(False, f"{mode} {corner} {check} against flat timing", "no figure to compare")
-                continue
-            flat_worst = min(parts)
-            model = result[(mode, corner, check)][0]
-            detail = (f"with the slice models {model:.1f} ps, flat {flat_worst:.1f} ps over the top and "
-                      f"the boundary (inside the slices {flat.get((mode, corner, check, 'inside'))}), "
-                      f"difference {model - flat_worst:+.1f} ps, allowed {margin:.0f}")
-            if (mode, corner, check, "crossing") in classes:
-                detail += f"; across a slice boundary {classes[(mode, corner, check, 'crossing')]:.1f} ps with the models"
-            report(abs(model - flat_worst) <= margin, f"{mode} {corner} {check} against flat timing", detail)
+        given = sorted({key[3] for key in classes if key != "checks"})
+        if not given:
+            report(False, "classes", f"{options.result} holds no slack by path class")
+        for mode in sorted({key[0] for key in result}):
+            for corner, check, margin in (("ss", "setup", options.setup_margin), ("ff", "hold", options.hold_margin)):
+                for name in given:
+                    compare_class(classes, flat, mode, corner, check, name, margin)
+                for name in sorted(set(ELSEWHERE) - set(given) - {"port"}):
+                    print(f"note: {mode} {corner} {check} {name}: {ELSEWHERE[name]}", flush=True)
     return finish()
 
 

@@ -99,8 +99,10 @@ $(HANDOFF)/fm_slice/fm_slice_budget_%.sdc: $(HANDOFF)/work/budget_use_%.tsv $(HA
 # Every hand-off file is read back once in a fresh session: the abstracts,
 # models and netlists against the final databases, the merged GDS against
 # them too, and each SDC by timing its level from the hand-off files alone.
-# The top timed with the slice models is compared with the flat timing of
-# both levels, within the margins below.
+# Each class of paths is compared with the same class in the flat timing of
+# both levels, within the margins below: the top's own paths and those
+# across a slice boundary as the top times them with the slice models, and
+# the paths inside a slice as the slice's own read-back times them.
 HANDOFF_FLAT         ?= $(FLAT_OUT)/summary.txt
 HANDOFF_SETUP_MARGIN ?= 20
 HANDOFF_HOLD_MARGIN  ?= 5
@@ -110,11 +112,13 @@ HANDOFF_RESULTS := $(GOOD)/views.ok $(GOOD)/gds.ok \
     $(foreach level,fm_slice flamenco_fm,$(foreach mode,$(HANDOFF_MODES),$(GOOD)/timing_$(level)_$(mode).ok)) \
     $(foreach mode,$(HANDOFF_MODES),$(GOOD)/budget_$(mode).ok)
 
+# The shell runs with -e, so the sub-make's status is caught, or a failing
+# read-back would end the recipe before its summary.
 handoff-check: $(LIBS_SS) $(LIBS_FF)
 	@test -s $(HANDOFF)/MANIFEST.txt || { echo "handoff-check: no hand-off in $(HANDOFF), make handoff first"; exit 1; }
 	@test -s $(HANDOFF_FLAT) || { echo "handoff-check: no flat timing summary $(HANDOFF_FLAT), make flat-timing first"; exit 1; }
 	@rm -rf $(GOOD) && mkdir -p $(GOOD)
-	@$(MAKE) --no-print-directory -k $(HANDOFF_RESULTS); status=$$?; \
+	@status=0; $(MAKE) --no-print-directory -k $(HANDOFF_RESULTS) || status=$$?; \
 	    grep -h "^FAIL\|^note:" $(GOOD)/*.log || true; \
 	    if [ $$status -ne 0 ]; then echo "HANDOFF CHECK FAIL, logs in $(GOOD)"; exit 1; fi; \
 	    echo "HANDOFF CHECK PASS, logs in $(GOOD)"
@@ -150,7 +154,7 @@ $(GOOD)/timing_$(1)_$(2).ok:
 	    $$(call handoff_timing,$(1),$(2),$(HANDOFF)/$(1)/$(1)_$(2).sdc,$(GOOD)/timing_$(1)_$(2).txt) && \
 	    $$(PYTHON) flow/handoff/compare_timing.py --result $(GOOD)/timing_$(1)_$(2).txt \
 	        --reference $(HANDOFF)/work/timing_$(1)_$(2).txt \
-	        $(if $(filter flamenco_fm,$(1)),--flat $(HANDOFF_FLAT) --setup-margin $(HANDOFF_SETUP_MARGIN) --hold-margin $(HANDOFF_HOLD_MARGIN)))
+	        --flat $(HANDOFF_FLAT) --setup-margin $(HANDOFF_SETUP_MARGIN) --hold-margin $(HANDOFF_HOLD_MARGIN))
 	@touch $$@
 endef
 $(foreach level,fm_slice flamenco_fm,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_timing_rule,$(level),$(mode)))))
@@ -171,13 +175,15 @@ $(GOOD)/budget_%.ok:
 # compared with, and passes only when its read-back fails with the message
 # below. The good read-back must have run.
 BAD := $(HANDOFF_CHECK)/bad
-HANDOFF_BAD_CASES := views timing compare gds budget
+HANDOFF_BAD_CASES := views timing compare boundary inside gds budget
 
-handoff_expect_views   = FAIL abstract fm_slice pin names
-handoff_expect_timing  = FAIL .*source is not a plain SDC command
-handoff_expect_compare = FAIL func ss setup against flat timing
-handoff_expect_gds     = FAIL fm_slice instances
-handoff_expect_budget  = FAIL [0-9]+ port delays missing
+handoff_expect_views    = FAIL abstract fm_slice pin names
+handoff_expect_timing   = FAIL .*source is not a plain SDC command
+handoff_expect_compare  = FAIL func ss setup top against flat timing
+handoff_expect_boundary = FAIL func ff hold crossing against flat timing
+handoff_expect_inside   = FAIL func ss setup inside against flat timing
+handoff_expect_gds      = FAIL fm_slice instances
+handoff_expect_budget   = FAIL [0-9]+ port delays missing
 
 .PHONY: $(HANDOFF_BAD_CASES:%=handoff-check-bad-%)
 handoff-check-bad: $(HANDOFF_BAD_CASES:%=handoff-check-bad-%)
@@ -197,16 +203,46 @@ handoff-check-bad-timing:
 	@{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF)/flamenco_fm/flamenco_fm_func.sdc; } > $(BAD)/timing/flamenco_fm_func.sdc
 	@$(call handoff_bad,timing,$(call handoff_timing,flamenco_fm,func,$(BAD)/timing/flamenco_fm_func.sdc,$(BAD)/timing/timing.txt))
 
-# Flat timing 5 ns better at the top and across the boundary than the top
-# timed with the models. A fixed figure, not a shift of the run's own: a
-# shift of 50 ps brought a failing comparison within its margin.
+# A flat summary that agrees with the read-backs' own class figures in
+# func, but for one class 5 ns better. A fixed figure, not a shift of the
+# run's own: a shift of 50 ps brought a failing comparison within its
+# margin. The agreeing classes keep a real gap of the models out of the
+# case.
+handoff_flat_program = '$$1 == "class" { value[$$3 " " $$4 " " $$5] = $$6 } \
+    END { print "mode corner setup inside setup crossing setup top hold inside hold crossing hold top"; \
+        split("SS FF", corners, " "); split("setup hold", checks, " "); split("inside crossing top", names, " "); \
+        for (c = 1; c <= 2; c++) { row = "func " corners[c]; \
+            for (k = 1; k <= 2; k++) for (n = 1; n <= 3; n++) { \
+                key = tolower(corners[c]) " " checks[k] " " names[n]; \
+                cell = (key in value) ? value[key] : "-"; \
+                if (key == broken) cell = 5000; \
+                row = row " " cell } \
+            print row } }'
+
+# $(call handoff_bad_flat,CASE,CLASS,LEVEL): compare LEVEL's func read-back
+# with such a summary in which CLASS (corner, check, class) is broken
+define handoff_bad_flat
+@test -s $(GOOD)/timing_flamenco_fm_func.txt -a -s $(GOOD)/timing_fm_slice_func.txt \
+    || { echo "handoff-check-bad: run make handoff-check first"; exit 1; }
+@rm -rf $(BAD)/$(1) && mkdir -p $(BAD)/$(1)
+@awk -v broken='$(2)' $(handoff_flat_program) $(GOOD)/timing_flamenco_fm_func.txt $(GOOD)/timing_fm_slice_func.txt \
+    > $(BAD)/$(1)/summary.txt
+@$(call handoff_bad,$(1),$(PYTHON) flow/handoff/compare_timing.py --result $(GOOD)/timing_$(3)_func.txt \
+    --reference $(HANDOFF)/work/timing_$(3)_func.txt --flat $(BAD)/$(1)/summary.txt \
+    --setup-margin $(HANDOFF_SETUP_MARGIN) --hold-margin $(HANDOFF_HOLD_MARGIN))
+endef
+
+# The top's own paths, in setup at SS
 handoff-check-bad-compare:
-	@test -s $(GOOD)/timing_flamenco_fm_func.txt || { echo "handoff-check-bad: run make handoff-check first"; exit 1; }
-	@rm -rf $(BAD)/compare && mkdir -p $(BAD)/compare
-	@awk '$$1 == "func" && $$2 == "SS" && NF == 8 { $$5 = 5000; $$4 = 5000 } { print }' $(HANDOFF_FLAT) > $(BAD)/compare/summary.txt
-	@$(call handoff_bad,compare,$(PYTHON) flow/handoff/compare_timing.py --result $(GOOD)/timing_flamenco_fm_func.txt \
-	    --reference $(HANDOFF)/work/timing_flamenco_fm_func.txt --flat $(BAD)/compare/summary.txt \
-	    --setup-margin $(HANDOFF_SETUP_MARGIN) --hold-margin $(HANDOFF_HOLD_MARGIN))
+	$(call handoff_bad_flat,compare,ss setup top,flamenco_fm)
+
+# The paths across a slice boundary, in hold at FF
+handoff-check-bad-boundary:
+	$(call handoff_bad_flat,boundary,ff hold crossing,flamenco_fm)
+
+# The paths inside a slice, in setup at SS
+handoff-check-bad-inside:
+	$(call handoff_bad_flat,inside,ss setup inside,fm_slice)
 
 # The merged GDS with the slice cell emptied, and the cells that only the
 # slice used removed
