@@ -257,7 +257,10 @@ if {[llength $bare]} {
 # top, a path that ends at a slice pin or starts at a slice's clock pin
 # crosses a slice boundary through the model, and any other stays at the
 # top. In the slice, a path from an input or to an output port is timed
-# against a port budget, and any other stays inside.
+# against a port budget, and any other stays inside. Latch checks (the
+# scan lockup latches) are left out of the classes, because flat timing's
+# worst path of an endpoint gives them no slack against the opening edge;
+# the level's worst slack still holds them.
 set blocks {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -318,13 +321,13 @@ proc boundary_worst {corner side} {
     while 1 {
         set ends [find_timing_paths -from $::starts -scenes $corner -path_delay $side -group_path_count $count \
             -endpoint_path_count 1 -sort_by_slack]
-        set listed [lmap end $ends {list [$end pin] [sta::time_sta_ui [$end slack]]}]
+        set listed [lmap end $ends {list [$end pin] [sta::time_sta_ui [$end slack]] [$end is_latch_check]}]
         foreach item $listed {
-            lassign $item pin slack
+            lassign $item pin slack latch
             if {$worst ne "" && $slack >= $worst} {
                 return $worst
             }
-            if {[dict exists $::final_names [get_full_name $pin]]} continue
+            if {$latch || [dict exists $::final_names [get_full_name $pin]]} continue
             set own [worst_of [find_timing_paths -to $pin -scenes $corner -path_delay $side -group_path_count 1]]
             if {$slack <= $own + 0.01} {
                 return $slack
@@ -346,12 +349,12 @@ proc other_worst {corner side} {
         set ends [find_timing_paths -scenes $corner -path_delay $side -group_path_count $count \
             -endpoint_path_count 1 -sort_by_slack]
         set listed [lmap end $ends {list [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]] \
-            [sta::time_sta_ui [$end slack]]}]
+            [sta::time_sta_ui [$end slack]] [$end is_latch_check]}]
         foreach item $listed {
-            lassign $item name start slack
+            lassign $item name start slack latch
             if {[dict exists $seen $name]} continue
             dict set seen $name 1
-            if {[dict exists $::final_names $name] || [dict exists $::start_names $start]} continue
+            if {$latch || [dict exists $::final_names $name] || [dict exists $::start_names $start]} continue
             return $slack
         }
         if {[llength $listed] < $count} {
