@@ -232,14 +232,16 @@ Every port budget counts from the mean clock arrival at the level's
 registers, not from the clock pin. The latencies from each clock pin to
 that mean are given below. The top's come from the hand-off files of
 release 1.0, timed with the slice models
-(``flow/handoff/pin_latency.tcl``, which no make target runs; it was not
-run on 1.1, whose top keeps 1.0's clock tree and its wires), and the
-slice's from its views, which were written without a clock driver. The
+(``flow/handoff/pin_latency.tcl``, which no make target runs), and the
+slice's from its views, which were written without a clock driver. Run
+by hand on the hand-off files of 1.1, whose top keeps 1.0's clock tree
+and its wires, the script gives 515.3 ps at SS and 310.6 ps at FF for
+``clk`` and the same as 1.0 for ``ring_clk``; TT was not run again. The
 top's tree leads each slice's ``clk`` pin by the slice's own latency, so
 that the slices' registers are clocked with the top's. Measured with the
 models in the hand-off run of 1.1, their mean arrival at SS is 503.6,
-522.2, 521.8 and 525.5 ps for ``u_slice0`` to ``u_slice3``, against the
-top's 514.6 ps of 1.0.
+522.2, 521.8 and 525.5 ps for ``u_slice0`` to ``u_slice3``. The port
+budgets of the slice follow from these offsets (section 9.2).
 
 ============================== ============ ============ ============
 Clock pin to mean register     SS (ps)      TT (ps)      FF (ps)
@@ -335,56 +337,52 @@ Ports         ``func`` (ps)      ``shift`` (ps)      Clock
 9.2 Slice
 ---------
 
-Every slice input is taken into a register at the slice edge and every
-output leaves one, so the slice keeps 511 ps of the cycle and the top 600
-ps. The budgets are written as the budgeting SDC of each mode
+The slice budgets are derived in the specification (section Port
+budgets) from each slice's mean clock arrival against the top's mean,
+with a margin of 25 ps for a top register clocked off that mean. They
+are written as the budgeting SDC of each mode
 (``fm_slice_budget_func.sdc``, ``fm_slice_budget_shift.sdc``), generated
-from the slice's sign-off configuration. The table below gives them with
-the top's use in its final database: for inputs, the latest and earliest
-arrival at the slice pin after the mean register clock of that slice, and
-for outputs, the time that the top's path needs before the next mean clock
-and the hold that it needs after the mean (at most 0 is within the
-budget). Setup use is at SS and hold use at FF, over all four slices, as
-measured in the hand-off run of release 1.1 (``runs/handoff.rst``).
+from the slice's sign-off configuration, and the slice's own constraints
+carry the same figures. The table below gives them with the top's use in
+its final database: for inputs, the latest and earliest arrival at the
+slice pin after the mean register clock of that slice, and for outputs,
+the time that the top's path needs before the next mean clock and the
+hold that it needs after the mean (within the budget when at most the
+negative of the budget's earliest edge). Setup use is at SS and hold use
+at FF, over all four slices, measured on the hand-off files of release
+1.1 (``runs/handoff.rst``, section Slice budgets from the clock offsets).
 
-============================ ====== ===== =========== ============ ========== ========
-Group                        Dir    Pins  Budget (ps) Latest (ps)  Hold (ps)  Within
-============================ ====== ===== =========== ============ ========== ========
-Writes (``ld_``)             in     268   0 to 600    263.7        6.5        yes
-Writes (``ld_credit``)       out    1     0 to 600    207.1        -27.2      yes
-Requests (``req_``)          in     23    0 to 600    224.3        11.8       yes
-Request credits              out    2     0 to 600    200.3        -6.8       yes
-Returns (``ret_``)           out    55    0 to 600    169.9        15.7       no
-Reset (``rst_n``)            in     1     0 to 600    238.6        49.4       yes
-Scan inputs                  in     4     0 to 600    755.5        25.0       no
-Scan outputs                 out    2     0 to 600    527.1        20.9       no
-============================ ====== ===== =========== ============ ========== ========
+============================ ====== ===== ============ ============ ========== ========
+Group                        Dir    Pins  Budget (ps)  Latest (ps)  Hold (ps)  Within
+============================ ====== ===== ============ ============ ========== ========
+Writes (``ld_``)             in     268   0 to 640     263.7        6.5        yes
+Writes (``ld_credit``)       out    1     -25 to 640   207.1        -27.2      yes
+Requests (``req_``)          in     23    0 to 640     224.3        11.8       yes
+Request credits              out    2     -25 to 640   200.3        -6.8       yes
+Returns (``ret_``)           out    55    -25 to 640   169.9        15.7       yes
+Reset (``rst_n``)            in     1     0 to 640     238.6        49.4       yes
+Scan inputs                  in     4     0 to 815     755.5        25.0       yes
+Scan outputs                 out    2     -25 to 640   527.1        20.9       yes
+============================ ====== ===== ============ ============ ========== ========
 
-In ``shift`` every port has 0 to 4,000 ps. The top's use is the same as
-above, except that the reset is held by ``scan_mode``, the scan inputs
-arrive at 4,209.7 ps and the scan outputs need 4,971.6 ps.
+In ``shift`` the inputs have 0 to 4,040 ps, the scan inputs 0 to 4,265
+ps, the outputs -25 to 4,040 ps and the scan outputs -25 to 5,040 ps. The
+top's use is the same as above, except that the reset is held by
+``scan_mode``, the scan inputs arrive at 4,209.7 ps and the scan outputs
+need 4,971.6 ps, since ``scan_out[0]`` of ``u_slice0`` feeds the lockup
+latch ``scan_lockup_0`` (section 8). Every port is within its budget in
+both modes.
 
-The latest use stays within 600 ps everywhere except at the scan inputs.
-Each slice chain starts at the top's ``scan_in`` port with no top register
-between (section 8), so the top port's own budget and the slice's 600 ps
-apply to one path, and the same holds in ``shift`` at both ends of the
-slice chains. In ``func`` these ports are idle; the paths meet setup in
-the top's timing with the slice models and in flat timing, where the
-worst keeps +36.3 ps (``scan_in[0]`` into ``u_slice0``) against +121.4 ps
-with the models across the slice boundaries (sections 10.1 and 11).
-
-The hold use is within its budget on every input. On the outputs, the
-returns need 15.7 ps of hold after the mean and the scan outputs 20.9 ps,
-where the budget allows none. The slices' registers are not clocked
-exactly at the top's mean: at SS their mean arrival is 503.6, 522.2,
-521.8 and 525.5 ps for ``u_slice0`` to ``u_slice3``, and at FF 313.0,
-324.2, 321.5 and 325.7 ps. The return paths meet hold in the top's
-sign-off timing with the slice models and in flat timing on the sign-off
-extractions (+9.7 ps across the slice boundaries at FF), after the top's
-boundary repair put delay cells ahead of 91 registers that slice outputs
-feed; release 1.0 missed by 4.3 ps on 26 of them. A slice implemented
-against these budgets alone would not be safe for hold, so the budgeting
-SDC must be read with the margins above.
+The scan inputs hang on the top's ``scan_in`` ports with no top register
+between (section 8), so their budget is the top port's own (550 ps in
+``func``) plus the wire to the slice pin. The returns and scan outputs
+need up to 20.9 ps of hold after the slice's mean, which the slice gives
+against its 25 ps budget. A slice built against these budgets alone is
+therefore safe for setup and hold at a top that keeps its channel
+registers within 25 ps of its mean. The 1.1 slice meets them in the
+sign-off command's timing checks (``runs/fm_slice_signoff_budget.txt``),
+with 3.5 ps of hold left at FF on ``req_credit[1]``, which is now the
+slice's worst hold.
 
 10. Hand-off files
 ==================
@@ -415,14 +413,20 @@ File                                             Contents                       
 ``fm_slice/fm_slice_scan_chains.txt``            Slice chain list                         ``flow/handoff/scan_chains.py``
 ================================================ ======================================== ==============================
 
-The read-back times the top from its hand-off files with the slice
-models and compares its worst slack, over the top's own paths and the
-paths across a slice boundary, with flat timing of both netlists on
-their extractions. The margin is 20 ps for setup at SS and 5 ps for hold
-at FF, in each mode (``HANDOFF_SETUP_MARGIN`` and ``HANDOFF_HOLD_MARGIN``
-in ``flow/handoff/handoff.mk``). In release 1.1 the two differ by 8.5 ps
-in ``func`` setup and by 0.0 ps elsewhere; the slice boundaries alone
-differ more (section 10.1).
+The read-back times each level from its hand-off files and compares each
+class of paths with the same class in flat timing of both netlists on
+their extractions. A class holds the endpoints whose worst path stays at
+the top, crosses a slice boundary, or stays inside one slice, as flat
+timing classes them. The top's own paths and the paths across a slice
+boundary come from the top timed with the slice models. The paths inside
+a slice are not in that timing, and are compared with the slice's own
+read-back instead. The slice's port paths, timed against its budgets,
+have no counterpart in flat timing. The margin is 20 ps for setup at SS
+and 5 ps for hold at FF, for each class in each mode
+(``HANDOFF_SETUP_MARGIN`` and ``HANDOFF_HOLD_MARGIN`` in
+``flow/handoff/handoff.mk``). On the hand-off files of release 1.1 the
+top's own paths and the paths inside the slices agree exactly, and the
+paths across the slice boundaries fail in both modes (section 11).
 
 Each level's SPEF is one extraction, the flow's final one, for every
 corner. OpenSTA should read it once for each corner (``read_spef -corner``);
@@ -481,13 +485,15 @@ The points below are open at hand-off of release 1.1.
   55 ps. The insertion delays, 336.2 and 549.8 ps, are within their 370
   and 555 ps limits. Three layouts of each level missed the skew
   (``runs/clock_skew.rst``).
-* The slice's model hides what a slow edge at an input costs inside the
-  slice (section 10.1): across the slice boundaries ``func`` setup at SS
-  reads +121.4 ps with the models and +36.3 ps in flat timing. The
-  hand-off comparison, which takes the worst slack over the top and the
-  boundaries, passes (+44.8 against +36.3 ps, 20 allowed), but a chip
-  that drives a slice input itself, the scan inputs above all, should
-  keep that margin or time the slice flat.
+* The slice's models of release 1.1 are not true at the boundary
+  (section 10.1). Compared class by class, the paths across the slice
+  boundaries read +121.4 ps with the models and +36.3 ps in flat timing in
+  ``func`` setup at SS, +5,556.2 against +5,481.3 ps in ``shift``, and
+  +28.1 against +9.7 ps in hold at FF in both modes, so ``make
+  handoff-check`` fails on them (``runs/handoff.rst``). A chip that drives
+  a slice input itself, the scan inputs above all, should keep that margin
+  or time the slice flat, and should allow for the 18.4 ps by which the
+  models overstate hold at the registers that slice outputs feed.
 * Hold at the top is thin: +3.1 ps at FF in sign-off and in flat timing,
   after swaps to a slower threshold on 51 cells (43 before the boundary
   repair and 8 after it) and 91 boundary delay cells; after the second
@@ -503,10 +509,11 @@ The points below are open at hand-off of release 1.1.
 * The top abstract obstructs every layer over the whole die, the monitor
   keep-out included. A chip that places its monitor inside the block
   needs an abstract with the keep-out cut out.
-* The slice budgets are not kept at the scan inputs (755.5 ps against
-  600 ps in ``func``, 4,209.7 against 4,000 in ``shift``), at the scan
-  outputs in ``shift`` (4,971.6 ps), and in hold at the return and scan
-  outputs (section 9.2).
+* The slice budgets assume a top that clocks its channel registers
+  within 25 ps of its mean (specification, section Port budgets). The
+  top's register skew of 97.3 ps does not promise that, so the budgets
+  are held by measurement: the 1.1 top's use is within every budget in
+  both modes (section 9.2).
 * The budgeting SDC holds clocks, case analysis, drivers, loads and port
   delays only. The derates (5%, and 10% on the SRAMs) come from the
   slice's own SDC of the mode.

@@ -507,27 +507,80 @@ the floorplan, so placed timing includes them.
 8. Port budgets
 ===============
 
-Every signal port of a slice is taken into a register at the slice edge
-or leaves one, and the top places its channel register beside each slice.
-Of the 1,111 ps cycle, the slice keeps 511 ps for the path between its
-port and its edge register (an input buffer tree or an output buffer) and
-the top keeps 600 ps for the channel register, the wire and the repeaters
-between it and the slice pin. The budgets below apply in ``func``. In
-``shift`` every port of either level has 4.0 ns, as the top's ports have.
+Budgets count from the mean clock arrival at the registers of the level
+(``at_mean_arrival``). Each input is driven by ``BUFx4_ASAP7_75t_R`` and
+each output sees 10 fF. The top's ports have the budgets below in
+``func``, and 0 to 4,000 ps in ``shift``.
 
 ================= ============== =============== =========================================
 Ports             Input (ps)     Output (ps)     Reason
 ================= ============== =============== =========================================
-Slice, every      0 to 600       0 to 600        Register at each end, 600 ps outside
 ``fill_*``        0 to 400       0 to 400        Specification, west edge
 ``res_*``         0 to 550       0 to 550        Specification, east edge
 ``ring_*``        0 to 4,000     0 to 4,000      Specification, south edge, ``ring_clk``
 Top, other        0 to 550       0 to 550        Specification
 ================= ============== =============== =========================================
 
-Budgets count from the mean clock arrival at the registers of the level
-(``at_mean_arrival``). Each input is driven by ``BUFx4_ASAP7_75t_R`` and
-each output sees 10 fF.
+8.1 Slice ports
+---------------
+
+Every signal port of a slice is taken into a register at the slice edge
+or leaves one, and the top places its channel register beside each slice.
+The top keeps 600 ps of the 1,111 ps cycle (4,000 ps in ``shift``) for
+the channel register, the wire and the repeaters between it and the slice
+pin, counted from the top's mean. The slice's budgets count from the
+slice's own mean, which the top's tree aims at its own (section 6.4) but
+meets only within an offset ``o``, the slice's mean less the top's. The
+offsets below were measured on the hand-off files of release 1.1, the top
+timed with the slice models.
+
+============ ============ ========= ============ =========
+Level        Mean at SS   ``o``     Mean at FF   ``o``
+             (ps)         (ps)      (ps)         (ps)
+============ ============ ========= ============ =========
+Top          515.3                  310.6
+``u_slice0`` 503.6        -11.7     313.0        +2.4
+``u_slice1`` 522.2        +6.9      324.2        +13.6
+``u_slice2`` 521.8        +6.5      321.5        +10.9
+``u_slice3`` 525.5        +10.2     325.7        +15.1
+============ ============ ========= ============ =========
+
+A top register at a channel is allowed a margin ``m`` = 25 ps off the
+top's mean, a little under half the 55 ps skew target (section 6.5). Seen
+from a slice, a register of the top is then clocked between ``-o - m``
+and ``-o + m`` of the slice's mean, and each edge of a slice budget is the
+top's edge moved by the worst of these, over the four slices, at SS for
+setup and at FF for hold. The edges are rounded outward to 5 ps, that is,
+to the side that asks more of the slice.
+
+============================ ========================================== ========== ==========
+Edge                         Rule                                       ``func``   ``shift``
+                                                                        (ps)       (ps)
+============================ ========================================== ========== ==========
+Input, latest                share + ``m`` - least ``o`` at SS          640        4,040
+Scan input, latest           top port budget + 250 - least ``o`` at SS  815        4,265
+Input, earliest              0                                          0          0
+Output, latest               share + ``m`` + largest ``o`` at SS        640        4,040
+Scan output, latest          the larger of the above and half the       640        5,040
+                             cycle + ``m`` + largest ``o`` at SS
+Output, earliest             -(``m`` - least ``o`` at FF)               -25        -25
+============================ ========================================== ========== ==========
+
+The scan inputs (``scan_in``, ``scan_en``, ``scan_mode``) have no
+register of the top ahead of them. Each hangs on the top's port of the
+same name (section 7), whose budget is 550 ps in ``func`` and 4,000 ps in
+``shift``, and 250 ps is allowed for the wire and repeaters from the
+south edge to the farthest slice pin. In the top's first chain the
+lockup latch ``scan_lockup_0`` takes ``scan_out[0]`` of ``u_slice0``
+while ``clk`` is low, so a scan output is also given half the cycle from
+the falling edge. Inputs keep 0 as their earliest edge. The top holds its
+channel data past the slice's mean, because the slice's input registers
+stand at its edge with little hold slack to spare (5.3 ps at FF on
+``ld_valid`` in ``shift``, release 1.1). The outputs are held 25 ps past
+the slice's mean instead, which the slice's output registers can give.
+The slice thus keeps 471 ps of the cycle for an input or output path
+(296 ps for a scan input), and the budgets are written in the slice's
+constraints of each mode and in its sign-off configuration.
 
 9. Floorplan
 ============

@@ -6,6 +6,166 @@
 Run record: hand-off views
 ==================================
 
+Path classes on the release 1.1 hand-off
+========================================
+
+The comparison with flat timing took the worst slack over the top's own
+paths and the paths across a slice boundary (section Release 1.1), so it
+passed while the boundary class alone was 85.1 ps apart. It now compares
+each class on its own, classed as flat timing classes its endpoints: an
+endpoint belongs to the class of its own worst path, which stays at the
+top, crosses a slice boundary, or stays inside one slice copy. In the top
+timed with the slice models a path crosses when it ends at a slice pin or
+starts at a slice's clock pin. The paths inside a slice are not in that
+timing, so the slice's own read-back gives them; its paths to and from
+its ports are timed against the budgets and have no counterpart in flat
+timing. Each class is held to 20 ps in setup at SS and 5 ps in hold at
+FF, in both modes. Latch checks are left out of the classes: flat
+timing's worst path of an endpoint gave the lockup latch
+``scan_lockup_0`` no slack against its opening edge, where the path end
+reads +4,703.9 ps in ``shift`` with the models, and a first run that
+counted it read the ``shift`` boundary class 777.4 ps apart for that
+reason alone.
+
+``make handoff-check -j2`` ran on the release 1.1 hand-off in a copy of
+the release build (commit ``b22a20e`` with the latch fix that followed,
+flat timing of the release run, ``runs/flat_timing_release_1_1.txt``)
+and fails, as it should on these models (6 min 14 s)::
+
+    FAIL func ss setup crossing against flat timing: with the slice models 121.4 ps, flat 36.3 ps, difference +85.1 ps, allowed 20
+    FAIL func ff hold crossing against flat timing: with the slice models 28.1 ps, flat 9.7 ps, difference +18.4 ps, allowed 5
+    FAIL shift ss setup crossing against flat timing: with the slice models 5556.2 ps, flat 5481.3 ps, difference +74.9 ps, allowed 20
+    FAIL shift ff hold crossing against flat timing: with the slice models 28.1 ps, flat 9.7 ps, difference +18.4 ps, allowed 5
+    HANDOFF CHECK FAIL, logs in build/handoff_check/good
+
+Every class is given below (ps). The top's own paths and the paths inside
+the slices agree exactly, since the slice models touch the top's own
+paths only through the slice pins' loads, and the slice's read-back is
+the netlist and extraction of flat timing.
+
+====== ============ ============== ============= ========== =========== ========
+Mode   Check        Class          Models or     Flat       Difference  Verdict
+                                   slice alone
+====== ============ ============== ============= ========== =========== ========
+func   setup at SS  top            +44.8         +44.8      0.0         PASS
+func   setup at SS  crossing       +121.4        +36.3      +85.1       FAIL
+func   setup at SS  inside         +9.5          +9.5       0.0         PASS
+func   hold at FF   top            +3.1          +3.1       0.0         PASS
+func   hold at FF   crossing       +28.1         +9.7       +18.4       FAIL
+func   hold at FF   inside         +14.0         +14.0      0.0         PASS
+shift  setup at SS  top            +561.1        +561.1     0.0         PASS
+shift  setup at SS  crossing       +5,556.2      +5,481.3   +74.9       FAIL
+shift  setup at SS  inside         +8,932.3      +8,932.3   0.0         PASS
+shift  hold at FF   top            +3.1          +3.1       0.0         PASS
+shift  hold at FF   crossing       +28.1         +9.7       +18.4       FAIL
+shift  hold at FF   inside         +19.1         +19.1      0.0         PASS
+====== ============ ============== ============= ========== =========== ========
+
+Both setup misses are the model's scalar check at an ideal input slew:
+flat timing's worst crossing path runs from ``scan_in[0]`` into
+``u_slice0`` through a hold buffer whose delay grows with the slow edge
+at the pin, which the model's check does not see. Both hold misses are
+the clocked outputs' latest arrival, to which the early derate applies.
+The check stays failing until the slice models are replaced
+(``signoff/pending``, row ``handoff-check``). The views, the merged GDS,
+the four SDCs against the flow's SDC and the budgets read on the slice
+alone pass.
+
+``make handoff-check-bad -j2 -k`` caught all seven cases. The three
+comparison cases each read a flat summary that holds the read-backs' own
+class figures but for one class set to 5 ns, so that the models' real
+gap stays out of the case, and each failed on its broken class alone::
+
+    handoff-check-bad: timing: FAIL build/handoff_check/bad/timing/flamenco_fm_func.sdc line 1: source is not a plain SDC command
+    handoff-check-bad: compare: FAIL func ss setup top against flat timing: with the slice models 44.8 ps, flat 5000.0 ps, difference -4955.2 ps, allowed 20
+    handoff-check-bad: boundary: FAIL func ff hold crossing against flat timing: with the slice models 28.1 ps, flat 5000.0 ps, difference -4971.9 ps, allowed 5
+    handoff-check-bad: inside: FAIL func ss setup inside against flat timing: in the slice's own timing 9.5 ps, flat 5000.0 ps, difference -4990.5 ps, allowed 20
+    handoff-check-bad: views: FAIL abstract fm_slice pin names: 358 pins, not in the abstract ['ret_valid']
+    handoff-check-bad: gds: FAIL fm_slice instances: 0 instances of 0 cells, database 82914; counts differ [('AND2x2_ASAP7_75t_L', 0, 14), ('AND2x2_ASAP7_75t_R', 0, 2335), (' ...
+    handoff-check-bad: budget: FAIL 120 port delays missing in fm_slice_budget_func.sdc, the first {ld_credit (max)} {ld_credit (min)} {ret_engine (max)} {ret_engine (min)} { ...
+
+The recipe of ``make handoff-check`` ran under ``bash -e``, so a failing
+read-back ended it before it printed its FAIL lines and verdict. It now
+catches the status of the read-back and prints them.
+
+Slice budgets from the clock offsets
+====================================
+
+The slice budgets of release 1.1 (0 to 600 ps in ``func``, 0 to 4,000 ps
+in ``shift``) were not kept by the 1.1 top at the scan inputs (755.5 and
+4,209.7 ps), at the scan outputs in ``shift`` (4,971.6 ps) and in hold at
+the return and scan outputs (15.7 and 20.9 ps after the mean). The
+specification (section Port budgets) now derives each edge from the
+slices' mean clock arrival against the top's, with a margin of 25 ps for
+a top register clocked off the top's mean, and allows for the scan
+inputs that hang on the top's ports and the lockup latch that takes
+``scan_out[0]`` of ``u_slice0`` on the falling edge. The offsets came from
+the release 1.1 hand-off: the slices' means from the budget use session
+and the top's from ``flow/handoff/pin_latency.tcl``, run by hand with
+``sta`` at SS and FF (515.3 and 310.6 ps; 1.0 gave 514.6 and 310.2).
+
+The windows changed as below (ps). They are written in the slice's
+sign-off configuration (``signoff/fm_slice.toml``, tighter named entries
+after the ``*`` entry of each mode) and in its constraints of each mode,
+and ``flow/handoff/budgets.py`` now takes the widest window of the
+entries that match a port.
+
+=================== ============= ============== ============= ==============
+Ports               ``func`` 1.1  ``func`` now   ``shift`` 1.1 ``shift`` now
+=================== ============= ============== ============= ==============
+Inputs              0 to 600      0 to 640       0 to 4,000    0 to 4,040
+Scan inputs         0 to 600      0 to 815       0 to 4,000    0 to 4,265
+Outputs             0 to 600      -25 to 640     0 to 4,000    -25 to 4,040
+Scan outputs        0 to 600      -25 to 640     0 to 4,000    -25 to 5,040
+=================== ============= ============== ============= ==============
+
+``make handoff-derived -j2`` wrote the hand-off SDCs and budgets again
+from the 1.1 databases (7 min 19 s). The reference registers are those
+of 1.1, and the top's timing and its use of the budgets are unchanged.
+Every port group is now within its budget in both modes::
+
+    Distance returns           output    55    -25 to  640        169.9       15.7    yes  u_slice1/ret_distance[17]; u_slice0/ret_distance[12]
+    Scan                       input      4      0 to  815        755.5       25.0    yes  u_slice0/scan_in[0]; u_slice2/scan_in[1]
+    Scan                       output     2    -25 to  640        527.1       20.9    yes  u_slice0/scan_out[0]; u_slice1/scan_out[1]
+    Scan                       input      4      0 to 4265       4209.7       29.8    yes  u_slice0/scan_in[0]; u_slice2/scan_in[1]
+    Scan                       output     2    -25 to 5040       4971.6       20.9    yes  u_slice0/scan_out[0]; u_slice1/scan_out[1]
+
+The slice meets the new budgets. Before they were chosen, the worst port
+path of each group was timed by hand on the slice's hand-off files with
+the 1.1 budgets (``sta``, both modes): 153.9 ps of setup at SS on the
+inputs, 234.5 ps on the scan inputs and 24.1 ps of hold at FF on the
+inputs in ``func`` (5.3 ps in ``shift``, on ``ld_valid``), and 27.4 ps
+of hold at FF on the outputs (``req_credit[1]``). That bounds the output
+hold budget between the top's 20.9 ps and 27.4 ps and keeps the inputs'
+earliest edge at 0. ``signoff run signoff/fm_slice.toml --only timing
+--out build/signoff_budget`` on the 1.1 slice layout then passed its
+eight checks (``runs/fm_slice_signoff_budget.txt``, 13 min 21 s on two
+cores); the ``sdc`` check accepts the tighter named entries::
+
+    PASS  slack        36 of 36 items passed, 328 s
+    PASS  sdc          22 of 22 items passed, 799 s
+    figures: period_ns=1.111 setup_slack_ns=0.009526 hold_slack_ns=0.003515 timed_endpoints=15276 exceptions=4 excepted_endpoints=0
+
+The sign-off figures of the slice with the 1.1 budgets come from the
+release run (``build/signoff/fm_slice/report.json``), those with the new
+budgets from this run.
+
+====================================== ======================= ==========================
+Slice, sign-off timing                 1.1 budgets             Budgets above
+====================================== ======================= ==========================
+Setup at SS, ``func``                  +9.5 (inside)           +9.5 (inside)
+Hold at FF                             +14.0 (inside)          +3.5 (``req_credit[1]``)
+Output hold at FF, ``req_credit[1]``   +28.5                   +3.5
+Output setup at SS, ``func``           +253.7                  +213.7
+Setup at FF, ``func``                  +291.9 (``ld_valid``)   +135.9 (``scan_in[0]``)
+====================================== ======================= ==========================
+
+The slice's worst hold is now the output ``req_credit[1]``, +3.5 ps at
+FF against its -25 ps budget. The flow's own repair stages read these
+constraints, so a slice built against them will repair that output's
+hold. The whole sign-off of the slice (``make signoff``) was not run, and
+its ``record`` check compares the hold figure with the 1.1 record.
+
 Release 1.1
 ===========
 

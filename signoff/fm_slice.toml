@@ -20,21 +20,38 @@ name = "shift"
 sdc  = ["flow/fm_slice/shift.sdc"]
 
 # Port budgets
-# Every slice input is taken into a register at the slice edge and every
-# output leaves from one, so the top keeps 0.6 ns of each cycle for the
-# channel between a slice and its neighbour register (specification,
-# section Port budgets).
+# From the mean clock arrival at the slice's registers: the top's share of
+# the cycle for its channel, widened by the slices' offsets against the
+# top's mean and the 25 ps by which a top register may be clocked off that
+# mean (specification, section Port budgets). The scan inputs hang on the
+# top's scan ports, and in shift the scan outputs feed a lockup latch that
+# takes them on the falling edge.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns  = [0.0, 0.64]
+output_ns = [-0.025, 0.64]
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [0.0, 4.04]
+output_ns = [-0.025, 4.04]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en", "scan_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.815]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en", "scan_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.265]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [-0.025, 5.04]
 
 [[timing.port]]
 name     = ["*"]

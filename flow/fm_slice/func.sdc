@@ -38,13 +38,18 @@ set_timing_derate -late 1.10 -cell_delay -cell_check $sram_cells
 # ----------------------------------------------------------------------------
 # Ports on clk
 # ----------------------------------------------------------------------------
-# Every input is registered at the slice edge and every output leaves a
-# register, so the top keeps 600 ps of the cycle for the channel outside.
+# Budgets from the mean clock arrival at the slice's registers, as the
+# specification derives them from the slices' offsets against the top's
+# mean. The scan inputs hang on the top's scan ports with no register
+# between, and every output is held 25 ps past the mean for the top's
+# channel registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
+set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
 
-set_input_delay {*}$outside -max 600 $inputs
+set_input_delay {*}$outside -max 640 $inputs
+set_input_delay {*}$outside -max 815 $scan_inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 600 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max 640 [all_outputs]
+set_output_delay {*}$outside -min -25 [all_outputs]

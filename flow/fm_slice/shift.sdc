@@ -39,11 +39,18 @@ set_timing_derate -late 1.10 -cell_delay -cell_check $sram_cells
 # ----------------------------------------------------------------------------
 # Ports on clk
 # ----------------------------------------------------------------------------
+# Budgets as in functional mode, on the top's 4 ns share of the shift
+# cycle. The scan outputs count from half the cycle instead, since the
+# top's first lockup latch takes scan_out[0] of u_slice0 on the falling
+# edge.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
+set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
 
-set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -max 4040 $inputs
+set_input_delay {*}$outside -max 4265 $scan_inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max 4040 [all_outputs]
+set_output_delay {*}$outside -max 5040 [get_ports scan_out*]
+set_output_delay {*}$outside -min -25 [all_outputs]

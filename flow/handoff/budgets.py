@@ -50,14 +50,25 @@ def names(entry):
     return [value] if isinstance(value, str) else value
 
 
+def matching(entries, port, mode, key):
+    return [entry[key] for entry in entries
+            if key in entry and ("modes" not in entry or mode in entry["modes"])
+            and any(fnmatch.fnmatchcase(port, pattern) for pattern in names(entry))]
+
+
 def binding(entries, port, mode, key):
     # For each key, the first entry that matches the port and mode binds
-    for entry in entries:
-        if key not in entry or ("modes" in entry and mode not in entry["modes"]):
-            continue
-        if any(fnmatch.fnmatchcase(port, pattern) for pattern in names(entry)):
-            return entry[key]
-    return None
+    found = matching(entries, port, mode, key)
+    return found[0] if found else None
+
+
+def window(entries, port, mode, key):
+    # A named entry after "*" can only tighten a budget window, so the
+    # window is the widest of the entries that match
+    found = matching(entries, port, mode, key)
+    if not found:
+        return None
+    return [min(low for low, high in found), max(high for low, high in found)]
 
 
 def lef_pins(path):
@@ -141,10 +152,10 @@ def main():
     for port, direction in sorted(ports.items()):
         if port in clock_ports:
             continue
-        window = binding(port_entries, port, options.mode, "input_ns" if direction == "input" else "output_ns")
-        if window is None:
+        limits = window(port_entries, port, options.mode, "input_ns" if direction == "input" else "output_ns")
+        if limits is None:
             fail(f"no {direction} budget for {port} in {options.mode}")
-        budgets[port] = (direction, round(window[0] * 1000, 1), round(window[1] * 1000, 1))
+        budgets[port] = (direction, round(limits[0] * 1000, 1), round(limits[1] * 1000, 1))
     driver = binding(port_entries, "*", options.mode, "driver")
     load = binding(port_entries, "*", options.mode, "load_ff")
 

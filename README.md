@@ -88,7 +88,7 @@ estimates.
 | Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice 336.2 and **129.1** ps; top 549.8 and **97.3** ps | `make clock-tree` |
 | Power at the workload | none | slice 53.5 mW, whole block 267.5 mW (estimates) | sign-off `power` |
 | Mutants caught | 85% of all, 70% of control | slice passes; top passes | sign-off `mutants` |
-| Hand-off read-back | the top with the slice models within 20 ps (setup) and 5 ps (hold) of flat timing | 8.5 ps and 0.0 ps apart; every view read back | `make handoff-check` |
+| Hand-off read-back | each path class of the top with the slice models, and of the slice alone, within 20 ps (setup) and 5 ps (hold) of flat timing | release run: 8.5 ps and 0.0 ps apart over the top and the boundaries together; by class, after the release (`runs/handoff.rst`): **not met** across the slice boundaries (85.1 ps in `func` setup, 74.9 ps in `shift` setup, 18.4 ps in hold), 0.0 ps at the top and inside the slices; every view read back | `make handoff-check` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 passed); top: SIGNOFF PASS (29 passed) | `signoff run` of each level, within `make signoff` |
 
 ## Releases
@@ -151,11 +151,13 @@ Open:
   input slew and gives its clocked outputs their latest arrival. The
   top's boundary repair and faster drivers work around both (fixed
   margins of 30 ps on hold at the registers that slice outputs feed, 300
-  and 150 ps on input slew); the model itself is unchanged. Across the
-  slice boundaries alone `func` setup at SS reads +121.4 ps with the
-  models and +36.3 ps in flat timing. The hand-off comparison takes the
-  worst slack over the top and the boundaries (+44.8 against +36.3 ps)
-  and passes; it does not compare the boundary class on its own.
+  and 150 ps on input slew); the model itself is unchanged. The hand-off
+  comparison now holds each path class to flat timing on its own, and on
+  the 1.1 hand-off it fails across the slice boundaries: `func` setup at
+  SS reads +121.4 ps with the models and +36.3 ps flat, `shift` setup
+  +5,556.2 against +5,481.3 ps, and hold at FF +28.1 against +9.7 ps in
+  both modes (`runs/handoff.rst`, section Path classes on the release 1.1
+  hand-off; `signoff/pending`, row `handoff-check`).
 - The boundary repair stage routes every signal net of the top again,
   which adds about two hours at 14 threads to a `make signoff` from an
   empty folder (the stage took 2 h 6 min in run E). Runs that kept the
@@ -188,8 +190,13 @@ Open:
   times it with the routed slice's views.
 - The cell count is 58% over the plan's estimate at synthesis, within the
   locked size limits (`doc/spec.rst`, section 11).
-- The slice port budgets are not kept at the scan ports and in hold at
-  the return and scan outputs (`doc/integration.rst`, section 9.2).
+- The slice port budgets are now derived from the slices' clock offsets
+  against the top's mean (`doc/spec.rst`, section 8.1), and the 1.1 top
+  keeps them at every port in both modes. The 1.1 slice passes the
+  sign-off command's timing checks with them, its worst hold now +3.5 ps
+  at the output `req_credit[1]` (`runs/fm_slice_signoff_budget.txt`); the
+  flow's SDC of the slice changed with them, so the slice's stages run
+  again on the next build.
 
 CI (`make ci`) passed on the CI machine in 965 s at commit `4bee8a8`,
 within its 20-minute aim, with its steps in three groups side by side.
