@@ -405,7 +405,8 @@ File                                             Contents                       
 ``flamenco_fm/flamenco_fm_{func,shift}.sdc``     Top constraints of each mode, plain SDC  ``flow/handoff/resolve_sdc.tcl``
 ``flamenco_fm/flamenco_fm_scan_chains.txt``      Top chain list                           ``flow/handoff/scan_chains.py``
 ``fm_slice/fm_slice.lef``                        Slice abstract                           ``make views-fm_slice``
-``fm_slice/fm_slice_{ss,tt,ff}.lib``             Slice timing models (section 10.1)       ``make views-fm_slice``
+``fm_slice/fm_slice_{ss,tt,ff}.lib``             Slice timing models, late (section 10.1) ``make views-fm_slice``
+``fm_slice/fm_slice_{ss,tt,ff}_early.lib``       Slice timing models, early (10.2)        ``make views-fm_slice``
 ``fm_slice/fm_slice.v``                          Slice netlist                            ``make final-fm_slice``
 ``fm_slice/fm_slice.spef``                       Slice parasitics                         ``make final-fm_slice``
 ``fm_slice/fm_slice_{func,shift}.sdc``           Slice constraints of each mode           ``flow/handoff/resolve_sdc.tcl``
@@ -440,7 +441,8 @@ Each port budget then refers to the clock pin of one register, the one
 nearest the mean clock arrival at all three corners. The layouts are
 rebuilt with ``make final-LEVEL`` and ``make views-LEVEL``, and the
 sign-off runs with ``make signoff``. ``HANDOFF_FROM`` names a copy of
-the databases and views in place of ``build``. The files of release 1.1
+the databases and views in place of ``build``, and ``HANDOFF`` and
+``HANDOFF_CHECK`` name other folders for the files and the read-back. The files of release 1.1
 were written by ``make handoff`` in its release run
 (``runs/handoff.rst``, section Release 1.1).
 
@@ -474,6 +476,30 @@ times the block with it should know three properties of it:
   (``runs/flamenco_fm_eco_route.rst``). The spread of the
   top's own outputs was not measured; a chip should time hold at the
   block's outputs on the netlist and SPEF, or keep 25 ps of margin there.
+
+10.2 Reading the slice models
+-----------------------------
+
+At each corner (``ss``, ``tt``, ``ff``) the slice comes with two models
+of the same pins and input checks: ``fm_slice_CORNER.lib``, whose clocked
+outputs carry their latest arrival, and ``fm_slice_CORNER_early.lib``,
+whose clocked outputs carry their earliest. The late model times max
+paths and the early model min paths, so both must be read at each
+corner, the late one first:
+
+.. code-block:: tcl
+
+    define_corners ss ff
+    read_liberty -corner ss fm_slice_ss.lib
+    read_liberty -corner ss -min fm_slice_ss_early.lib
+    read_liberty -corner ff fm_slice_ff.lib
+    read_liberty -corner ff -min fm_slice_ff_early.lib
+
+A session without ``define_corners`` reads ``fm_slice_CORNER.lib`` and
+then ``read_liberty -min fm_slice_CORNER_early.lib``. A late model read
+alone gives hold at the registers that slice outputs feed too much slack.
+The hand-off scripts read the models this way and stop when a late model
+has no early twin.
 
 11. Open points
 ===============

@@ -88,6 +88,54 @@ The recipe of ``make handoff-check`` ran under ``bash -e``, so a failing
 read-back ended it before it printed its FAIL lines and verdict. It now
 catches the status of the read-back and prints them.
 
+Early slice models, read with stand-ins
+=======================================
+
+The hand-off now carries an early twin of each slice model
+(``fm_slice_CORNER_early.lib``, the earliest clock-to-output with the
+same checks), which ``make handoff-files`` copies and lists in
+``MANIFEST.txt``. Every script that reads the slice models reads the twin
+with ``-min`` at its corner after the late model: ``check_timing.tcl``,
+``resolve_sdc.tcl`` and ``budget_use.tcl`` through
+``flow/handoff/block_models.tcl``, ``pin_latency.tcl``, and
+``check_views.py``, which also holds each twin's pins to the abstract. A
+late model without its twin stops each of them. The views of release
+1.1 have no early models, so its hand-off can no longer be written as it
+stands.
+
+A hand-run session on the top's final database read a late model at FF
+and then, after the design was linked, an early model in which the
+clock-to-output arc of ``ret_valid`` was 100 ps shorter at its smallest
+load, once under its own library name and once under the late model's.
+In both the min path through ``u_slice0/ret_valid`` took the shorter arc
+(183.1 ps against 248.3 ps on the max path, derates included), so the
+twin can be read after ``flow/common/open.tcl`` has loaded the
+database.
+
+The hand-off scripts were then run on a stand-in: a folder of links to
+the 1.1 databases and views in which the early twins are copies of the
+three late models (``build/standin``). ``make handoff-files
+HANDOFF_FROM=build/standin HANDOFF=build/standin_handoff
+HANDOFF_CHECK=build/standin_check`` wrote 24 files (the 21 of 1.1 and
+the three twins), and ``make handoff-check`` and ``make
+handoff-check-bad`` read them back in the same folders. Since the twins
+are copies, this run shows that the files are copied, listed and read,
+not what true early models give, and its figures are not results.
+``make handoff-check`` read the twins (``views`` now checks the six
+slice models against the abstract) and failed on the same four
+comparisons across the slice boundaries as the 1.1 hand-off, passing
+every other check. ``make handoff-check-bad`` caught all eight cases, the
+new one a late model without its twin::
+
+    handoff-check-bad: early: FAIL missing input build/standin_check/bad/early/fm_slice/fm_slice_ss_early.lib
+
+On the 1.1 hand-off itself ``pin_latency.tcl`` now stops at once::
+
+    Error: pin_latency.tcl, 30 pin_latency: build/handoff/fm_slice/fm_slice_ss.lib has no early model build/handoff/fm_slice/fm_slice_ss_early.lib
+
+The stand-in twins keep the late models' library names, which draws a
+warning (``STA-1140``, library already exists) in every session.
+
 Slice budgets from the clock offsets
 ====================================
 

@@ -10,6 +10,13 @@
 set mode $::env(HANDOFF_MODE)
 set ::clock_tree_built 1
 source flow/common/open.tcl
+
+# The slice models' early twins time the min paths
+source flow/handoff/block_models.tcl
+foreach corner $flow_corners {
+    read_block_early_models $corner
+}
+
 # The parasitics are read for each corner, as in the repair stages and
 # sign-off; read once, hold at FF came out 3.7 ps worse
 foreach corner [string tolower $flow_corners] {

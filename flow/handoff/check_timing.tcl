@@ -4,8 +4,9 @@
 
 # A fresh session reads the abstracts, the netlist, the parasitics and one
 # hand-off SDC, with the platform's cells and SRAMs at SS and FF. Blocks
-# (the slices at the top) are timed by their Liberty models. Every problem
-# is printed as a FAIL line and the session exits with 1 at the end.
+# (the slices at the top) are timed by their Liberty models, the late model
+# of each corner for max paths and its early twin for min paths. Every
+# problem is printed as a FAIL line and the session exits with 1 at the end.
 
 set level     $::env(HANDOFF_LEVEL)
 set netlist   $::env(HANDOFF_NETLIST)
@@ -23,6 +24,13 @@ foreach flow_corner {SS FF} {
     set libs($flow_corner) $lib_files
 }
 set lefs [concat [list $tech_lef] $lef_files]
+source flow/handoff/block_models.tcl
+set early_models {}
+foreach corner {SS FF} {
+    foreach pair [block_models $corner] {
+        lappend early_models [lindex $pair 1]
+    }
+}
 
 set failures 0
 proc fail {message} {
@@ -38,7 +46,7 @@ proc finish {} {
     exit 0
 }
 
-foreach file [concat $lefs $libs(SS) $libs(FF) [list $netlist $spef $sdc]] {
+foreach file [concat $lefs $libs(SS) $libs(FF) $early_models [list $netlist $spef $sdc]] {
     if {![file isfile $file] || [file size $file] == 0} {
         fail "missing input $file"
     }
@@ -114,11 +122,11 @@ foreach lef $lefs {
 }
 define_corners ss ff
 source $platform_dir/liberty_suppressions.tcl
-foreach lib $libs(SS) {
-    read_liberty -corner ss $lib
-}
-foreach lib $libs(FF) {
-    read_liberty -corner ff $lib
+foreach corner {SS FF} {
+    foreach lib $libs($corner) {
+        read_liberty -corner [string tolower $corner] $lib
+    }
+    read_block_early_models $corner
 }
 read_verilog $netlist
 link_design $top

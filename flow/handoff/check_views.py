@@ -44,8 +44,10 @@ files = {
     "slice_facts": f"{facts_dir}/db_fm_slice.json",
     "top_facts": f"{facts_dir}/db_flamenco_fm.json",
 }
+# Each slice model has an early twin for min paths
 for corner in ("ss", "tt", "ff"):
     files[f"slice_lib_{corner}"] = f"{handoff}/fm_slice/fm_slice_{corner}.lib"
+    files[f"slice_lib_{corner}_early"] = f"{handoff}/fm_slice/fm_slice_{corner}_early.lib"
     files[f"top_lib_{corner}"] = f"{handoff}/flamenco_fm/flamenco_fm_{corner}.lib"
 missing = [path for path in files.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
 report(not missing, "inputs", f"missing {' '.join(missing)}" if missing else f"{len(files)} files")
@@ -116,6 +118,8 @@ def check_abstract(level, master, lef_path):
 
 
 session = Session(read_input=False)
+session.tcl("source flow/handoff/block_models.tcl")
+session.tcl(f"read_block_early_models {session.setting('flow_corner')} none")
 database = session.design.getDb()
 unit = database.getTech().getDbUnitsPerMicron()
 slice_master = database.findMaster("fm_slice")
@@ -246,20 +250,21 @@ def liberty_pins(path):
     return result.returncode, cells, pins, result.stderr.strip()
 
 
-for level, pins in (("fm_slice", slice_pins), ("flamenco_fm", top_pins)):
-    for corner in ("ss", "tt", "ff"):
-        path = files[f"{'slice' if level == 'fm_slice' else 'top'}_lib_{corner}"]
-        status, cells, model, errors = liberty_pins(path)
-        if status != 0 or cells != [level]:
-            report(False, f"model {level} {corner}", f"cells {cells}, exit {status} {errors[:200]}")
-            continue
-        abstract = {pin: value["direction"].lower() for pin, value in pins.items()}
-        missing = sorted(set(abstract) - set(model))
-        extra = sorted(set(model) - set(abstract))
-        wrong = sorted(pin for pin in set(abstract) & set(model)
-                       if pins[pin]["use"] not in ("POWER", "GROUND") and abstract[pin] != model[pin])
-        report(not missing and not extra and not wrong, f"model {level} {corner} against the abstract",
-               f"{len(model)} pins" + (f", not in the model {missing[:5]}" if missing else "")
-               + (f", not in the abstract {extra[:5]}" if extra else "") + (f", direction differs {wrong[:5]}" if wrong else ""))
+models = [("fm_slice", slice_pins, corner) for corner in ("ss", "ss_early", "tt", "tt_early", "ff", "ff_early")]
+models += [("flamenco_fm", top_pins, corner) for corner in ("ss", "tt", "ff")]
+for level, pins, corner in models:
+    path = files[f"{'slice' if level == 'fm_slice' else 'top'}_lib_{corner}"]
+    status, cells, model, errors = liberty_pins(path)
+    if status != 0 or cells != [level]:
+        report(False, f"model {level} {corner}", f"cells {cells}, exit {status} {errors[:200]}")
+        continue
+    abstract = {pin: value["direction"].lower() for pin, value in pins.items()}
+    missing = sorted(set(abstract) - set(model))
+    extra = sorted(set(model) - set(abstract))
+    wrong = sorted(pin for pin in set(abstract) & set(model)
+                   if pins[pin]["use"] not in ("POWER", "GROUND") and abstract[pin] != model[pin])
+    report(not missing and not extra and not wrong, f"model {level} {corner} against the abstract",
+           f"{len(model)} pins" + (f", not in the model {missing[:5]}" if missing else "")
+           + (f", not in the abstract {extra[:5]}" if extra else "") + (f", direction differs {wrong[:5]}" if wrong else ""))
 
 finish()

@@ -4,8 +4,8 @@
 # Included by the Makefile after flow/common/stages.mk and flow/checks/flat.mk,
 # whose library lists, PYTHON, PYTHON_EXE and FLAT_OUT it uses.
 
-HANDOFF       := build/handoff
-HANDOFF_CHECK := build/handoff_check
+HANDOFF       ?= build/handoff
+HANDOFF_CHECK ?= build/handoff_check
 HANDOFF_MODES := func shift
 
 # Folder of the levels' final databases and views, build unless a copy
@@ -26,7 +26,7 @@ HANDOFF_OPENROAD_PY := openroad -no_splash -threads 1 -python -exit
 HANDOFF_SOURCES := $(foreach level,fm_slice flamenco_fm,\
     $(addprefix $(HANDOFF_FROM)/$(level)/,6_final.odb 6_final.v 6_final.spef 6_final.gds) \
     $(addprefix $(HANDOFF_FROM)/$(level)/views/$(level),.lef _ss.lib _tt.lib _ff.lib)) \
-    $(foreach corner,ss tt ff,$(HANDOFF_FROM)/fm_slice/views/fm_slice_$(corner).latency)
+    $(foreach corner,ss tt ff,$(addprefix $(HANDOFF_FROM)/fm_slice/views/fm_slice_$(corner),.latency _early.lib))
 
 HANDOFF_SDCS := $(foreach level,fm_slice flamenco_fm,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
 HANDOFF_BUDGETS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/fm_slice/fm_slice_budget_$(mode).sdc)
@@ -46,6 +46,7 @@ handoff-files: $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 	    cp $(HANDOFF_FROM)/$$level/views/$$level.lef $(HANDOFF_FROM)/$$level/views/$${level}_ss.lib \
 	        $(HANDOFF_FROM)/$$level/views/$${level}_tt.lib $(HANDOFF_FROM)/$$level/views/$${level}_ff.lib $(HANDOFF)/$$level/; \
 	done
+	@cp $(foreach corner,ss tt ff,$(HANDOFF_FROM)/fm_slice/views/fm_slice_$(corner)_early.lib) $(HANDOFF)/fm_slice/
 	@cp $(HANDOFF_FROM)/flamenco_fm/6_final.gds $(HANDOFF)/flamenco_fm/flamenco_fm.gds
 	@echo "handoff: netlists, parasitics, abstracts, models and GDS copied from $(HANDOFF_FROM)"
 	@$(MAKE) --no-print-directory handoff-derived
@@ -175,13 +176,14 @@ $(GOOD)/budget_%.ok:
 # compared with, and passes only when its read-back fails with the message
 # below. The good read-back must have run.
 BAD := $(HANDOFF_CHECK)/bad
-HANDOFF_BAD_CASES := views timing compare boundary inside gds budget
+HANDOFF_BAD_CASES := views timing compare boundary inside early gds budget
 
 handoff_expect_views    = FAIL abstract fm_slice pin names
 handoff_expect_timing   = FAIL .*source is not a plain SDC command
 handoff_expect_compare  = FAIL func ss setup top against flat timing
 handoff_expect_boundary = FAIL func ff hold crossing against flat timing
 handoff_expect_inside   = FAIL func ss setup inside against flat timing
+handoff_expect_early    = FAIL missing input .*fm_slice_ss_early.lib
 handoff_expect_gds      = FAIL fm_slice instances
 handoff_expect_budget   = FAIL [0-9]+ port delays missing
 
@@ -243,6 +245,16 @@ handoff-check-bad-boundary:
 # The paths inside a slice, in setup at SS
 handoff-check-bad-inside:
 	$(call handoff_bad_flat,inside,ss setup inside,fm_slice)
+
+# The slice's late model at SS without its early twin
+handoff-check-bad-early:
+	@rm -rf $(BAD)/early && mkdir -p $(BAD)/early/fm_slice
+	@for file in $(HANDOFF)/fm_slice/*; do ln -s $(CURDIR)/$$file $(BAD)/early/fm_slice/; done
+	@rm $(BAD)/early/fm_slice/fm_slice_ss_early.lib
+	@$(call handoff_bad,early,HANDOFF_LEVEL=flamenco_fm HANDOFF_MODE=func SLICE_VIEWS=$(BAD)/early/fm_slice \
+	    HANDOFF_NETLIST=$(HANDOFF)/flamenco_fm/flamenco_fm.v HANDOFF_SPEF=$(HANDOFF)/flamenco_fm/flamenco_fm.spef \
+	    HANDOFF_SDC=$(HANDOFF)/flamenco_fm/flamenco_fm_func.sdc HANDOFF_RESULT=$(BAD)/early/timing.txt \
+	    $(HANDOFF_OPENROAD) flow/handoff/check_timing.tcl)
 
 # The merged GDS with the slice cell emptied, and the cells that only the
 # slice used removed

@@ -1,7 +1,7 @@
 # ============================================================================
 # pin_latency.tcl : mean register clock arrival after each clock pin of the top
 # ============================================================================
-# Reads the hand-off files of the top with the slice's model of one corner
+# Reads the hand-off files of the top with the slice's models of one corner
 # and prints the mean clock arrival at the registers for clk and ring_clk,
 # with the sign-off command's own helper. Run from the project's root:
 #
@@ -22,7 +22,14 @@ foreach lib $libs {
 foreach lib [glob $::env(PLATFORM_DIR)/lib/NLDM/fakeram*.lib] {
     read_liberty $lib
 }
-read_liberty $handoff/fm_slice/fm_slice_[string tolower $corner].lib
+# The slice's early model times the min paths
+set late $handoff/fm_slice/fm_slice_[string tolower $corner].lib
+set early [file rootname $late]_early.lib
+if {![file isfile $early]} {
+    error "pin_latency: $late has no early model $early"
+}
+read_liberty $late
+read_liberty -min $early
 read_verilog $handoff/flamenco_fm/flamenco_fm.v
 link_design flamenco_fm
 read_spef $handoff/flamenco_fm/flamenco_fm.spef

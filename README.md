@@ -157,7 +157,11 @@ Open:
   SS reads +121.4 ps with the models and +36.3 ps flat, `shift` setup
   +5,556.2 against +5,481.3 ps, and hold at FF +28.1 against +9.7 ps in
   both modes (`runs/handoff.rst`, section Path classes on the release 1.1
-  hand-off; `signoff/pending`, row `handoff-check`).
+  hand-off; `signoff/pending`, row `handoff-check`). The hand-off now
+  carries an early twin of each slice model for min paths
+  (`doc/integration.rst`, section 10.2), and its scripts stop without
+  one; the release 1.1 views have none, so `make handoff` needs the views
+  of the next slice build.
 - The boundary repair stage routes every signal net of the top again,
   which adds about two hours at 14 threads to a `make signoff` from an
   empty folder (the stage took 2 h 6 min in run E). Runs that kept the
