@@ -20,17 +20,22 @@ starts at a slice's clock pin. The paths inside a slice are not in that
 timing, so the slice's own read-back gives them; its paths to and from
 its ports are timed against the budgets and have no counterpart in flat
 timing. Each class is held to 20 ps in setup at SS and 5 ps in hold at
-FF, in both modes. Latch checks are left out of the classes: flat
-timing's worst path of an endpoint gave the lockup latch
-``scan_lockup_0`` no slack against its opening edge, where the path end
-reads +4,703.9 ps in ``shift`` with the models, and a first run that
-counted it read the ``shift`` boundary class 777.4 ps apart for that
-reason alone.
+FF, in both modes.
 
-``make handoff-check -j2`` ran on the release 1.1 hand-off in a copy of
-the release build (commit ``b22a20e`` with the latch fix that followed,
-flat timing of the release run, ``runs/flat_timing_release_1_1.txt``)
-and fails, as it should on these models (6 min 14 s)::
+Flat timing's class figures leave the scan lockup latches out in effect.
+Its boundary class in ``shift`` reads +5,481.3 ps, above the +4,703.9 ps
+of the path from ``u_slice0`` into ``scan_lockup_0``, which the models
+time against the latch's opening edge. A first run that counted latch
+checks read the ``shift`` boundary class 777.4 ps apart for that reason
+alone, so latch checks are left out of the classes on the models' side
+too (commit ``dd58969``). The level's worst slack still holds them. Why
+flat timing's walk over the endpoints passes them by was not found.
+
+``make handoff-check -j2`` ran at commit ``dd58969`` on the release 1.1
+hand-off in a copy of the release build, whose SDCs and budgets had just
+been written again with the slice budgets of the section below, against
+the flat timing of the release run (``runs/flat_timing_release_1_1.txt``).
+It fails, as it should on these models (6 min 14 s)::
 
     FAIL func ss setup crossing against flat timing: with the slice models 121.4 ps, flat 36.3 ps, difference +85.1 ps, allowed 20
     FAIL func ff hold crossing against flat timing: with the slice models 28.1 ps, flat 9.7 ps, difference +18.4 ps, allowed 5
