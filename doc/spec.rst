@@ -549,8 +549,8 @@ A top register at a channel is allowed a margin ``m`` = 25 ps off the
 top's mean, a little under half the 55 ps skew target (section 6.5). Seen
 from a slice, a register of the top is then clocked between ``-o - m``
 and ``-o + m`` of the slice's mean, and each edge of a slice budget is the
-top's edge moved by the worst of these, over the four slices, at SS for
-setup and at FF for hold. The edges are rounded outward to 5 ps, that is,
+top's edge (its share, 600 or 4,000 ps, or 0) moved by the worst of these,
+over the four slices, at SS for setup and at FF for hold. The edges are rounded outward to 5 ps, that is,
 to the side that asks more of the slice.
 
 ============================ ========================================== ========== ==========
@@ -567,10 +567,11 @@ Output, earliest             -(``m`` - least ``o`` at FF)               -25     
 ============================ ========================================== ========== ==========
 
 The scan inputs (``scan_in``, ``scan_en``, ``scan_mode``) have no
-register of the top ahead of them. Each hangs on the top's port of the
-same name (section 7), whose budget is 550 ps in ``func`` and 4,000 ps in
-``shift``, and 250 ps is allowed for the wire and repeaters from the
-south edge to the farthest slice pin. In the top's first chain the
+register of the top ahead of them. Each is driven from a scan port of the
+top (``scan_in[k]`` for chain ``k``, section 7), whose budget is 550 ps in
+``func`` and 4,000 ps in ``shift``, and 250 ps is allowed for the wire
+and repeaters from the south edge to the farthest slice pin (195.4 ps in
+release 1.1). In the top's first chain the
 lockup latch ``scan_lockup_0`` takes ``scan_out[0]`` of ``u_slice0``
 while ``clk`` is low, so a scan output is also given half the cycle from
 the falling edge. Inputs keep 0 as their earliest edge. The top holds its

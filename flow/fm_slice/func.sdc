@@ -38,11 +38,11 @@ set_timing_derate -late 1.10 -cell_delay -cell_check $sram_cells
 # ----------------------------------------------------------------------------
 # Ports on clk
 # ----------------------------------------------------------------------------
-# Budgets from the mean clock arrival at the slice's registers, as the
-# specification derives them from the slices' offsets against the top's
-# mean. The scan inputs hang on the top's scan ports with no register
-# between, and every output is held 25 ps past the mean for the top's
-# channel registers.
+# Budgets from the mean clock arrival at the slice's registers: the top's
+# 600 ps widened by the slices' clock offsets against the top's mean and
+# 25 ps for a top register off that mean. The scan inputs hang on the
+# top's scan ports with no register between, and every output is held
+# 25 ps past the mean for the top's channel registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
