@@ -450,33 +450,30 @@ were written by ``make handoff`` in its release run
 10.1 Timing models
 ------------------
 
-The Liberty models of both levels are written by OpenSTA's
-``write_timing_model``, one corner per session, from constraints without
-an input driver. Such a model keeps one value per arc, and a chip that
-times the block with it should know three properties of it:
+The Liberty models of both levels are written one corner per session,
+from constraints without an input driver. The top's models are OpenSTA's
+``write_timing_model`` output as written. The slice's models are built
+from that output and from a second session that measures the slice at
+the same corner (``flow/common/view_checks.tcl``, record
+``runs/slice_model.rst``):
 
-* A check at an input is a scalar, taken at an ideal input slew. Where the
-  input feeds a cell whose delay grows with its input slew, such as a hold
-  cell, a slow net into the pin costs setup that the model does not show:
-  on the release 1.0 build a 358 ps slew at ``u_slice2/scan_in[0]`` cost
-  the path 142 ps against the model (``runs/flamenco_fm_eco_route.rst``).
-  In release 1.1 the top buffers slice inputs over 300 ps and gives
-  faster drivers to those over 150 ps (``runs/flamenco_fm_eco_drive.rst``),
-  and across the slice boundaries ``func`` setup at SS still reads +121.4
-  ps with the models and +36.3 ps in flat timing.
-* write_timing_model gives the pins no slew limit. The slice's routed
-  models give every input the kit's 320 ps (``max_transition``), which
-  sign-off at the top then checks. The top's own models carry no limit:
-  keep the slew at the block's inputs under 320 ps.
-* A clocked output carries the latest arrival at the pin, and the chip's
-  early derate then applies to it. Hold at a register that such an output
-  feeds therefore reads better with the model than with the netlist: by
-  16.9 to 24.7 ps at FF over the 220 top endpoints fed by the slices that
-  keep under 45 ps in flat timing of the release 1.0 build. The top repairs
-  those endpoints to 30 ps with the models in its boundary repair stage
-  (``runs/flamenco_fm_eco_route.rst``). The spread of the
-  top's own outputs was not measured; a chip should time hold at the
-  block's outputs on the netlist and SPEF, or keep 25 ps of margin there.
+* Each input check is a table over the input slew, from 5 to 320 ps,
+  taken with the slice's own derates (0.95 early, 1.05 late, and the
+  SRAMs'). A slow edge at a slice input therefore costs setup in the
+  model as it does in the netlist: at FF the setup check of
+  ``scan_in[0]`` rises from -78.3 ps at 5 ps to -17.3 ps at 320 ps.
+* Each input carries the kit's 320 ps slew limit (``max_transition``).
+  The top's own models carry no limit: keep the slew at the block's
+  inputs under 320 ps.
+* Each clocked output arc of the late model equals the latest arrival at
+  the pin, that of the early model the earliest, both without derates, so
+  that the chip's derates apply once. At FF the two differ by 5 to 12 ps.
+
+On the routed top of release 1.1, timed with these models, the paths
+across the slice boundaries lie within 2.6 ps of flat timing of both
+netlists in every mode and corner (``runs/slice_model.rst``). The models
+of release 1.1 read up to 81 ps better in setup and 37 ps better in
+hold.
 
 10.2 Reading the slice models
 -----------------------------

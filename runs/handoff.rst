@@ -607,6 +607,33 @@ two database readers, ``db_facts.py`` and ``scan_chains.py``, were also
 given a database that does not exist, and both stopped with ``FAIL
 missing input``.
 
+Path classes with the new slice models
+======================================
+
+The slice models were then replaced (``runs/slice_model.rst``). A hand-off
+written by ``make handoff-files`` at commit ``1bd480e`` from the release
+1.1 layouts, with routed slice views written again by the new views
+session, was read back by ``make handoff-check -j2`` against the same flat
+timing of the release run. It passes (``HANDOFF CHECK PASS``); the views,
+the merged GDS, the SDCs and both budget read-backs pass too. The top's
+classes with the slice models (ps):
+
+====== ============ ============== ========== ========== =========== ========
+Mode   Check        Class          Models     Flat       Difference  Verdict
+====== ============ ============== ========== ========== =========== ========
+func   setup at SS  top            +44.8      +44.8      0.0         PASS
+func   setup at SS  crossing       +38.4      +36.3      +2.1        PASS
+func   hold at FF   top            +3.1       +3.1       0.0         PASS
+func   hold at FF   crossing       +9.3       +9.7       -0.4        PASS
+shift  setup at SS  top            +561.1     +561.1     0.0         PASS
+shift  setup at SS  crossing       +5,473.2   +5,481.3   -8.1        PASS
+shift  hold at FF   top            +3.1       +3.1       0.0         PASS
+shift  hold at FF   crossing       +9.3       +9.7       -0.4        PASS
+====== ============ ============== ========== ========== =========== ========
+
+The layouts are those of release 1.1, so these figures show the models,
+not a new build. The negative cases were not run again on this hand-off.
+
 Not checked
 ===========
 
