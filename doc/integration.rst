@@ -509,15 +509,15 @@ The points below are open at hand-off of release 1.1.
   55 ps. The insertion delays, 336.2 and 549.8 ps, are within their 370
   and 555 ps limits. Three layouts of each level missed the skew
   (``runs/clock_skew.rst``).
-* The slice's models of release 1.1 are not true at the boundary
-  (section 10.1). Compared class by class, the paths across the slice
-  boundaries read +121.4 ps with the models and +36.3 ps in flat timing in
-  ``func`` setup at SS, +5,556.2 against +5,481.3 ps in ``shift``, and
-  +28.1 against +9.7 ps in hold at FF in both modes, so ``make
-  handoff-check`` fails on them (``runs/handoff.rst``). A chip that drives
-  a slice input itself, the scan inputs above all, should keep that margin
-  or time the slice flat, and should allow for the 18.4 ps by which the
-  models overstate hold at the registers that slice outputs feed.
+* The slice's models of release 1.1 are not true at the boundary.
+  Compared class by class, the paths across the slice boundaries read
+  +121.4 ps with them and +36.3 ps in flat timing in ``func`` setup at SS,
+  +5,556.2 against +5,481.3 ps in ``shift``, and +28.1 against +9.7 ps in
+  hold at FF in both modes (``runs/handoff.rst``). The flow after 1.1
+  writes the models of section 10.1, which on the same layouts read +38.4,
+  +5,473.2 and +9.3 ps, and pass the comparison. They reach the hand-off
+  with the next release. A chip that uses the 1.1 models should keep the
+  margins above at the slice inputs and outputs, or time the slice flat.
 * Hold at the top is thin: +3.1 ps at FF in sign-off and in flat timing,
   after swaps to a slower threshold on 51 cells (43 before the boundary
   repair and 8 after it) and 91 boundary delay cells; after the second
