@@ -33,6 +33,7 @@ Run                       Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow D
 ``flamenco_fm_eco_route`` GDS, sign-off   +44.8    0        +3.1      0        0     8,761
 ``fm_slice_release11``    GDS, sign-off   +9.5     0        +14.0     0        0     4,885
 ``flamenco_fm_release11`` GDS, sign-off   +44.8    0        +3.1      0        0     8,761
+``flamenco_fm_model_grt`` Global route    +9.0     0        +10.2     0        -     -
 ========================= =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
@@ -53,6 +54,8 @@ on the third layout), ``size.rst``, ``mutants.rst``, ``workload.rst``,
 an empty folder), ``flamenco_fm_eco.rst`` (the top's threshold swaps) and
 ``flamenco_fm_eco_route.rst`` (the cause of the flat timing misses of 1.0
 and the top's boundary repair stage, whose run E routed to the end and
-passed sign-off and flat timing). The
+passed sign-off and flat timing) and ``slice_model.rst`` (the slice
+models true at the boundary, and the top built with them to global
+route, ``flamenco_fm_model_grt``). The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.

@@ -113,9 +113,39 @@ one, which gives what they gave before. The sessions were hand-run
 copies of the flow's reading (``open.tcl``, mode SDC, extraction per
 corner) and are not make targets.
 
-What follows
-============
+The top built with the new models
+=================================
 
-The top's stage ``5_4_eco_route`` left the default flow: the second
-pass of threshold swaps (``5_5_eco_swap``) now takes the repair stage's
-database. The top has not yet been built with the new models.
+The top's stage ``5_4_eco_route`` left the default flow: the second pass
+of threshold swaps (``5_5_eco_swap``) now takes the repair stage's
+database. The top was then built again from its floorplan, at commit
+``568abf3`` and the flow's 8 threads, against the new views of the
+release 1.1 slice with its tree (``make grt-flamenco_fm``, with the slice's
+databases and the top's synthesized netlist of release 1.1 taken as made,
+``make -o``). The floorplan and scan databases came out as before; the
+figures below are the flow's own, on its estimated parasitics:
+
+=============================== ================== ===================
+Step                            Release 1.1 build  New models
+=============================== ================== ===================
+Slice clock pins after the tree 250.9 to 273.2 ps  265.4 to 296.7 ps
+                                (target 263.2)     (target 266.3)
+Setup after the tree's repair   +22.5 ps           -27.4 ps
+Hold after the tree's repair    +14.4 ps           +14.8 ps
+Hold cells after the tree       5,468              5,261
+Global route, before repair     -31.8 / +6.1 ps    -12.8 / +3.5 ps
+Global route, after repair      +15.1 / +10.1 ps   +9.0 / +10.2 ps
+Overflow                        0                  0
+=============================== ================== ===================
+
+The worst setup path after the tree's repair ends at ``u_slice1/scan_in[0]``,
+whose check the model now takes at the slow slew of the long net from the
+scan port. Repair at global route brought it to +9.0 ps. The tree step
+left ``u_slice2`` and ``u_slice3`` 26 and 30 ps after their target, where
+the release 1.1 build had every slice within 12.3 ps.
+
+The detailed route was stopped by the kernel's out-of-memory killer 45
+minutes in, at the start of its second pass (12,604 violations after the
+first, 13,069 in the release 1.1 build), while other runs held the rest
+of the memory. It was not run again, so the top with the new models has
+not been routed, and flat timing of such a top has not been measured.
