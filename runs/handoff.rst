@@ -632,7 +632,10 @@ shift  hold at FF   crossing       +9.3       +9.7       -0.4        PASS
 ====== ============ ============== ========== ========== =========== ========
 
 The layouts are those of release 1.1, so these figures show the models,
-not a new build. The negative cases were not run again on this hand-off.
+not a new build. ``make handoff-check-bad -k -j2`` on this hand-off
+caught all eight cases (``views``, ``timing``, ``compare``, ``boundary``,
+``inside``, ``early``, ``gds`` and ``budget``), each failing with its
+expected line.
 
 Not checked
 ===========
