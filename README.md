@@ -88,7 +88,7 @@ estimates.
 | Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice 336.2 and **129.1** ps; top 549.8 and **97.3** ps | `make clock-tree` |
 | Power at the workload | none | slice 53.5 mW, whole block 267.5 mW (estimates) | sign-off `power` |
 | Mutants caught | 85% of all, 70% of control | slice passes; top passes | sign-off `mutants` |
-| Hand-off read-back | each path class of the top with the slice models, and of the slice alone, within 20 ps (setup) and 5 ps (hold) of flat timing | release run: 8.5 ps and 0.0 ps apart over the top and the boundaries together; by class, after the release (`runs/handoff.rst`): **not met** across the slice boundaries (85.1 ps in `func` setup, 74.9 ps in `shift` setup, 18.4 ps in hold), 0.0 ps at the top and inside the slices; every view read back | `make handoff-check` |
+| Hand-off read-back | each path class of the top with the slice models, and of the slice alone, within 20 ps (setup) and 5 ps (hold) of flat timing | release run: 8.5 ps and 0.0 ps apart over the top and the boundaries together; by class on the 1.1 hand-off (`runs/handoff.rst`): **not met** across the slice boundaries (85.1 ps in `func` setup, 74.9 ps in `shift` setup, 18.4 ps in hold); with the new slice models on the 1.1 layouts: met in every class (2.1, 8.1 and 0.4 ps apart at the boundaries) | `make handoff-check` |
 | Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 passed); top: SIGNOFF PASS (29 passed) | `signoff run` of each level, within `make signoff` |
 
 ## Releases
@@ -122,9 +122,9 @@ testbench with 12 passing runs and a bench of the slice alone (`tb/`),
 coverage and mutants at their bars, constraints for both modes at both
 levels, the flow from RTL to GDS with scan stitching, a clock structure of
 its own in the slice and repair stages on the routed databases (the
-slice's repairs and routes again; the top's swaps thresholds, repairs at
-the slice boundaries and routes every signal net again, swaps once more,
-and gives the slice inputs of high slew faster drivers), SIGNOFF PASS of
+slice's repairs and routes again; the top's swaps thresholds, swaps once
+more against the routed slice's views, and gives the slice inputs of
+high slew faster drivers, with no routing), SIGNOFF PASS of
 both levels in one `make signoff` from a clean checkout, flat timing
 across both levels, the four-state reset simulation, the scan shift
 simulation, the layout checks, the size and buffer counts, each with its
@@ -147,34 +147,30 @@ Open:
   groups, the pipeline groups above all, are up to about 45 ps early.
   Those two groups are the next changes. The block is not signed off as
   the specification defines it until this closes.
-- The slice's Liberty model checks its inputs as scalars at an ideal
-  input slew and gives its clocked outputs their latest arrival. The
-  top's boundary repair and faster drivers work around both (fixed
-  margins of 30 ps on hold at the registers that slice outputs feed, 300
-  and 150 ps on input slew); the model itself is unchanged. The hand-off
-  comparison now holds each path class to flat timing on its own, and on
-  the 1.1 hand-off it fails across the slice boundaries: `func` setup at
-  SS reads +121.4 ps with the models and +36.3 ps flat, `shift` setup
-  +5,556.2 against +5,481.3 ps, and hold at FF +28.1 against +9.7 ps in
-  both modes (`runs/handoff.rst`, section Path classes on the release 1.1
-  hand-off; `signoff/pending`, row `handoff-check`). The hand-off now
-  carries an early twin of each slice model for min paths
-  (`doc/integration.rst`, section 10.2), and its scripts stop without
-  one; the release 1.1 views have none, so `make handoff` needs the views
-  of the next slice build.
-- The boundary repair stage routes every signal net of the top again,
-  which adds about two hours at 14 threads to a `make signoff` from an
-  empty folder (the stage took 2 h 6 min in run E). Runs that kept the
-  routing of the untouched nets did not converge (about 1,000
-  violations, 97% M1 and M2 spacing, cleared 3% in a pass) and stopped on
-  scan enable pins of untouched flip-flops without access point; which
-  geometry the router could not mend was not found.
+- The slice models of release 1.1 check the inputs as scalars at an ideal
+  slew and give the clocked outputs their latest arrival. Compared class
+  by class, the 1.1 hand-off fails across the slice boundaries (`func`
+  setup at SS +121.4 ps with the models and +36.3 ps flat, hold at FF
+  +28.1 against +9.7 ps; `runs/handoff.rst`). The flow after 1.1 writes
+  new models (`runs/slice_model.rst`): input checks tabulated over the
+  input slew with the slice's derates, and a late and an early model
+  whose outputs carry the latest and the earliest arrival, read with
+  `-min` (`doc/integration.rst`, sections 10.1 and 10.2). On the 1.1
+  layouts they pass the hand-off comparison in every class (+38.4 against
+  +36.3 ps, +9.3 against +9.7 ps) with all eight negative cases caught.
+  They reach a release with the next build.
+- With those models the top's boundary repair stage, which routed every
+  signal net again (2 h 6 min in run E), left the default flow
+  (`make eco-route-flamenco_fm` keeps it). The top built with the new
+  models reached global route with +9.0 ps setup, +10.2 ps hold and no
+  overflow; its detailed route was stopped for memory and has not been
+  run, so the top without the stage has not been routed or signed off
+  (`runs/slice_model.rst`).
 - The release run reused a build folder, as 1.0's did; no build of 1.1
-  from an empty folder has been made. Rules that hang on file dates
-  rather than stamps (reports, views, GDS, pictures) run again on a fresh
-  checkout; in the 1.1 run they gave the same results. The merged top
-  GDS did not depend on the slice's GDS in make (the pattern rule's
-  prerequisite was empty); commit `82b0f0f`, after the release, names it.
+  or later from an empty folder has been made. Every target now names the
+  files that it reads, so `make -k -j2 signoff` from an empty folder is
+  ordered (checked by dry runs with stand-in tools, not by a build); its
+  wall time of about 5.6 hours is an estimate (section Use).
 - The top's tree builder left one engine memory's clock 27.9 ps late,
   which gave the hold misses that the threshold swaps mend; after the
   second swap pass 28 endpoints were under 10 ps of hold (3.1 ps at
@@ -188,8 +184,12 @@ Open:
 - Hold cells: 3,474 in each slice and 5,573 at the top (5,482 and 91
   boundary delay cells), most of them on scan shift paths between
   neighbouring flip-flops.
-- Three slice mutants survive in the project's own bench of the slice
-  (`runs/mutants.rst`); the sign-off command's mutants check passes.
+- Three slice mutants survive in the project's own bench of the slice,
+  and four of the top's in the sign-off command's mutants check, which
+  passes at both levels; each survivor has its reason in
+  `runs/mutants.rst`. The top's two engine replay registers are caught by
+  the bench on the RTL but not in the mutants check's own build, whose
+  memory model ignores the read enable.
 - The top is implemented against the slice's clock-tree views; sign-off
   times it with the routed slice's views.
 - The cell count is 58% over the plan's estimate at synthesis, within the
@@ -221,7 +221,7 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make -k -j2 signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views with their read-back, as one command (see below); with `-k` it goes on past a failing target (the clock measure fails on skew today) |
 | `make final-fm_slice`, `make final-flamenco_fm` | A level through scan stitching, clock tree, routing, final database, SPEF and GDS, with reports and a picture |
 | `make eco-fm_slice`, `make eco-flamenco_fm` | The repair stage on the routed database: in the slice, repairs and a new detailed route; at the top, threshold swaps on the last hold misses, with no routing |
-| `make eco-route-flamenco_fm` | The top's boundary repair after its swaps: a buffer on slice inputs over 300 ps, delay cells at the registers that slice outputs feed, and every signal net routed again from its guide (about two hours at 14 threads); `make final-flamenco_fm` then runs a second pass of swaps (`5_5_eco_swap`) and the faster drivers of the slice inputs (`5_6_eco_drive`), and takes their result |
+| `make eco-route-flamenco_fm` | The top's boundary repair of release 1.1, outside the default flow: a buffer on slice inputs over 300 ps, delay cells at the registers that slice outputs feed, and every signal net routed again from its guide (about two hours at 14 threads) |
 | `make flat-timing`, `make flat-timing-bad` | Timing of the top with its four slices flat, on the sign-off extractions, and the negative cases; a sign-off run is made first when its report is missing or older than the layout it judges |
 | `make views-fm_slice` | The routed slice's LEF abstract and Liberty models at SS, TT and FF, one corner a session |
 | `make handoff`, `make handoff-check` | GDS, LEF, Liberty, netlist, SPEF, self-contained SDC and slice budgets of both levels in `build/handoff`, and their read-back |
