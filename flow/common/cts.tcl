@@ -84,6 +84,38 @@ proc points_clear {points boxes} {
     return 1
 }
 
+# The points of a path that fall inside a macro, moved just past its
+# nearest edge. Which taps have a clear L-shaped path to a memory pin
+# depends on a micron or two of where the tap's driver stands, and a
+# memory in the corner of the SRAM row had none on one tree.
+proc points_pushed {points boxes} {
+    global dbu
+    set margin [expr {2 * $dbu}]
+    set pushed {}
+    foreach point [lrange $points 0 end-1] {
+        lassign $point x y
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+                set moves [list [expr {$x - $x0}] [list [expr {$x0 - $margin}] $y] \
+                    [expr {$x1 - $x}] [list [expr {$x1 + $margin}] $y] \
+                    [expr {$y - $y0}] [list $x [expr {$y0 - $margin}]] \
+                    [expr {$y1 - $y}] [list $x [expr {$y1 + $margin}]]]
+                set nearest ""
+                foreach {gap moved} $moves {
+                    if {$nearest eq "" || $gap < $nearest} {
+                        set nearest $gap
+                        lassign $moved x y
+                    }
+                }
+            }
+        }
+        lappend pushed [list $x $y]
+    }
+    lappend pushed [lindex $points end]
+    return $pushed
+}
+
 if {[info exists cts_gate_port]} {
     source flow/common/cts_gates.tcl
 } else {
@@ -207,8 +239,9 @@ proc pin_arrival {iterm} {
     return [get_property [sta::find_pin $name] arrival_max_rise]
 }
 
-# Builds the branch of one pin and returns its estimated arrival
-proc build_branch {index iterm net lead correction} {
+# Builds the branch of one pin and returns its estimated arrival. A tap
+# given in only is the one net taken.
+proc build_branch {index iterm net lead correction {only ""}} {
     global mean used macro_boxes buffer_master block dbu
     global cts_macro_buffer_ps cts_wire_ps_per_um cts_repeater_um cts_pin_offset_um
     set target [expr {$mean - $lead}]
@@ -234,6 +267,7 @@ proc build_branch {index iterm net lead correction} {
     set best ""
     foreach candidate [tree_nets $net] {
         if {[$candidate getName] in $used || [string match clknet_macro_* [$candidate getName]]} continue
+        if {$only ne "" && [$candidate getName] ne $only} continue
         set driver ""
         foreach other [$candidate getITerms] {
             if {[$other isOutputSignal]} {
@@ -252,7 +286,9 @@ proc build_branch {index iterm net lead correction} {
                 break
             }
         }
-        if {$points eq ""} continue
+        if {$points eq ""} {
+            set points [points_pushed [path_points $driver_x $driver_y $pin_x $pin_y $count xy] $macro_boxes]
+        }
         set arrival [expr {[pin_arrival $driver] + $count * $cts_macro_buffer_ps \
                                + $cts_wire_ps_per_um * $distance + $correction}]
         set error [expr {abs($arrival - $target)}]
@@ -308,6 +344,16 @@ foreach {iterm net lead} $macro_clocks {
 global_connect
 detailed_placement
 
+# The best build of each branch over the rounds, by its miss on the placed
+# branch: a rebuild may take another tap, so a later round can be worse.
+proc keep_best {index miss tap correction} {
+    global best
+    if {![dict exists $best $index] || $miss < [lindex [dict get $best $index] 0]} {
+        dict set best $index [list $miss $tap $correction]
+    }
+}
+
+set best {}
 for {set round 1} {$round <= $cts_macro_rounds} {incr round} {
     estimate_parasitics -placement
     set rebuilt 0
@@ -316,6 +362,7 @@ for {set round 1} {$round <= $cts_macro_rounds} {incr round} {
         lassign $branch index iterm net lead tap stages estimate correction
         set target [expr {$mean - $lead}]
         set arrival [pin_arrival $iterm]
+        keep_best $index [expr {abs($arrival - $target)}] $tap $correction
         if {abs($arrival - $target) > $cts_macro_tolerance} {
             set correction [expr {$correction + $arrival - $estimate}]
             remove_branch $index $stages $tap $iterm
@@ -327,6 +374,30 @@ for {set round 1} {$round <= $cts_macro_rounds} {incr round} {
     set branches $next
     puts "cts: round $round rebuilt $rebuilt of [llength $branches] branches"
     if {$rebuilt == 0} break
+    global_connect
+    detailed_placement
+}
+
+# Branches whose last build is worse than their best go back to the best
+estimate_parasitics -placement
+set restored 0
+set next {}
+foreach branch $branches {
+    lassign $branch index iterm net lead tap stages estimate correction
+    set miss [expr {abs([pin_arrival $iterm] - ($mean - $lead))}]
+    keep_best $index $miss $tap $correction
+    lassign [dict get $best $index] best_miss best_tap best_correction
+    if {$best_miss < $miss - 1.0 && $best_tap ne $tap && $best_tap ni $used} {
+        remove_branch $index $stages $tap $iterm
+        lassign [build_branch $index $iterm $net $lead $best_correction $best_tap] tap stages estimate
+        set correction $best_correction
+        puts "cts: [[$iterm getInst] getName] back to its best build, [format %.1f $best_miss] ps off (last [format %.1f $miss])"
+        incr restored
+    }
+    lappend next [list $index $iterm $net $lead $tap $stages $estimate $correction]
+}
+set branches $next
+if {$restored} {
     global_connect
     detailed_placement
 }

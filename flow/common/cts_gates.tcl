@@ -139,6 +139,254 @@ clock_tree_synthesis -clk_nets $names -root_buf $cts_root_buffer -buf_list $cts_
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter
 
+# Registers off the leaf level
+# The builder leaves a few registers on branch nets beside buffers, and a
+# few leaves of less than cts_leaf_min registers at the end of a branch.
+# In release 1.1 such a register was the slice's earliest, and such leaves
+# its latest but the beat gate's. These registers join the nearest leaf of
+# their own group, and a buffer left without loads is removed.
+proc tree_buffers_and_registers {net} {
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend buffers $inst
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    return [list $buffers $registers]
+}
+
+set moved 0
+set removed 0
+foreach root $group_nets {
+    set leaves {}
+    set strays {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lassign [tree_buffers_and_registers $net] buffers registers
+        foreach inst $buffers {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend nets $output
+            }
+        }
+        if {[llength $buffers] || [llength $registers] < $cts_leaf_min} {
+            set strays [concat $strays $registers]
+        } elseif {$net ne $root} {
+            lappend leaves $net
+        }
+    }
+    if {![llength $leaves]} continue
+    foreach iterm $strays {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        foreach leaf $leaves {
+            foreach other [$leaf getITerms] {
+                if {[$other isOutputSignal]} {
+                    lassign [[$other getInst] getLocation] leaf_x leaf_y
+                }
+            }
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect $nearest
+        incr moved
+    }
+}
+
+# Buffers left without loads, from the leaves upward
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || ![string match clknet_* [$output getName]]} continue
+        # The builder's dummy loads go with the buffer
+        set loads 0
+        set dummies {}
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                lappend dummies [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || [llength [$output getBTerms]]} continue
+        foreach dummy $dummies {
+            odb::dbInst_destroy $dummy
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set again 1
+        break
+    }
+}
+puts "cts: $moved registers moved to leaves, $removed buffers removed"
+
+# Wide groups
+# A gate in cts_wide_gates drives registers spread over the whole lane
+# array. With the common clusters its routed tree had two branch stages of
+# about 80 ps each and spread over 63 ps. The builder takes one set of
+# clusters a run (a second run stops on its delay tables, CTS-0065), so
+# here each leaf of such a group is split in two along its longer side,
+# and every branch longer than cts_wide_buffer_um gets repeaters.
+proc clock_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc centroid {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set split 0
+set repeaters 0
+foreach gate $gates net [lrange $group_nets 0 end-1] {
+    if {[$gate getName] ni $cts_wide_gates} continue
+    set branches {}
+    set leaves {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set current [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set buffers 0
+        foreach iterm [clock_loads $current] {
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend nets $output
+                incr buffers
+            }
+        }
+        if {$buffers} {
+            lappend branches $current
+        } else {
+            lappend leaves $current
+        }
+    }
+
+    foreach leaf $leaves {
+        set loads [clock_loads $leaf]
+        if {[llength $loads] <= $cts_wide_cluster_size} continue
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted {}
+        foreach iterm $loads {
+            lappend sorted [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+        }
+        set sorted [lsort -integer -index 0 $sorted]
+        set half [expr {[llength $sorted] / 2}]
+        set first {}
+        set second {}
+        foreach entry [lrange $sorted 0 [expr {$half - 1}]] {
+            lappend first [lindex $entry 1]
+        }
+        foreach entry [lrange $sorted $half end] {
+            lappend second [lindex $entry 1]
+        }
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set input [[$driver findITerm A] getNet]
+        $driver setLocation {*}[centroid $first]
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_split_$split]
+        set output [odb::dbNet_create $block clknet_split_$split]
+        $output setSigType CLOCK
+        $buffer setLocation {*}[centroid $second]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        foreach iterm $second {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        incr split
+    }
+
+    foreach branch $branches {
+        set driver ""
+        foreach iterm [$branch getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        lassign [$driver getLocation] driver_x driver_y
+        # Every load of a branch gets as many repeaters as its farthest,
+        # which keeps the builder's balance between them
+        set count 0
+        foreach iterm [clock_loads $branch] {
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+            set count [expr {max($count, int(ceil($distance / $cts_wide_buffer_um)) - 1)}]
+        }
+        if {$count < 1} continue
+        foreach iterm [clock_loads $branch] {
+            lassign [[$iterm getInst] getLocation] x y
+            set points ""
+            foreach order {xy yx} {
+                set trial [lrange [path_points $driver_x $driver_y $x $y [expr {$count + 1}] $order] 0 end-1]
+                if {[points_clear [concat $trial [list {}]] $macro_boxes]} {
+                    set points $trial
+                    break
+                }
+            }
+            if {$points eq ""} continue
+            $iterm disconnect
+            set input $branch
+            foreach point $points {
+                set buffer [odb::dbInst_create $block $buffer_master clkbuf_split_$split]
+                set output [odb::dbNet_create $block clknet_split_$split]
+                $output setSigType CLOCK
+                $buffer setLocation {*}$point
+                $buffer setPlacementStatus PLACED
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $output
+                set input $output
+                incr split
+                incr repeaters
+            }
+            $iterm connect $input
+        }
+    }
+}
+puts "cts: wide groups: [expr {$split - $repeaters}] leaves split, $repeaters branch repeaters"
+
 # Register clock pins below a group's root net, through its tree buffers
 proc group_sinks {root} {
     set sinks {}
@@ -223,5 +471,12 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
 estimate_parasitics -placement
 foreach net $group_nets {
     lassign [group_mean $net] mean sinks
-    puts "cts: group [$net getName] $sinks pins, mean [format %.1f $mean] ps"
+    set arrivals {}
+    foreach iterm [group_sinks $net] {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set arrivals [lsort -real $arrivals]
+    puts "cts: group [$net getName] $sinks pins, mean [format %.1f $mean] ps,\
+        [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps"
 }

@@ -147,7 +147,7 @@ build/%/3_place.odb: build/%/stamps/3_4_stitch
 corners_env = FLOW_CORNERS="SS FF"
 
 build/%/stamps/4_1_cts: build/%/3_place.odb FORCE
-	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) flow/common/cts.tcl flow/common/open.tcl flow/$*/func.sdc \
+	@$(STAMP) $@ $< $(BLOCK_VIEWS_$*) flow/common/cts.tcl flow/common/cts_gates.tcl flow/common/open.tcl flow/$*/func.sdc \
 	    --settings "flow/$*/settings.tcl:Clock tree" $(TOOL_VERSIONS)
 
 build/%/4_1_cts.odb: build/%/stamps/4_1_cts

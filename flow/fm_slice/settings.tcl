@@ -150,6 +150,16 @@ set cts_trunk_um          60
 set cts_delay_buffer_ps   25
 set cts_balance_rounds    2
 
+# The beat gate's registers lie across the whole lane array. Its leaves
+# of more than cts_wide_cluster_size registers are split in two, and its
+# branches get a repeater at least every cts_wide_buffer_um. Registers on
+# branch nets and leaves of less than cts_leaf_min registers join the
+# nearest leaf of their group.
+set cts_wide_gates         {u_beat_gate.u_icg}
+set cts_wide_cluster_size  5
+set cts_wide_buffer_um     40
+set cts_leaf_min           6
+
 # Memories are clocked this far ahead of the registers' mean latency,
 # which the read path gains and the write path's hold repair pays. The
 # buffer and wire figures estimate the branch to each memory.
@@ -224,6 +234,21 @@ set eco_skew_delay_ps    25
 # Data loads over this slew at SS get a stronger driver
 set eco_slew_ps          300
 set eco_repair           1
+
+# ----------------------------------------------------------------------------
+# Clock balance on the routed database
+# ----------------------------------------------------------------------------
+# Gates whose groups may be moved as a whole, by delay taken out or put in
+# ahead of them. Leaves earlier than the target by more than the tolerance
+# get up to balance_chain_cells delay cells ahead of their driver. The
+# target is the quantile of the other registers' arrivals, lowered until
+# the mean insertion delay stays within balance_insertion_ps.
+set balance_gates         {*}
+set balance_quantile      0.9
+set balance_tolerance_ps  4
+set balance_insertion_ps  360
+set balance_chain_cells   4
+set balance_delay_cells   {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Final
