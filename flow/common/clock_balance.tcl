@@ -24,13 +24,16 @@ set stage [file rootname [file tail $::env(FLOW_OUTPUT)]]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The input is extracted once. Nets that this stage changes are estimated
-# from placement until they are routed and the result is extracted again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set input_spef $reports/${stage}_input.spef
-write_spef $input_spef
+# The input's extraction comes from a session of its own (extract.tcl),
+# since extraction re-encodes the wires of the database that this stage
+# routes and writes. Nets that this stage changes are estimated from
+# placement until they are routed, and the result is extracted after the
+# database is written.
+set input_spef $::env(FLOW_SPEF)
 
+# The input's extraction names the nets and cells that this stage removes
+suppress_message STA 1648
+suppress_message STA 1650
 proc read_parasitics {} {
     estimate_parasitics -placement
     foreach corner [string tolower $::flow_corners] {
@@ -54,7 +57,7 @@ proc register_arrivals {} {
             error "clock pin [get_full_name $pin] has no arrival"
         }
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        lappend rows [list $arrival [get_full_name [$driver instance]] [get_full_name $pin]]
+        lappend rows [list $arrival [get_full_name [$driver instance]] [$inst findITerm [get_property $pin lib_pin_name]]]
     }
     return [lsort -real -index 0 $rows]
 }
@@ -134,19 +137,36 @@ set added 0
 set removed 0
 set next_index 1000
 
-proc insert_chain {inst masters prefix} {
-    global block touched new_cells added next_index
-    set iterm [clock_input $inst]
-    set input [$iterm getNet]
-    lappend touched [$input getName]
-    lassign [$inst getLocation] x y
-    $iterm disconnect
+# Cell names of the kinds that the tree stage uses: clkdelay_N ahead of a
+# gate, clkbuf_trim_N_M for the cells of a chain ahead of a leaf
+proc free_index {} {
+    global block next_index
+    while {[$block findInst clkdelay_$next_index] ne "NULL" || [$block findInst clkbuf_trim_${next_index}_0] ne "NULL"
+           || [$block findNet clknet_balance_${next_index}_0] ne "NULL"} {
+        incr next_index
+    }
+    set index $next_index
+    incr next_index
+    return $index
+}
+
+proc create_chain {input masters prefix x y} {
+    global block touched new_cells added
+    set index [free_index]
+    set stage 0
     foreach master $masters {
-        while {[$block findInst ${prefix}_$next_index] ne "NULL" || [$block findNet clknet_balance_$next_index] ne "NULL"} {
-            incr next_index
+        if {$prefix eq "clkdelay"} {
+            if {$stage} {
+                set index [free_index]
+            }
+            set name clkdelay_$index
+            set net clknet_balance_${index}_0
+        } else {
+            set name clkbuf_trim_${index}_$stage
+            set net clknet_balance_${index}_$stage
         }
-        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$next_index]
-        set output [odb::dbNet_create $block clknet_balance_$next_index]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set output [odb::dbNet_create $block $net]
         $output setSigType CLOCK
         $cell setLocation $x $y
         $cell setPlacementStatus PLACED
@@ -156,21 +176,28 @@ proc insert_chain {inst masters prefix} {
         lappend new_cells [$cell getName]
         set input $output
         incr added
-        incr next_index
+        incr stage
     }
-    $iterm connect $input
+    return $input
+}
+
+proc insert_chain {inst masters prefix} {
+    global touched
+    set iterm [clock_input $inst]
+    set input [$iterm getNet]
+    lappend touched [$input getName]
+    lassign [$inst getLocation] x y
+    $iterm disconnect
+    $iterm connect [create_chain $input $masters $prefix $x $y]
 }
 
 # A chain fed from a net whose loads are clock buffers as well as the given
 # register clock pins, which it then drives alone
-proc insert_chain_loads {pins masters prefix} {
-    global block touched new_cells added next_index
-    set iterms {}
+proc insert_chain_loads {iterms masters prefix} {
+    global touched
     set sum_x 0
     set sum_y 0
-    foreach pin $pins {
-        set iterm [$block findITerm $pin]
-        lappend iterms $iterm
+    foreach iterm $iterms {
         lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
@@ -182,25 +209,9 @@ proc insert_chain_loads {pins masters prefix} {
     foreach iterm $iterms {
         $iterm disconnect
     }
-    foreach master $masters {
-        while {[$block findInst ${prefix}_$next_index] ne "NULL" || [$block findNet clknet_balance_$next_index] ne "NULL"} {
-            incr next_index
-        }
-        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$next_index]
-        set output [odb::dbNet_create $block clknet_balance_$next_index]
-        $output setSigType CLOCK
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $input
-        [$cell findITerm Y] connect $output
-        lappend touched [$output getName]
-        lappend new_cells [$cell getName]
-        set input $output
-        incr added
-        incr next_index
-    }
+    set output [create_chain $input $masters $prefix $x $y]
     foreach iterm $iterms {
-        $iterm connect $input
+        $iterm connect $output
     }
 }
 
@@ -411,9 +422,8 @@ dict for {gate value} $group_quantiles {
 # ----------------------------------------------------------------------------
 # Gates
 # ----------------------------------------------------------------------------
-# A gate whose group is late loses the delay buffers ahead of it, as far
-# as they are not more than it is late. An early gate gets a chain of
-# delay cells ahead of its clock pin.
+# A gate whose group is late moves up the chain of delay buffers ahead of
+# it. An early gate gets a chain of delay cells ahead of its clock pin.
 proc pure_leaf {inst} {
     if {![string match BUF* [[$inst getMaster] getName]]} {
         return 0
@@ -468,9 +478,9 @@ read_parasitics
 set leaves {}
 set leaf_pins {}
 foreach row [register_arrivals] {
-    lassign $row arrival leaf pin
+    lassign $row arrival leaf iterm
     dict lappend leaves $leaf $arrival
-    dict lappend leaf_pins $leaf $pin
+    dict lappend leaf_pins $leaf $iterm
 }
 set raised 0
 set late 0
@@ -506,8 +516,11 @@ puts "balance: $raised leaves made later, $late leaves later than the target by 
 # Only the new cells move. Every net whose pins changed loses its wires and
 # is routed again; no other net is routed.
 set locked {}
+foreach name $new_cells {
+    set new($name) 1
+}
 foreach inst [$block getInsts] {
-    if {[$inst getName] in $new_cells} continue
+    if {[info exists new([$inst getName])]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -542,10 +555,12 @@ if {$rerouted} {
     detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $reports/${stage}_antennas.rpt
+write_db $::env(FLOW_OUTPUT)
 
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef [file rootname $::env(FLOW_OUTPUT)].spef
 write_spef $spef
@@ -557,5 +572,3 @@ report_arrivals "routed" [register_arrivals]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_db $::env(FLOW_OUTPUT)

@@ -102,10 +102,17 @@ dict for {net pins} $register_clocks {
 # Useful skew
 # ----------------------------------------------------------------------------
 # A register that misses setup is clocked later by delay buffers ahead of
-# its clock pin, as far as its own paths out have the slack for it. Sizing
+# its clock pin, as far as its own paths out have the slack for it and
+# its clock stays within eco_skew_spread_ps of the earliest register's. Sizing
 # below shares out what is left between both sides, and hold repair takes
 # up what its inputs lose. Registers on one clock net that need the same
 # delay share the buffers.
+set arrivals {}
+foreach pin [all_registers -clock_pins -clock [get_clocks $cts_macro_clock]] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+}
+set latest_allowed [expr {[tcl::mathfunc::min {*}$arrivals] + $eco_skew_spread_ps}]
 set late {}
 set failing {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
@@ -124,7 +131,8 @@ foreach entry $failing {
         set out [get_property $from slack]
     }
     set need [expr {-$slack}]
-    set stages [expr {min(int(ceil($need / $eco_skew_delay_ps)), int(floor($out / $eco_skew_delay_ps)))}]
+    set room [expr {min($out, $latest_allowed - [get_property $clock_pin arrival_max_rise])}]
+    set stages [expr {min(int(ceil($need / $eco_skew_delay_ps)), int(floor($room / $eco_skew_delay_ps)))}]
     if {$stages < 1} {
         puts "eco: [get_full_name $inst] misses by [format %.1f $need] ps, no room for skew (out [format %.1f $out])"
         continue

@@ -72,6 +72,35 @@ build/flamenco_fm/stamps/3_2_resize: build/flamenco_fm/3_1_gplace.odb $(flamenco
 build/flamenco_fm/reports/3_place_func.rpt build/flamenco_fm/reports/3_place_shift.rpt: $(flamenco_fm_VIEWS)
 
 # ----------------------------------------------------------------------------
+# Clock balance on the routed database
+# ----------------------------------------------------------------------------
+# After the threshold swaps, clock_balance.tcl sets the delay ahead of the
+# engines' pipeline gates and the leaves from the routed arrivals (from an
+# extraction in a session of its own), against the routed slice's views,
+# routes only the clock nets that it changed and writes the extraction of
+# its result.
+build/flamenco_fm/stamps/5_3_balance: build/flamenco_fm/5_3_eco.odb $(ECO_ROUTE_VIEW_FILES) FORCE
+	@$(STAMP) $@ $< $(ECO_ROUTE_VIEW_FILES) flow/common/clock_balance.tcl flow/common/extract.tcl flow/common/open.tcl \
+	    flow/flamenco_fm/func.sdc --settings "flow/flamenco_fm/settings.tcl:Clock balance on the routed database" \
+	    $(TOOL_VERSIONS)
+
+build/flamenco_fm/5_3_balance.odb: build/flamenco_fm/stamps/5_3_balance $(LIBS_FF)
+	@$(call run,build/flamenco_fm/logs/5_3_extract.log,\
+	    FLOW_LEVEL=flamenco_fm SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_3_eco.odb \
+	    FLOW_SPEF=build/flamenco_fm/reports/5_3_balance_input.spef $(OPENROAD) flow/common/extract.tcl)
+	@$(call run,build/flamenco_fm/logs/5_3_balance.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports $(corners_env) \
+	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_SPEF=build/flamenco_fm/reports/5_3_balance_input.spef \
+	    FLOW_INPUT=build/flamenco_fm/5_3_eco.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/clock_balance.tcl)
+	@grep -E "^(balance: (routed|target|[0-9]+ )|worst slack)|DRT-0199" build/flamenco_fm/logs/5_3_balance.log | tail -8
+
+build/flamenco_fm/5_3_balance.spef: build/flamenco_fm/5_3_balance.odb
+	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
+
+.PHONY: balance-flamenco_fm
+balance-flamenco_fm: build/flamenco_fm/5_3_balance.odb
+
+# ----------------------------------------------------------------------------
 # Repairs at the slice boundaries
 # ----------------------------------------------------------------------------
 # After the swaps, eco_route.tcl buffers slice inputs of high slew and puts
@@ -83,20 +112,17 @@ ECO_ROUTE_VIEWS := build/fm_slice/views
 ECO_ROUTE_VIEW_FILES := $(ECO_ROUTE_VIEWS)/fm_slice.lef $(ECO_ROUTE_VIEWS)/fm_slice_ss.lib \
     $(ECO_ROUTE_VIEWS)/fm_slice_ff.lib
 
-build/flamenco_fm/5_3_eco.spef: build/flamenco_fm/5_3_eco.odb
-	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
-
-build/flamenco_fm/stamps/5_4_eco_route: build/flamenco_fm/5_3_eco.odb build/flamenco_fm/5_3_eco.spef \
+build/flamenco_fm/stamps/5_4_eco_route: build/flamenco_fm/5_3_balance.odb build/flamenco_fm/5_3_balance.spef \
     $(ECO_ROUTE_VIEW_FILES) FORCE
-	@$(STAMP) $@ $< build/flamenco_fm/5_3_eco.spef $(ECO_ROUTE_VIEW_FILES) flow/common/eco_route.tcl \
+	@$(STAMP) $@ $< build/flamenco_fm/5_3_balance.spef $(ECO_ROUTE_VIEW_FILES) flow/common/eco_route.tcl \
 	    flow/common/open.tcl flow/flamenco_fm/func.sdc flow/flamenco_fm/eco_route_pins.txt \
 	    --settings "flow/flamenco_fm/settings.tcl:Repairs at the slice boundaries" $(TOOL_VERSIONS)
 
 build/flamenco_fm/5_4_eco_route.odb: build/flamenco_fm/stamps/5_4_eco_route $(LIBS_FF)
 	@$(call run,build/flamenco_fm/logs/5_4_eco_route.log,\
 	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports $(corners_env) \
-	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_3_eco.odb \
-	    FLOW_SPEF=build/flamenco_fm/5_3_eco.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco_route.tcl)
+	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_3_balance.odb \
+	    FLOW_SPEF=build/flamenco_fm/5_3_balance.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco_route.tcl)
 	@grep -E "^(worst slack|eco:.*(buffered|took a delay cell|nets to route))|DRT-0199" \
 	    build/flamenco_fm/logs/5_4_eco_route.log | tail -8
 

@@ -274,6 +274,20 @@ set eco_repair           0
 set eco_swap_rounds      4
 
 # ----------------------------------------------------------------------------
+# Clock balance on the routed database
+# ----------------------------------------------------------------------------
+# The stage follows the threshold swaps. Its settings are those of the
+# slice. The engines' pipeline gates are the ones moved as a whole, and
+# the target is lowered until the mean insertion delay stays within
+# balance_insertion_ps (limit 555 ps).
+set balance_gates         {u_engine*.u_pipe_gate.u_icg}
+set balance_quantile      0.9
+set balance_tolerance_ps  4
+set balance_insertion_ps  552
+set balance_chain_cells   4
+set balance_delay_cells   {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
 # Repairs at the slice boundaries
 # ----------------------------------------------------------------------------
 # After the swaps, eco_route.tcl repairs what the slice's model hides from

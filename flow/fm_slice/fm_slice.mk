@@ -48,3 +48,38 @@ $(CTS_VIEWS)/fm_slice_%.lib: build/fm_slice/4_cts.odb $(LIBS_SS) $(LIBS_TT) $(LI
 	@$(call run,build/fm_slice/logs/cts_views_$*.log,\
 	    FLOW_LEVEL=fm_slice FLOW_INPUT=$< FLOW_TREE=1 FLOW_VIEWS=$(CTS_VIEWS) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	    $(OPENROAD) flow/common/views.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock balance on the routed database
+# ----------------------------------------------------------------------------
+# Between detailed routing and the routed repair, clock_balance.tcl sets
+# the delay ahead of the gates and the leaves from the routed arrivals,
+# which it reads from an extraction in a session of its own, and routes
+# only the clock nets that it changed. The routed repair then takes its
+# result in place of the routed database.
+build/fm_slice/stamps/5_2_balance: build/fm_slice/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/common/clock_balance.tcl flow/common/extract.tcl flow/common/open.tcl flow/fm_slice/func.sdc \
+	    --settings "flow/fm_slice/settings.tcl:Clock balance on the routed database" $(TOOL_VERSIONS)
+
+build/fm_slice/5_2_balance.odb: build/fm_slice/stamps/5_2_balance $(LIBS_FF)
+	@$(call run,build/fm_slice/logs/5_2_extract.log,\
+	    FLOW_LEVEL=fm_slice FLOW_INPUT=build/fm_slice/5_route.odb FLOW_SPEF=build/fm_slice/reports/5_2_balance_input.spef \
+	    $(OPENROAD) flow/common/extract.tcl)
+	@$(call run,build/fm_slice/logs/5_2_balance.log,\
+	    FLOW_LEVEL=fm_slice FLOW_REPORTS=build/fm_slice/reports $(corners_env) FLOW_SPEF=build/fm_slice/reports/5_2_balance_input.spef \
+	    FLOW_INPUT=build/fm_slice/5_route.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/clock_balance.tcl)
+	@grep -E "^(balance: (routed|target|[0-9]+ )|worst slack)|DRT-0199" build/fm_slice/logs/5_2_balance.log | tail -8
+
+build/fm_slice/stamps/5_3_eco: build/fm_slice/5_2_balance.odb FORCE
+	@$(STAMP) $@ $< flow/common/eco.tcl flow/common/open.tcl flow/fm_slice/func.sdc \
+	    --settings "flow/fm_slice/settings.tcl:Repair on the routed database" $(TOOL_VERSIONS)
+
+build/fm_slice/5_3_eco.odb: build/fm_slice/stamps/5_3_eco $(LIBS_FF)
+	@$(call run,build/fm_slice/logs/5_3_eco.log,\
+	    FLOW_LEVEL=fm_slice FLOW_REPORTS=build/fm_slice/reports $(corners_env) \
+	    FLOW_INPUT=build/fm_slice/5_2_balance.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco.tcl)
+	@touch $@
+	@grep -E "^(worst slack|eco:)|DRT-0199" build/fm_slice/logs/5_3_eco.log | tail -6
+
+.PHONY: balance-fm_slice
+balance-fm_slice: build/fm_slice/5_2_balance.odb

@@ -218,6 +218,22 @@ set route_fill_cells {
 }
 
 # ----------------------------------------------------------------------------
+# Clock balance on the routed database
+# ----------------------------------------------------------------------------
+# The stage runs ahead of the routed repair. Gates whose groups may be
+# moved as a whole, by delay taken out or put in ahead of them, are given
+# by pattern. Leaves earlier than the target by more than the tolerance
+# get up to balance_chain_cells delay cells ahead of their driver. The
+# target is a quantile of the groups' arrivals, lowered until the mean
+# insertion delay stays within balance_insertion_ps (limit 370 ps).
+set balance_gates         {*}
+set balance_quantile      0.9
+set balance_tolerance_ps  4
+set balance_insertion_ps  360
+set balance_chain_cells   4
+set balance_delay_cells   {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 set eco_setup_margin     10
@@ -231,24 +247,14 @@ set eco_clock_buffer     BUFx12_ASAP7_75t_L
 set eco_skew_buffer      BUFx4_ASAP7_75t_L
 set eco_skew_delay_ps    25
 
+# A register is clocked later only as far as it stays within this much of
+# the level's earliest register, so that useful skew keeps the balanced
+# tree within the 55 ps skew limit.
+set eco_skew_spread_ps   50
+
 # Data loads over this slew at SS get a stronger driver
 set eco_slew_ps          300
 set eco_repair           1
-
-# ----------------------------------------------------------------------------
-# Clock balance on the routed database
-# ----------------------------------------------------------------------------
-# Gates whose groups may be moved as a whole, by delay taken out or put in
-# ahead of them. Leaves earlier than the target by more than the tolerance
-# get up to balance_chain_cells delay cells ahead of their driver. The
-# target is the quantile of the other registers' arrivals, lowered until
-# the mean insertion delay stays within balance_insertion_ps.
-set balance_gates         {*}
-set balance_quantile      0.9
-set balance_tolerance_ps  4
-set balance_insertion_ps  360
-set balance_chain_cells   4
-set balance_delay_cells   {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Final
