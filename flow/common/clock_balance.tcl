@@ -551,6 +551,13 @@ puts "balance: $added delay cells added, $removed removed, $rerouted clock nets 
 read_parasitics
 report_arrivals "placed estimate" [register_arrivals]
 
+# A level whose routed repair routes every signal net again leaves the
+# changed nets with their global routes for it.
+if {!$balance_detailed_route} {
+    write_db $::env(FLOW_OUTPUT)
+    puts "balance: changed nets left to the routed repair's detailed route"
+    exit
+}
 if {$rerouted} {
     detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }

@@ -255,8 +255,14 @@ foreach inst [$block getInsts] {
         incr changed
     }
 }
-puts "eco: $clock_fixes clock buffers, $changed cells new, moved or resized"
-if {$changed} {
+# Clock nets that the balance stage changed come with global routes only
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] < 2} continue
+    incr unrouted
+}
+puts "eco: $clock_fixes clock buffers, $changed cells new, moved or resized, $unrouted nets without wires"
+if {$changed || $unrouted} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
@@ -283,7 +289,7 @@ report_tns
 # Routing
 # ----------------------------------------------------------------------------
 set reports $::env(FLOW_REPORTS)
-if {$changed} {
+if {$changed || $unrouted} {
     detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $reports/5_3_eco_antennas.rpt

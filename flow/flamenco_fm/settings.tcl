@@ -286,6 +286,7 @@ set balance_tolerance_ps  4
 set balance_insertion_ps  552
 set balance_chain_cells   4
 set balance_delay_cells   {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set balance_detailed_route 1
 
 # ----------------------------------------------------------------------------
 # Repairs at the slice boundaries

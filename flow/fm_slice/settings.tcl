@@ -233,6 +233,12 @@ set balance_insertion_ps  360
 set balance_chain_cells   4
 set balance_delay_cells   {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
+# The routed repair that follows routes every signal net again, so the
+# changed clock nets keep their global routes for it. Routed here, they
+# took over 40 minutes at four threads (six passes of the detailed router
+# over the whole slice).
+set balance_detailed_route 0
+
 # ----------------------------------------------------------------------------
 # Repair on the routed database
 # ----------------------------------------------------------------------------
