@@ -103,7 +103,8 @@ dict for {net pins} $register_clocks {
 # ----------------------------------------------------------------------------
 # A register that misses setup is clocked later by delay buffers ahead of
 # its clock pin, as far as its own paths out have the slack for it and
-# its clock stays within eco_skew_spread_ps of the earliest register's. Sizing
+# its clock stays within eco_skew_spread_ps of the earliest register's, or
+# no later than the latest register, where the tree spreads wider. Sizing
 # below shares out what is left between both sides, and hold repair takes
 # up what its inputs lose. Registers on one clock net that need the same
 # delay share the buffers.
@@ -112,7 +113,7 @@ foreach pin [all_registers -clock_pins -clock [get_clocks $cts_macro_clock]] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     lappend arrivals [get_property $pin arrival_max_rise]
 }
-set latest_allowed [expr {[tcl::mathfunc::min {*}$arrivals] + $eco_skew_spread_ps}]
+set latest_allowed [expr {max([tcl::mathfunc::min {*}$arrivals] + $eco_skew_spread_ps, [tcl::mathfunc::max {*}$arrivals])}]
 set late {}
 set failing {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {

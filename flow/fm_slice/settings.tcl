@@ -234,9 +234,9 @@ set balance_chain_cells   4
 set balance_delay_cells   {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # The routed repair that follows routes every signal net again, so the
-# changed clock nets keep their global routes for it. Routed here, they
-# took over 40 minutes at four threads (six passes of the detailed router
-# over the whole slice).
+# changed clock nets keep their global routes for it. Routed here on a
+# trial of the stage, they had 599 violations left after 40 minutes at
+# four threads, two passes of the detailed router over the whole slice.
 set balance_detailed_route 0
 
 # ----------------------------------------------------------------------------
