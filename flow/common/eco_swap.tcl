@@ -96,8 +96,8 @@ proc keeps_margins {before after} {
     return 1
 }
 
-# The cells of a hold path from its launch on, the capturing cell and
-# macros aside.
+# The cells of a path from its launch on, the capturing cell and macros
+# aside.
 proc path_cells {path} {
     set cells {}
     set endpoint [[get_property $path endpoint] instance]
@@ -115,11 +115,138 @@ proc path_cells {path} {
     return $cells
 }
 
+# The next lower threshold of a master, or ""
+proc faster_twin {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem vt]} {
+        return ""
+    }
+    set next [dict get {R L L SL SL {}} $vt]
+    if {$next eq ""} {
+        return ""
+    }
+    set twin $stem$next
+    if {![llength [get_lib_cells -quiet */$twin]]} {
+        return ""
+    }
+    foreach pattern $::place_dont_use {
+        if {[string match $pattern $twin]} {
+            return ""
+        }
+    }
+    return $twin
+}
+
+# A level that sets eco_speed_rounds first mends setup the other way: every
+# endpoint under zero setup slack takes one swap to a lower threshold a
+# round, the first cell along its path that keeps the margins.
+set swapped {}
+set speed_swaps 0
+set speed_rounds [expr {[info exists eco_speed_rounds] ? $eco_speed_rounds : 0}]
+for {set round 1} {$round <= $speed_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+    set candidates {}
+    foreach path $paths {
+        if {[get_property $path slack] >= 0} continue
+        lappend candidates [path_cells $path]
+    }
+    set done 0
+    foreach cells $candidates {
+        foreach inst $cells {
+            set db_inst [sta::sta_to_db_inst $inst]
+            set name [$db_inst getName]
+            set master [[$db_inst getMaster] getName]
+            set twin [faster_twin $master]
+            if {$twin eq ""} continue
+            set before [pin_figures $inst]
+            replace_cell $name $twin
+            if {![keeps_margins $before [pin_figures $inst]]} {
+                replace_cell $name $master
+                continue
+            }
+            dict set swapped $name $twin
+            puts "eco: setup round $round [get_full_name $inst] $master to $twin"
+            incr speed_swaps
+            incr done
+            break
+        }
+    }
+    puts "eco: setup round $round, [llength $candidates] endpoints under 0 ps, $done swaps"
+    if {!$done} break
+}
+# A path may still miss for a late launch clock. The buffers of the
+# launching register's branch, up to its gate, then take faster twins, as
+# far as the endpoint gains, the level's worst setup does not get worse
+# and its worst hold stays within the margin or does not get worse.
+proc launch_buffers {path} {
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port]} {
+        return {}
+    }
+    set iterm [[sta::sta_to_db_inst [$start instance]] findITerm CLK]
+    if {$iterm eq "NULL"} {
+        return {}
+    }
+    set buffers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        lappend buffers $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $buffers
+}
+
+for {set round 1} {$round <= $speed_rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+    set candidates {}
+    foreach path $paths {
+        if {[get_property $path slack] >= 0} continue
+        lappend candidates [list [get_full_name [get_property $path endpoint]] [launch_buffers $path]]
+    }
+    set done 0
+    foreach candidate $candidates {
+        lassign $candidate endpoint buffers
+        foreach buffer $buffers {
+            set name [$buffer getName]
+            set master [[$buffer getMaster] getName]
+            set twin [faster_twin $master]
+            if {$twin eq ""} continue
+            set slack [get_property [get_pins $endpoint] slack_max]
+            set setup [sta::worst_slack -max]
+            set hold [sta::worst_slack -min]
+            replace_cell $name $twin
+            if {[get_property [get_pins $endpoint] slack_max] <= $slack || [sta::worst_slack -max] < $setup
+                || [sta::worst_slack -min] < min($hold, $eco_hold_margin)} {
+                replace_cell $name $master
+                continue
+            }
+            dict set swapped $name $twin
+            puts "eco: clock round $round $name $master to $twin"
+            incr speed_swaps
+            incr done
+            break
+        }
+    }
+    puts "eco: clock round $round, [llength $candidates] endpoints under 0 ps, $done swaps"
+    if {!$done} break
+}
+
+if {$speed_rounds} {
+    puts "eco: $speed_swaps cells swapped to a lower threshold"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
 # Rounds: every endpoint under the hold margin takes one swap a round, the
 # first cell along its path that can take one. A swap that breaks a margin
 # is undone.
 set swaps 0
-set swapped {}
 set refused {}
 for {set round 1} {$round <= $eco_swap_rounds} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \

@@ -83,3 +83,27 @@ build/fm_slice/5_3_eco.odb: build/fm_slice/stamps/5_3_eco $(LIBS_FF)
 
 .PHONY: balance-fm_slice
 balance-fm_slice: build/fm_slice/5_2_balance.odb
+
+# ----------------------------------------------------------------------------
+# Threshold swaps on the routed database
+# ----------------------------------------------------------------------------
+# Setup and hold swaps after the routed repair, without routing; the final
+# stage takes their result.
+build/fm_slice/stamps/5_4_swap: build/fm_slice/5_3_eco.odb FORCE
+	@$(STAMP) $@ $< flow/common/eco_swap.tcl flow/common/open.tcl flow/fm_slice/func.sdc \
+	    --settings "flow/fm_slice/settings.tcl:Threshold swaps on the routed database" $(TOOL_VERSIONS)
+
+build/fm_slice/5_4_swap.odb: build/fm_slice/stamps/5_4_swap $(LIBS_FF)
+	@mkdir -p build/fm_slice/reports/5_4_swap
+	@$(call run,build/fm_slice/logs/5_4_swap.log,\
+	    FLOW_LEVEL=fm_slice FLOW_REPORTS=build/fm_slice/reports/5_4_swap $(corners_env) \
+	    FLOW_INPUT=build/fm_slice/5_3_eco.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco_swap.tcl)
+	@grep -E "^(worst slack|eco: .*(round|swapped|written))" build/fm_slice/logs/5_4_swap.log | grep -v "eco: round [0-9]* [a-z]" | tail -12
+
+build/fm_slice/stamps/6_final: build/fm_slice/5_4_swap.odb FORCE
+	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl --settings "flow/fm_slice/settings.tcl:Final" $(TOOL_VERSIONS)
+
+build/fm_slice/6_final.odb: build/fm_slice/stamps/6_final
+	@$(call run,build/fm_slice/logs/6_final.log,\
+	    FLOW_LEVEL=fm_slice FLOW_REPORTS=build/fm_slice/reports \
+	    FLOW_INPUT=build/fm_slice/5_4_swap.odb FLOW_FINAL=build/fm_slice/6_final $(OPENROAD) flow/common/final.tcl)

@@ -263,6 +263,17 @@ set eco_slew_ps          300
 set eco_repair           1
 
 # ----------------------------------------------------------------------------
+# Threshold swaps on the routed database
+# ----------------------------------------------------------------------------
+# After the routed repair, eco_swap.tcl mends setup by swaps to a lower
+# threshold and then hold by swaps to a higher one, each endpoint one swap
+# a round, with no routing. The routed repair times the balanced tree's
+# changed clock nets on estimates, and routed they left setup at -26.4 ps
+# and hold at -11.6 ps.
+set eco_speed_rounds  8
+set eco_swap_rounds   4
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 # Filler and decap cells of every Vt, since a gap takes the implant of the
