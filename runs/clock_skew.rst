@@ -165,3 +165,188 @@ routed arrivals, is the next change at the top.
 Neither change was made: both move clock nets of routed layouts, and a
 top whose slice or own tree changes is routed again (about five hours
 with the boundary repair), which was not done for 1.1.
+
+Fourth attempt: delay set from routed arrivals
+==============================================
+
+This attempt acts on the probe's findings at both levels. It changes the
+slice's tree stage and adds a stage that sets clock delays from the
+arrivals of the routed database at each level. The slice was built again
+from its tree stage at commit ``7c4f0a5`` of this record's branch and
+signed off; the top's new stage was run on a copy of the release 1.1 top
+after its threshold swaps (``5_3_eco.odb``), and its detailed route was
+not finished (below). All figures are at SS, from ``flow/checks/clock_tree.tcl``
+unless the table says otherwise.
+
+Changes to the flow
+-------------------
+
+The tree stage of the slice (``flow/common/cts_gates.tcl``) now moves
+registers that the tree builder leaves on branch nets, and the registers
+of leaves under six registers, to the nearest leaf of their own group
+(28 registers, 8 buffers removed). The beat gate's tree
+(``cts_wide_gates``) has its leaves split in two (51 leaves) and a
+repeater every 40 um along its branches (100 repeaters), since the
+builder takes one set of clusters a run and stops on its delay tables
+when it is run a second time (CTS-0065). The memory branches of both
+levels keep the best of their builds over the rounds of the branch step,
+and a branch with no L-shaped path clear of the macros takes one whose
+points are pushed out of them (``flow/common/cts.tcl``).
+
+The new stage (``flow/common/clock_balance.tcl``) reads the routed
+database and its extraction, groups the register clock pins by leaf
+driver and clock gate, and sets a target: the 90th percentile of the
+group in which the median register lies, lowered until the predicted mean
+insertion delay stays within ``balance_insertion_ps``. A late gate moves
+up the delay buffers ahead of it, and an early gate gets delay cells
+ahead of its clock pin. A leaf more than 4 ps early gets up to four delay
+cells ahead of its driver, each measured in place on one leaf (BUFx2 in
+three thresholds and BUFx4 RVT, 7 to 30 ps in the slice). The driver of a
+leaf more than 4 ps late takes its SLVT twin, which needs no routing. The
+stage then legalizes only its new cells, destroys the wires of the nets
+that it changed and routes them globally. Only the top routes them in
+detail in the stage, since the slice's routed repair routes every signal
+net again after it.
+
+Extraction re-encodes the wires of the database that it reads. On a trial
+of the stage that extracted its own input and then routed the changed
+nets, the detailed router reported 465,480 violations after its first
+pass, against 221 with the extraction taken in a session of its own
+(``flow/common/extract.tcl``), which the stage now does.
+
+The slice's routed repair (``flow/common/eco.tcl``) routes again when nets
+come without wires, and its useful skew keeps a register within 50 ps of
+the earliest or no later than the latest register. A new slice stage
+after it (``5_4_swap``, ``flow/common/eco_swap.tcl``) mends setup by swaps
+to lower thresholds on failing paths and on the launching register's
+clock branch, and then hold by the top's swaps to higher thresholds,
+without routing.
+
+Slice
+-----
+
+The table below compares release 1.1 with the slice built here.
+
+=================================== ==================== ====================
+Figure                              Release 1.1          This attempt
+=================================== ==================== ====================
+Skew                                129.1 ps             136.1 ps
+Earliest, latest register           289.0, 418.1 ps      324.4, 460.5 ps
+5th to 95th percentile              305.4 to 396.9 ps    327.6 to 372.4 ps
+Insertion delay (limit 370)         336.2 ps             344.8 ps
+Hold cells after the tree           1,780                1,799
+Hold cells routed                   3,474                3,219
+Routed cells (fill, decap and taps  40,580               40,714
+apart)
+Setup / hold WNS, ``func``, flow    +9.5 / +14.0 ps      +0.8 / +1.4 ps
+report
+=================================== ==================== ====================
+
+The cell counts are from ``flow/checks/buffer_counts.py``. The tree stage
+left 1,799 hold cells, and 3,219 remain routed, 255 fewer than in release
+1.1, where the routed repair added hold cells against a tree that spread
+over 93 ps.
+
+Routed before the new stage, the tree spread from 302.1 to 457.4 ps
+(5th to 95th percentile 307.3 to 349.7 ps). The stage took 20.7 ps of
+delay out ahead of the beat gate and 12.6 ps ahead of the hold gate, put
+a BUFx2 ahead of the load gate, delayed 210 leaves and gave 90 late leaf
+drivers their SLVT twins (331 cells added, 2 removed, 394 clock nets
+routed again):
+
+    balance: routed   3103 registers, mean 330.6, 302.1 to 457.4 ps (skew 155.2), 5th to 95th 307.3 to 349.7 ps
+    balance: target 337.4 ps, predicted mean 337.9 ps
+
+Routed, the groups lie as follows.
+
+==================== ========= ============ ============ ========= =============
+Group                Registers Earliest     95th         Latest    Over 380 ps
+                               (ps)         percentile   (ps)
+==================== ========= ============ ============ ========= =============
+free                 415       329.5        362.7        363.6     0
+``u_acc_gate``       43        330.9        332.9        333.1     0
+``u_ld_in_gate``     267       331.5        337.5        341.2     0
+``u_hold_gate``      256       336.6        349.7        350.5     0
+``u_tree_gate``      1,610     324.4        343.6        460.5     26
+``u_beat_gate``      512       337.0        396.6        454.8     94
+==================== ========= ============ ============ ========= =============
+
+The early tail is gone (the earliest register is 35 ps later than in
+release 1.1) and the four small groups lie within 40 ps. The skew is set
+by two things. The beat gate's repeaters gave some branch stages of the
+routed tree 70 ps on 24 um of wire (``clknet_split_70``, 212 ps of slew at
+``clkbuf_split_71``), so about 90 beat registers end 30 to 110 ps after
+the rest; why that wire is so slow was not traced. The routed repair
+then clocked 26 registers of the tree gate later by useful skew, up to
+460.5 ps: it timed the stage's changed clock nets, which had no wires
+yet, on estimates, so its picture differed from the routed result (setup
+-26.4 ps and hold -11.6 ps routed, mended by the swap stage). Moving a
+late leaf up its branch's repeaters was tried in the stage and dropped:
+the wire to the new tap, estimated at 1 ps/um, made the leaf 40 ps later
+than before on the estimate.
+
+Top
+---
+
+The stage was run on a copy of the release 1.1 top after its threshold
+swaps, against the routed slice views of release 1.1. It put two delay
+cells ahead of each engine's pipeline gate (``u_engine1`` 42.4 ps early,
+``u_engine0`` 32.0 ps), delayed 37 leaves and gave 672 late leaf drivers
+their SLVT twins (41 cells, 47 clock nets). Its target is 540.2 ps, below
+the registers' 90th percentile (564.2 ps), because the mean insertion
+delay must stay within 552 ps.
+
+Its detailed route of the 47 nets had not finished its first pass over
+the top after 40 minutes at four threads (2,973 violations at 60%), and
+was stopped. The figures after the stage are therefore those of the
+placed cells: ``clock_tree.tcl`` read the input's extraction, in which
+the 41 new nets have no parasitics and the 39 nets whose loads changed
+keep their routed ones, and the stage's own figure adds placement
+estimates for the new nets. The table below compares them with the
+input.
+
+=================================== ==================== ====================
+Figure                              Input (``5_3_eco``)  After the stage,
+                                                         unrouted
+=================================== ==================== ====================
+Skew, ``clock_tree.tcl``            97.6 ps              61.2 ps
+Earliest                            488.7 ps             518.5 ps
+                                    (``u_engine1``)      (``u_slice0`` clock
+                                                         pin with its latency)
+Latest                              586.3 ps             579.7 ps
+5th to 95th percentile              505.9 to 575.6 ps    536.3 to 571.9 ps
+Insertion delay (limit 555)         549.1 ps             547.4 ps
+Registers alone (stage's figure)    488.7 to 586.3 ps    531.9 to 579.7 ps
+                                                         (47.8 ps)
+Setup / hold WNS, ``func``          +41.9 / +3.0 ps      +21.0 / +0.8 ps
+Setup / hold WNS, ``shift``         +555.2 / +3.0 ps     +554.8 / +0.8 ps
+Hold cells                          5,482                5,482
+Routed cells (fill, decap and taps  58,260               58,301
+apart)
+=================================== ==================== ====================
+
+The timing is from ``flow/common/report.tcl`` on the same parasitics.
+Release 1.1's own measure on its final database was 97.3 ps. The hold
+cells are those of the input, since the stage adds none; the boundary
+repair and the stages after it were not run on the result.
+
+With the engines' groups moved, the top's registers span 47.8 ps, and
+the earliest clock is that of ``u_slice0`` (518.5 ps), whose branch the
+tree stage sets; the stage leaves block and memory branches alone. The
+registers' span is bounded by the insertion limit: the main tree reaches
+579.7 ps, and moving every register up to it would take the mean well
+over 555 ps.
+
+State after this attempt
+------------------------
+
+The skew is still open at both levels. The slice's best figure stays
+128.7 ps (fourth layout); this attempt gave 136.1 ps, limited by the beat
+gate's routed repeater stages and the routed repair's useful skew. The
+top's stage gave 61.2 ps before its detailed route, limited by
+``u_slice0``'s branch and by the insertion limit; the routed figure was
+not measured. Open: a tree for the beat gate whose routed stages match
+their estimates (the split leaves without repeaters were not routed), the
+detailed route of the top's stage (over 40 minutes at four threads for
+its first pass), the slice and memory branches at the top in the stage,
+and a routed repair of the slice that times the changed clock nets routed.

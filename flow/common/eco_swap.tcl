@@ -237,6 +237,50 @@ for {set round 1} {$round <= $speed_rounds} {incr round} {
     if {!$done} break
 }
 
+# Data loads over eco_slew_ps at either corner get their driver's faster
+# twin, as far as the margins hold. On the slice a repair buffer of 78
+# loads (wire15709) gave 346 ps at FF against the 320 ps limit.
+proc load_slew {net} {
+    set worst 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+if {$speed_rounds} {
+    set slow {}
+    foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+        if {[get_property $pin is_clock]} continue
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $eco_slew_ps} {
+            dict set slow [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    foreach name [dict keys $slow] {
+        set net [get_nets $name]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1 || [$driver is_top_level_port]} continue
+        set inst [$driver instance]
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {[[$db_inst getMaster] isBlock]} continue
+        set cell [$db_inst getName]
+        set start [load_slew $net]
+        while 1 {
+            set master [[$db_inst getMaster] getName]
+            set twin [faster_twin $master]
+            if {$twin eq "" || [load_slew $net] <= $eco_slew_ps} break
+            set before [pin_figures $inst]
+            replace_cell $cell $twin
+            if {![keeps_margins $before [pin_figures $inst]]} {
+                replace_cell $cell $master
+                break
+            }
+            dict set swapped $cell $twin
+            incr speed_swaps
+        }
+        puts "eco: $name [format %.1f $start] ps, driver $cell [[$db_inst getMaster] getName], [format %.1f [load_slew $net]] ps"
+    }
+}
+
 if {$speed_rounds} {
     puts "eco: $speed_swaps cells swapped to a lower threshold"
     report_worst_slack -max
