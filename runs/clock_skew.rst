@@ -172,11 +172,13 @@ Fourth attempt: delay set from routed arrivals
 This attempt acts on the probe's findings at both levels. It changes the
 slice's tree stage and adds a stage that sets clock delays from the
 arrivals of the routed database at each level. The slice was built again
-from its tree stage at commit ``7c4f0a5`` of this record's branch and
-signed off; the top's new stage was run on a copy of the release 1.1 top
+from its tree stage, on the release 1.1 placement, with the flow of
+commit ``1f343b2`` (the swap stage's last change came after its tree and
+routing had run, which it does not touch), and the sign-off command was
+run on it. The top's new stage was run on a copy of the release 1.1 top
 after its threshold swaps (``5_3_eco.odb``), and its detailed route was
-not finished (below). All figures are at SS, from ``flow/checks/clock_tree.tcl``
-unless the table says otherwise.
+not finished (below). All figures are at SS, from
+``flow/checks/clock_tree.tcl`` unless a table says otherwise.
 
 Changes to the flow
 -------------------
@@ -240,12 +242,24 @@ Routed cells (fill, decap and taps  40,580               40,714
 apart)
 Setup / hold WNS, ``func``, flow    +9.5 / +14.0 ps      +0.8 / +1.4 ps
 report
+Sign-off                            PASS (28)            FAIL (electrical)
 =================================== ==================== ====================
+
+The sign-off command fails the slice on the slew of one repair buffer's
+net (``wire15709``, 78 loads), 346 ps at FF and 324 ps at TT against
+320 ps on a first run. The swap stage then gave the buffer its SLVT twin,
+the largest cell of its footprint, which brought TT within the limit and
+FF to 343.9 ps only; splitting the net needs routing, which was not done.
+Every other check passes, with setup at +0.8 ps and hold at +1.4 ps:
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 29 pins over; worst _46780_/A1 0.3439 ns (at most 0.32)
 
 The cell counts are from ``flow/checks/buffer_counts.py``. The tree stage
 left 1,799 hold cells, and 3,219 remain routed, 255 fewer than in release
-1.1, where the routed repair added hold cells against a tree that spread
-over 93 ps.
+1.1, with the 5th to 95th percentile spread at 44.8 ps against 91.5 ps.
+On which hold paths the difference lies (the scan shift paths, for
+example) was not traced.
 
 Routed before the new stage, the tree spread from 302.1 to 457.4 ps
 (5th to 95th percentile 307.3 to 349.7 ps). The stage took 20.7 ps of
@@ -296,13 +310,14 @@ their SLVT twins (41 cells, 47 clock nets). Its target is 540.2 ps, below
 the registers' 90th percentile (564.2 ps), because the mean insertion
 delay must stay within 552 ps.
 
-Its detailed route of the 47 nets had not finished its first pass over
-the top after 40 minutes at four threads (2,973 violations at 60%), and
-was stopped. The figures after the stage are therefore those of the
-placed cells: ``clock_tree.tcl`` read the input's extraction, in which
-the 41 new nets have no parasitics and the 39 nets whose loads changed
-keep their routed ones, and the stage's own figure adds placement
-estimates for the new nets. The table below compares them with the
+Its detailed route of the 47 nets had reached 60% of its first pass
+over the top after about 40 minutes at four threads (2,973 violations),
+and was stopped. The stage was then run again without its detailed
+route, and the figures after it are those of the placed cells:
+``clock_tree.tcl`` read the input's extraction, in which the 41 new nets
+have no parasitics and the six nets whose loads changed keep their
+routed ones, and the stage's own figure adds placement estimates for the
+new nets. The table below compares them with the
 input.
 
 =================================== ==================== ====================
@@ -342,11 +357,17 @@ State after this attempt
 
 The skew is still open at both levels. The slice's best figure stays
 128.7 ps (fourth layout); this attempt gave 136.1 ps, limited by the beat
-gate's routed repeater stages and the routed repair's useful skew. The
-top's stage gave 61.2 ps before its detailed route, limited by
-``u_slice0``'s branch and by the insertion limit; the routed figure was
-not measured. Open: a tree for the beat gate whose routed stages match
-their estimates (the split leaves without repeaters were not routed), the
-detailed route of the top's stage (over 40 minutes at four threads for
-its first pass), the slice and memory branches at the top in the stage,
-and a routed repair of the slice that times the changed clock nets routed.
+gate's routed repeater stages and the routed repair's useful skew, and
+its layout does not pass sign-off (data slew), so release 1.1's slice
+stays the signed-off one. The top's stage gave 61.2 ps before its
+detailed route, limited by ``u_slice0``'s branch and by the insertion
+limit; the routed figure was not measured.
+
+Open: a tree for the beat gate whose routed stages match their estimates
+(the split leaves without repeaters were not routed); the detailed route
+of the top's stage, whose first pass alone takes over an hour at four
+threads; the slice and memory branches at the top, which the stage
+leaves to the tree stage; the top's tree stage with the best build of
+each branch kept, which was not run, since it would route the top again;
+and a routed repair of the slice that times the changed clock nets on
+their routes.
