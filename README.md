@@ -104,9 +104,16 @@ that run, and every own check passes but the clock measure, whose skew
 is open at both levels (`signoff/pending`, row `clock-tree`, and
 `runs/clock_skew.rst`, three layouts of each level). `signoff run
 --release` was not run at either level, since not everything at either
-level passes. The commits after `5e64f06` change records and documents,
-and one make rule (commit `82b0f0f`, the merged GDS's prerequisite; see
-Open).
+level passes.
+
+The commits after `5e64f06` are not released. They change the slice's
+timing models and their reading, take the top's boundary repair stage out
+of the default flow, give every make target the files that it reads, hold
+each path class to flat timing in the hand-off check, derive the slice
+port budgets from the slices' clock offsets, add a bench test that sees
+one more of the top's mutants, and record a fourth attempt at the clock
+skew. No build of them from an empty folder has been made; the figures in
+the table above are release 1.1's unless a row says otherwise.
 
 Release 1.0 (commit `aa03a09`, tag `v1.0`, `runs/release.rst`) gave
 SIGNOFF PASS at both levels in one `make signoff`, with flat timing
@@ -136,17 +143,19 @@ and power in `runs/workload.rst`).
 Open:
 
 - Clock skew: 129.1 ps in the slice and 97.3 ps at the top against the
-  specification's 55 ps (`make clock-tree`, `runs/clock_skew.rst`, three
-  layouts of each level; `signoff/pending`, row `clock-tree`). The slice's
-  routed tree spreads register latencies from 289.0 to 418.1 ps where the
-  placement estimate gave 27 ps. A probe of release 1.1
-  (`runs/clock_skew.rst`, section Where the skew lies in release 1.1)
-  puts the spread above the leaf nets: in the slice the tree of the beat
-  registers' clock gate ends 60 ps after the other groups on average; at
-  the top the main register tree spans 52.5 ps, and the engines' gated
-  groups, the pipeline groups above all, are up to about 45 ps early.
-  Those two groups are the next changes. The block is not signed off as
-  the specification defines it until this closes.
+  specification's 55 ps (`make clock-tree`, `runs/clock_skew.rst`;
+  `signoff/pending`, row `clock-tree`). A fourth attempt at each level
+  (`runs/clock_skew.rst`, section Fourth attempt) set clock delays from
+  the routed arrivals. The slice so built gave 136.1 ps (5th to 95th
+  percentile 44.8 ps, was 91.5 ps), limited by the beat gate's repeater
+  stages, which routed slow, and failed sign-off on one net's slew at FF
+  (343.9 ps against 320). At the top the stage gave 61.2 ps on release
+  1.1 before its detailed route, which was not finished, limited by
+  `u_slice0`'s branch and the 555 ps insertion limit. Neither is in the
+  default flow (its scripts stand at commit `e2443a6`), so the best
+  figures stay 128.7 ps (slice, fourth layout) and 93.9 ps (top). The
+  block is not signed off as the specification defines it until this
+  closes.
 - The slice models of release 1.1 check the inputs as scalars at an ideal
   slew and give the clocked outputs their latest arrival. Compared class
   by class, the 1.1 hand-off fails across the slice boundaries (`func`
