@@ -451,9 +451,11 @@ were written by ``make handoff`` in its release run
 ------------------
 
 The Liberty models of both levels are written one corner per session,
-from constraints without an input driver. The top's models are OpenSTA's
-``write_timing_model`` output as written. The slice's models are built
-from that output and from a second session that measures the slice at
+from constraints without an input driver. The top's models, and the
+slice's models handed off with release 1.1, are OpenSTA's
+``write_timing_model`` output as written (section 11). The flow after
+release 1.1 builds the slice's models from that output and from a second
+session that measures the slice at
 the same corner (``flow/common/view_checks.tcl``, record
 ``runs/slice_model.rst``):
 
