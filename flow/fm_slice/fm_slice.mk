@@ -9,10 +9,12 @@ fm_slice_RTL ?= $(filter-out models/%,$(shell $(PYTHON) flow/common/design_files
 
 $(eval $(call level_rules,fm_slice))
 
-# Every model of the slice has an early twin, written by the same session
+# Every model of the slice has an early twin, written by the same session.
+# The rules name their targets, since a pattern of the models alone would
+# also match the twins.
 views-fm_slice: $(foreach corner,ss tt ff,build/fm_slice/views/fm_slice_$(corner)_early.lib)
 
-build/fm_slice/views/fm_slice_%_early.lib: build/fm_slice/views/fm_slice_%.lib
+$(foreach corner,ss tt ff,build/fm_slice/views/fm_slice_$(corner)_early.lib): build/fm_slice/views/fm_slice_%_early.lib: build/fm_slice/views/fm_slice_%.lib
 	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
 
 FLOORPLAN_CHECKS += check-floorplan-fm_slice
@@ -36,10 +38,10 @@ PLACED_VIEWS := build/fm_slice/placed_views
 .PHONY: placed-views-fm_slice
 placed-views-fm_slice: $(foreach corner,ss tt ff,$(PLACED_VIEWS)/fm_slice_$(corner).lib $(PLACED_VIEWS)/fm_slice_$(corner)_early.lib)
 
-$(PLACED_VIEWS)/fm_slice_%_early.lib: $(PLACED_VIEWS)/fm_slice_%.lib
+$(foreach corner,ss tt ff,$(PLACED_VIEWS)/fm_slice_$(corner)_early.lib): $(PLACED_VIEWS)/fm_slice_%_early.lib: $(PLACED_VIEWS)/fm_slice_%.lib
 	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
 
-$(PLACED_VIEWS)/fm_slice_%.lib: build/fm_slice/3_place.odb $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) flow/common/views.tcl $(VIEW_SCRIPTS) flow/fm_slice/func.sdc flow/fm_slice/settings.tcl
+$(foreach corner,ss tt ff,$(PLACED_VIEWS)/fm_slice_$(corner).lib): $(PLACED_VIEWS)/fm_slice_%.lib: build/fm_slice/3_place.odb $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) flow/common/views.tcl $(VIEW_SCRIPTS) flow/fm_slice/func.sdc flow/fm_slice/settings.tcl
 	@$(call run,build/fm_slice/logs/placed_views_$*.log,\
 	    FLOW_LEVEL=fm_slice FLOW_INPUT=$< FLOW_VIEWS=$(PLACED_VIEWS) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	    $(OPENROAD) flow/common/views.tcl)
@@ -51,12 +53,12 @@ CTS_VIEWS := build/fm_slice/cts_views
 .PHONY: cts-views-fm_slice
 cts-views-fm_slice: $(CTS_VIEWS)/fm_slice.lef $(foreach corner,ss tt ff,$(CTS_VIEWS)/fm_slice_$(corner).lib $(CTS_VIEWS)/fm_slice_$(corner)_early.lib)
 
-$(CTS_VIEWS)/fm_slice_%_early.lib: $(CTS_VIEWS)/fm_slice_%.lib
+$(foreach corner,ss tt ff,$(CTS_VIEWS)/fm_slice_$(corner)_early.lib): $(CTS_VIEWS)/fm_slice_%_early.lib: $(CTS_VIEWS)/fm_slice_%.lib
 	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
 
 $(CTS_VIEWS)/fm_slice.lef $(CTS_VIEWS)/fm_slice_ss.latency: $(CTS_VIEWS)/fm_slice_ss.lib
 
-$(CTS_VIEWS)/fm_slice_%.lib: build/fm_slice/4_cts.odb $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) flow/common/views.tcl $(VIEW_SCRIPTS) flow/fm_slice/func.sdc flow/fm_slice/settings.tcl
+$(foreach corner,ss tt ff,$(CTS_VIEWS)/fm_slice_$(corner).lib): $(CTS_VIEWS)/fm_slice_%.lib: build/fm_slice/4_cts.odb $(LIBS_SS) $(LIBS_TT) $(LIBS_FF) flow/common/views.tcl $(VIEW_SCRIPTS) flow/fm_slice/func.sdc flow/fm_slice/settings.tcl
 	@$(call run,build/fm_slice/logs/cts_views_$*.log,\
 	    FLOW_LEVEL=fm_slice FLOW_INPUT=$< FLOW_TREE=1 FLOW_VIEWS=$(CTS_VIEWS) FLOW_CORNER=$(shell echo $* | tr a-z A-Z) \
 	    $(OPENROAD) flow/common/views.tcl)
