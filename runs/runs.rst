@@ -34,6 +34,8 @@ Run                       Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow D
 ``fm_slice_release11``    GDS, sign-off   +9.5     0        +14.0     0        0     4,885
 ``flamenco_fm_release11`` GDS, sign-off   +44.8    0        +3.1      0        0     8,761
 ``flamenco_fm_model_grt`` Global route    +9.0     0        +10.2     0        -     -
+``fm_slice_budget_grt``   Global route    -3.1     -3.1     +14.5     0        -     -
+``flamenco_fm_empty_grt`` Global route    +12.1    0        +10.3     0        -     -
 ========================= =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
@@ -56,6 +58,7 @@ an empty folder), ``flamenco_fm_eco.rst`` (the top's threshold swaps) and
 and the top's boundary repair stage, whose run E routed to the end and
 passed sign-off and flat timing) and ``slice_model.rst`` (the slice
 models true at the boundary, and the top built with them to global
-route, ``flamenco_fm_model_grt``). The
+route, ``flamenco_fm_model_grt``, and both levels to global route from
+an empty folder, ``fm_slice_budget_grt`` and ``flamenco_fm_empty_grt``). The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.

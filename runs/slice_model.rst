@@ -149,3 +149,35 @@ minutes in, at the start of its second pass (12,604 violations after the
 first, 13,069 in the release 1.1 build), while other runs held the rest
 of the memory. It was not run again, so the top with the new models has
 not been routed, and flat timing of such a top has not been measured.
+
+Both levels to global route from an empty folder
+================================================
+
+A clean clone of commit ``3929b75`` ran ``make ci`` in an empty build
+folder (783 s, all eight steps passed), and then ``make -j2 grt-fm_slice
+grt-flamenco_fm`` in the same folder, at the flow's 8 threads. The slice
+was thus built with its new port budgets and the top with the new models
+of that slice with its tree. The figures are the flow's own, on its
+estimated parasitics:
+
+=============================== ===================== =====================
+Step                            Release 1.1           This run
+=============================== ===================== =====================
+Slice, after the tree's repair  +18.1 / +14.9 ps,     +19.5 / +8.0 ps,
+(setup / hold)                  1,780 hold cells      572 hold cells
+Slice, global route after its   -54.3 / +19.1 ps,     -3.1 / +14.5 ps,
+repair                          1,691 hold cells      1,519 hold cells
+Top, slice clock pins after the 250.9 to 273.2 ps     251.1 to 273.1 ps
+tree                            (target 263.2)        (target 263.5)
+Top, after the tree's repair    +22.5 / +14.4 ps,     +20.5 / +14.9 ps,
+                                5,468 hold cells      5,765 hold cells
+Top, global route after its     +15.1 / +10.1 ps,     +12.1 / +10.3 ps,
+repair                          overflow 0            overflow 0
+=============================== ===================== =====================
+
+The slice's hold repair after its tree stopped at +8.0 ps, short of its
+15 ps margin (``RSZ-0064``), on ``u_seq.cur_row_q[1]_reg/SI``; why it
+used 572 cells where release 1.1 used 1,780 for about as many failing
+endpoints (2,010 and 2,028) was not traced. Detailed routing and the
+later stages were not run in this session.
+

@@ -172,9 +172,11 @@ Open:
   signal net again (2 h 6 min in run E), left the default flow
   (`make eco-route-flamenco_fm` keeps it). The top built with the new
   models reached global route with +9.0 ps setup, +10.2 ps hold and no
-  overflow; its detailed route was stopped for memory and has not been
-  run, so the top without the stage has not been routed or signed off
-  (`runs/slice_model.rst`).
+  overflow; its detailed route was stopped for memory. From an empty
+  folder at commit `3929b75`, the slice with its new budgets reached
+  global route at -3.1 / +14.5 ps and the top at +12.1 / +10.3 ps, both
+  without overflow. Neither level has been routed in detail or signed off
+  without the stage (`runs/slice_model.rst`).
 - The release run reused a build folder, as 1.0's did; no build of 1.1
   or later from an empty folder has been made. Every target now names the
   files that it reads, so `make -k -j2 signoff` from an empty folder is
