@@ -153,9 +153,12 @@ not been routed, and flat timing of such a top has not been measured.
 Both levels to global route from an empty folder
 ================================================
 
-A clean clone of commit ``3929b75`` ran ``make ci`` in an empty build
-folder (783 s, all eight steps passed), and then ``make -j2 grt-fm_slice
-grt-flamenco_fm`` in the same folder, at the flow's 8 threads. The slice
+A clean clone of commit ``062befe`` ran ``make ci`` in an empty build
+folder (783 s, all eight steps passed). It was then brought to commit
+``3929b75``, whose changes are records and the slice's model rules, and
+ran ``make -j2 grt-fm_slice grt-flamenco_fm`` in the same folder, at the
+flow's 8 threads. The slice's stages from its tree on, and every stage of
+the top but synthesis, ran at ``3929b75``. The slice
 was thus built with its new port budgets and the top with the new models
 of that slice with its tree. The figures are the flow's own, on its
 estimated parasitics:

@@ -173,7 +173,8 @@ Open:
   (`make eco-route-flamenco_fm` keeps it). The top built with the new
   models reached global route with +9.0 ps setup, +10.2 ps hold and no
   overflow; its detailed route was stopped for memory. From an empty
-  folder at commit `3929b75`, the slice with its new budgets reached
+  folder (`make ci` at commit `062befe`, then the two levels at
+  `3929b75`), the slice with its new budgets reached
   global route at -3.1 / +14.5 ps and the top at +12.1 / +10.3 ps, both
   without overflow. Neither level has been routed in detail or signed off
   without the stage (`runs/slice_model.rst`).
