@@ -15,21 +15,20 @@ places ``flamenco_fm`` from its abstract and streams it from the merged
 GDS. The slice views are handed over as well, so that the chip can time
 the top against the slice models and budget the slice ports.
 
-These notes describe release 1.1. Both levels passed the sign-off
-command (SIGNOFF PASS) in one ``make -k signoff`` run on a clean checkout
-of commit ``5e64f06``: the slice with 28 checks passed (record
-``runs/fm_slice_signoff10.txt``) and the top with 29
-(``runs/flamenco_fm_signoff11.txt``, run record ``runs/release_1_1.rst``).
-The slice's layout is that of release 1.0; the top's is release 1.0's
-after the boundary repair stage, a second pass of threshold swaps and
-the faster drivers of the slice inputs. In that run the project's flat
-timing, layout, scan shift and four-state checks and the hand-off
-read-back pass; the clock skew measure fails at both levels (section 11).
-The figures below come from those layouts, which are the final databases
-that the hand-off files were written from, and from that run (run
-folders ``build/signoff/fm_slice`` and ``build/signoff/flamenco_fm``),
-except where a section names release 1.0. The hand-off files and their
-read-back are recorded in ``runs/handoff.rst``, section Release 1.1. The
+These notes describe release 1.2, built by one ``make -k -j2 signoff``
+on a clean checkout of commit ``2ebda73`` with an empty build folder
+(run record ``runs/release_1_2.rst``). The slice passed the sign-off
+command (SIGNOFF PASS, 28 checks passed, ``runs/fm_slice_signoff11.txt``).
+The top did not: SIGNOFF FAIL, 28 checks passed and ``electrical`` failed (``runs/flamenco_fm_signoff12.txt``),
+since one constant net, a single tie cell's output that runs to two
+registers and two output ports, reaches 449 ps of slew at its far
+register, over the 320 ps limit (section 11). In that run the project's
+flat timing, layout, scan shift and four-state checks and the hand-off read-back pass; the clock skew measure fails at both levels (section 11).
+The figures below come from the final databases of that run, which the
+hand-off files were written from, and from its sign-off runs (run folders
+``build/signoff/fm_slice`` and ``build/signoff/flamenco_fm``), except
+where a section names release 1.1 or 1.0. The hand-off files and their
+read-back are recorded in ``runs/handoff.rst``, section Release 1.2. The
 SRAMs are the platform's fake SRAMs with a typical view only, so every
 power, IR-drop and SRAM path figure below is an estimate.
 
@@ -51,8 +50,8 @@ Level           Outline (um)            Signal layers     Supply layers
 The top's abstract obstructs M1 to M9 over the whole die, so the chip
 routes nothing across the block. The slice abstract obstructs M1 to M6
 and reaches its own north edge. The four slices are placed as listed
-below (lower-left and upper-right corners, final database of the
-release 1.1, whose floorplan is the fifth top layout's).
+below (lower-left and upper-right corners, final database of
+release 1.2, whose floorplan is the fifth top layout's, as in 1.1).
 
 ============ ============= ========================================
 Instance     Orientation   Box (um)
@@ -101,7 +100,7 @@ mesh, 2 um straps at a 6.25 um pitch for each rail (67 pin shapes on
 Every slice signal pin is on M5 at the slice's south edge in its own
 frame, which faces the spine in every placement. The groups are listed
 below from west to east in the slice frame, from the final database of
-release 1.1 (the fifth slice layout, byte for byte).
+release 1.2, whose pins are those of release 1.1 (same DEF pin section).
 
 ================= ===== ============== =====================================
 Group             Pins  x (um)         Ports
@@ -154,7 +153,7 @@ because it obstructs every layer over the whole die (section 9).
 
 The top is fed from the chip's bumps, 16 um pads on M9, 50 um apart for
 each rail. Each bump lands on an M9 strap of its rail. The positions below
-are the bump centres of release 1.1, written from its floorplan
+are the bump centres of release 1.2 (the same as 1.1's), written from its floorplan
 by ``flow/flamenco_fm/bumps.py`` into the feed points of its sign-off run
 (``signoff/flamenco_fm.power.toml``), which take four points 4 um apart
 along the strap under each pad. Each rail's columns are placed so that a
@@ -186,7 +185,7 @@ level, with the SRAM powers of the specification, and are estimates
 Level          Power (mW),     Current per rail  Run
                estimate        (estimate)
 ============== =============== ================= ============================
-Whole block    267.5           382 mA            sign-off of the release
+Whole block    267.4           382 mA            sign-off of the release
                                                  build
 One slice      53.5            76 mA             sign-off of the release
                                                  build
@@ -205,8 +204,8 @@ run's power. They rest on the SRAM powers and are estimates.
 ====== ================ ================ ================= ===============
 Rail   Slice (limit 1%) Top (limit 2%)   Sum (limit 3%)    State
 ====== ================ ================ ================= ===============
-VDD    0.46% (3.3 mV)   1.59% (11.1 mV)  2.05%             met
-VSS    0.55% (3.8 mV)   1.49% (10.4 mV)  2.04%             met
+VDD    0.45% (3.2 mV)   1.59% (11.1 mV)  2.04%             met
+VSS    0.60% (4.2 mV)   1.49% (10.4 mV)  2.09%             met
 ====== ================ ================ ================= ===============
 
 The top's worst points lie at the pin middles of ``u_slice0`` (``VDD``)
@@ -233,33 +232,41 @@ registers, not from the clock pin. The latencies from each clock pin to
 that mean are given below. The top's come from the hand-off files of
 release 1.0, timed with the slice models
 (``flow/handoff/pin_latency.tcl``, which no make target runs), and the
-slice's from its views, which were written without a clock driver. Run
+slice's from the views of release 1.2, which were written without a
+clock driver (release 1.1: 291.2, 221.0 and 181.3 ps). Run
 by hand on the hand-off files of 1.1, whose top keeps 1.0's clock tree
 and its wires, the script gives 515.3 ps at SS and 310.6 ps at FF for
-``clk`` and the same as 1.0 for ``ring_clk``; TT was not run again. The
+``clk`` and the same as 1.0 for ``ring_clk``; TT was not run again. It
+was not run on the files of 1.2, whose top has a tree of its own build
+(its registers' mean at SS is 548.4 ps by the clock measure). The
 top's tree leads each slice's ``clk`` pin by the slice's own latency, so
 that the slices' registers are clocked with the top's. Measured with the
-models in the hand-off run of 1.1, their mean arrival at SS is 503.6,
-522.2, 521.8 and 525.5 ps for ``u_slice0`` to ``u_slice3``. The port
-budgets of the slice follow from these offsets (section 9.2).
+models in the hand-off run of 1.2, their mean arrival at SS is 518.0,
+536.9, 535.0 and 540.5 ps for ``u_slice0`` to ``u_slice3`` (1.1: 503.6,
+522.2, 521.8 and 525.5 ps), about 14 ps later than in 1.1, since the
+top's tree leads each slice pin by the latency of the slice's
+clock-tree views (285.5 ps at SS), which is 13.5 ps under the routed
+slice's. The port budgets of the slice follow from the offsets of 1.1
+(section 9.2).
 
 ============================== ============ ============ ============
 Clock pin to mean register     SS (ps)      TT (ps)      FF (ps)
 ============================== ============ ============ ============
 ``flamenco_fm``, ``clk``       514.6        384.2        310.2
 ``flamenco_fm``, ``ring_clk``  131.2        96.3         77.3
-``fm_slice``, ``clk``          291.2        221.0        181.3
+``fm_slice``, ``clk``          299.0        227.7        187.4
 ============================== ============ ============ ============
 
 An input of the fill stream, for example, must therefore settle within
 400 ps of the mean arrival, which is 914.6 ps after the ``clk`` edge at
-the pin at SS. The sign-off ``clocks`` check of 1.1 gives a worst clock
-pin slew of 38.0 ps at TT and a port register skew of 28.8 ps at the top. The
-project's own measure of the register clock tree at SS (``make
-clock-tree``) gives an insertion delay of 549.8 ps and a skew of 97.3 ps
-at the top, and 336.2 ps and 129.1 ps in the slice, against the
-specification's 555 ps, 370 ps and 55 ps: the skew is open at both
-levels (section 11).
+the pin at SS. The sign-off ``clocks`` check passes at both levels in
+the release run; in its terms the slice's worst clock pin slew is 31.3
+ps at TT and its port register skew 27.2 ps (the top's figures were not
+kept, since make deleted that run's report). The project's own measure
+of the register clock tree at SS (``make clock-tree``) gives an
+insertion delay of 548.4 ps and a skew of 104.0 ps at the top, and 344.0
+ps and 129.8 ps in the slice, against the specification's 555 ps, 370
+ps and 55 ps: the skew is open at both levels (section 11).
 
 7. Resets
 =========
@@ -292,29 +299,29 @@ The top has eight chains, shifted at 100 MHz with ``scan_en`` and
 through chain ``k mod 2`` of slice ``k / 2``, whose ``scan_in`` pin hangs
 on that port as in the RTL, then through a segment of top-level
 flip-flops, and leaves at ``scan_out[k]``. The table below is from the
-chain lists of release 1.1, which come with the hand-off (section 10).
+chain lists of release 1.2, which come with the hand-off (section 10).
 
 ======= ============ ================= =========== ============ ===============
 Chain   Slice chain  Slice flops       Top flops   Total        Lockup latches
 ======= ============ ================= =========== ============ ===============
-0       u_slice0, 0  1,552             1,802       3,354        2
-1       u_slice0, 1  1,551             1,440       2,991        0
-2       u_slice1, 0  1,552             1,101       2,653        0
-3       u_slice1, 1  1,551             1,101       2,652        0
-4       u_slice2, 0  1,552             1,508       3,060        0
-5       u_slice2, 1  1,551             1,507       3,058        0
-6       u_slice3, 0  1,552             1,156       2,708        0
-7       u_slice3, 1  1,551             1,156       2,707        0
+0       u_slice0, 0  1,552             1,804       3,356        2
+1       u_slice0, 1  1,551             1,443       2,994        0
+2       u_slice1, 0  1,552             1,105       2,657        0
+3       u_slice1, 1  1,551             1,104       2,655        0
+4       u_slice2, 0  1,552             1,504       3,056        0
+5       u_slice2, 1  1,551             1,504       3,055        0
+6       u_slice3, 0  1,552             1,154       2,706        0
+7       u_slice3, 1  1,551             1,153       2,704        0
 ======= ============ ================= =========== ============ ===============
 
 In chain 0, the slice's chain is followed by the ``DLLx1`` lockup latch
 ``scan_lockup_0``, which is open while ``clk`` is low, then by the 361
 ``ring_clk`` flip-flops, the lockup latch ``scan_lockup_1``, which is open
 while ``ring_clk`` is low, and the ``clk`` flip-flops. All other chains
-are on ``clk`` alone. The longest chain takes 3,354 shift cycles, 33.5 us
+are on ``clk`` alone. The longest chain takes 3,356 shift cycles, 33.6 us
 at 100 MHz. The order of every flip-flop is in the chain lists, and the
 project's shift simulation passed through all eight chains of the top
-netlist of release 1.1 (``runs/release_1_1.rst``).
+netlist of release 1.2 (``runs/release_1_2.rst``).
 
 9. Port budgets
 ===============
@@ -350,39 +357,49 @@ the time that the top's path needs before the next mean clock and the
 hold that it needs after the mean (within the budget when at most the
 negative of the budget's earliest edge). Setup use is at SS and hold use
 at FF, over all four slices, measured on the hand-off files of release
-1.1 (``runs/handoff.rst``, section Slice budgets from the clock offsets).
+1.2 (``build/handoff/work/budgets_func.txt``, ``runs/handoff.rst``,
+section Release 1.2).
 
 ============================ ====== ===== ============ ============ ========== ========
 Group                        Dir    Pins  Budget (ps)  Latest (ps)  Hold (ps)  Within
 ============================ ====== ===== ============ ============ ========== ========
-Writes (``ld_``)             in     268   0 to 640     263.7        6.5        yes
-Writes (``ld_credit``)       out    1     -25 to 640   207.1        -27.2      yes
-Requests (``req_``)          in     23    0 to 640     224.3        11.8       yes
-Request credits              out    2     -25 to 640   200.3        -6.8       yes
-Returns (``ret_``)           out    55    -25 to 640   169.9        15.7       yes
-Reset (``rst_n``)            in     1     0 to 640     238.6        49.4       yes
-Scan inputs                  in     4     0 to 815     755.5        25.0       yes
-Scan outputs                 out    2     -25 to 640   527.1        20.9       yes
+Writes (``ld_``)             in     268   0 to 640     260.5        **-4.6**   **no**
+Writes (``ld_credit``)       out    1     -25 to 640   279.1        -48.1      yes
+Requests (``req_``)          in     23    0 to 640     247.1        **-0.5**   **no**
+Request credits              out    2     -25 to 640   221.2        -20.6      yes
+Returns (``ret_``)           out    55    -25 to 640   232.8        -9.7       yes
+Reset (``rst_n``)            in     1     0 to 640     250.7        59.3       yes
+Scan inputs                  in     4     0 to 815     742.2        19.0       yes
+Scan outputs                 out    2     -25 to 640   555.5        3.5        yes
 ============================ ====== ===== ============ ============ ========== ========
 
 In ``shift`` the inputs have 0 to 4,040 ps, the scan inputs 0 to 4,265
 ps, the outputs -25 to 4,040 ps and the scan outputs -25 to 5,040 ps. The
 top's use is the same as above, except that the reset is held by
-``scan_mode``, the scan inputs arrive at 4,209.7 ps and the scan outputs
-need 4,971.6 ps, since ``scan_out[0]`` of ``u_slice0`` feeds the lockup
-latch ``scan_lockup_0`` (section 8). Every port is within its budget in
-both modes.
+``scan_mode``, the scan inputs arrive at 4,191.2 ps (hold 24.1 ps) and
+the scan outputs need 5,000.0 ps, since ``scan_out[0]`` of ``u_slice0``
+feeds the lockup latch ``scan_lockup_0`` (section 8). The top of release
+1.2 does not keep the hold budget of two input groups in either mode:
+writes arrive up to 4.6 ps (``u_slice3/ld_data[63]``) and requests up to
+0.5 ps (``u_slice1/req_index[9]``) before the slice's mean register
+clock, against 0 ps. Every other port is within its budget. The cause is
+the top's tree, which leads each slice pin by the latency of the slice's
+clock-tree views, 13.5 ps under the routed slice's, so that the slices'
+registers are clocked about 14 ps later than the top's repairs before
+routing assumed (section 6). The top's hold at those inputs in its
+sign-off, timed with the slice models, and flat timing are judged
+separately (section 11).
 
 The scan inputs hang on the top's ``scan_in`` ports with no top register
 between (section 8), so their budget is the top port's own (550 ps in
-``func``) plus the wire to the slice pin. The returns and scan outputs
-need up to 20.9 ps of hold after the slice's mean, which the slice gives
-against its 25 ps budget. A slice built against these budgets alone is
+``func``) plus the wire to the slice pin. The scan outputs need up to
+3.5 ps of hold after the slice's mean and the returns none, against the
+slice's 25 ps budget. A slice built against these budgets alone is
 therefore safe for setup and hold at a top that keeps its channel
-registers within 25 ps of its mean. The 1.1 slice meets them in the
-sign-off command's timing checks (``runs/fm_slice_signoff_budget.txt``),
-with 3.5 ps of hold left at FF on ``req_credit[1]``, which is now the
-slice's worst hold.
+registers within 25 ps of its mean and its inputs within their budgets.
+The slice of release 1.2 is built with them (its own constraints carry
+them) and passes sign-off with +7.9 ps of setup at SS and +9.1 ps of
+hold at FF (``runs/fm_slice_signoff11.txt``).
 
 10. Hand-off files
 ==================
@@ -427,8 +444,9 @@ have no counterpart in flat timing. The margin is 20 ps for setup at SS
 and 5 ps for hold at FF, for each class in each mode
 (``HANDOFF_SETUP_MARGIN`` and ``HANDOFF_HOLD_MARGIN`` in
 ``flow/handoff/handoff.mk``). On the hand-off files of release 1.1 the
-top's own paths and the paths inside the slices agree exactly, and the
-paths across the slice boundaries fail in both modes (section 11).
+paths across the slice boundaries failed the comparison in both modes;
+on those of release 1.2, every class of both modes is within its margin: across the slice boundaries ``func`` setup +82.2 ps with the models against +75.5 ps flat, ``shift`` setup +5,522.2 against +5,524.6 ps, and hold at FF +19.1 against +19.6 ps (``runs/handoff.rst``, section
+Release 1.2).
 
 Each level's SPEF is one extraction, the flow's final one, for every
 corner. OpenSTA should read it once for each corner (``read_spef -corner``);
@@ -443,9 +461,9 @@ nearest the mean clock arrival at all three corners. The layouts are
 rebuilt with ``make final-LEVEL`` and ``make views-LEVEL``, and the
 sign-off runs with ``make signoff``. ``HANDOFF_FROM`` names a copy of
 the databases and views in place of ``build``, and ``HANDOFF`` and
-``HANDOFF_CHECK`` name other folders for the files and the read-back. The files of release 1.1
+``HANDOFF_CHECK`` name other folders for the files and the read-back. The files of release 1.2
 were written by ``make handoff`` in its release run
-(``runs/handoff.rst``, section Release 1.1).
+(``runs/handoff.rst``, section Release 1.2).
 
 10.1 Timing models
 ------------------
@@ -453,8 +471,8 @@ were written by ``make handoff`` in its release run
 The Liberty models of both levels are written one corner per session,
 from constraints without an input driver. The top's models, and the
 slice's models handed off with release 1.1, are OpenSTA's
-``write_timing_model`` output as written (section 11). The flow after
-release 1.1 builds the slice's models from that output and from a second
+``write_timing_model`` output as written (section 11). From release 1.2
+on, the flow builds the slice's models from that output and from a second
 session that measures the slice at
 the same corner (``flow/common/view_checks.tcl``, record
 ``runs/slice_model.rst``):
@@ -504,27 +522,34 @@ has no early twin.
 11. Open points
 ===============
 
-The points below are open at hand-off of release 1.1.
+The points below are open at hand-off of release 1.2.
 
-* The register clock skew, by the project's own measure at SS, is 129.1
-  ps in the slice and 97.3 ps at the top against the specification's
-  55 ps. The insertion delays, 336.2 and 549.8 ps, are within their 370
-  and 555 ps limits. Three layouts of each level missed the skew
+* The top does not pass the sign-off command: SIGNOFF FAIL, 28 checks passed and ``electrical`` failed. One
+  constant net, the output of the single ``TIELOx1`` cell to which
+  synthesis maps the top's constant 0, runs to
+  ``u_engine0.u_key.s3_product[1]_reg/D`` 144 um away, to
+  ``u_engine1``'s twin beside the cell and to the ports
+  ``res_tdata[31]`` and ``res_tdata[52]``; the far register input reads
+  450.6 ps of slew at FF against 320 ps. The value is a constant, so no
+  timing path depends on the edge, but the slew limit is not met. The
+  flow after release 1.2 gives each constant load its own tie cell
+  (``flow/common/resize.tcl``).
+* The register clock skew, by the project's own measure at SS, is 129.8
+  ps in the slice and 104.0 ps at the top against the specification's
+  55 ps. The insertion delays, 344.0 and 548.4 ps, are within their 370
+  and 555 ps limits. Four layouts of each level missed the skew
   (``runs/clock_skew.rst``).
-* The slice's models of release 1.1 are not true at the boundary.
-  Compared class by class, the paths across the slice boundaries read
-  +121.4 ps with them and +36.3 ps in flat timing in ``func`` setup at SS,
-  +5,556.2 against +5,481.3 ps in ``shift``, and +28.1 against +9.7 ps in
-  hold at FF in both modes (``runs/handoff.rst``). The flow after 1.1
-  writes the models of section 10.1, which on the same layouts read +38.4,
-  +5,473.2 and +9.3 ps, and pass the comparison. They reach the hand-off
-  with the next release. A chip that uses the 1.1 models should keep the
-  margins above at the slice inputs and outputs, or time the slice flat.
-* Hold at the top is thin: +3.1 ps at FF in sign-off and in flat timing,
-  after swaps to a slower threshold on 51 cells (43 before the boundary
-  repair and 8 after it) and 91 boundary delay cells; after the second
-  pass of swaps 28 endpoints were under 10 ps (not counted again after the
-  faster drivers).
+* The top does not keep the slice's hold budget at two input groups
+  (writes by up to 4.6 ps, requests by up to 0.5 ps, section 9.2),
+  because its tree leads each slice pin by the latency of the slice's
+  clock-tree views, 13.5 ps under the routed slice's at SS. Timing itself holds there: across the slice boundaries flat timing gives +19.6 ps of hold at FF, and the top timed with the slice models +19.1 ps.
+* The slice's models of release 1.1 were not true at the boundary
+  (``runs/handoff.rst``, section Path classes on the release 1.1
+  hand-off). Release 1.2 hands off the models of section 10.1; a chip
+  that kept the 1.1 models should take the 1.2 models.
+* Hold at the top after routing: +8.7 ps at FF in sign-off, after
+  swaps to a slower threshold on 43 cells; the flow's final report read
+  +8.7 ps.
 * The SRAM cells in the GDS are empty, since the platform's fake SRAMs
   have an abstract and a typical timing view only. The chip must provide
   their layouts, and every figure that rests on them is an estimate.
@@ -537,9 +562,8 @@ The points below are open at hand-off of release 1.1.
   needs an abstract with the keep-out cut out.
 * The slice budgets assume a top that clocks its channel registers
   within 25 ps of its mean (specification, section Port budgets). The
-  top's register skew of 97.3 ps does not promise that, so the budgets
-  are held by measurement: the 1.1 top's use is within every budget in
-  both modes (section 9.2).
+  top's register skew of 104.0 ps does not promise that, so the budgets
+  are held by measurement (section 9.2).
 * The budgeting SDC holds clocks, case analysis, drivers, loads and port
   delays only. The derates (5%, and 10% on the SRAMs) come from the
   slice's own SDC of the mode.
@@ -550,5 +574,6 @@ The points below are open at hand-off of release 1.1.
   analysis to time them.
 * The top is implemented against the slice views of its clock-tree stage,
   whose abstract is identical to the routed slice's and whose latency is
-  8 ps under it at each corner (283.1 against 291.2 ps at SS). Sign-off
-  and the hand-off use the routed slice's views.
+  13.5 ps under it at SS and 12.0 ps at FF (285.5 against 299.0 ps, and
+  175.4 against 187.4 ps). Sign-off, the hand-off and the top's second
+  swap pass and faster drivers use the routed slice's views.

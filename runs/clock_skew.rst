@@ -383,3 +383,46 @@ leaves to the tree stage; the top's tree stage with the best build of
 each branch kept, which was not run, since it would route the top again;
 and a routed repair of the slice that times the changed clock nets on
 their routes.
+
+Release 1.2
+===========
+
+The release run of 1.2 (``runs/release_1_2.rst``, ``make -k -j2
+signoff`` from an empty folder at commit ``2ebda73``) built both levels
+anew with the trees of release 1.1 (the fourth attempt is not in the
+default flow). ``make clock-tree`` gave::
+
+    fm_slice     3103 register clock pins, insertion 344.0 ps (limit 370),
+                 earliest 313.3 ps (diff_valid_q_reg), latest 443.0 ps
+                 (desc_beat[159]_reg), skew 129.8 ps (limit 55)
+    flamenco_fm  10415 register clock pins, insertion 548.4 ps (limit 555),
+                 earliest 482.7 ps (u_engine1.u_key.s4_key[11]_reg), latest
+                 586.6 ps (u_engine1.g_slice[1].u_cand.g_entry[6].entry_data[10]_reg),
+                 skew 104.0 ps (limit 55)
+
+Before (release 1.1) and after (release 1.2), with the hold cells counted
+by ``flow/checks/buffer_counts.py`` on the database after the tree's
+repair (``4_cts.odb``, run by hand with the script's own command line) and
+on the final database (``make size-buffers``):
+
+=================================== ================= ================= ================= =================
+Figure                              Slice 1.1         Slice 1.2         Top 1.1           Top 1.2
+=================================== ================= ================= ================= =================
+Skew (ps)                           129.1             129.8             97.3              104.0
+5th to 95th percentile (ps)         305.4 to 396.9    320.6 to 399.7    506.4 to 576.5    502.9 to 582.4
+Insertion delay (ps)                336.2             344.0             549.8             548.4
+Hold cells after the tree           1,780             1,769             5,468             5,765
+Hold cells, routed                  3,474             3,335             5,573             5,778
+Cells routed (fill, decap, taps     40,580            40,398            58,352            58,497
+apart)
+=================================== ================= ================= ================= =================
+
+The top's 1.1 figures after the tree are those of its build from an
+empty folder (release 1.0's placement and tree, which 1.1 kept; its percentiles from the clock measure's log of the 1.1 run); its
+routed 1.1 count includes 91 boundary delay cells of the stage that 1.2
+leaves out. No change to either tree was made, so the figures move only
+with the new slice budgets and models: the slice's registers are clocked
+7.8 ps later on the mean, and its latest register (the beat group's
+``desc_beat[159]_reg``) 24.9 ps later than 1.1's latest. The skew stays
+open at both levels with the best figures and limits of the sections
+above.

@@ -219,6 +219,73 @@ constraints, so a slice built against them will repair that output's
 hold. The whole sign-off of the slice (``make signoff``) was not run, and
 its ``record`` check compares the hold figure with the 1.1 record.
 
+Release 1.2
+===========
+
+``make handoff`` ran within the release run of 1.2 (``runs/release_1_2.rst``,
+``make -k -j2 signoff`` on a clean checkout of commit ``2ebda73`` with an
+empty build folder) and wrote 24 files with ``MANIFEST.txt``: the 21 of
+1.1 and the slice's three early models. The read-back reads the top's
+sign-off run, which failed (``electrical``), so make held it back; it ran
+in a second call on the same build, ``make -o
+build/signoff/flamenco_fm/report.json -k -j2 flat-timing flat-timing-bad
+handoff-check`` (9 min 36 s), against the flat timing of that call
+(``runs/flat_timing_release_1_2.txt``), and passed every check (views,
+merged GDS, the four SDCs, both budget read-backs, each path class)::
+
+    PASS func ss setup crossing against flat timing: with the slice models 82.2 ps, flat 75.5 ps, difference +6.7 ps, allowed 20
+    PASS func ff hold crossing against flat timing: with the slice models 19.1 ps, flat 19.6 ps, difference -0.5 ps, allowed 5
+    PASS shift ss setup crossing against flat timing: with the slice models 5522.2 ps, flat 5524.6 ps, difference -2.4 ps, allowed 20
+    HANDOFF CHECK PASS, logs in build/handoff_check/good
+
+====== ============ ============== ========== ========== =========== ========
+Mode   Check        Class          Models     Flat       Difference  Verdict
+====== ============ ============== ========== ========== =========== ========
+func   setup at SS  top            +25.4      +25.4      0.0         PASS
+func   setup at SS  crossing       +82.2      +75.5      +6.7        PASS
+func   setup at SS  inside         +7.9       +7.8       +0.1        PASS
+func   hold at FF   top            +8.7       +8.7       0.0         PASS
+func   hold at FF   crossing       +19.1      +19.6      -0.5        PASS
+func   hold at FF   inside         +9.2       +9.2       0.0         PASS
+shift  setup at SS  top            +558.3     +558.3     0.0         PASS
+shift  setup at SS  crossing       +5,522.2   +5,524.6   -2.4        PASS
+shift  setup at SS  inside         +8,955.7   +8,955.7   0.0         PASS
+shift  hold at FF   top            +8.7       +8.7       0.0         PASS
+shift  hold at FF   crossing       +19.1      +19.6      -0.5        PASS
+shift  hold at FF   inside         +18.6      +18.6      0.0         PASS
+====== ============ ============== ========== ========== =========== ========
+
+The inside class is the slice's own read-back (its worst path that stays
+inside, timed with its hand-off files against its budgets) against flat
+timing's inside class. The reference registers: ``clk`` budgets of the
+slice count from ``g_lane[6].u_lane.difference_q[8]_reg`` (``func``)
+and ``u_seq.fifo_q[6][20]_reg`` (``shift``), of the top from
+``u_engine0.g_query_row[12].row_data[40]_reg`` and
+``u_engine0.u_queue.entry[322]_reg``, and ``ring_clk`` budgets from
+``u_ring.entry_rdata[4]_reg``.
+
+The top's use of the slice budgets (``build/handoff/work/budgets_func.txt``)
+is in ``doc/integration.rst``, section 9.2: the writes and the requests
+arrive up to 4.6 and 0.5 ps before the slice's mean register clock, out
+of their hold budget of 0 in both modes; every other group is within its
+budget. The slices' registers are clocked at 518.0, 536.9, 535.0 and
+540.5 ps at SS and 324.0, 335.7, 331.8 and 336.7 ps at FF (``u_slice0``
+to ``u_slice3``), about 14 ps later than in 1.1.
+
+``make handoff-check-bad`` ran in a third call on the same build:
+it ran flat timing and the read-back again first (same figures,
+``HANDOFF CHECK PASS``) and caught all eight cases, each failing with
+its expected line (10 min 48 s)::
+
+    handoff-check-bad: compare: FAIL func ss setup top against flat timing: with the slice models 25.4 ps, flat 5000.0 ps, difference -4974.6 ps, allowed 20
+    handoff-check-bad: boundary: FAIL func ff hold crossing against flat timing: with the slice models 19.1 ps, flat 5000.0 ps, difference -4980.9 ps, allowed 5
+    handoff-check-bad: inside: FAIL func ss setup inside against flat timing: in the slice's own timing 7.9 ps, flat 5000.0 ps, difference -4992.1 ps, allowed 20
+    handoff-check-bad: views: FAIL abstract fm_slice pin names: 358 pins, not in the abstract ['ret_valid']
+    handoff-check-bad: timing: FAIL build/handoff_check/bad/timing/flamenco_fm_func.sdc line 1: source is not a plain SDC command
+    handoff-check-bad: early: FAIL missing input build/handoff_check/bad/early/fm_slice/fm_slice_ss_early.lib
+    handoff-check-bad: gds: FAIL fm_slice instances: 0 instances of 0 cells, database 83212; ...
+    handoff-check-bad: budget: FAIL 120 port delays missing in fm_slice_budget_func.sdc, ...
+
 Release 1.1
 ===========
 

@@ -36,6 +36,9 @@ Run                       Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow D
 ``flamenco_fm_model_grt`` Global route    +9.0     0        +10.2     0        -     -
 ``fm_slice_budget_grt``   Global route    -3.1     -3.1     +14.5     0        -     -
 ``flamenco_fm_empty_grt`` Global route    +12.1    0        +10.3     0        -     -
+``fm_slice_release12``    GDS, sign-off   +7.9     0        +9.1      0        0     4,869
+``flamenco_fm_release12`` GDS, sign-off   +25.4    0        +8.7      0        0     8,781
+``flamenco_fm_tie_grt``   Global route    +12.1    0        +10.3     0        -     -
 ========================= =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
@@ -59,6 +62,9 @@ and the top's boundary repair stage, whose run E routed to the end and
 passed sign-off and flat timing) and ``slice_model.rst`` (the slice
 models true at the boundary, and the top built with them to global
 route, ``flamenco_fm_model_grt``, and both levels to global route from
-an empty folder, ``fm_slice_budget_grt`` and ``flamenco_fm_empty_grt``). The
+an empty folder, ``fm_slice_budget_grt`` and ``flamenco_fm_empty_grt``),
+and ``release_1_2.rst`` (both levels built by one ``make -k -j2
+signoff`` from an empty folder, sign-off's figures, and the tie-cell
+change after it to global route, ``flamenco_fm_tie_grt``). The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.
