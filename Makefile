@@ -49,8 +49,11 @@ signoff-flamenco_fm: final-flamenco_fm build/signoff/flamenco_fm/report.json
 # it judges change.
 signoff_again = $(if $(filter signoff signoff-$(1),$(MAKECMDGOALS)),FORCE)
 
-# The report of a failing run stays for reading
-.PRECIOUS: build/signoff/%/report.json
+# The report of a failing run stays for reading. The names are written
+# out: a pattern in .PRECIOUS covers only targets of pattern rules, so
+# .DELETE_ON_ERROR removed the report of the failing top run of release
+# 1.2.
+.PRECIOUS: build/signoff/fm_slice/report.json build/signoff/flamenco_fm/report.json
 
 build/signoff/fm_slice/report.json: build/fm_slice/1_synth.v build/fm_slice/6_final.odb build/fm_slice/6_final.gds \
     signoff/fm_slice.toml signoff/fm_slice.limits.toml $(call signoff_again,fm_slice)
