@@ -306,3 +306,8 @@ Top overflow                    0                    0
 
 Neither level was routed in detail or signed off with the change, so the
 sign-off ``electrical`` check has not yet been seen to pass with it.
+
+``make ci`` ran on a clean clone of commit ``2990490`` (the change), with
+an empty ``HOME`` and an empty build folder, on this machine: 8 of 8
+steps passed in 823 s, the slice's flow through placement and the early
+sign-off runs of both levels among them.
