@@ -30,6 +30,7 @@
     "rtl/fm_dist_csa.sv",
     "rtl/fm_dist_tree.sv",
     "rtl/fm_dist_square.sv",
+    "rtl/fm_dist_mult.sv",
     "rtl/fm_lane.sv",
     "rtl/fm_slice_seq.sv",
     "rtl/fm_slice.sv",

@@ -55,77 +55,121 @@ Module                           Level   Function
 3. Distance arithmetic
 ======================
 
-The distance of a query ``q`` and a descriptor ``d`` is computed exactly as
-below. The reference model follows these steps bit for bit.
+The distance of a query ``q`` and a descriptor ``d`` is computed as below.
+The reference model follows these steps bit for bit. The squares of the
+element differences are built from exact products of the FP16
+significands, and the few truncations that remain (sections 3.3, 3.5 and
+3.7) keep every distance within 0.75 of a unit in the last place of the
+exact squared L2 distance (section 3.9).
 
 3.1 Element decode
 ------------------
 
 An FP16 element with sign ``s``, exponent field ``e`` and fraction ``f``
-is read as the magnitude ``m * 2^(E-28)``, where ``E = max(e, 1)`` and
-``m = {e != 0, f, 3'b000}`` is a 14-bit integer. The exponent field 31 is
-read by the same rule (Inf and NaN are not special).
+is read as the 11-bit significand ``S = {e != 0, f}`` at the exponent
+``E = max(e, 1)``, with value ``S * 2^(E-25)``. The exponent field 31 is
+read by the same rule (Inf and NaN are not special). The coarse
+difference uses the 14-bit magnitude ``m = 8 * S``, whose value is
+``m * 2^(E-28)``.
 
-3.2 Lane difference
--------------------
+3.2 Coarse difference
+---------------------
 
 For each element pair, ``Emax = max(Eq, Ed)``. The magnitude with the
-smaller exponent is shifted right by ``Emax - Emin`` with truncation
-(a shift of 14 or more gives 0). The signed values are then subtracted,
-and the lane keeps the 15-bit magnitude ``D = |vq - vd|`` at exponent
-``Emax``. The value of the difference is ``D * 2^(Emax-28)`` in magnitude.
-The difference is exact when the two exponents differ by three or less,
-and otherwise lies within one unit of ``2^(Emax-28)``, which is below the
-precision of the FP16 inputs themselves.
+smaller exponent is shifted right by ``Emax - Emin`` with truncation (a
+shift of 14 or more gives 0). The signed values are then subtracted, and
+the lane keeps the 15-bit magnitude ``D = |vq - vd|``. ``D`` is exact when
+the two exponents differ by three or less, and otherwise lies within one
+unit of ``2^(Emax-28)`` of the exact difference. It only places the lane's
+top exponent (section 3.4).
 
 3.3 Square
 ----------
 
-``P = D * D`` is a 30-bit integer whose value is ``P * 2^(2*Emax-56)``.
+Let ``L`` be the significand of the element at ``Emax`` and ``S`` that of
+the other element (the query's is ``L`` when the exponents are equal), let
+``g = Emax - Emin`` be the exponent gap, and let ``c`` be ``+1`` when the
+signs differ and ``-1`` when they are equal. The lane square is the 36-bit
+integer
+
+``P = L*L * 2^12 + c * floor(L*S * 2^(13-g)) + floor(S*S * 2^(12-2g))``
+
+with value ``P * 2^(2*Emax-62)``. A negative power of two is a right shift
+with truncation. ``P`` is the exact square of the element difference when
+``g`` is 6 or less. For a larger gap it lies within one unit of it either
+way, and the square is at least ``2^31`` units, so the error is below
+``2^-31`` of the lane's square.
+
+3.4 Top exponent
+----------------
+
 The lane's top exponent is ``T = 2*Emax + 2*k``, where ``k`` is the
 position of the leading one of ``D`` (0 to 14). A lane with ``D = 0`` has
-``T = 2``. ``T`` lies between 2 and 90.
+``P = 0`` and ``T = 2``. ``T`` lies between 2 and 90. Because ``D`` lies
+within one unit of the exact difference, ``P`` is below ``2^(2k+8)`` and at
+least ``2^(2k+5)``.
 
-3.4 Alignment to the beat exponent
+3.5 Alignment to the beat exponent
 ----------------------------------
 
 A beat is 16 elements (256 bits). Its exponent ``Eb`` is the largest ``T``
-of its 16 lanes. Each lane gives ``A = (P << 28) >> (Eb - 2*Emax)`` with
-truncation (a shift of 58 or more gives 0). ``A`` fits in 30 bits, and the
-lane that sets ``Eb`` keeps all its bits with its leading one at bit 28 or
-29. The value of ``A`` is ``A * 2^(Eb-84)``.
+of its 16 lanes. Each lane gives ``A = (P << 26) >> (Eb - 2*Emax)`` with
+truncation (a shift of 62 or more gives 0). ``A`` fits in 34 bits, and the
+lane that sets ``Eb`` has ``A`` of at least ``2^31``. The value of ``A`` is
+``A * 2^(Eb-88)``.
 
 Taking the exponent from the leading one of the difference, not from the
 inputs, keeps the precision when a query and a descriptor nearly cancel,
-which is the usual case for a near neighbour. Each beat is then within
-16 units of ``2^(Eb-84)`` below its exact value, less than ``2^-24`` of it.
+which is the usual case for a near neighbour.
 
-3.5 Adder tree
+3.6 Adder tree
 --------------
 
-``S = sum of the 16 A`` is exact in 34 bits, at exponent ``Eb``.
+``S = sum of the 16 A`` is exact in 38 bits, at exponent ``Eb``.
 
-3.6 Beat accumulation
+3.7 Beat accumulation
 ---------------------
 
-Beats 0 to 3 are accumulated in order into a 36-bit ``acc`` at exponent
-``Ea``, with value ``acc * 2^(Ea-84)``. Beat 0 sets ``acc = S`` and ``Ea = Eb``. For each later beat:
+Beats 0 to 3 are accumulated in order into a 40-bit ``acc`` at exponent
+``Ea``, with value ``acc * 2^(Ea-88)``. Beat 0 sets ``acc = S`` and ``Ea = Eb``. For each later beat:
 
 * if ``Eb > Ea``: ``acc = (acc >> (Eb - Ea)) + S`` and ``Ea = Eb``;
 * otherwise: ``acc = acc + (S >> (Ea - Eb))``.
 
-Shifts truncate, and a shift of 36 or more gives 0.
+Shifts truncate, and a shift of 40 or more gives 0.
 
-3.7 FP32 rounding
+3.8 FP32 rounding
 -----------------
 
 If ``acc`` is 0 the distance is +0.0 (``0x00000000``). Otherwise let ``p``
-be the position of the leading one of ``acc`` (0 to 35). The FP32 exponent
-field is ``p + Ea + 43``. If ``p <= 23`` the fraction is
+be the position of the leading one of ``acc`` (0 to 39). The FP32 exponent
+field is ``p + Ea + 39``. If ``p <= 23`` the fraction is
 ``acc << (23 - p)`` without its leading one. Otherwise ``acc`` is shifted
 right by ``p - 23`` and rounded to nearest, ties to even, on the bits
 shifted out. A carry out of the rounding raises the exponent by one and
 clears the fraction. The sign is 0.
+
+3.9 Accuracy
+------------
+
+The truncations lose less than the following shares of the exact squared
+distance ``X``:
+
+* the lane squares of section 3.3, less than ``2^-31`` of each lane's
+  square, so less than ``2^-31 * X`` in all;
+* the alignment, less than one unit of ``2^(Eb-88)`` in each of the 16
+  lanes, against a beat sum of at least ``2^31`` such units, so less than
+  ``2^-27`` of each beat and ``2^-27 * X`` in all;
+* the accumulation, less than one unit of ``2^(Ea-88)`` at each of the
+  three later beats, against an accumulator of at least ``2^31`` units, so
+  less than ``3 * 2^-31 * X``.
+
+The value before rounding is therefore within ``1.25 * 2^-27 * X`` of
+``X``, which is less than a quarter of a unit in the last place of an FP32
+number in the binade of ``X``. With the rounding to nearest, every
+distance lies within 0.75 of a unit in the last place of the exact squared
+L2 distance of the two FP16 vectors. Where no truncation removes a nonzero
+bit, the distance is ``X`` rounded to FP32 exactly.
 
 4. Search order
 ===============

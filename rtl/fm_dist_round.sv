@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fm_dist_round (
-  input  logic [35:0] acc,
+  input  logic [39:0] acc,
   input  logic [7:0]  exp_bias,
   output logic [31:0] distance
 );
@@ -15,10 +15,10 @@ module fm_dist_round (
   logic [5:0] leading_zeros;
 
   always_comb begin
-    leading_zeros = 6'd35;
-    for (int i = 0; i < 36; i++) begin
+    leading_zeros = 6'd39;
+    for (int i = 0; i < 40; i++) begin
       if (acc[i])
-        leading_zeros = 6'(35 - i);
+        leading_zeros = 6'(39 - i);
     end
   end
 
@@ -26,9 +26,9 @@ module fm_dist_round (
   // Normalize and round
   // ==========================================================================
 
-  // The leading one is moved to bit 35. Below 24 significant bits the low
-  // twelve bits are then zero and the rounding adds nothing.
-  logic [35:0] normalized;
+  // The leading one is moved to bit 39. Below 24 significant bits the low
+  // sixteen bits are then zero and the rounding adds nothing.
+  logic [39:0] normalized;
   logic [23:0] mantissa;
   logic [23:0] mantissa_inc;
   logic        mantissa_carry;
@@ -37,8 +37,8 @@ module fm_dist_round (
   logic [7:0]  exponent;
 
   assign normalized = acc << leading_zeros;
-  assign mantissa   = normalized[35:12];
-  assign round_up   = normalized[11] && ((|normalized[10:0]) || mantissa[0]);
+  assign mantissa   = normalized[39:16];
+  assign round_up   = normalized[15] && ((|normalized[14:0]) || mantissa[0]);
 
   fm_dist_add #(
     .WIDTH    (24),
@@ -56,7 +56,7 @@ module fm_dist_round (
   // A carry out of the rounding leaves a zero fraction.
   assign fraction = round_up ? mantissa_inc[22:0] : mantissa[22:0];
 
-  // The exponent field is (35 - leading_zeros) + 2 * Ea + 43, one more after
+  // The exponent field is (39 - leading_zeros) + 2 * Ea + 39, one more after
   // a carry out of the rounding. With exp_bias = 2 * Ea + 79, both values
   // come from one compound adder before the carry is known, and the carry
   // only selects.
@@ -77,6 +77,6 @@ module fm_dist_round (
 
   assign exponent = (round_up && mantissa_carry) ? exponent_carry : exponent_base;
 
-  assign distance = (acc == 36'd0) ? 32'd0 : {1'b0, exponent, fraction};
+  assign distance = (acc == 40'd0) ? 32'd0 : {1'b0, exponent, fraction};
 
 endmodule

@@ -1,10 +1,12 @@
 // ============================================================================
-// fm_dist_square.sv : 15-bit unsigned squarer
+// fm_dist_square.sv : unsigned squarer
 // ============================================================================
 
-module fm_dist_square (
-  input  logic [14:0] value,
-  output logic [29:0] square
+module fm_dist_square #(
+  parameter int WIDTH = 11
+) (
+  input  logic [WIDTH-1:0]   value,
+  output logic [2*WIDTH-1:0] square
 );
 
   // ==========================================================================
@@ -12,16 +14,18 @@ module fm_dist_square (
   // ==========================================================================
 
   // Row i holds value[i] at bit 2i and the cross products value[i]*value[j]
-  // (j > i) at bit i+j+1. Rows i and i+8 do not overlap, so they share one
-  // row and eight rows remain.
-  logic [8*30-1:0] rows;
+  // (j > i) at bit i+j+1. Rows i and i+ROWS do not overlap, so they share
+  // one row.
+  localparam int ROWS = WIDTH / 2 + 1;
+
+  logic [ROWS*2*WIDTH-1:0] rows;
 
   always_comb begin
     rows = '0;
-    for (int i = 0; i < 15; i++) begin
-      rows[30*(i%8) + 2*i] = value[i];
-      for (int j = i + 1; j < 15; j++)
-        rows[30*(i%8) + i + j + 1] = value[i] & value[j];
+    for (int i = 0; i < WIDTH; i++) begin
+      rows[2*WIDTH*(i%ROWS) + 2*i] = value[i];
+      for (int j = i + 1; j < WIDTH; j++)
+        rows[2*WIDTH*(i%ROWS) + i + j + 1] = value[i] & value[j];
     end
   end
 
@@ -29,12 +33,12 @@ module fm_dist_square (
   // Reduction and final add
   // ==========================================================================
 
-  logic [29:0] sum_row;
-  logic [29:0] carry_row;
+  logic [2*WIDTH-1:0] sum_row;
+  logic [2*WIDTH-1:0] carry_row;
 
   fm_dist_csa #(
-    .ROWS  (8),
-    .WIDTH (30)
+    .ROWS  (ROWS),
+    .WIDTH (2 * WIDTH)
   ) u_csa (
     .rows  (rows),
     .sum   (sum_row),
@@ -42,7 +46,7 @@ module fm_dist_square (
   );
 
   fm_dist_add #(
-    .WIDTH  (30),
+    .WIDTH  (2 * WIDTH),
     .SPARSE (1'b1)
   ) u_add (
     .a         (sum_row),

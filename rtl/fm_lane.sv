@@ -10,7 +10,7 @@ module fm_lane #(
   input  logic [15:0] desc_elem,
   output logic [5:0]  top_exp,
   input  logic [5:0]  beat_top,
-  output logic [29:0] aligned
+  output logic [33:0] aligned
 );
 
   // ==========================================================================
@@ -23,14 +23,18 @@ module fm_lane #(
   // difference doubles while Emax drops by one, which leaves the square,
   // the top exponent and the aligned value unchanged.
   logic [4:0]  query_exp;
+  logic [10:0] query_significand;
   logic [13:0] query_mag;
   logic [4:0]  desc_exp;
+  logic [10:0] desc_significand;
   logic [13:0] desc_mag;
 
-  assign query_exp = query_elem[14:10];
-  assign query_mag = (query_exp != 5'd0) ? {1'b1, query_elem[9:0], 3'b000} : {query_elem[9:0], 4'b0000};
-  assign desc_exp  = desc_elem[14:10];
-  assign desc_mag  = (desc_exp != 5'd0) ? {1'b1, desc_elem[9:0], 3'b000} : {desc_elem[9:0], 4'b0000};
+  assign query_exp         = query_elem[14:10];
+  assign query_significand = (query_exp != 5'd0) ? {1'b1, query_elem[9:0]} : {query_elem[9:0], 1'b0};
+  assign query_mag         = {query_significand, 3'b000};
+  assign desc_exp          = desc_elem[14:10];
+  assign desc_significand  = (desc_exp != 5'd0) ? {1'b1, desc_elem[9:0]} : {desc_elem[9:0], 1'b0};
+  assign desc_mag          = {desc_significand, 3'b000};
 
   // ==========================================================================
   // Exponent compare
@@ -44,6 +48,7 @@ module fm_lane #(
   logic [4:0] query_shift;
   logic [4:0] desc_shift;
   logic [4:0] exp_max;
+  logic [4:0] exp_gap;
 
   fm_dist_add #(
     .WIDTH    (5),
@@ -60,14 +65,16 @@ module fm_lane #(
   assign query_shift = query_exp_larger ? 5'd0 : ~exp_sum;
   assign desc_shift  = query_exp_larger ? exp_sum_inc : 5'd0;
   assign exp_max     = query_exp_larger ? query_exp : desc_exp;
+  assign exp_gap     = query_exp_larger ? exp_sum_inc : ~exp_sum;
 
   // ==========================================================================
-  // Difference stage
+  // Coarse difference, for the top exponent
   // ==========================================================================
 
   // Opposite signs add the magnitudes. Equal signs take the absolute
   // difference from the same adder: a + ~b + 1 when it carries out,
-  // otherwise the complement of a + ~b.
+  // otherwise the complement of a + ~b. The shift truncates, so this
+  // difference only places the leading one of the square.
   logic [13:0] query_aligned;
   logic [13:0] desc_aligned;
   logic        same_sign;
@@ -103,26 +110,101 @@ module fm_lane #(
       difference = ~mag_sum;
   end
 
+  // ==========================================================================
+  // Significand products
+  // ==========================================================================
+
+  // The square of the difference is built from the exact products of the
+  // two significands, so no bit of the smaller element is lost.
+  logic [21:0] query_square;
+  logic [21:0] desc_square;
+  logic [21:0] cross_product;
+  logic [21:0] large_square_q;
+  logic [21:0] small_square_q;
+  logic [21:0] cross_q;
+  logic [4:0]  exp_gap_q;
+  logic        subtract_q;
+
+  fm_dist_square #(
+    .WIDTH (11)
+  ) u_query_square (
+    .value  (query_significand),
+    .square (query_square)
+  );
+
+  fm_dist_square #(
+    .WIDTH (11)
+  ) u_desc_square (
+    .value  (desc_significand),
+    .square (desc_square)
+  );
+
+  fm_dist_mult #(
+    .WIDTH (11)
+  ) u_cross (
+    .a       (query_significand),
+    .b       (desc_significand),
+    .product (cross_product)
+  );
+
   always_ff @(posedge clk) begin
-    difference_q <= difference;
-    exp_max_q    <= exp_max;
+    difference_q   <= difference;
+    exp_max_q      <= exp_max;
+    large_square_q <= query_exp_larger ? query_square : desc_square;
+    small_square_q <= query_exp_larger ? desc_square : query_square;
+    cross_q        <= cross_product;
+    exp_gap_q      <= exp_gap;
+    subtract_q     <= same_sign;
   end
 
   // ==========================================================================
   // Square stage
   // ==========================================================================
 
-  // The top exponent, in halves, is Emax plus the position of the leading
-  // one of the difference. A zero difference counts as 1.
-  logic [29:0] square;
-  logic [29:0] square_q;
+  // P = L^2 * 2^12 -+ floor(L * S * 2^(13-g)) + floor(S^2 * 2^(12-2g)) for
+  // the significands L and S at the larger and smaller exponent and the gap
+  // g. A subtracted cross product enters as its complement plus one.
+  logic [35:0] large_term;
+  logic [35:0] cross_term;
+  logic [35:0] small_term;
+  logic [34:0] cross_shifted;
+  logic [33:0] small_shifted;
+  logic [35:0] square_sum_row;
+  logic [35:0] square_carry_row;
+  logic [35:0] square;
+  logic [35:0] square_q;
   logic [4:0]  square_exp_q;
-  logic [3:0]  lead;
 
-  fm_dist_square u_square (
-    .value  (difference_q),
-    .square (square)
+  assign cross_shifted = {cross_q, 13'd0} >> exp_gap_q;
+  assign small_shifted = {small_square_q, 12'd0} >> {exp_gap_q, 1'b0};
+  assign large_term    = {2'b00, large_square_q, 12'd0};
+  assign cross_term    = subtract_q ? ~{1'b0, cross_shifted} : {1'b0, cross_shifted};
+  assign small_term    = {2'b00, small_shifted};
+
+  fm_dist_csa #(
+    .ROWS  (4),
+    .WIDTH (36)
+  ) u_square_csa (
+    .rows  ({{35'd0, subtract_q}, small_term, cross_term, large_term}),
+    .sum   (square_sum_row),
+    .carry (square_carry_row)
   );
+
+  fm_dist_add #(
+    .WIDTH  (36),
+    .SPARSE (1'b1)
+  ) u_square_add (
+    .a         (square_sum_row),
+    .b         (square_carry_row),
+    .sum       (square),
+    .sum_inc   (),
+    .carry     (),
+    .carry_inc ()
+  );
+
+  // The top exponent, in halves, is Emax plus the position of the leading
+  // one of the coarse difference. A zero difference counts as 1.
+  logic [3:0] lead;
 
   always_comb begin
     lead = 4'd0;
@@ -145,11 +227,11 @@ module fm_lane #(
 
   // With two passes per beat the first pass waits here one cycle, until the
   // second pass has given its top exponents to the beat maximum.
-  logic [29:0] ready_square;
+  logic [35:0] ready_square;
   logic [4:0]  ready_exp;
 
   if (HOLD) begin : g_hold
-    logic [29:0] hold_square_q;
+    logic [35:0] hold_square_q;
     logic [4:0]  hold_exp_q;
 
     always_ff @(posedge clk) begin
@@ -168,55 +250,33 @@ module fm_lane #(
   // Alignment to the beat exponent
   // ==========================================================================
 
-  // A = (P << 28) >> 2u with u = beat_top - Emax. Because u is at least the
-  // leading-one position of a nonzero difference, the bits that a right
-  // rotation by 2 * ((u + 1) mod 15) wraps around are zero for u <= 14.
-  // Above 14 the rotation wraps low bits to the top, and a mask keeping the
-  // low 30 - 2 * (u - 14) bits removes them. For u >= 29 the mask is empty.
-  // A zero difference may give a wrapped u, which is harmless since P = 0.
-  logic [5:0]  exp_gap;
-  logic [3:0]  rotate;
-  logic [3:0]  cut;
-  logic [29:0] align_square_q;
-  logic [3:0]  rotate_q;
-  logic [3:0]  cut_q;
+  // A = (P << 26) >> 2u with u = beat_top - Emax. The square lies below
+  // 2^(2u+8), so A fits in 34 bits. A gap of 31 or more clears the lane,
+  // and so does a wrapped gap, which only a zero difference can give.
+  logic [5:0]  beat_gap;
+  logic [4:0]  shift;
+  logic        clear;
+  logic [35:0] align_square_q;
+  logic [4:0]  shift_q;
+  logic        clear_q;
 
-  assign exp_gap = beat_top - {1'b0, ready_exp};
-
-  always_comb begin
-    if (exp_gap <= 6'd13) begin
-      rotate = 4'(exp_gap + 6'd1);
-      cut    = 4'd0;
-    end else if (exp_gap <= 6'd28) begin
-      rotate = 4'(exp_gap - 6'd14);
-      cut    = 4'(exp_gap - 6'd14);
-    end else begin
-      rotate = 4'd0;
-      cut    = 4'd15;
-    end
-  end
+  assign beat_gap = beat_top - {1'b0, ready_exp};
+  assign clear    = beat_gap >= 6'd31;
+  assign shift    = beat_gap[4:0];
 
   always_ff @(posedge clk) begin
     align_square_q <= ready_square;
-    rotate_q       <= rotate;
-    cut_q          <= cut;
+    shift_q        <= shift;
+    clear_q        <= clear;
   end
 
   // ==========================================================================
   // Aligned square, into the first tree stage
   // ==========================================================================
 
-  logic [59:0] doubled;
-  logic [29:0] rotated;
-  logic [29:0] keep;
+  logic [61:0] shifted;
 
-  assign doubled = {align_square_q, align_square_q} >> {rotate_q, 1'b0};
-  assign rotated = doubled[29:0];
-
-  for (genvar i = 0; i < 30; i++) begin : g_keep
-    assign keep[i] = {1'b0, cut_q, 1'b0} < 6'(30 - i);
-  end
-
-  assign aligned = rotated & keep;
+  assign shifted = {align_square_q, 26'd0} >> {shift_q, 1'b0};
+  assign aligned = clear_q ? 34'd0 : shifted[33:0];
 
 endmodule

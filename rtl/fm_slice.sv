@@ -370,7 +370,7 @@ module fm_slice #(
   logic [LANES*6-1:0]  lane_top;
   logic [5:0]          beat_top;
   logic [5:0]          tree_top;
-  logic [LANES*30-1:0] aligned;
+  logic [LANES*34-1:0] aligned;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     fm_lane #(
@@ -381,7 +381,7 @@ module fm_slice #(
       .desc_elem  (desc_beat[16*i +: 16]),
       .top_exp    (lane_top[6*i +: 6]),
       .beat_top   (beat_top),
-      .aligned    (aligned[30*i +: 30])
+      .aligned    (aligned[34*i +: 34])
     );
   end
 
@@ -399,8 +399,8 @@ module fm_slice #(
   // Adder tree, accumulation and rounding
   // ==========================================================================
 
-  logic [33:0] beat_sum;
-  logic [35:0] acc;
+  logic [37:0] beat_sum;
+  logic [39:0] acc;
   logic [7:0]  exp_bias;
   logic [31:0] distance;
 

@@ -230,9 +230,8 @@ def lane_cut_queries(descriptors, forest, count, limit):
     puts there the smallest normal power of two that leaves an odd lane
     difference, so bit 0 of its square is set. Lane 0 of the same beat is
     moved until the beat exponent lies CUT_SHIFTS[n] above 2 * Emax of lane
-    CUT_LANE. At these shifts the slice rotates the square and masks off
-    the bits that wrapped around, and bit 0 of the square lands right above
-    the mask.
+    CUT_LANE. At these shifts the alignment keeps only the top bits of that
+    lane's square, and the shifts reach the far end of the aligner's range.
     """
     places = [(index, beat) for index in range(0, len(descriptors), 4) for beat in range(4)]
     for lane_exp in range(1, 31):

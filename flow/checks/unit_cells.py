@@ -52,7 +52,7 @@ UNITS = {
 
 FLATTENED = {
     "fm_slice": {"fm_clock_gate", "fm_sram_256x128", "fm_sram_64x256", "fm_dist_add", "fm_dist_csa",
-                 "fm_dist_square"},
+                 "fm_dist_square", "fm_dist_mult"},
     "flamenco_fm": {"fm_clock_gate", "fm_sram_256x64", "fm_sram_128x64", "fm_fp16_cmp", "fm_ratio",
                     "fm_sync", "fm_reset_sync"},
 }

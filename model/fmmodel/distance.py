@@ -8,12 +8,12 @@ BEATS = ELEMENTS // LANES
 
 
 def decode_element(bits):
-    """Sign, 14-bit magnitude m and exponent E, value m * 2^(E-28)."""
+    """Sign, 11-bit significand s and exponent E, value s * 2^(E-25)."""
     sign = (bits >> 15) & 1
     exponent = (bits >> 10) & 0x1F
     fraction = bits & 0x3FF
-    magnitude = (((1 if exponent else 0) << 10) | fraction) << 3
-    return sign, magnitude, max(exponent, 1)
+    significand = ((1 if exponent else 0) << 10) | fraction
+    return sign, significand, max(exponent, 1)
 
 
 def _shift_right(value, amount, width):
@@ -22,13 +22,18 @@ def _shift_right(value, amount, width):
     return value >> amount
 
 
+def _scale(value, amount):
+    """value * 2^amount, truncated toward zero for a negative amount."""
+    return value << amount if amount >= 0 else value >> -amount
+
+
 def lane_difference(query_bits, desc_bits):
-    """15-bit magnitude D of q - d at exponent Emax."""
-    query_sign, query_mag, query_exp = decode_element(query_bits)
-    desc_sign, desc_mag, desc_exp = decode_element(desc_bits)
+    """15-bit coarse difference D at exponent Emax, which places the top exponent."""
+    query_sign, query_sig, query_exp = decode_element(query_bits)
+    desc_sign, desc_sig, desc_exp = decode_element(desc_bits)
     max_exp = max(query_exp, desc_exp)
-    query_mag = _shift_right(query_mag, max_exp - query_exp, 14)
-    desc_mag = _shift_right(desc_mag, max_exp - desc_exp, 14)
+    query_mag = _shift_right(query_sig << 3, max_exp - query_exp, 14)
+    desc_mag = _shift_right(desc_sig << 3, max_exp - desc_exp, 14)
     query_value = -query_mag if query_sign else query_mag
     desc_value = -desc_mag if desc_sign else desc_mag
     return abs(query_value - desc_value), max_exp
@@ -37,10 +42,23 @@ def lane_difference(query_bits, desc_bits):
 def lane_square(query_bits, desc_bits):
     """Square P, its Emax and the lane top exponent T."""
     difference, max_exp = lane_difference(query_bits, desc_bits)
+    query_sign, query_sig, query_exp = decode_element(query_bits)
+    desc_sign, desc_sig, desc_exp = decode_element(desc_bits)
+    if query_exp >= desc_exp:
+        large, small = query_sig, desc_sig
+    else:
+        large, small = desc_sig, query_sig
+    gap = abs(query_exp - desc_exp)
+    cross = _scale(large * small, 13 - gap)
+    square = (large * large << 12) + (cross if query_sign != desc_sign else -cross) \
+        + _scale(small * small, 12 - 2 * gap)
+    assert 0 <= square < 1 << 36
     if difference == 0:
+        assert square == 0
         return 0, max_exp, 2
     lead = difference.bit_length() - 1
-    return difference * difference, max_exp, 2 * max_exp + 2 * lead
+    assert square < 1 << (2 * lead + 8)
+    return square, max_exp, 2 * max_exp + 2 * lead
 
 
 def beat_sum(query_beat, desc_beat):
@@ -51,19 +69,19 @@ def beat_sum(query_beat, desc_beat):
     for square, max_exp, _ in lanes:
         if square == 0:
             continue
-        aligned = _shift_right(square << 28, beat_exp - 2 * max_exp, 58)
-        assert aligned < 1 << 30
+        aligned = _shift_right(square << 26, beat_exp - 2 * max_exp, 62)
+        assert aligned < 1 << 34
         total += aligned
-    assert total < 1 << 34
+    assert total < 1 << 38
     return total, beat_exp
 
 
 def round_to_fp32(acc, acc_exp):
-    """FP32 bits of acc * 2^(acc_exp-84), nearest even."""
+    """FP32 bits of acc * 2^(acc_exp-88), nearest even."""
     if acc == 0:
         return 0
     lead = acc.bit_length() - 1
-    exponent = lead + acc_exp + 43
+    exponent = lead + acc_exp + 39
     if lead <= 23:
         fraction = (acc << (23 - lead)) & 0x7FFFFF
         return (exponent << 23) | fraction
@@ -97,11 +115,11 @@ def distance(query_bits, desc_bits, trace=False):
             acc = total
             acc_exp = beat_exp
         elif beat_exp > acc_exp:
-            acc = _shift_right(acc, beat_exp - acc_exp, 36) + total
+            acc = _shift_right(acc, beat_exp - acc_exp, 40) + total
             acc_exp = beat_exp
         else:
-            acc = acc + _shift_right(total, acc_exp - beat_exp, 36)
-        assert acc < 1 << 36
+            acc = acc + _shift_right(total, acc_exp - beat_exp, 40)
+        assert acc < 1 << 40
         beats.append({"sum": total, "beat_exp": beat_exp, "acc": acc, "acc_exp": acc_exp})
     result = round_to_fp32(acc, acc_exp)
     if trace:

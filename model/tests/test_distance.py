@@ -1,20 +1,21 @@
 # ============================================================================
 # test_distance.py : slice distance arithmetic
 # ============================================================================
-"""Distance against an exact reference within the truncation bound.
+"""Distance against the exact squared L2 distance.
 
-The slice truncates three times: the smaller element of a lane pair by
-less than one unit of 2^(Emax-28), each lane square at alignment by less
-than 2^(Eb-84), and the accumulator or beat sum at each of the three later
-beats by less than 2^(Ea-84). With Dt the exact lane difference in units of
-2^(Emax-28), the error of the sum before FP32 rounding is below
+The slice truncates three times: each lane square, only where the exponent
+gap is 7 or more, by less than one unit of 2^(2*Emax-62) either way; each
+aligned lane by less than 2^(Eb-88); and the accumulator or beat sum at
+each of the three later beats by less than 2^(Ea-88). The sum before FP32
+rounding is therefore within
 
-    sum over lanes (2*Dt + 1) * 2^(2*Emax-56) + 16 * sum over beats 2^(Eb-84)
-    + 3 * 2^(Ea-84)
+    sum over lanes with a gap of 7 or more 2^(2*Emax-62)
+    + 16 * sum over beats 2^(Eb-88) + 3 * 2^(Ea-88)
 
-and the FP32 rounding adds at most 2^-24 of the result. Eb and Ea are read
-from the model's trace, since they follow the leading one of each lane's
-difference.
+of the exact value, and the rounding adds at most half a unit in the last
+place. Eb and Ea are read from the model's trace. Every result is also held
+within 0.75 of a unit in the last place of the exact value's binade, the
+bound that the specification states.
 """
 
 import random
@@ -37,14 +38,22 @@ def exact_and_bound(query, desc):
     bound = Fraction(0)
     for beat in range(4):
         for lane in range(16 * beat, 16 * beat + 16):
-            difference = abs(fp16_decode(query[lane]) - fp16_decode(desc[lane]))
+            difference = fp16_decode(query[lane]) - fp16_decode(desc[lane])
             total += difference * difference
             lane_exp = max(exponent(query[lane]), exponent(desc[lane]))
-            units = difference / Fraction(2) ** (lane_exp - 28)
-            bound += (2 * units + 1) * Fraction(2) ** (2 * lane_exp - 56)
-        bound += 16 * Fraction(2) ** (beats[beat]["beat_exp"] - 84)
-    bound += 3 * Fraction(2) ** (beats[3]["acc_exp"] - 84)
+            if abs(exponent(query[lane]) - exponent(desc[lane])) >= 7:
+                bound += Fraction(2) ** (2 * lane_exp - 62)
+        bound += 16 * Fraction(2) ** (beats[beat]["beat_exp"] - 88)
+    bound += 3 * Fraction(2) ** (beats[3]["acc_exp"] - 88)
     return total, bound
+
+
+def ulp_of(value):
+    """Unit in the last place of an FP32 number in the binade of value."""
+    power = value.numerator.bit_length() - value.denominator.bit_length()
+    if Fraction(2) ** power > value:
+        power -= 1
+    return Fraction(2) ** (power - 23)
 
 
 def check_pair(query, desc):
@@ -52,7 +61,12 @@ def check_pair(query, desc):
     assert result >> 31 == 0
     value = fp32_decode(result)
     exact, bound = exact_and_bound(query, desc)
-    assert abs(value - exact) <= bound + value / (1 << 24), (value, exact, bound)
+    if exact == 0:
+        assert result == 0
+        return value, exact
+    ulp = ulp_of(exact)
+    assert abs(value - exact) <= bound + ulp / 2, (value, exact, bound)
+    assert abs(value - exact) < 3 * ulp / 4, (value, exact)
     return value, exact
 
 
@@ -86,17 +100,22 @@ def test_signed_zero_and_subnormal():
     assert distance(vector(e2=0x0001), vector(e2=0x0000)) == (127 - 48) << 23
 
 
-def test_lane_truncation():
-    # 2^-12 * (1 + 2^-10) loses its low bits when aligned to 1.0
-    query = vector(e0=ONE)
-    desc = vector(e0=0x0C01)
-    difference = Fraction(8192 - 2, 8192)
-    assert fp32_decode(distance(query, desc)) == difference * difference
+def test_small_element_is_kept():
+    # 2^-12 * (1 + 2^-10) and 1.75 * 2^-12 against 1.0 keep every bit, and
+    # the results are the exact squares rounded to FP32
+    for small in (0x0C01, 0x0F00):
+        exact = (1 - fp16_decode(small)) ** 2
+        result = distance(vector(e0=ONE), vector(e0=small))
+        assert result == distance(vector(e0=small), vector(e0=ONE))
+        assert abs(fp32_decode(result) - exact) <= ulp_of(exact) / 2
 
-    # 1.75 * 2^-12 keeps 3 units, not 4, whichever side holds it
-    expected = round_to_fp32(((8192 - 3) ** 2) << 4, 54)
-    assert distance(vector(e0=ONE), vector(e0=0x0F00)) == expected
-    assert distance(vector(e0=0x0F00), vector(e0=ONE)) == expected
+
+def test_gap_of_four_is_exact():
+    # a single-lane gap of four exponent steps, where a truncating lane
+    # would drop the last bit of 0x2C01
+    query = vector(e0=ONE)
+    assert distance(query, vector(e0=0x2C01)) == 0x3F60F880
+    assert distance(query, vector(e0=0x2C02, e1=0x2240)) == 0x3F60FAC4
 
 
 def test_equal_large_lane_hides_nothing():
@@ -121,15 +140,15 @@ def test_accumulation_shift():
     _, beats = distance(query, desc, trace=True)
     assert beats[0]["beat_exp"] == 56 and beats[1]["beat_exp"] == 76
     assert beats[1]["acc_exp"] == 76
-    assert beats[1]["acc"] == ((1 << 28) >> 20) + (1 << 28)
+    assert beats[1]["acc"] == ((1 << 32) >> 20) + (1 << 32)
 
 
 @pytest.mark.parametrize("acc, acc_exp, expected", [
-    (1, 84, 0x3F800000),
-    ((1 << 24) + 1, 60, (24 + 60 + 43) << 23),             # tie, even
-    ((1 << 24) + 3, 60, ((24 + 60 + 43) << 23) | 2),       # tie, odd rounds up
-    ((1 << 25) - 1, 60, (25 + 60 + 43) << 23),             # carry out
-    ((1 << 35) + (1 << 11) + 1, 90, ((35 + 90 + 43) << 23) | 1),
+    (1, 88, 0x3F800000),
+    ((1 << 24) + 1, 60, (24 + 60 + 39) << 23),             # tie, even
+    ((1 << 24) + 3, 60, ((24 + 60 + 39) << 23) | 2),       # tie, odd rounds up
+    ((1 << 25) - 1, 60, (25 + 60 + 39) << 23),             # carry out
+    ((1 << 39) + (1 << 15) + 1, 80, ((39 + 80 + 39) << 23) | 1),
 ])
 def test_fp32_rounding(acc, acc_exp, expected):
     assert round_to_fp32(acc, acc_exp) == expected
@@ -160,9 +179,9 @@ def test_random_bits_within_bound():
         check_pair([element() for _ in range(64)], [element() for _ in range(64)])
 
 
-def test_accumulator_leading_one_at_bit_28_or_above():
-    # The lane that sets a beat exponent keeps its leading one at bit 28 or
-    # 29, so the rounding never sees a nonzero accumulator below 2^28.
+def test_accumulator_leading_one_at_bit_31_or_above():
+    # The lane that sets a beat exponent keeps its leading one at bit 31 or
+    # above, so the rounding never sees a nonzero accumulator below 2^31.
     rng = random.Random(16)
     pairs = [(vector(e5=0x1000), vector(e5=0x0243)), (vector(e2=0x0001), vector())]
     descriptors = random_map(64, seed=17)
@@ -175,7 +194,7 @@ def test_accumulator_leading_one_at_bit_28_or_above():
     for query, desc in pairs:
         _, beats = distance(query, desc, trace=True)
         for beat in beats:
-            assert beat["acc"] == 0 or beat["acc"] >> 28, (query, desc)
+            assert beat["acc"] == 0 or beat["acc"] >> 31, (query, desc)
 
 
 def test_float64_agreement_on_ordinary_data():
@@ -187,4 +206,4 @@ def test_float64_agreement_on_ordinary_data():
             d = np.asarray(desc, dtype=np.uint16).view(np.float16).astype(np.float64)
             expected = float(np.sum((q - d) ** 2))
             value = float(fp32_decode(distance(query, desc)))
-            assert value == pytest.approx(expected, rel=2e-4, abs=1e-12)
+            assert value == pytest.approx(expected, rel=1.2e-7, abs=1e-30)

@@ -110,12 +110,11 @@ def fill_lanes(remaining, beat_top, candidates, count):
 
 
 def lane_value(query, desc, beat_top):
-    difference, max_exp = dist_model.lane_difference(query, desc)
-    top = max_exp + difference.bit_length() - 1
+    square, max_exp, top = dist_model.lane_square(query, desc)
     if beat_top is None:
-        beat_top = top
+        beat_top = top // 2
     shift = 2 * (beat_top - max_exp)
-    value = (difference * difference << 28) >> shift if shift < 58 else 0
+    value = (square << 26) >> shift if shift < 62 else 0
     return value, beat_top
 
 
@@ -124,7 +123,7 @@ def crafted_far_lane(target):
 
     Lane 1 pairs +b with -b at exponent 19 and sets the beat exponent to 33.
     Lane 0 pairs +x with -x at exponent 5, so its aligned value is
-    (P << 28) >> 56 = 3. The other lanes bring the beat sum without lane 0
+    (P << 26) >> 56 = 63. The other lanes bring the beat sum without lane 0
     to a tie kept at even, and lane 0 then rounds it up.
     """
     x = 5 << 10 | 0x3FF
@@ -146,21 +145,21 @@ def crafted_far_lane(target):
 
 
 def crafted_clamp(target):
-    """Descriptor whose accumulator passes 2^34 before a much larger beat.
+    """Descriptor whose accumulator passes 2^38 before a much larger beat.
 
-    Beats 0 and 1 hold 16 lanes at exponent 5 each, so acc exceeds 2^34.
+    Beats 0 and 1 hold 16 lanes at exponent 5 each, so acc exceeds 2^38.
     Beat 2 sets a beat exponent 20 halves higher and a tie kept at even, so
-    an accumulator shifted by 34 instead of cleared would round it up.
+    an accumulator shifted by 38 instead of cleared would round it up.
     """
     low = [5 << 10 | 0x3FF] * 32
     high = crafted_descriptor(target, top_exp=25)[:16]
     desc = low + high + [0] * 16
     result, beats = fm.distance([0] * 64, desc, trace=True)
-    if beats[1]["acc"] < 1 << 34 or beats[2]["beat_exp"] - beats[1]["beat_exp"] < 36:
+    if beats[1]["acc"] < 1 << 38 or beats[2]["beat_exp"] - beats[1]["beat_exp"] < 40:
         raise SystemExit("clamp corner not built")
     if beats[3]["acc"] != target:
         raise SystemExit("clamp corner sum 0x%x" % beats[3]["acc"])
-    leftover = beats[1]["acc"] >> 34
+    leftover = beats[1]["acc"] >> 38
     if dist_model.round_to_fp32(target + leftover, beats[3]["acc_exp"]) == result:
         raise SystemExit("clamp corner not observable")
     return desc
@@ -172,7 +171,7 @@ def check_corner(desc, want_acc, want_carry):
     if acc != want_acc:
         raise SystemExit("rounding corner built 0x%x, not 0x%x" % (acc, want_acc))
     lead = acc.bit_length() - 1
-    carried = result >> 23 == lead + beats[-1]["acc_exp"] + 44
+    carried = result >> 23 == lead + beats[-1]["acc_exp"] + 40
     if carried != want_carry:
         raise SystemExit("rounding corner 0x%x: carry %d" % (acc, carried))
 
@@ -218,15 +217,15 @@ def build(seed):
     descs[50] = list(queries[9])
     # The zero query is in the first query set, which meets rows 0 to 47.
     # Query 13 is in the second set, which meets row 53 at position 5.
-    corners = [(0x3FFFFFF0, True), (0x20000060, False), (0x20000020, False)]
+    corners = [(0x3FFFFFF00, True), (0x200000600, False), (0x200000200, False)]
     for row, (target, carry) in zip((11, 29, 41), corners):
         descs[row] = crafted_descriptor(target)
         check_corner(descs[row], target, carry)
 
     # Two more ties that only a lane far below the beat exponent, or an
     # accumulator shifted out entirely, decides.
-    queries[13], descs[53] = crafted_far_lane(0x20000020)
-    descs[35] = crafted_clamp(0x20000020)
+    queries[13], descs[53] = crafted_far_lane(0x200000200)
+    descs[35] = crafted_clamp(0x200000200)
 
     expect = [fm.distance(query, desc) for query in queries for desc in descs]
     return indices, queries, descs, expect
