@@ -82,12 +82,14 @@ bits must be zero and are ignored.
 
 A query is four QUERY beats in consecutive transfers, beats 0, 1, 2 and 3.
 The tag is taken from beat 0, and the tag field of beats 1 to 3 is
-ignored. While a query is incomplete, any beat other than its next QUERY
-beat ends it and sets ``ERRORS[0]``. That beat is then treated as if no
-query were open: a QUERY beat 0 starts a new query, a QUERY beat 1 to 3 is
-discarded, and a beat of any other type is taken as usual. A query that is
-ended early is never searched, returns no result, and leaves flight at
-once, freeing its slot.
+ignored. A QUERY beat 1 to 3 that arrives with no query open is discarded
+and sets ``ERRORS[0]``, except after a core reset (section 7.1). While a
+query is incomplete, any beat other than its next QUERY beat ends it and
+sets ``ERRORS[0]``. That beat is then treated as if no query were open: a
+QUERY beat 0 starts a new query, a QUERY beat 1 to 3 is discarded, and a
+beat of any other type is taken as usual. A query that is ended early is
+never searched, returns no result, and leaves flight at once, freeing its
+slot.
 
 2.2 Flow control
 ----------------
@@ -98,9 +100,9 @@ output and may be high while ``fill_tvalid`` is low. Beats leave the
 buffer in order, under the rules below.
 
 * A MAP, NODE or LEAF beat waits at the head of the buffer while any
-  query is in flight. A query is in flight from its beat 0 until its
-  result has been accepted on the result stream, or until it is ended
-  early.
+  query is in flight. A query is in flight from the cycle in which its
+  beat 0 takes a slot at the head of the buffer until its result has been
+  accepted on the result stream, or until it is ended early.
 * A QUERY beat 0 waits at the head while all eight query slots are in
   use. A new query takes the lowest free slot.
 * A QUERY beat is written into the four slices and both engines before
@@ -191,8 +193,9 @@ in consecutive cycles.
 4.1 Frames
 ----------
 
-The header flit has bit 15 set, and data flits have bit 15 clear. The
-three flits of a frame are laid out as below.
+The header flit has bit 15 set, and data flits have bit 15 clear. Bit 12
+of a header must be zero. The three flits of a frame are laid out as
+below.
 
 =========== ========================================== =================== ===========================
 Flit        Bits ``[15:8]``                            Bits ``[7:0]``      Notes
@@ -218,11 +221,13 @@ frame, and the interrupted request gets no response.
 * ``not_ready`` is set, and the access has no effect, when the core is in
   reset at the time the request arrives, when a core reset interrupts the
   access, or when the previous access of this node is still in progress.
-  The data of such a response is zero. An access takes three to five
-  ``ring_clk`` cycles, so frames for this node that follow each other
-  with no gap can see ``not_ready``.
+  The data of such a response is zero, and ``bad_addr`` is clear. An
+  access takes three to five ``ring_clk`` cycles, so frames for this node
+  that follow each other with no gap can see ``not_ready``. A request
+  whose last flit arrives six or more ``ring_clk`` cycles after that of
+  the previous request for this node never finds an access in progress.
 * ``bad_addr`` is set for an address not in the register map. A read
-  returns zero and a write has no effect.
+  returns zero, and a write has no effect and returns the value written.
 
 4.3 Registers
 -------------
@@ -230,7 +235,10 @@ frame, and the interrupted request gets no response.
 The registers live in the ``clk`` domain. A ring access reaches them by a
 two-phase request and acknowledge handshake (toggles) that completes
 within the 12-cycle delay at the specified clock rates. The access starts
-when the last flit of the request frame has arrived.
+when the last flit of the request frame has arrived. A read returns the
+value at one ``clk`` edge between the arrival of the last request flit and
+the departure of the response header. ``STATUS`` may follow a beat 0
+taking a slot, or a result transfer, by up to two ``clk`` cycles.
 
 ========= =============== ====== ========== ======================================
 Address   Name            Access Reset      Function
@@ -263,8 +271,8 @@ Each query takes ``CHECK_LIMIT`` and ``RATIO`` when its beat 0
 transfers. In port terms, a write applies to every query whose beat 0
 transfers after the response header of the write has left ``ring_out``,
 and to no query whose beat 0 transferred before the request header entered
-``ring_in``. For a query in between, either outcome can occur. The latency registers saturate at 255 and hold their value until
-``LAT_CLEAR`` or a core reset.
+``ring_in``. For a query in between, either outcome can occur. The
+latency registers hold their value until ``LAT_CLEAR`` or a core reset.
 
 5. Search rules
 ===============
@@ -278,8 +286,9 @@ and to no query whose beat 0 transferred before the request header entered
 * An engine whose share of the limit is 0 does not search. A query with
   ``CHECK_LIMIT`` = 0 completes with no valid match.
 * A search also ends after 4,096 engine cycles, which no well-formed tree
-  needs, and sets ``ERRORS[2]``. A tree whose references form a loop then
-  still returns a result.
+  needs, and sets ``ERRORS[2]``. ``ERRORS[2]`` is set only when no other
+  rule has ended the search by the end of engine cycle 4,095. A tree whose
+  references form a loop then still returns a result.
 * A new query takes the lowest free slot. A result frees its slot when it
   is accepted on the result stream.
 
@@ -338,12 +347,17 @@ A beat that transfers before ``fill_tready`` falls may be lost. A result
 that is valid but not yet accepted is withdrawn: ``res_tvalid`` falls
 without a transfer, which is the one exception to the stream rule of
 section 3. After a core reset the fill stream is taken up at the next beat
-that is not a QUERY beat 1, 2 or 3.
+that is not a QUERY beat 1, 2 or 3, and the beats skipped there set no
+error.
 
-In port terms, ``fill_tready`` is high again no earlier than four and no
-later than eight ``clk`` cycles after ``rst_n`` rises. A ring request
-whose header enters ``ring_in`` earlier than eight ``clk`` cycles plus
-four ``ring_clk`` cycles after ``rst_n`` rises can be answered
+In port terms, a ring request whose header enters ``ring_in`` later than
+five ``clk`` cycles plus three ``ring_clk`` cycles after ``rst_n`` falls,
+and whose last flit enters before ``rst_n`` rises, is answered
+``not_ready``. An earlier one may be served. If ``rst_n`` stays high for
+eight ``clk`` cycles, ``fill_tready`` is high again no earlier than four
+and no later than eight ``clk`` cycles after ``rst_n`` rises. A ring
+request whose header enters ``ring_in`` earlier than eight ``clk`` cycles
+plus four ``ring_clk`` cycles after ``rst_n`` rises can be answered
 ``not_ready``. Later requests are served.
 
 ``rst_n`` must stay low for at least 40 ``clk`` cycles and at least four
@@ -383,5 +397,5 @@ Mode      ``scan_mode`` ``scan_en`` Clocks
 ``shift`` 1             1           Both at 100 MHz
 ========= ============= =========== ===========================================
 
-With ``scan_mode`` high, every internal reset is held inactive and every
-clock gate is open.
+Both clocks must run continuously. With ``scan_mode`` high, every
+internal reset is held inactive and every clock gate is open.

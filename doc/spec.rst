@@ -180,8 +180,9 @@ the latest push.
 
 The search ends after the first engine cycle in which ``c`` reaches
 ``L``, or at the end of a cycle in which both slots are idle, the queue is
-empty and no push is pending, or after engine cycle 4,095 (which sets
-``ERRORS[2]``). Steps that would follow in the pipeline are cancelled. An
+empty and no push is pending, or after engine cycle 4,095. ``ERRORS[2]``
+is set only when no other rule has ended the search by the end of engine
+cycle 4,095. Steps that would follow in the pipeline are cancelled. An
 engine with ``L = 0`` does no engine cycle. A descriptor reached in both
 trees counts twice towards ``L``.
 
@@ -233,6 +234,14 @@ counter taken when it leaves the engine output register. The merge
 subtracts it from the same counter when the return is registered at its
 input, and keeps the smallest and largest difference of each slice.
 
+The credits bound the request-to-merge time to 67 cycles, so the 8-bit
+difference never wraps. On top of the 18 cycles above, a request waits at
+most one cycle at the crossbar, 45 at its slice and three at the return
+arbitration. At the slice it waits for the rest of the request in progress
+(3 cycles), the seven requests that the credits allow ahead of it (28), and
+the query writes that arrive meanwhile (14, one per query beat, and a
+query beat takes at least four cycles).
+
 5.2 Slice ports
 ---------------
 
@@ -276,7 +285,9 @@ slice (four ``req_credit`` credits each). Returns are never refused. The
 return fields (``ret_distance``, ``ret_index``, ``ret_slot``,
 ``ret_engine``, ``ret_stamp``) change only in a cycle in which
 ``ret_valid`` is high and hold the last return's values between returns.
-After a reset they are undefined until the next return.
+After a reset they are undefined until the next return. After ``rst_n``
+rises, the slice takes writes and requests from the second ``clk`` edge at
+which it samples ``rst_n`` high, and drops one presented at the first.
 
 A request starts its SRAM reads in the cycle after it reaches the slice
 input register when the slice is idle, and otherwise four cycles after
@@ -617,9 +628,12 @@ Free area (core less macros)    7,445 um2
 Starting utilization            51.8%
 =============================== =======================
 
-``LANES`` stays at 16. Eight lanes give 20,600 cells, nearer the 24,000
-estimate, but halve the distance rate, which puts ``search_cycles`` near
-530 and the slice latency at 23 cycles, against goals of 288 and 19.
+``LANES`` stays at 16. With ``LANES`` = 8 a slice starts a distance every
+eight cycles, its latency is five cycles longer (23 cycles request to
+merge, against the limit of 19), and its ports and the arithmetic of
+section 3 are unchanged. Eight lanes give 20,600 cells, nearer the 24,000
+estimate, but the halved distance rate puts ``search_cycles`` near 530,
+against the goal of 288.
 
 9.2 Top
 -------
