@@ -37,7 +37,7 @@ clean:
 # own folder, since a run empties its folder first. The top comes first in
 # the list because make -j starts ready jobs in this order, and the top's
 # stages are the longest chain.
-signoff: signoff-flamenco_fm signoff-fm_slice own-checks handoff handoff-check
+signoff: signoff-flamenco_fm signoff-fm_slice own-checks handoff handoff-check sram-derate-handoff
 
 signoff-fm_slice: final-fm_slice views-fm_slice build/signoff/fm_slice/report.json
 signoff-flamenco_fm: final-flamenco_fm build/signoff/flamenco_fm/report.json
@@ -69,7 +69,7 @@ build/signoff/flamenco_fm/report.json: build/flamenco_fm/1_synth.v build/flamenc
 
 own-checks: check-layout-fm_slice check-layout-flamenco_fm check-bad-inputs \
     scan-sim-fm_slice scan-sim-flamenco_fm scan-sim-bad fourstate fourstate-bad \
-    flat-timing flat-timing-bad clock-tree clock-tree-bad
+    flat-timing flat-timing-bad clock-tree clock-tree-bad sram-derate sram-derate-bad
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -78,3 +78,4 @@ own-checks: check-layout-fm_slice check-layout-flamenco_fm check-bad-inputs \
 # budgets in build/handoff (make handoff), and their read-back in
 # build/handoff_check (make handoff-check, make handoff-check-bad)
 include flow/handoff/handoff.mk
+include flow/checks/sram_derate.mk

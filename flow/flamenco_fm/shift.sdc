@@ -24,9 +24,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The engine memories have a typical view only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+# The engine memories have a typical view only. Their setup and hold times
+# are derated late only, because an early derate below 1 would shorten the
+# hold requirement.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay -cell_check $sram_cells
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
