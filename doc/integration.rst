@@ -570,8 +570,10 @@ The points below are open at hand-off of release 1.2.
 * In ``shift`` the registers behind clock gates are unclocked in OpenSTA
   (5,858 endpoints in the slice, 4,850 at the top), because the gates'
   test enable is held at 1 by ``scan_mode``. The hand-off SDC keeps the
-  flow's SDC as written, and the flow's own reports release that case
-  analysis to time them.
+  flow's SDC as written. The flow's own reports and flat timing release
+  that case analysis to time them, and flat timing fails on any endpoint
+  left without a timed setup path. The flat ``shift`` figures of release
+  1.2 in this document leave these registers out.
 * The top is implemented against the slice views of its clock-tree stage,
   whose abstract is identical to the routed slice's and whose latency is
   13.5 ps under it at SS and 12.0 ps at FF (285.5 against 299.0 ps, and

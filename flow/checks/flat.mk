@@ -66,25 +66,31 @@ $(FLAT_OUT)/summary.txt: flat-timing
 # ----------------------------------------------------------------------------
 # Negative test
 # ----------------------------------------------------------------------------
-# Each case breaks one input of a func session at SS and passes only when
-# the session fails with the expected message. The last case leaves out the
+# Each case breaks one input of a session at SS and passes only when the
+# session fails with the expected message. The timing case leaves out the
 # parasitics of u_slice2 and raises the setup and hold uncertainty by 2 ns,
-# so that annotation, setup and hold fail together.
+# so that annotation, setup and hold fail together. The unclocked case
+# times shift with the clock gates' test enable held at 1, which leaves
+# the registers behind the gates without a clock.
 FLAT_BAD := $(FLAT_OUT)/bad
 
-FLAT_BAD_CASES := missing unlinked broken constraints timing
+FLAT_BAD_CASES := missing unlinked broken constraints timing unclocked
 
 flat_bad_missing     = --top-netlist $(FLAT_BAD)/no_such_netlist.v
 flat_bad_unlinked    = --slice-netlist $(FLAT_BAD)/unlinked.v
 flat_bad_broken      = --slice-netlist $(FLAT_BAD)/broken.v
 flat_bad_constraints = --sdc func=$(FLAT_BAD)/func.sdc
 flat_bad_timing      = --omit-spef u_slice2 --setup-margin 2000 --hold-margin 2000
+flat_bad_unclocked   = --keep-gate-case
 
 flat_expect_missing     = FAIL func SS: missing input $(FLAT_BAD)/no_such_netlist.v
 flat_expect_unlinked    = FAIL func SS: instance u_slice0 is a black box
 flat_expect_broken      = FAIL func SS: sta stopped without a verdict
 flat_expect_constraints = FAIL func SS: constraints $(FLAT_BAD)/func.sdc: .*port .no_such_port. not found
 flat_expect_timing      = FAIL func SS: [0-9]+ loaded drivers without full parasitics|FAIL func SS: setup worst slack|FAIL func SS: hold worst slack
+flat_expect_unclocked   = FAIL shift SS: [0-9]+ endpoints without a timed setup path
+
+flat_bad_mode = $(if $(filter unclocked,$(1)),shift,func)
 
 .PHONY: $(FLAT_BAD_CASES:%=flat-timing-bad-%)
 flat-timing-bad: $(FLAT_BAD_CASES:%=flat-timing-bad-%)
@@ -106,10 +112,11 @@ flat-timing-bad-unlinked: $(FLAT_BAD)/unlinked.v
 flat-timing-bad-broken: $(FLAT_BAD)/broken.v
 flat-timing-bad-constraints: $(FLAT_BAD)/func.sdc
 
-$(FLAT_BAD_CASES:%=flat-timing-bad-%): flat-timing-bad-%: $(FLAT_INPUTS) $(FLAT_SDC_func) $(LIBS_SS)
+$(FLAT_BAD_CASES:%=flat-timing-bad-%): flat-timing-bad-%: $(FLAT_INPUTS) $(FLAT_SDC_func) $(FLAT_SDC_shift) $(LIBS_SS)
 	@mkdir -p $(FLAT_BAD)/$*
 	@log=$(FLAT_BAD)/$*/flat_timing.log; \
-	if $(flat_timing) --sdc func=$(FLAT_SDC_func) --corners SS --jobs 1 --out $(FLAT_BAD)/$* \
+	mode=$(call flat_bad_mode,$*); \
+	if $(flat_timing) --sdc $$mode=$(FLAT_SDC_$(call flat_bad_mode,$*)) --corners SS --jobs 1 --out $(FLAT_BAD)/$* \
 	    $(flat_bad_$*) > $$log 2>&1; then \
 	    echo "flat-timing-bad: $*: the broken input passed, log $$log"; exit 1; \
 	fi; \
@@ -120,4 +127,4 @@ $(FLAT_BAD_CASES:%=flat-timing-bad-%): flat-timing-bad-%: $(FLAT_INPUTS) $(FLAT_
 	    if ! grep -Eq "^$$pattern" $$log; then echo "flat-timing-bad: $*: no line '$$pattern'"; missing=1; fi; \
 	done; \
 	if [ $$missing -ne 0 ]; then tail -n 20 $$log; echo "flat-timing-bad: $*: failed for another reason, log $$log"; exit 1; fi; \
-	grep -E "^FAIL func SS: [^ ]" $$log | head -n 3 | sed "s/^/flat-timing-bad: $*: /"
+	grep -E "^FAIL $$mode SS: [^ ]" $$log | head -n 3 | sed "s/^/flat-timing-bad: $*: /"

@@ -40,6 +40,8 @@ def arguments():
                         help="leave out the slice parasitics of one copy (negative test)")
     parser.add_argument("--setup-margin", type=float, default=0.0, help="added setup uncertainty in ps (negative test)")
     parser.add_argument("--hold-margin", type=float, default=0.0, help="added hold uncertainty in ps (negative test)")
+    parser.add_argument("--keep-gate-case", action="store_true",
+                        help="keep the case analysis on the clock gates' test enable (negative test)")
     parser.add_argument("--max-unannotated", type=int, default=0)
     parser.add_argument("--lib-dir", default="build/common/lib")
     parser.add_argument("--jobs", type=int, default=2)
@@ -73,6 +75,7 @@ def session_environment(options, mode, corner, sdc, out):
         "FLAT_MAX_UNANNOTATED": str(options.max_unannotated),
         "FLAT_SETUP_MARGIN": str(options.setup_margin),
         "FLAT_HOLD_MARGIN": str(options.hold_margin),
+        "FLAT_KEEP_GATE_CASE": "1" if options.keep_gate_case else "0",
     })
     return environment
 
@@ -181,9 +184,10 @@ def summarize(options, sessions, out):
         f"Top parasitics   {' '.join(options.top_spef)}",
         f"Slice parasitics {' '.join(options.slice_spef)}",
     ]
-    if options.omit_spef or options.setup_margin or options.hold_margin:
+    if options.omit_spef or options.setup_margin or options.hold_margin or options.keep_gate_case:
         lines.append(f"Negative test    slice parasitics left out for {' '.join(options.omit_spef) or 'none'}, "
-                     f"uncertainty raised by {options.setup_margin:g} ps setup and {options.hold_margin:g} ps hold")
+                     f"uncertainty raised by {options.setup_margin:g} ps setup and {options.hold_margin:g} ps hold, "
+                     f"clock gate test enable case {'kept' if options.keep_gate_case else 'released'}")
     lines += ["", *table(header, rows), "",
               "Worst slack of the endpoints whose worst path stays inside one slice copy,",
               "crosses a slice boundary, or stays at the top:", "",

@@ -11,6 +11,7 @@ set corner          $::env(FLAT_CORNER)
 set report_file     $::env(FLAT_REPORT)
 set slices          $::env(FLAT_SLICES)
 set max_unannotated $::env(FLAT_MAX_UNANNOTATED)
+set keep_gate_case  $::env(FLAT_KEEP_GATE_CASE)
 
 set failures {}
 set start [clock seconds]
@@ -211,6 +212,27 @@ if {$sdc_failed} {
 }
 elapsed "constraints read"
 
+# OpenSTA passes no rising clock edge through a clock gate whose test
+# enable is held at 1, so in shift every register behind a gate would be
+# unclocked. The case analysis on the gates' test enable is released, as
+# in the flow's reports.
+set settings [interp create]
+$settings eval [list source flow/flamenco_fm/settings.tcl]
+set gate_test_ports [$settings eval {set flow_gate_test_ports}]
+interp delete $settings
+foreach port $gate_test_ports {
+    if {[get_ports -quiet $port] eq ""} {
+        fail "clock gate test enable $port is not a port"
+    } elseif {[sta::pin_case_logic_value [sta::find_pin $port]] ne "1"} {
+        continue
+    } elseif {$keep_gate_case} {
+        puts "flat: case analysis on $port kept"
+    } else {
+        unset_case_analysis [get_ports $port]
+        puts "flat: case analysis on $port released"
+    }
+}
+
 # The slice memories have a typical view only. The slice's own constraints
 # derate them as below, and the top's name only the engine memories.
 set slice_srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
@@ -229,6 +251,34 @@ if {$setup_margin != 0 || $hold_margin != 0} {
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
+# Registers without a clock and ports without a delay are found by the
+# constraint checks. A register behind a gate that passes only the falling
+# edge still counts as clocked there, so every endpoint that a signal
+# reaches must also have a timed setup path.
+sta::redirect_string_begin
+set constraints_clean [check_setup -verbose -no_clock -unconstrained_endpoints]
+set constraint_report [sta::redirect_string_end]
+set constraint_warnings [regexp -all -inline -line {^Warning: .*$} $constraint_report]
+if {!$constraints_clean} {
+    fail "constraint checks: [join $constraint_warnings { / }]"
+}
+
+sta::worst_slack_cmd max
+set endpoint_count 0
+set untimed {}
+foreach pin [sta::endpoints] {
+    if {![$pin is_load] || [sta::pin_sim_logic_value $pin] in {0 1}} continue
+    incr endpoint_count
+    if {[sta::vertex_worst_slack_path [lindex [$pin vertices] 0] max] eq "NULL"} {
+        lappend untimed [get_full_name $pin]
+    }
+}
+puts "flat: [llength $untimed] of $endpoint_count endpoints without a timed setup path"
+if {[llength $untimed]} {
+    fail "[llength $untimed] endpoints without a timed setup path, the first [lrange $untimed 0 4]"
+}
+elapsed "endpoints checked"
+
 # Each endpoint's worst path is sorted by where it starts and ends: inside
 # one slice copy, at the top alone, or across a slice boundary.
 proc path_class {start end} {
@@ -314,6 +364,8 @@ foreach {instance spef} $slice_spefs {
 puts $report [format "%-20s %s" "Constraints" $sdc_file]
 puts $report [format "%-20s %s" "Leaf cells" "$leaf_count, $black_boxes without a timing view"]
 puts $report [format "%-20s %s" "Annotation" "$unannotated drivers unannotated, $partial partially annotated, $missing_parasitics of them with loads"]
+puts $report [format "%-20s %s" "Constraint checks" [expr {$constraints_clean ? "clean" : [join $constraint_warnings { / }]}]]
+puts $report [format "%-20s %s" "Untimed endpoints" "[llength $untimed] of $endpoint_count"]
 puts $report ""
 
 set row "%-6s %10s %12s %10s %10s %10s %10s"
@@ -335,6 +387,11 @@ foreach check {setup hold} {
         puts $report "\n$heading\n[string repeat - [string length $heading]]"
         puts $report [dict get $results $check ${class}_path]
     }
+}
+
+if {[llength $untimed]} {
+    puts $report "\nEndpoints without a timed setup path\n------------------------------------"
+    puts $report [join $untimed "\n"]
 }
 
 if {$missing_parasitics > 0} {
