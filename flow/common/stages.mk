@@ -304,11 +304,14 @@ build/$(1)/reports/%.png: build/$(1)/%.odb flow/common/picture.py flow/common/ex
 	@rm -f build/$(1)/reports/$$*.def build/$(1)/reports/$$*.def.lefs
 
 # Each corner's session reads the blocks' models of its corner, and writes
-# the mean register latency beside its model.
+# the mean register latency beside its model. A level may name a script in
+# ABSTRACT_SCRIPT_LEVEL that edits the abstract after it is written (the
+# top: the monitor keep-out cut out).
 build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib &: build/$(1)/6_final.odb build/$(1)/6_final.spef flow/common/views.tcl $(VIEW_SCRIPTS) flow/$(1)/func.sdc flow/$(1)/settings.tcl \
-    $$(filter %.lib,$$(BLOCK_VIEWS_$(1)))
+    $$(filter %.lib,$$(BLOCK_VIEWS_$(1))) $$(ABSTRACT_SCRIPT_$(1))
 	@$$(call run,build/$(1)/logs/views_ss.log,\
-	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=SS $$(OPENROAD) flow/common/views.tcl)
+	    FLOW_LEVEL=$(1) FLOW_INPUT=$$< FLOW_SPEF=build/$(1)/6_final.spef FLOW_VIEWS=build/$(1)/views FLOW_CORNER=SS $$(OPENROAD) flow/common/views.tcl\
+	    $$(if $$(ABSTRACT_SCRIPT_$(1)), && $$(OPENROAD_PY) $$(ABSTRACT_SCRIPT_$(1)) $$< build/$(1)/views/$(1).lef))
 
 build/$(1)/views/$(1)_tt.lib: build/$(1)/6_final.odb build/$(1)/6_final.spef $(LIBS_TT) flow/common/views.tcl $(VIEW_SCRIPTS) flow/$(1)/func.sdc flow/$(1)/settings.tcl \
     $$(BLOCK_VIEWS_TT_$(1))

@@ -26,6 +26,9 @@ ECO_SCRIPT_flamenco_fm     := flow/common/eco_swap.tcl
 
 $(SLICE_VIEWS)/fm_slice_ss.latency: $(SLICE_VIEWS)/fm_slice_ss.lib
 
+# The abstract leaves the monitor keep-out open below M6 for the chip
+ABSTRACT_SCRIPT_flamenco_fm := flow/flamenco_fm/abstract_keepout.py
+
 $(eval $(call level_rules,flamenco_fm))
 
 FLOORPLAN_CHECKS += check-floorplan-flamenco_fm
