@@ -117,7 +117,7 @@ for obstruction in block.getObstructions():
     obstruction_box = obstruction.getBBox()
     layers[obstruction_box.getTechLayer().getName()] += 1
     obstructions.append({"layer": obstruction_box.getTechLayer().getName(), "rect": box(obstruction_box)})
-blockages = [{"rect": box(blockage.getBBox())} for blockage in block.getBlockages()]
+blockages = [{"rect": box(blockage.getBBox()), "soft": blockage.isSoft()} for blockage in block.getBlockages()]
 
 facts = {
     "design": block.getName(),

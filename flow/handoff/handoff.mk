@@ -118,7 +118,7 @@ HANDOFF_SETUP_MARGIN ?= 20
 HANDOFF_HOLD_MARGIN  ?= 5
 
 GOOD := $(HANDOFF_CHECK)/good
-HANDOFF_RESULTS := $(GOOD)/views.ok $(GOOD)/gds.ok \
+HANDOFF_RESULTS := $(GOOD)/views.ok $(GOOD)/keepout.ok $(GOOD)/gds.ok \
     $(foreach level,fm_slice flamenco_fm,$(foreach mode,$(HANDOFF_MODES),$(GOOD)/timing_$(level)_$(mode).ok)) \
     $(foreach mode,$(HANDOFF_MODES),$(GOOD)/budget_$(mode).ok)
 
@@ -147,6 +147,13 @@ $(GOOD)/db_%.json:
 
 $(GOOD)/views.ok: $(GOOD)/db_fm_slice.json $(GOOD)/db_flamenco_fm.json
 	@$(call handoff_step,$(GOOD)/views.log,SLICE_VIEWS=$(HANDOFF)/fm_slice $(HANDOFF_OPENROAD_PY) flow/handoff/check_views.py $(HANDOFF) $(GOOD))
+	@touch $@
+
+# The top abstract is open over the monitor keep-out on the layers that
+# the keep-out clears, and obstructed around it and above it
+$(GOOD)/keepout.ok: $(GOOD)/db_flamenco_fm.json
+	@$(call handoff_step,$(GOOD)/keepout.log,FLOW_LEVEL=flamenco_fm $(HANDOFF_OPENROAD_PY) flow/handoff/check_keepout.py \
+	    $(HANDOFF)/flamenco_fm/flamenco_fm.lef $(GOOD)/db_flamenco_fm.json)
 	@touch $@
 
 $(GOOD)/gds.ok: $(GOOD)/db_fm_slice.json $(GOOD)/db_flamenco_fm.json
@@ -186,9 +193,10 @@ $(GOOD)/budget_%.ok:
 # compared with, and passes only when its read-back fails with the message
 # below. The cases that read the good read-back's results wait for it.
 BAD := $(HANDOFF_CHECK)/bad
-HANDOFF_BAD_CASES := views timing compare boundary inside early gds budget
+HANDOFF_BAD_CASES := views keepout timing compare boundary inside early gds budget
 
 handoff_expect_views    = FAIL abstract fm_slice pin names
+handoff_expect_keepout  = FAIL abstract flamenco_fm keep-out hole
 handoff_expect_timing   = FAIL .*source is not a plain SDC command
 handoff_expect_compare  = FAIL func ss setup top against flat timing
 handoff_expect_boundary = FAIL func ff hold crossing against flat timing
@@ -208,6 +216,16 @@ handoff-check-bad-views: handoff-check
 	@rm $(BAD)/views/handoff/fm_slice/fm_slice.lef
 	@sed '/^  PIN ret_valid$$/,/^  END ret_valid$$/d' $(HANDOFF)/fm_slice/fm_slice.lef > $(BAD)/views/handoff/fm_slice/fm_slice.lef
 	@$(call handoff_bad,views,SLICE_VIEWS=$(BAD)/views/handoff/fm_slice $(HANDOFF_OPENROAD_PY) flow/handoff/check_views.py $(BAD)/views/handoff $(GOOD))
+
+# The top abstract with every obstructed layer covering the whole die
+# again, as it was before the keep-out was cut out
+handoff-check-bad-keepout: handoff-check
+	@rm -rf $(BAD)/keepout && mkdir -p $(BAD)/keepout
+	@awk '/^  SIZE / { width = $$2; height = $$4 } { print } /^  OBS/ { obs = 1 } \
+	    obs && /^ *LAYER / { print "      RECT 0 0 " width " " height " ;" }' \
+	    $(HANDOFF)/flamenco_fm/flamenco_fm.lef > $(BAD)/keepout/flamenco_fm.lef
+	@$(call handoff_bad,keepout,FLOW_LEVEL=flamenco_fm $(HANDOFF_OPENROAD_PY) flow/handoff/check_keepout.py \
+	    $(BAD)/keepout/flamenco_fm.lef $(GOOD)/db_flamenco_fm.json)
 
 # The top's SDC sourcing the budget helper again
 handoff-check-bad-timing: $(HANDOFF)/MANIFEST.txt $(LIBS_SS) $(LIBS_FF)
