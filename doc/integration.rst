@@ -47,8 +47,9 @@ Level           Outline (um)            Signal layers     Supply layers
                                                           on M6
 =============== ======================= ================= ======================
 
-The top's abstract obstructs M1 to M9 over the whole die, so the chip
-routes nothing across the block. The slice abstract obstructs M1 to M6
+The top's abstract obstructs M1 to M9 over the whole die, except the
+monitor keep-out on M1 to M5 (section 4), so the chip routes nothing
+across the block. The slice abstract obstructs M1 to M6
 and reaches its own north edge. The four slices are placed as listed
 below (lower-left and upper-right corners, final database of
 release 1.2, whose floorplan is the fifth top layout's, as in 1.1).
@@ -142,8 +143,11 @@ Keep-out with halo  (245.840, 176.380) to (261.840, 192.380)
 =================== ==========================================
 
 The area lies at the east edge of the centre column, west of
-``u_slice1`` (which starts at x 262.224). The abstract does not show it,
-because it obstructs every layer over the whole die (section 9).
+``u_slice1`` (which starts at x 262.224). The top abstract leaves the
+keep-out with its halo open on M1 to M5 and obstructs it on M6 to M9,
+so the chip can place its monitor there and reach it from M6. The
+hand-off read-back fails when the hole is missing or does not match the
+keep-out of the final database.
 
 5. Power
 ========
@@ -557,9 +561,6 @@ The points below are open at hand-off of release 1.2.
   top's and the slice's stream contain (library and via cells). The
   copies are identical, so the geometry is unchanged, but the file is
   larger than it needs to be.
-* The top abstract obstructs every layer over the whole die, the monitor
-  keep-out included. A chip that places its monitor inside the block
-  needs an abstract with the keep-out cut out.
 * The slice budgets assume a top that clocks its channel registers
   within 25 ps of its mean (specification, section Port budgets). The
   top's register skew of 104.0 ps does not promise that, so the budgets
