@@ -223,9 +223,20 @@ if {$failed} {
 }
 suppress_msg 1010
 
+# OpenSTA passes no rising clock edge through a clock gate whose test
+# enable is held at 1, so the case analysis on the gates' test enable is
+# released, as in the flow's reports and flat timing.
+foreach port $flow_gate_test_ports {
+    if {[get_ports -quiet $port] eq ""} {
+        fail "clock gate test enable $port is not a port"
+    } elseif {[sta::pin_case_logic_value [sta::find_pin $port]] eq "1"} {
+        unset_case_analysis [get_ports $port]
+        puts "handoff: case analysis on $port released"
+    }
+}
+
 # The constraint checks are recorded for comparison with the session that
-# wrote the SDC. The flow's shift SDC leaves the registers behind clock
-# gates unclocked, so a clean check is not required here.
+# wrote the SDC, so a clean check is not required here.
 sta::redirect_string_begin
 check_setup -verbose
 set setup_report [sta::redirect_string_end]
