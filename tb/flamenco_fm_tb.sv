@@ -936,10 +936,9 @@ module flamenco_fm_tb;
       reg_expect(REG_LATENCY0 + 8'(s), LATENCY_RESET);
   endtask
 
-  // Each engine holds four credits at a slice, so at most seven requests
-  // are ahead of any request there: 28 cycles on top of the 18-cycle path.
-  // The bound leaves room for query writes and arbitration.
-  localparam int LATENCY_BOUND = 64;
+  // The credits, query writes and arbitration bound the request-to-merge
+  // time to 67 cycles (specification, section Request path).
+  localparam int LATENCY_BOUND = 67;
 
   task automatic read_latencies(output logic [7:0] smallest [4], output logic [7:0] largest [4],
                                 output bit measured [4]);
