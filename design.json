@@ -84,7 +84,8 @@
       "+test=ringrst",
       "+test=resets",
       "+test=shallow",
-      "+test=errors"
+      "+test=errors",
+      "+test=exact_l2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1666,6 +1666,56 @@ module flamenco_fm_tb;
     end
   endtask
 
+  // The squared distances of a and b to the query differ by 580 units in
+  // the last place of FP32. The last fraction bit of a's element 0 (2^-14),
+  // four binades below the query element, decides their order, so a lane
+  // that drops it ranks b first.
+  // slice 0 bank 1, and slice 1 bank 2
+  localparam logic [9:0]  EXACT_INDEX_A    = 10'h104;
+  localparam logic [9:0]  EXACT_INDEX_B    = 10'h2C5;
+  localparam logic [7:0]  EXACT_TAG        = 8'd1;
+  localparam logic [31:0] EXACT_DISTANCE_A = 32'h3F60_F880;
+
+  function automatic logic [271:0] fill_row(input logic [3:0] kind, input logic [11:0] address,
+                                            input logic [255:0] data);
+    return {kind, address, data};
+  endfunction
+
+  task automatic run_exact_l2();
+    logic [63:0] node;
+    logic [63:0] leaf;
+    logic [63:0] expected;
+
+    // descriptors, element 0 and 1 of beat 0
+    for (int beat = 0; beat < 4; beat++) begin
+      push_row(fill_row(BEAT_MAP, {EXACT_INDEX_A, 2'(beat)}, beat == 0 ? 256'h2C01 : 256'h0));
+      push_row(fill_row(BEAT_MAP, {EXACT_INDEX_B, 2'(beat)}, beat == 0 ? 256'h2240_2C02 : 256'h0));
+    end
+
+    // root and leaf row 0 of every tree
+    node = {6'd0, 16'h3C00, 9'h100, 9'h100, 24'h0};
+    leaf = {3'd2, 1'b0, EXACT_INDEX_A, EXACT_INDEX_B, 40'h0};
+    push_row(fill_row(BEAT_NODE, 12'h000, {4{node}}));
+    push_row(fill_row(BEAT_LEAF, 12'h000, {4{leaf}}));
+    wait_fill_idle();
+    reg_write(REG_CHECK_LIMIT, 16'd4);
+
+    // best a, second b, ratio test failed
+    expected = {EXACT_TAG, 1'b0, 1'b1, 1'b1, 1'b0, EXACT_INDEX_A, EXACT_INDEX_B, EXACT_DISTANCE_A};
+    for (int tag = 0; tag < TAGS; tag++)
+      expect_rows[tag] = '0;
+    expect_rows[EXACT_TAG] = {4'h1, expected};
+
+    for (int beat = 0; beat < 4; beat++)
+      push_row(fill_row(BEAT_QUERY, {EXACT_TAG, 2'b00, 2'(beat)}, beat == 0 ? 256'h3C00 : 256'h0));
+    wait_results("exact_l2");
+    if (!result_seen[EXACT_TAG])
+      fail("exact_l2: no result for the query");
+    else
+      $display("exact_l2: %s", result_text(result_log[EXACT_TAG]));
+    reg_write(REG_CHECK_LIMIT, CHECK_LIMIT_RESET);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1693,7 +1743,9 @@ module flamenco_fm_tb;
       result_seen[tag] = 0;
       result_log[tag]  = '0;
     end
-    read_vectors(test_name);
+    // exact_l2 writes its own rows and expected result
+    if (test_name != "exact_l2")
+      read_vectors(test_name);
     power_on_reset();
     errors_unsure    = 0;
     skip_after_reset = 0;
@@ -1711,6 +1763,7 @@ module flamenco_fm_tb;
       "resets":     run_resets();
       "shallow":    run_shallow();
       "errors":     run_errors();
+      "exact_l2":   run_exact_l2();
       default:      fatal($sformatf("unknown test %s", test_name));
     endcase
 
