@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module fm_slice_tb;
+module fm_slice_tb #(
+  parameter int LANES = 16
+);
 
   localparam int POSITIONS = 48;
   localparam int DATA_ROWS = 56;
@@ -47,7 +49,9 @@ module fm_slice_tb;
   logic         ret_engine;
   logic [7:0]   ret_stamp;
 
-  fm_slice dut (
+  fm_slice #(
+    .LANES (LANES)
+  ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -83,7 +87,7 @@ module fm_slice_tb;
   logic [31:0]  expected   [QUERIES*DATA_ROWS];
 
   string vectors = "build/slice/vectors";
-  int    lanes   = 16;
+  int    lanes   = LANES;
   int    seed    = 1;
   int    latency;
   int    interval;
@@ -426,7 +430,6 @@ module fm_slice_tb;
 
   initial begin
     void'($value$plusargs("vectors=%s", vectors));
-    void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $readmemh({vectors, "/slice_desc.hex"}, desc_rows);

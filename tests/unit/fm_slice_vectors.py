@@ -228,7 +228,16 @@ def build(seed):
     queries[13], descs[53] = crafted_far_lane(0x20000020)
     descs[35] = crafted_clamp(0x20000020)
 
+    # Two rows whose order against query 6 only an exact lane difference
+    # decides. Their distances are the exactly rounded values, not the
+    # model's.
+    queries[6] = [0x3C00] + [0] * 63
+    descs[20] = [0x2C01] + [0] * 63
+    descs[22] = [0x2C02, 0x2240] + [0] * 62
+
     expect = [fm.distance(query, desc) for query in queries for desc in descs]
+    expect[6 * DATA_ROWS + 20] = 0x3F60F880
+    expect[6 * DATA_ROWS + 22] = 0x3F60FAC4
     return indices, queries, descs, expect
 
 
