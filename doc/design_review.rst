@@ -137,7 +137,8 @@ tests and the slice unit bench cover it.
 
 The per-unit cell count of the synthesized netlists (specification,
 section Size by unit) found the cases below, in which cells serve no
-function of their own. The RTL is frozen, so none is changed yet.
+function of their own. None is changed yet, since the RTL changes only for
+a failing test or a report of a fault.
 
 ===== ============================================ ========= ============================================== ====================================
 ID    Failing case                                 Severity  Fix                                            Cover
@@ -156,7 +157,41 @@ I4    The adder's ``keep_hierarchy`` attribute has Minor     None yet. The flow 
       adder is kept through synthesis
 ===== ============================================ ========= ============================================== ====================================
 
-6. Checked and found sound
+6. Review of the exact lane arithmetic
+======================================
+
+The lanes' arithmetic (specification, section Distance arithmetic) was
+changed so that each lane square is built from exact products of the
+significands, and the changed plan was reviewed from the requirements and
+the specification alone, against an independent model of the section
+written for the review. Its findings are listed below.
+
+===== ============================================ ========= ============================================== ====================================
+ID    Failing case                                 Severity  Fix                                            Cover
+===== ============================================ ========= ============================================== ====================================
+E1    ``0x4801`` against ``0x87FF`` (gap 17,       Minor     Section 3.3 states less than two units below   Model test
+      opposite signs): the lane square is 1.94               with opposite signs and one unit with equal    ``test_lane_square_error``
+      units below the exact square, against the              signs. The share of 2^-31 stands, since the
+      stated one unit                                        square is then at least 2^32 units
+E2    The accumulator of a nonzero distance is at  Minor     Sections 3.4 and 3.8 give the true ranges      Model test
+      least 2^31, so the rounding's left-shift               (T of 8 to 90, p of 31 to 39). The RTL keeps   ``test_accumulator_leading_one_at_``
+      case and T below 8 never occur                         its general leading-one search                 ``bit_31_or_above``
+E3    Section Size by unit still gave the          Minor     Rewritten from the synthesis of the new lanes  ``make size-units``
+      truncating lane's widths and cells
+E4    7,010 um2 of cells in the 164.184 x 137.700  Serious   Outline solved again by the floorplan's rule:  Slice floorplan (52.0%); top
+      um outline is 94% starting utilization                 199.176 x 144.180 um at 52.0%. The top die     floorplan; the outline goal stays
+                                                             follows from the slice outline                 in ``signoff/pending``
+E5    An element with exponent field 31 (Inf or    Minor     Section 3.9 and the interface state that       Slice unit bench (``0x7C00``
+      NaN) gives a finite distance, not the IEEE             elements are read as in section 3.1            elements against the model)
+      result
+===== ============================================ ========= ============================================== ====================================
+
+The review found no distance outside 0.75 of a unit in the last place
+(worst 0.516) in 240,000 random and adversarial vectors, and checked the
+lane bounds of sections 3.3 and 3.4 on every combination of significands,
+gap and signs.
+
+7. Checked and found sound
 ==========================
 
 The reviews recomputed and found sound: the 46 macros and their areas, the

@@ -176,6 +176,12 @@ Bits        Field
 ``[31:0]``  Best distance, FP32, squared L2
 =========== ======================================================
 
+The distance is the squared L2 distance of the query and the descriptor,
+within 0.75 of a unit in the last place of its exact value (specification,
+section Distance arithmetic). An element with exponent field 31 is read as
+the finite number that its fields give, so Inf and NaN elements give finite
+distances.
+
 The best and second matches are the two smallest distinct candidates in the
 order (distance, index): a smaller distance wins, and on equal distance the
 lower index wins. A candidate index that was taken more than once counts

@@ -96,16 +96,19 @@ integer
 
 with value ``P * 2^(2*Emax-62)``. A negative power of two is a right shift
 with truncation. ``P`` is the exact square of the element difference when
-``g`` is 6 or less. For a larger gap it lies within one unit of it either
-way, and the square is at least ``2^31`` units, so the error is below
-``2^-31`` of the lane's square.
+``g`` is 6 or less. For a larger gap it lies within one unit of the exact
+square when the signs are equal, where the square is at least ``2^31``
+units, and less than two units below it when the signs differ, where the
+square is at least ``2^32`` units. Either way the error is below ``2^-31``
+of the lane's square.
 
 3.4 Top exponent
 ----------------
 
 The lane's top exponent is ``T = 2*Emax + 2*k``, where ``k`` is the
-position of the leading one of ``D`` (0 to 14). A lane with ``D = 0`` has
-``P = 0`` and ``T = 2``. ``T`` lies between 2 and 90. Because ``D`` lies
+position of the leading one of ``D``. A lane with ``D = 0`` has ``P = 0``
+and ``T = 2``. A nonzero ``D`` is at least 4, so ``T`` is otherwise between
+8 and 90. Because ``D`` lies
 within one unit of the exact difference, ``P`` is below ``2^(2k+8)`` and at
 least ``2^(2k+5)``.
 
@@ -142,11 +145,11 @@ Shifts truncate, and a shift of 40 or more gives 0.
 -----------------
 
 If ``acc`` is 0 the distance is +0.0 (``0x00000000``). Otherwise let ``p``
-be the position of the leading one of ``acc`` (0 to 39). The FP32 exponent
-field is ``p + Ea + 39``. If ``p <= 23`` the fraction is
-``acc << (23 - p)`` without its leading one. Otherwise ``acc`` is shifted
-right by ``p - 23`` and rounded to nearest, ties to even, on the bits
-shifted out. A carry out of the rounding raises the exponent by one and
+be the position of the leading one of ``acc``, which lies between 31 and 39
+because the lane that sets a beat exponent has ``A`` of at least ``2^31``.
+The FP32 exponent field is ``p + Ea + 39``, between 79 and 168. ``acc`` is
+shifted right by ``p - 23`` and rounded to nearest, ties to even, on the
+bits shifted out. A carry out of the rounding raises the exponent by one and
 clears the fraction. The sign is 0.
 
 3.9 Accuracy
@@ -168,8 +171,11 @@ The value before rounding is therefore within ``1.25 * 2^-27 * X`` of
 ``X``, which is less than a quarter of a unit in the last place of an FP32
 number in the binade of ``X``. With the rounding to nearest, every
 distance lies within 0.75 of a unit in the last place of the exact squared
-L2 distance of the two FP16 vectors. Where no truncation removes a nonzero
-bit, the distance is ``X`` rounded to FP32 exactly.
+L2 distance of the two FP16 vectors, read as in section 3.1. Where no
+truncation removes a nonzero bit, the distance is ``X`` rounded to FP32
+exactly. Elsewhere it can differ from ``X`` rounded to FP32 by one unit in
+the last place (in about 0.4% of random vectors), so a testbench compares
+against the reference model.
 
 4. Search order
 ===============
@@ -654,22 +660,25 @@ on the port edge (south in the slice's own frame) on M5, grouped as
 east, so that the request and return ports of slice 0 (placed R0 in the
 north-west) face the crossbar.
 
-The outline follows from the first synthesis. The width is eight SRAMs,
-four pin channels and the core margins. The height is the SRAM row over
-the query memory, rounded to whole rows. The channel width is then solved
-so that the synthesized standard-cell area is 52% of the core area less the
-macros, their halos and the blockages. The figures below are from the
-first synthesis of ``fm_slice`` with ``LANES`` = 16.
+The outline follows from the synthesis. The width is eight SRAMs, four
+pin channels and the core margins, and the least height is the SRAM row
+over the query memory, rounded to whole rows. The channel width is solved
+between 6 and 16 um so that the synthesized standard-cell area is 52% of
+the core area less the macros, their halos and the blockages. Where the
+widest channel leaves too little area, the height grows by whole rows
+instead. The slice needs the widest channel and 6.48 um more than the
+least height. The figures below are from the synthesis of ``fm_slice``
+with ``LANES`` = 16 and from its floorplan (``make place-fm_slice``).
 
 =============================== =======================
 Quantity                        Value
 =============================== =======================
-Synthesized cells               32,584 and 9 SRAMs
-Synthesized cell area           3,857 um2
-Pin channel between a pair      7.33 um
-Outline                         164.184 x 137.700 um
-Free area (core less macros)    7,445 um2
-Starting utilization            51.8%
+Synthesized cells               60,072 and 9 SRAMs
+Synthesized cell area           7,010 um2
+Pin channel between a pair      16.08 um
+Outline                         199.176 x 144.180 um
+Free area (core less macros)    13,490 um2
+Starting utilization            52.0%
 =============================== =======================
 
 ``LANES`` stays at 16. With ``LANES`` = 8 a slice starts a distance every
@@ -769,29 +778,32 @@ The slice's units are listed below.
 ================ ================================== ======= ========= ====== =====
 Unit             Modules                            Cells   Registers Share  Ratio
 ================ ================================== ======= ========= ====== =====
-Lanes (16)       ``fm_lane``                        25,204  1,456     11,250 2.24
-Adder tree       ``fm_dist_exp``, ``fm_dist_tree``, 3,806   197       1,522  2.50
+Lanes (16)       ``fm_lane``                        52,176  2,768     14,982 3.48
+Adder tree       ``fm_dist_exp``, ``fm_dist_tree``, 4,110   213       1,153  3.56
                  ``fm_dist_acc``, ``fm_dist_round``
-Bank mux         ``fm_bank_read``                   1,661   516       3,987  0.42
-Sequencer        ``fm_slice_seq``                   1,497   312       2,411  0.62
-Ports            ``fm_slice`` (own logic)           1,387   625       4,829  0.29
-Sum                                                 33,555  3,106     24,000 1.40
+Bank mux         ``fm_bank_read``                   1,661   516       2,793  0.59
+Sequencer        ``fm_slice_seq``                   1,497   312       1,689  0.89
+Ports            ``fm_slice`` (own logic)           1,387   625       3,383  0.41
+Sum                                                 60,831  4,434     24,000 2.53
 ================ ================================== ======= ========= ====== =====
 
-The flat netlist of the flow has 32,392 cells and 3,103 registers, 1,163
-cells (3.6%) fewer than the sum. The flat synthesis propagates constants
+The flat netlist of the flow has 60,072 cells and 4,431 registers, 759
+cells (1.2%) fewer than the sum. The flat synthesis propagates constants
 and removes unused outputs across the unit boundaries, and ABC restructures
 logic across them.
 
-- Lanes. Each lane holds a 15 x 15-bit squarer (carry-save rows into a
-  30-bit adder), a 15-bit compound adder and a 5-bit exponent compare for
-  the difference, and a 30-bit rotate-and-mask aligner to the beat
-  exponent, about 1,575 cells for 91 register bits. The 16 lanes are three
-  quarters of the slice, and eight lanes would bring the slice near 20,600
-  cells (section 9).
-- Adder tree. The tree adds 16 aligned 30-bit values in carry-save form to
-  a 34-bit sum, which a 36-bit accumulator and the FP32 rounding (a 24-bit
-  compound adder after a 36-bit leading-one search and shift) follow. The
+- Lanes. Each lane holds two 11-bit squarers and an 11 x 11-bit
+  multiplier for the significand products (carry-save rows into 22-bit
+  adders), a 5-bit exponent compare and a 15-bit compound adder for the
+  coarse difference, two shifters by the exponent gap into a four-row
+  carry-save sum and a 36-bit adder for the square, and a 34-bit aligner
+  to the beat exponent, about 3,261 cells for 173 register bits. The 16
+  lanes are 86% of the slice. Exact squares take about twice the cells of
+  a squarer of the truncated difference, and the lanes carry most of the
+  slice's excess over its estimate.
+- Adder tree. The tree adds 16 aligned 34-bit values in carry-save form to
+  a 38-bit sum, which a 40-bit accumulator and the FP32 rounding (a 24-bit
+  compound adder after a 40-bit leading-one search and shift) follow. The
   rounding has no register of its own.
 
 The top's units are listed below. The engines' rows count both engines.

@@ -4,12 +4,12 @@
 """Distance against the exact squared L2 distance.
 
 The slice truncates three times: each lane square, only where the exponent
-gap is 7 or more, by less than one unit of 2^(2*Emax-62) either way; each
+gap is 7 or more, by less than two units of 2^(2*Emax-62); each
 aligned lane by less than 2^(Eb-88); and the accumulator or beat sum at
 each of the three later beats by less than 2^(Ea-88). The sum before FP32
 rounding is therefore within
 
-    sum over lanes with a gap of 7 or more 2^(2*Emax-62)
+    sum over lanes with a gap of 7 or more 2 * 2^(2*Emax-62)
     + 16 * sum over beats 2^(Eb-88) + 3 * 2^(Ea-88)
 
 of the exact value, and the rounding adds at most half a unit in the last
@@ -42,7 +42,7 @@ def exact_and_bound(query, desc):
             total += difference * difference
             lane_exp = max(exponent(query[lane]), exponent(desc[lane]))
             if abs(exponent(query[lane]) - exponent(desc[lane])) >= 7:
-                bound += Fraction(2) ** (2 * lane_exp - 62)
+                bound += 2 * Fraction(2) ** (2 * lane_exp - 62)
         bound += 16 * Fraction(2) ** (beats[beat]["beat_exp"] - 88)
     bound += 3 * Fraction(2) ** (beats[3]["acc_exp"] - 88)
     return total, bound
@@ -207,3 +207,21 @@ def test_float64_agreement_on_ordinary_data():
             expected = float(np.sum((q - d) ** 2))
             value = float(fp32_decode(distance(query, desc)))
             assert value == pytest.approx(expected, rel=1.2e-7, abs=1e-30)
+
+
+def test_lane_square_error():
+    # Within one unit with equal signs, less than two units below with
+    # opposite signs, where both lower products are truncated (gap 14 to 20)
+    from fmmodel.distance import lane_square
+    rng = random.Random(19)
+    pairs = [(0x4801, 0x87FF), (0x3C01, 0x87FF), (0x3C00, 0x2C01)]
+    for _ in range(20000):
+        pairs.append((rng.getrandbits(16) & 0xFBFF, rng.getrandbits(16) & 0xFBFF))
+    for query, desc in pairs:
+        square, lane_exp, _ = lane_square(query, desc)
+        exact = (fp16_decode(query) - fp16_decode(desc)) ** 2 / Fraction(2) ** (2 * lane_exp - 62)
+        if (query ^ desc) >> 15:
+            assert 0 <= exact - square < 2, (hex(query), hex(desc))
+        else:
+            assert abs(exact - square) < 1, (hex(query), hex(desc))
+        assert abs(exact - square) < exact / (1 << 31) or exact == square, (hex(query), hex(desc))
