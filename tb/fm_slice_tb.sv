@@ -141,6 +141,13 @@ module fm_slice_tb;
     return value >> amount;
   endfunction
 
+  // Product by 2^power, truncated when the power is negative
+  function automatic longint scale(input longint value, input int power);
+    if (power >= 0)
+      return value << power;
+    return shift_down(value, -power, 64);
+  endfunction
+
   function automatic int leading_one(input longint value);
     int position;
     position = -1;
@@ -157,21 +164,32 @@ module fm_slice_tb;
     for (int i = 0; i < 16; i++) begin
       logic [15:0] q;
       logic [15:0] d;
-      longint      q_mag;
-      longint      d_mag;
+      longint      q_sig;
+      longint      d_sig;
       int          q_exp;
       int          d_exp;
+      longint      q_mag;
+      longint      d_mag;
       longint      difference;
+      longint      high_sig;
+      longint      low_sig;
+      longint      cross_term;
+      int          gap;
       int          top;
-      q     = query[16*i +: 16];
-      d     = desc[16*i +: 16];
-      q_exp = (q[14:10] == 5'd0) ? 1 : int'(q[14:10]);
-      d_exp = (d[14:10] == 5'd0) ? 1 : int'(d[14:10]);
-      q_mag = longint'({q[14:10] != 5'd0, q[9:0], 3'b000});
-      d_mag = longint'({d[14:10] != 5'd0, d[9:0], 3'b000});
+      q = query[16*i +: 16];
+      d = desc[16*i +: 16];
+
+      // element decode
+      q_exp      = (q[14:10] == 5'd0) ? 1 : int'(q[14:10]);
+      d_exp      = (d[14:10] == 5'd0) ? 1 : int'(d[14:10]);
+      q_sig      = longint'({q[14:10] != 5'd0, q[9:0]});
+      d_sig      = longint'({d[14:10] != 5'd0, d[9:0]});
       exp_max[i] = (q_exp > d_exp) ? q_exp : d_exp;
-      q_mag = shift_down(q_mag, exp_max[i] - q_exp, 14);
-      d_mag = shift_down(d_mag, exp_max[i] - d_exp, 14);
+      gap        = (q_exp > d_exp) ? q_exp - d_exp : d_exp - q_exp;
+
+      // coarse difference
+      q_mag = shift_down(8 * q_sig, exp_max[i] - q_exp, 14);
+      d_mag = shift_down(8 * d_sig, exp_max[i] - d_exp, 14);
       if (q[15])
         q_mag = -q_mag;
       if (d[15])
@@ -179,15 +197,27 @@ module fm_slice_tb;
       difference = q_mag - d_mag;
       if (difference < 0)
         difference = -difference;
-      square[i] = difference * difference;
+
+      // square from the significand products
+      high_sig   = (q_exp >= d_exp) ? q_sig : d_sig;
+      low_sig    = (q_exp >= d_exp) ? d_sig : q_sig;
+      cross_term = scale(high_sig * low_sig, 13 - gap);
+      if (q[15] == d[15])
+        cross_term = -cross_term;
+      square[i] = ((high_sig * high_sig) << 12) + cross_term + scale(low_sig * low_sig, 12 - 2 * gap);
+
+      // top exponent
       top = (difference == 0) ? 2 : 2 * exp_max[i] + 2 * leading_one(difference);
       if (i == 0 || top > beat_exp)
         beat_exp = top;
     end
+
+    // A lane with D = 0 has P = 0 and sets no exponent, so its 2*Emax can
+    // exceed Eb. It is left out rather than shifted by a negative amount.
     sum = 0;
     for (int i = 0; i < 16; i++)
       if (square[i] != 0)
-        sum += shift_down(square[i] << 28, beat_exp - 2 * exp_max[i], 58);
+        sum += shift_down(square[i] << 26, beat_exp - 2 * exp_max[i], 62);
   endfunction
 
   function automatic logic [31:0] fp32_of(input longint acc, input int acc_exp);
@@ -200,7 +230,7 @@ module fm_slice_tb;
     if (acc == 0)
       return 32'h0000_0000;
     lead     = leading_one(acc);
-    exponent = lead + acc_exp + 43;
+    exponent = lead + acc_exp + 39;
     if (lead <= 23)
       return {1'b0, 8'(exponent), 23'(acc << (23 - lead))};
     shift     = lead - 23;
@@ -229,10 +259,10 @@ module fm_slice_tb;
         acc     = sum;
         acc_exp = beat_exp;
       end else if (beat_exp > acc_exp) begin
-        acc     = shift_down(acc, beat_exp - acc_exp, 36) + sum;
+        acc     = shift_down(acc, beat_exp - acc_exp, 40) + sum;
         acc_exp = beat_exp;
       end else begin
-        acc = acc + shift_down(sum, acc_exp - beat_exp, 36);
+        acc = acc + shift_down(sum, acc_exp - beat_exp, 40);
       end
     end
     return fp32_of(acc, acc_exp);
