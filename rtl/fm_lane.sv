@@ -17,24 +17,33 @@ module fm_lane #(
   // Element decode
   // ==========================================================================
 
-  // A subnormal is taken as 2m at exponent 0 rather than m at exponent 1,
-  // so the exponent compare starts from the raw fields. The aligned
-  // magnitudes are the same, and when both elements are subnormal the
-  // difference doubles while Emax drops by one, which leaves the square,
-  // the top exponent and the aligned value unchanged.
+  // The coarse difference takes a subnormal as 2m at exponent 0 rather than
+  // m at exponent 1, so its exponent compare starts from the raw fields.
+  // The aligned magnitudes are the same, and when both elements are
+  // subnormal the difference doubles while Emax drops by one, which leaves
+  // the top exponent unchanged. The products take the significand with its
+  // hidden bit at the exponent max(e, 1).
   logic [4:0]  query_exp;
+  logic        query_hidden;
   logic [10:0] query_significand;
+  logic [4:0]  query_exp_floor;
   logic [13:0] query_mag;
   logic [4:0]  desc_exp;
+  logic        desc_hidden;
   logic [10:0] desc_significand;
+  logic [4:0]  desc_exp_floor;
   logic [13:0] desc_mag;
 
   assign query_exp         = query_elem[14:10];
-  assign query_significand = (query_exp != 5'd0) ? {1'b1, query_elem[9:0]} : {query_elem[9:0], 1'b0};
-  assign query_mag         = {query_significand, 3'b000};
+  assign query_hidden      = query_exp != 5'd0;
+  assign query_significand = {query_hidden, query_elem[9:0]};
+  assign query_exp_floor   = {query_exp[4:1], query_exp[0] | !query_hidden};
+  assign query_mag         = query_hidden ? {query_significand, 3'b000} : {query_elem[9:0], 4'b0000};
   assign desc_exp          = desc_elem[14:10];
-  assign desc_significand  = (desc_exp != 5'd0) ? {1'b1, desc_elem[9:0]} : {desc_elem[9:0], 1'b0};
-  assign desc_mag          = {desc_significand, 3'b000};
+  assign desc_hidden       = desc_exp != 5'd0;
+  assign desc_significand  = {desc_hidden, desc_elem[9:0]};
+  assign desc_exp_floor    = {desc_exp[4:1], desc_exp[0] | !desc_hidden};
+  assign desc_mag          = desc_hidden ? {desc_significand, 3'b000} : {desc_elem[9:0], 4'b0000};
 
   // ==========================================================================
   // Exponent compare
@@ -48,7 +57,6 @@ module fm_lane #(
   logic [4:0] query_shift;
   logic [4:0] desc_shift;
   logic [4:0] exp_max;
-  logic [4:0] exp_gap;
 
   fm_dist_add #(
     .WIDTH    (5),
@@ -65,7 +73,6 @@ module fm_lane #(
   assign query_shift = query_exp_larger ? 5'd0 : ~exp_sum;
   assign desc_shift  = query_exp_larger ? exp_sum_inc : 5'd0;
   assign exp_max     = query_exp_larger ? query_exp : desc_exp;
-  assign exp_gap     = query_exp_larger ? exp_sum_inc : ~exp_sum;
 
   // ==========================================================================
   // Coarse difference, for the top exponent
@@ -115,15 +122,32 @@ module fm_lane #(
   // ==========================================================================
 
   // The square of the difference is built from the exact products of the
-  // two significands, so no bit of the smaller element is lost.
+  // two significands, so no bit of the smaller element is lost. The gap
+  // between the exponents max(e, 1) comes from a compare of its own.
+  logic [4:0]  floor_sum;
+  logic [4:0]  floor_sum_inc;
+  logic        query_floor_larger;
   logic [21:0] query_square;
   logic [21:0] desc_square;
   logic [21:0] cross_product;
-  logic [21:0] large_square_q;
-  logic [21:0] small_square_q;
+  logic [21:0] query_square_q;
+  logic [21:0] desc_square_q;
   logic [21:0] cross_q;
-  logic [4:0]  exp_gap_q;
+  logic        query_larger_q;
+  logic [4:0]  product_gap_q;
   logic        subtract_q;
+
+  fm_dist_add #(
+    .WIDTH    (5),
+    .COMPOUND (1'b1)
+  ) u_floor_compare (
+    .a         (query_exp_floor),
+    .b         (~desc_exp_floor),
+    .sum       (floor_sum),
+    .sum_inc   (floor_sum_inc),
+    .carry     (),
+    .carry_inc (query_floor_larger)
+  );
 
   fm_dist_square #(
     .WIDTH (11)
@@ -150,10 +174,11 @@ module fm_lane #(
   always_ff @(posedge clk) begin
     difference_q   <= difference;
     exp_max_q      <= exp_max;
-    large_square_q <= query_exp_larger ? query_square : desc_square;
-    small_square_q <= query_exp_larger ? desc_square : query_square;
+    query_square_q <= query_square;
+    desc_square_q  <= desc_square;
     cross_q        <= cross_product;
-    exp_gap_q      <= exp_gap;
+    query_larger_q <= query_floor_larger;
+    product_gap_q  <= query_floor_larger ? floor_sum_inc : ~floor_sum;
     subtract_q     <= same_sign;
   end
 
@@ -163,7 +188,11 @@ module fm_lane #(
 
   // P = L^2 * 2^12 -+ floor(L * S * 2^(13-g)) + floor(S^2 * 2^(12-2g)) for
   // the significands L and S at the larger and smaller exponent and the gap
-  // g. A subtracted cross product enters as its complement plus one.
+  // g. A subtracted cross product enters as its complement plus one. The
+  // square leaves this stage in carry-save form, and the alignment stage
+  // adds the two rows.
+  logic [21:0] large_square;
+  logic [21:0] small_square;
   logic [35:0] large_term;
   logic [35:0] cross_term;
   logic [35:0] small_term;
@@ -171,13 +200,15 @@ module fm_lane #(
   logic [33:0] small_shifted;
   logic [35:0] square_sum_row;
   logic [35:0] square_carry_row;
-  logic [35:0] square;
-  logic [35:0] square_q;
+  logic [35:0] square_sum_q;
+  logic [35:0] square_carry_q;
   logic [4:0]  square_exp_q;
 
-  assign cross_shifted = {cross_q, 13'd0} >> exp_gap_q;
-  assign small_shifted = {small_square_q, 12'd0} >> {exp_gap_q, 1'b0};
-  assign large_term    = {2'b00, large_square_q, 12'd0};
+  assign large_square  = query_larger_q ? query_square_q : desc_square_q;
+  assign small_square  = query_larger_q ? desc_square_q : query_square_q;
+  assign cross_shifted = {cross_q, 13'd0} >> product_gap_q;
+  assign small_shifted = {small_square, 12'd0} >> {product_gap_q, 1'b0};
+  assign large_term    = {2'b00, large_square, 12'd0};
   assign cross_term    = subtract_q ? ~{1'b0, cross_shifted} : {1'b0, cross_shifted};
   assign small_term    = {2'b00, small_shifted};
 
@@ -188,18 +219,6 @@ module fm_lane #(
     .rows  ({{35'd0, subtract_q}, small_term, cross_term, large_term}),
     .sum   (square_sum_row),
     .carry (square_carry_row)
-  );
-
-  fm_dist_add #(
-    .WIDTH  (36),
-    .SPARSE (1'b1)
-  ) u_square_add (
-    .a         (square_sum_row),
-    .b         (square_carry_row),
-    .sum       (square),
-    .sum_inc   (),
-    .carry     (),
-    .carry_inc ()
   );
 
   // The top exponent, in halves, is Emax plus the position of the leading
@@ -217,8 +236,9 @@ module fm_lane #(
   assign top_exp = (difference_q == 15'd0) ? 6'd1 : {1'b0, exp_max_q} + {2'b00, lead};
 
   always_ff @(posedge clk) begin
-    square_q     <= square;
-    square_exp_q <= exp_max_q;
+    square_sum_q   <= square_sum_row;
+    square_carry_q <= square_carry_row;
+    square_exp_q   <= (exp_max_q == 5'd0) ? 5'd1 : exp_max_q;
   end
 
   // ==========================================================================
@@ -227,24 +247,43 @@ module fm_lane #(
 
   // With two passes per beat the first pass waits here one cycle, until the
   // second pass has given its top exponents to the beat maximum.
-  logic [35:0] ready_square;
+  logic [35:0] ready_sum;
+  logic [35:0] ready_carry;
   logic [4:0]  ready_exp;
 
   if (HOLD) begin : g_hold
-    logic [35:0] hold_square_q;
+    logic [35:0] hold_sum_q;
+    logic [35:0] hold_carry_q;
     logic [4:0]  hold_exp_q;
 
     always_ff @(posedge clk) begin
-      hold_square_q <= square_q;
-      hold_exp_q    <= square_exp_q;
+      hold_sum_q   <= square_sum_q;
+      hold_carry_q <= square_carry_q;
+      hold_exp_q   <= square_exp_q;
     end
 
-    assign ready_square = hold_square_q;
-    assign ready_exp    = hold_exp_q;
+    assign ready_sum   = hold_sum_q;
+    assign ready_carry = hold_carry_q;
+    assign ready_exp   = hold_exp_q;
   end else begin : g_direct
-    assign ready_square = square_q;
-    assign ready_exp    = square_exp_q;
+    assign ready_sum   = square_sum_q;
+    assign ready_carry = square_carry_q;
+    assign ready_exp   = square_exp_q;
   end
+
+  logic [35:0] ready_square;
+
+  fm_dist_add #(
+    .WIDTH  (36),
+    .SPARSE (1'b1)
+  ) u_square_add (
+    .a         (ready_sum),
+    .b         (ready_carry),
+    .sum       (ready_square),
+    .sum_inc   (),
+    .carry     (),
+    .carry_inc ()
+  );
 
   // ==========================================================================
   // Alignment to the beat exponent
