@@ -11,9 +11,10 @@ FLAMENCO-FM block specification
 
 FLAMENCO-FM is the feature matcher of the vision processor. It searches
 each 64-element FP16 query descriptor against a map of up to 1,024
-descriptors with a forest of four randomized k-d trees, computes exact
-squared L2 distances in FP32 for the candidates that the trees offer, and
-returns the best two matches with a ratio test. The ports, packet formats
+descriptors with a forest of four randomized k-d trees, computes the
+squared L2 distance of each candidate that the trees offer from exact
+products of the elements, in FP32 within 0.75 of a unit in the last place
+of the exact value, and returns the best two matches with a ratio test. The ports, packet formats
 and registers are given in the interface document.
 
 The block has two levels. The top level ``flamenco_fm`` holds two

@@ -2,9 +2,10 @@
 
 FLAMENCO-FM is the feature matcher of a vision processor. It matches
 64-element FP16 descriptors against a map of up to 1,024 descriptors with
-a forest of four randomized k-d trees, computes exact squared L2 distances
-in FP32 for the candidates that the trees offer, and returns the best two
-matches with a ratio test. It is built on ASAP7 at 900 MHz as four hardened
+a forest of four randomized k-d trees, computes the squared L2 distance of
+each candidate that the trees offer from exact products of the elements,
+in FP32 within 0.75 of a unit in the last place of the exact value, and
+returns the best two matches with a ratio test. It is built on ASAP7 at 900 MHz as four hardened
 memory-bank partitions (`fm_slice`) around a central crossbar in the top
 level `flamenco_fm`, with 46 SRAMs.
 
