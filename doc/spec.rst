@@ -674,8 +674,8 @@ with ``LANES`` = 16 and from its floorplan (``make place-fm_slice``).
 =============================== =======================
 Quantity                        Value
 =============================== =======================
-Synthesized cells               60,072 and 9 SRAMs
-Synthesized cell area           7,010 um2
+Synthesized cells               58,554 and 9 SRAMs
+Synthesized cell area           7,011 um2
 Pin channel between a pair      16.08 um
 Outline                         199.176 x 144.180 um
 Free area (core less macros)    13,490 um2

@@ -19,7 +19,11 @@ set flow_corner    SS
 # LVT first gives LVT flops. SLVT is offered to ABC but must stay at or
 # below 32% of the cells.
 set flow_vt          {LVT RVT SLVT}
-set synth_period_ps  1111
+# ABC's delay target is the logic's share of the cycle: 1,111 ps less the
+# scan flop's clock-to-output and setup, the uncertainty and a margin for
+# wires. Given the whole period, ABC maps the lanes' wide adders as ripple
+# chains that miss the cycle at placement.
+set synth_period_ps  850
 
 # DFFHQx4 has no scan twin, and the x1p and xp cells are the platform's
 # own congestion exclusions. Scan flops and clock gates come later or from
