@@ -20,3 +20,9 @@ $(FOURSTATE_BAD:%=fourstate-bad-%): fourstate-bad-%:
 	@$(call run,$(FOURSTATE_OUT)/logs/fourstate_bad_$*.log,\
 	    tests/fourstate/run.sh --out $(FOURSTATE_OUT)/bad_$* --bad $*)
 	@grep "^fourstate:" $(FOURSTATE_OUT)/logs/fourstate_bad_$*.log
+
+# Within a whole build the simulations wait for both levels' synthesis, so
+# that they do not hold make's job slots ahead of the longest chain.
+ifneq ($(filter signoff own-checks,$(MAKECMDGOALS)),)
+fourstate $(FOURSTATE_BAD:%=fourstate-bad-%): | build/fm_slice/1_synth.v build/flamenco_fm/1_synth.v
+endif
