@@ -2,10 +2,6 @@
 // fm_dist_add.sv : compound prefix adder, sum and sum plus one
 // ============================================================================
 
-// Kept as its own module through synthesis, so that logic optimization
-// sees the adder's own critical path and keeps the prefix tree instead of
-// trading it for a ripple chain where the surrounding stage looks slack.
-(* keep_hierarchy *)
 module fm_dist_add #(
   parameter int WIDTH    = 16,
   parameter bit SPARSE   = 1'b0,
@@ -42,22 +38,30 @@ module fm_dist_add #(
   // Prefix tree
   // ==========================================================================
 
-  logic [WIDTH-1:0] generate_bits  [STAGES+1];
-  logic [WIDTH-1:0] propagate_bits [STAGES+1];
+  // ABC maps the whole flat netlist to one delay target, the slowest
+  // path's, so it trades a prefix tree for a ripple chain wherever a stage
+  // looks slack against that path. Keeping each level's signals holds the
+  // tree's depth.
+  (* keep *) logic [WIDTH-1:0] generate_bits  [STAGES+1];
+  (* keep *) logic [WIDTH-1:0] propagate_bits [STAGES+1];
 
   assign generate_bits[0]  = a & b;
   assign propagate_bits[0] = a ^ b;
 
+  // Each level is written as whole vectors, which Icarus compiles many
+  // times faster than one assignment a bit.
+  function automatic logic [WIDTH-1:0] merge_mask(int level);
+    logic [WIDTH-1:0] mask;
+    for (int i = 0; i < WIDTH; i++)
+      mask[i] = merges(level, i);
+    return mask;
+  endfunction
+
   for (genvar l = 0; l < STAGES; l++) begin : g_level
-    for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-      if (merges(l, i)) begin : g_merge
-        assign generate_bits[l+1][i]  = generate_bits[l][i] | (propagate_bits[l][i] & generate_bits[l][i-distance(l)]);
-        assign propagate_bits[l+1][i] = propagate_bits[l][i] & propagate_bits[l][i-distance(l)];
-      end else begin : g_pass
-        assign generate_bits[l+1][i]  = generate_bits[l][i];
-        assign propagate_bits[l+1][i] = propagate_bits[l][i];
-      end
-    end
+    localparam logic [WIDTH-1:0] MERGE = merge_mask(l);
+
+    assign generate_bits[l+1]  = generate_bits[l] | (MERGE & propagate_bits[l] & (generate_bits[l] << distance(l)));
+    assign propagate_bits[l+1] = propagate_bits[l] & (~MERGE | (propagate_bits[l] << distance(l)));
   end
 
   // ==========================================================================

@@ -36,38 +36,28 @@ module fm_dist_csa #(
 
   localparam int LEVELS = level_count();
 
+  // The levels are written as one procedure over a working array, which
+  // Icarus compiles many times faster than an array of nets.
   logic [WIDTH-1:0] level_rows [LEVELS+1][ROWS];
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_input
-    assign level_rows[0][r] = rows[WIDTH*r +: WIDTH];
-  end
-
-  for (genvar l = 0; l < LEVELS; l++) begin : g_level
-    localparam int IN     = rows_after(l);
-    localparam int GROUPS = IN / 3;
-    localparam int OUT    = rows_after(l + 1);
-
-    for (genvar g = 0; g < GROUPS; g++) begin : g_adder
-      logic [WIDTH-1:0] x;
-      logic [WIDTH-1:0] y;
-      logic [WIDTH-1:0] z;
-      logic [WIDTH-1:0] majority;
-
-      assign x        = level_rows[l][3*g];
-      assign y        = level_rows[l][3*g+1];
-      assign z        = level_rows[l][3*g+2];
-      assign majority = (x & y) | (x & z) | (y & z);
-
-      assign level_rows[l+1][2*g]   = x ^ y ^ z;
-      assign level_rows[l+1][2*g+1] = {majority[WIDTH-2:0], 1'b0};
+  always_comb begin
+    for (int l = 0; l <= LEVELS; l++) begin
+      for (int r = 0; r < ROWS; r++)
+        level_rows[l][r] = '0;
     end
 
-    for (genvar r = 0; r < IN % 3; r++) begin : g_pass
-      assign level_rows[l+1][2*GROUPS+r] = level_rows[l][3*GROUPS+r];
-    end
+    for (int r = 0; r < ROWS; r++)
+      level_rows[0][r] = rows[WIDTH*r +: WIDTH];
 
-    for (genvar r = OUT; r < ROWS; r++) begin : g_unused
-      assign level_rows[l+1][r] = '0;
+    for (int l = 0; l < LEVELS; l++) begin
+      for (int g = 0; g < rows_after(l) / 3; g++) begin
+        level_rows[l+1][2*g]   = level_rows[l][3*g] ^ level_rows[l][3*g+1] ^ level_rows[l][3*g+2];
+        level_rows[l+1][2*g+1] = ((level_rows[l][3*g] & level_rows[l][3*g+1])
+                                  | (level_rows[l][3*g] & level_rows[l][3*g+2])
+                                  | (level_rows[l][3*g+1] & level_rows[l][3*g+2])) << 1;
+      end
+      for (int r = 0; r < rows_after(l) % 3; r++)
+        level_rows[l+1][2*(rows_after(l)/3)+r] = level_rows[l][3*(rows_after(l)/3)+r];
     end
   end
 
