@@ -269,9 +269,9 @@ Channel register beside the slice (top)                2
 Slice input register                                   3
 SRAM address, beat 0                                   4
 Beat register after the bank mux, beats 0 to 3         5, 6, 7, 8
-Lane difference, beat 3                                9
-Lane square                                            10
-Alignment to the beat exponent                         11
+Lane products and coarse difference, beat 3           9
+Lane square in carry-save form                         10
+Square sum, beat exponent                              11
 Adder tree, two stages                                 13
 Beat accumulation                                      14
 FP32 rounding, slice output register                   15
@@ -667,19 +667,19 @@ over the query memory, rounded to whole rows. The channel width is solved
 between 6 and 16 um so that the synthesized standard-cell area is 52% of
 the core area less the macros, their halos and the blockages. Where the
 widest channel leaves too little area, the height grows by whole rows
-instead. The slice needs the widest channel and 6.48 um more than the
+instead. The slice needs the widest channel and 12.96 um more than the
 least height. The figures below are from the synthesis of ``fm_slice``
 with ``LANES`` = 16 and from its floorplan (``make place-fm_slice``).
 
 =============================== =======================
 Quantity                        Value
 =============================== =======================
-Synthesized cells               58,554 and 9 SRAMs
-Synthesized cell area           7,011 um2
+Synthesized cells               65,811 and 9 SRAMs
+Synthesized cell area           7,594 um2
 Pin channel between a pair      16.08 um
-Outline                         199.176 x 144.180 um
-Free area (core less macros)    13,490 um2
-Starting utilization            52.0%
+Outline                         199.176 x 150.660 um
+Free area (core less macros)    14,773 um2
+Starting utilization            51.4%
 =============================== =======================
 
 ``LANES`` stays at 16. With ``LANES`` = 8 a slice starts a distance every
@@ -779,29 +779,33 @@ The slice's units are listed below.
 ================ ================================== ======= ========= ====== =====
 Unit             Modules                            Cells   Registers Share  Ratio
 ================ ================================== ======= ========= ====== =====
-Lanes (16)       ``fm_lane``                        52,176  2,768     14,982 3.48
-Adder tree       ``fm_dist_exp``, ``fm_dist_tree``, 4,110   213       1,153  3.56
+Lanes (16)       ``fm_lane``                        58,448  3,344     16,019 3.65
+Adder tree       ``fm_dist_exp``, ``fm_dist_tree``, 4,621   213       1,020  4.53
                  ``fm_dist_acc``, ``fm_dist_round``
-Bank mux         ``fm_bank_read``                   1,661   516       2,793  0.59
-Sequencer        ``fm_slice_seq``                   1,497   312       1,689  0.89
-Ports            ``fm_slice`` (own logic)           1,387   625       3,383  0.41
-Sum                                                 60,831  4,434     24,000 2.53
+Bank mux         ``fm_bank_read``                   1,661   516       2,472  0.67
+Sequencer        ``fm_slice_seq``                   1,497   312       1,495  1.00
+Ports            ``fm_slice`` (own logic)           1,387   625       2,994  0.46
+Sum                                                 67,614  5,010     24,000 2.82
 ================ ================================== ======= ========= ====== =====
 
-The flat netlist of the flow has 60,072 cells and 4,431 registers, 759
-cells (1.2%) fewer than the sum. The flat synthesis propagates constants
+The flat netlist of the flow has 65,811 cells and 5,007 registers, 1,803
+cells (2.7%) fewer than the sum. The flat synthesis propagates constants
 and removes unused outputs across the unit boundaries, and ABC restructures
 logic across them.
 
 - Lanes. Each lane holds two 11-bit squarers and an 11 x 11-bit
   multiplier for the significand products (carry-save rows into 22-bit
-  adders), a 5-bit exponent compare and a 15-bit compound adder for the
+  adders), two 5-bit exponent compares, a 15-bit compound adder for the
   coarse difference, two shifters by the exponent gap into a four-row
   carry-save sum and a 36-bit adder for the square, and a 34-bit aligner
-  to the beat exponent, about 3,261 cells for 173 register bits. The 16
+  to the beat exponent, about 3,653 cells for 209 register bits. The 16
   lanes are 86% of the slice. Exact squares take about twice the cells of
   a squarer of the truncated difference, and the lanes carry most of the
   slice's excess over its estimate.
+- Adders. Every prefix adder keeps the generate and propagate signals of
+  each level through synthesis, since ABC would otherwise map it as a
+  ripple chain wherever its stage looks slack against the design's slowest
+  path.
 - Adder tree. The tree adds 16 aligned 34-bit values in carry-save form to
   a 38-bit sum, which a 40-bit accumulator and the FP32 rounding (a 24-bit
   compound adder after a 40-bit leading-one search and shift) follow. The
