@@ -243,6 +243,7 @@ spine = (margin, south_edge, die_width - margin, north_edge)
 
 # Plain channels between the slices and the centre column take no logic from
 # the global placer. Soft blockages still let repair put buffers there.
+channels = []
 for name, inst in slices.items():
     box = inst.getBBox()
     if slice_plan[name][1] == "west":
@@ -250,6 +251,7 @@ for name, inst in slices.items():
     else:
         gap = (column[2], box.yMin(), box.xMin(), box.yMax())
     odb.dbBlockage_create(block, *gap).setSoft()
+    channels.append(gap)
 
 # Engine memories: west stack mirrored so that both pin edges face the channel.
 # Memories in a stack stand stack_gap apart: abutting, a route to a pin at
@@ -301,6 +303,12 @@ def cut_rows(cut, tag):
 
 # Rows stop at the keep-out, so no tap or end cap lands inside it
 cut_rows(keepout, "k")
+
+# The plain channels keep no rows. Beside an engine memory a channel's row
+# would stand alone between the memory's halo and the slice, narrower than
+# the strap pitch, and the grid could not reach its rails (PSM-0069).
+for gap in channels:
+    cut_rows(gap, "c")
 
 # The strips between a slice's obstructions and the core's west or east
 # edge are narrower than one pitch of the M6 straps: the grid generator
