@@ -251,7 +251,10 @@ for name, inst in slices.items():
     else:
         gap = (column[2], box.yMin(), box.xMin(), box.yMax())
     odb.dbBlockage_create(block, *gap).setSoft()
-    channels.append(gap)
+    if slice_plan[name][0] == "south":
+        channels.append((gap[0], margin, gap[2], gap[3]))
+    else:
+        channels.append((gap[0], gap[1], gap[2], die_height - margin))
 
 # Engine memories: west stack mirrored so that both pin edges face the channel.
 # Memories in a stack stand stack_gap apart: abutting, a route to a pin at
@@ -304,9 +307,10 @@ def cut_rows(cut, tag):
 # Rows stop at the keep-out, so no tap or end cap lands inside it
 cut_rows(keepout, "k")
 
-# The plain channels keep no rows. Beside an engine memory a channel's row
-# would stand alone between the memory's halo and the slice, narrower than
-# the strap pitch, and the grid could not reach its rails (PSM-0069).
+# The plain channels keep no rows, up to the core's edge. Beside an engine
+# memory a channel's row would stand alone between the memory's halo and
+# the slice, narrower than the strap pitch, and the grid could not reach
+# its rails (PSM-0069).
 for gap in channels:
     cut_rows(gap, "c")
 
