@@ -709,26 +709,29 @@ The monitor keep-out (12 x 12 um, centred 40 um east and 24 um north of the
 die centre, with a 2 um halo) is a placement blockage and a routing
 blockage on M1 to M5. It must clear the north-east slice. Two outlines do
 this: a centre column wide enough that the keep-out lies inside it and
-its channel, or a spine tall enough. The floorplan script computes both at
-4:3 and takes the smaller die. The centre column wins, so the keep-out
-lies at the east edge of the column beside slice 1, and all four slices
-stay symmetric about the centre instead of one being pushed out. Every
-slice then has the same channel stages, so the latency is equal for all
-four. The figures below are from the floorplan of this revision's
-placement run (``make place-flamenco_fm``).
+its channel, or a spine tall enough that the keep-out lies below the
+north-east slice. The floorplan script computes both at 4:3 and takes the
+smaller die. The spine wins, so the keep-out lies at the north edge of the
+spine, across the east edge of the column and its channel, just below
+slice 1. All four slices stay symmetric about the centre instead of one
+being pushed out, so every slice has the same channel stages and the
+latency is equal for all four. The plain channels between the slices and
+the column keep no rows, because a row there beside an engine SRAM would
+be narrower than the strap pitch. The figures below are from the floorplan
+of the top (``make place-flamenco_fm``).
 
 ============================================ ===========================
 Quantity                                     Value
 ============================================ ===========================
-Slice outline                                164.184 x 137.700 um
-Die (keep-out cleared by the column)         427.680 x 320.760 um, 4:3
-Die (keep-out cleared by the spine)          456.516 x 342.360 um
-Centre column width                          85.488 um
-Spine height                                 42.660 um
-Keep-out with halo (x, y)                    245.840 to 261.840,
-                                             176.380 to 192.380 um
-West edge of ``u_slice1``                    262.224 um
-Plain channel, column to slice               5.832 um (limit 12 um)
+Slice outline                                199.176 x 150.660 um
+Die (keep-out cleared by the column)         497.556 x 373.140 um, 4:3
+Die (keep-out cleared by the spine)          491.076 x 368.280 um, 4:3
+Centre column width                          79.032 um
+Spine height                                 64.260 um
+Keep-out with halo (x, y)                    277.538 to 293.538,
+                                             200.140 to 216.140 um
+West edge of ``u_slice1``                    290.304 um
+Plain channel, column to slice               5.400 um (limit 12 um)
 ============================================ ===========================
 
 10. Power and layers
