@@ -27,7 +27,10 @@ flat timing, layout, scan shift and four-state checks and the hand-off read-back
 The figures below come from the final databases of that run, which the
 hand-off files were written from, and from its sign-off runs (run folders
 ``build/signoff/fm_slice`` and ``build/signoff/flamenco_fm``), except
-where a section names release 1.1 or 1.0. The hand-off files and their
+where a section names release 1.1 or 1.0. The outlines, slice
+placements, pins, keep-out, supply straps and bumps of sections 2 to 5.1
+come from the floorplans of the build of the exact lanes
+(``runs/exact_lanes.rst``) instead. The hand-off files and their
 read-back are recorded in ``runs/handoff.rst``, section Release 1.2. The
 SRAMs are the platform's fake SRAMs with a typical view only, so every
 power, IR-drop and SRAM path figure below is an estimate.
@@ -41,8 +44,10 @@ layers that each level uses.
 =============== ======================= ================= ======================
 Level           Outline (um)            Signal layers     Supply layers
 =============== ======================= ================= ======================
-``flamenco_fm`` 427.680 x 320.760 (4:3) M1 to M7          M8 and M9, pins on M9
-``fm_slice``    164.184 x 137.700       M1 to M6          M1 and M2 rails, M5
+``flamenco_fm`` 491.076 x 368.280 (4:3) M1 to M7          M1 and M2 rails, M5
+                                                          to M7 straps, M8 and
+                                                          M9 mesh, pins on M9
+``fm_slice``    199.176 x 150.660       M1 to M6          M1 and M2 rails, M5
                                                           and M6 straps, pins
                                                           on M6
 =============== ======================= ================= ======================
@@ -51,16 +56,17 @@ The top's abstract obstructs M1 to M9 over the whole die, except the
 monitor keep-out on M1 to M5 (section 4), so the chip routes nothing
 across the block. The slice abstract obstructs M1 to M6
 and reaches its own north edge. The four slices are placed as listed
-below (lower-left and upper-right corners, final database of
-release 1.2, whose floorplan is the fifth top layout's, as in 1.1).
+below (lower-left and upper-right corners, from the floorplan of the
+build of the exact lanes, ``runs/exact_lanes.rst``). They stand
+symmetric about the centre column, each 5.400 um from it.
 
 ============ ============= ========================================
 Instance     Orientation   Box (um)
 ============ ============= ========================================
-``u_slice0`` R0            (1.296, 181.710) to (165.480, 319.410)
-``u_slice1`` MY            (262.224, 181.710) to (426.408, 319.410)
-``u_slice2`` MX            (1.296, 1.350) to (165.480, 139.050)
-``u_slice3`` R180          (261.792, 1.350) to (425.976, 139.050)
+``u_slice0`` R0            (1.296, 216.270) to (200.472, 366.930)
+``u_slice1`` MY            (290.304, 216.270) to (489.480, 366.930)
+``u_slice2`` MX            (1.296, 1.350) to (200.472, 152.010)
+``u_slice3`` R180          (290.304, 1.350) to (489.480, 152.010)
 ============ ============= ========================================
 
 3. Pins
@@ -71,65 +77,66 @@ Instance     Orientation   Box (um)
 
 The signal pins of ``flamenco_fm`` are grouped by edge as below. Each pin
 is 0.024 um wide on a routing track. Positions run along the edge, from
-the south-west corner, as found in the final database of the release
-build.
+the south-west corner, as placed in the floorplan of the build of the
+exact lanes (``runs/exact_lanes.rst``).
 
 ======= ====== =============================================== =================
 Edge    Layer  Ports, in order along the edge                  Span (um)
 ======= ====== =============================================== =================
-West    M4     ``fill_tdata[255:0]``, ``fill_tlast``,          y 147.228 to
-               ``fill_tready``, ``fill_tuser[15:0]``,          173.532
+West    M4     ``fill_tdata[255:0]``, ``fill_tlast``,          y 170.988 to
+               ``fill_tready``, ``fill_tuser[15:0]``,          197.292
                ``fill_tvalid``
-East    M4     ``res_tdata[63:0]``, ``res_tready``,            y 157.260 to
-               ``res_tvalid``                                  163.500
-South   M5     ``ring_clk``, ``ring_in_data[15:0]``,           x 210.300 to
-               ``ring_in_valid``, ``ring_out_data[15:0]``,     215.580
+East    M4     ``res_tdata[63:0]``, ``res_tready``,            y 181.020 to
+               ``res_tvalid``                                  187.260
+South   M5     ``ring_clk``, ``ring_in_data[15:0]``,           x 241.980 to
+               ``ring_in_valid``, ``ring_out_data[15:0]``,     247.260
                ``ring_out_valid``, ``ring_rst_n``, ``rst_n``,
-               ``clk`` (x 213.852), ``scan_en``,
+               ``clk`` (x 245.532), ``scan_en``,
                ``scan_in[7:0]``, ``scan_mode``,
                ``scan_out[7:0]``
 North   -      none
 ======= ====== =============================================== =================
 
 The supplies ``VDD`` and ``VSS`` are pins on the M9 straps of the top's
-mesh, 2 um straps at a 6.25 um pitch for each rail (67 pin shapes on
-``VDD`` and 68 on ``VSS``), which the bumps of section 5 land on.
+mesh, 2 um straps at a 6.25 um pitch for each rail (77 pin shapes on
+``VDD`` and 78 on ``VSS``), which the bumps of section 5 land on.
 
 3.2 Slice
 ---------
 
 Every slice signal pin is on M5 at the slice's south edge in its own
 frame, which faces the spine in every placement. The groups are listed
-below from west to east in the slice frame, from the final database of
-release 1.2, whose pins are those of release 1.1 (same DEF pin section).
+below from west to east in the slice frame, from the floorplan of the
+build of the exact lanes (``runs/exact_lanes.rst``). Each pin is 0.024 um
+wide.
 
 ================= ===== ============== =====================================
 Group             Pins  x (um)         Ports
 ================= ===== ============== =====================================
 Writes            269   37.980 to      ``ld_addr[9:0]``, ``ld_credit``,
-                        122.604        ``ld_data[255:0]``, ``ld_query``,
+                        148.764        ``ld_data[255:0]``, ``ld_query``,
                                        ``ld_valid``
-Scan              6     124.908 to     ``scan_en``, ``scan_in[1:0]``,
-                        126.876        ``scan_mode``, ``scan_out[1:0]``
-Clock and reset   2     129.180,       ``clk``, ``rst_n``
-                        131.916
-Requests          25    134.220 to     ``req_credit[1:0]``, ``req_engine``,
-                        141.564        ``req_index[9:0]``, ``req_slot[2:0]``,
+Scan              6     151.164 to     ``scan_en``, ``scan_in[1:0]``,
+                        153.564        ``scan_mode``, ``scan_out[1:0]``
+Clock and reset   2     155.964,       ``clk``, ``rst_n``
+                        158.844
+Requests          25    161.244 to     ``req_credit[1:0]``, ``req_engine``,
+                        171.228        ``req_index[9:0]``, ``req_slot[2:0]``,
                                        ``req_stamp[7:0]``, ``req_valid``
-Returns           55    144.348 to     ``ret_distance[31:0]``, ``ret_engine``,
-                        161.340        ``ret_index[9:0]``, ``ret_slot[2:0]``,
+Returns           55    173.628 to     ``ret_distance[31:0]``, ``ret_engine``,
+                        195.756        ``ret_index[9:0]``, ``ret_slot[2:0]``,
                                        ``ret_stamp[7:0]``, ``ret_valid``
 ================= ===== ============== =====================================
 
-The slice supply pins are its M6 straps, 26 shapes for each rail, which
-the top's M7 straps join.
+The slice supply pins are its M6 straps, 0.288 um wide at a 5.4 um
+pitch, 28 shapes for each rail, which the top's M7 straps join.
 
 4. Monitor keep-out
 ===================
 
 The process and thermal monitor of the chip needs a 12 x 12 um area
 inside the block, clear of cells, macros and routing below M6. Its centre
-is 40 um east and 24 um north of the die centre, at (253.840, 184.380) um
+is 40 um east and 24 um north of the die centre, at (285.538, 208.140) um
 from the south-west corner of ``flamenco_fm``. With its 2 um halo the
 area below is a placement blockage and a routing blockage on M1 to M5 in
 the top's database, and the routed top is clear of it (layout check of
@@ -138,12 +145,14 @@ the top, README).
 =================== ==========================================
 Item                Box (um)
 =================== ==========================================
-Keep-out            (247.840, 178.380) to (259.840, 190.380)
-Keep-out with halo  (245.840, 176.380) to (261.840, 192.380)
+Keep-out            (279.538, 202.140) to (291.538, 214.140)
+Keep-out with halo  (277.538, 200.140) to (293.538, 216.140)
 =================== ==========================================
 
-The area lies at the east edge of the centre column, west of
-``u_slice1`` (which starts at x 262.224). The top abstract leaves the
+The area lies at the north edge of the spine (y 152.010 to 216.270),
+across the east edge of the centre column (x 205.872 to 284.904) and its
+channel, and its halo ends 0.130 um below ``u_slice1`` (which starts at
+x 290.304 and y 216.270). The top abstract leaves the
 keep-out with its halo open on M1 to M5 and obstructs it on M6 to M9,
 so the chip can place its monitor there and reach it from M6. The
 hand-off read-back fails when the hole is missing or does not match the
@@ -157,23 +166,25 @@ keep-out of the final database.
 
 The top is fed from the chip's bumps, 16 um pads on M9, 50 um apart for
 each rail. Each bump lands on an M9 strap of its rail. The positions below
-are the bump centres of release 1.2 (the same as 1.1's), written from its floorplan
-by ``flow/flamenco_fm/bumps.py`` into the feed points of its sign-off run
-(``signoff/flamenco_fm.power.toml``), which take four points 4 um apart
-along the strap under each pad. Each rail's columns are placed so that a
-column stands within 8.1 um (``VDD``) and 6.0 um (``VSS``) of the middle
-of every slice. A new grid rewrites them.
+are the bump centres of the build of the exact lanes
+(``runs/exact_lanes.rst``), written from its floorplan by
+``flow/flamenco_fm/bumps.py`` into the feed points of the sign-off
+configuration (``signoff/flamenco_fm.power.toml``), which take four points
+4 um apart along the strap under each pad, 252 for each rail. Each rail's
+columns are placed so that a column stands within 7.813 um (``VDD``) and
+6.304 um (``VSS``) of the middle of every slice. A new grid rewrites
+them.
 
 ====== ====== ================================ ================================
 Rail   Bumps  x (um)                           y (um)
 ====== ====== ================================ ================================
-VDD    48     41.455 + 50 k, k = 0 to 7        25 + 50 j, j = 0 to 5
-VSS    48     38.330 + 50 k, k = 0 to 7        50 + 50 j, j = 0 to 5
+VDD    63     47.705 + 50 k, k = 0 to 8        25 + 50 j, j = 0 to 6
+VSS    63     44.580 + 50 k, k = 0 to 8        50 + 50 j, j = 0 to 6
 ====== ====== ================================ ================================
 
 Inside the top, the M8 and M9 mesh (2 um straps every 6.25 um for each
 rail) feeds M7 straps, which run in ``VSS`` and ``VDD`` pairs at a
-10.864 um pitch with one pair over the middle of every slice, and which
+10.704 um pitch with one pair over the middle of every slice, and which
 join the slices' M6 pins. M5 and M6 straps with M1 and M2 rails feed the
 top's logic regions.
 
