@@ -143,10 +143,12 @@ def slvt_share(block):
 
 
 def square_die(block):
-    # The die grows north and south about its centre, and the south pins
-    # follow the south edge, so that only the aspect ratio changes.
+    # The die grows north and south about its centre by whole rows, and the
+    # south pins follow the south edge, so that only the aspect ratio
+    # changes and the slices stay on the placement grid.
     die = block.getDieArea()
-    grow = (die.dx() - die.dy()) // 2
+    row_height = next(iter(block.getRows())).getSite().getHeight()
+    grow = (die.dx() - die.dy()) // 2 // row_height * row_height
     block.setDieArea(odb.Rect(die.xMin(), die.yMin() - grow, die.xMax(), die.yMax() + grow))
     for bterm in block.getBTerms():
         if bterm.getBPins() and bterm.getBBox().yMin() <= die.yMin():
