@@ -44,6 +44,7 @@ KINDS = [
     ("Repair gate clones",             r"clone\d+"),
     ("Port buffers",                   r"(input|output)\d+|\w+_buffer_?\d*"),
     ("Scan lockup latches",            r"scan_lockup_?\d*"),
+    ("Tie cells, one a constant load", r"tie_\d+"),
     ("Routed repair, clock slew",      r"eco_clkbuf_\d+"),
     ("Routed repair, skew delay",      r"eco_skewbuf_\d+"),
     ("Routed repair, boundary hold",   r"eco_holdbuf_\d+"),
