@@ -40,7 +40,7 @@ KINDS = [
     ("Clock tree, branch trim buffers", r"clkbuf_trim_\d+_\d+"),
     ("Clock tree, dummy loads",        r"clkload\d+"),
     ("Placement repair buffers",       r"place\d+"),
-    ("Setup and slew repair buffers",  r"(rebuffer|wire|load_slew|max_cap|split)\d*"),
+    ("Setup and slew repair buffers",  r"(rebuffer|wire|load_slew|max_cap|max_length|split)\d*"),
     ("Repair gate clones",             r"clone\d+"),
     ("Port buffers",                   r"(input|output)\d+|\w+_buffer_?\d*"),
     ("Scan lockup latches",            r"scan_lockup_?\d*"),
