@@ -15,25 +15,23 @@ places ``flamenco_fm`` from its abstract and streams it from the merged
 GDS. The slice views are handed over as well, so that the chip can time
 the top against the slice models and budget the slice ports.
 
-These notes describe release 1.2, built by one ``make -k -j2 signoff``
-on a clean checkout of commit ``2ebda73`` with an empty build folder
-(run record ``runs/release_1_2.rst``). The slice passed the sign-off
-command (SIGNOFF PASS, 28 checks passed, ``runs/fm_slice_signoff11.txt``).
-The top did not: SIGNOFF FAIL, 28 checks passed and ``electrical`` failed (``runs/flamenco_fm_signoff12.txt``),
-since one constant net, a single tie cell's output that runs to two
-registers and two output ports, reaches 449 ps of slew at its far
-register, over the 320 ps limit (section 11). In that run the project's
-flat timing, layout, scan shift and four-state checks and the hand-off read-back pass; the clock skew measure fails at both levels (section 11).
-The figures below come from the final databases of that run, which the
-hand-off files were written from, and from its sign-off runs (run folders
-``build/signoff/fm_slice`` and ``build/signoff/flamenco_fm``), except
-where a section names release 1.1 or 1.0. The outlines, slice
-placements, pins, keep-out, supply straps and bumps of sections 2 to 5.1
-come from the floorplans of the build of the exact lanes
-(``runs/exact_lanes.rst``) instead. The hand-off files and their
-read-back are recorded in ``runs/handoff.rst``, section Release 1.2. The
-SRAMs are the platform's fake SRAMs with a typical view only, so every
-power, IR-drop and SRAM path figure below is an estimate.
+These notes describe the build of the exact lanes
+(``runs/exact_lanes.rst``), in which both levels were built again from an
+empty build folder with the larger slice. Neither level passes the
+sign-off command. The slice is OPEN, with 26 checks passed and two open
+(``slack``, a hold miss of 0.12 ps at FF, and ``goals``, the die area).
+The top is FAIL, with 23 checks passed, ``design``, ``electrical`` and
+``clocks`` failed, and ``slack``, ``levels`` and ``goals`` open (section
+11). In that build the project's layout, scan shift and four-state
+checks pass and the clock tree measure fails at both levels. Flat timing
+and the hand-off read-back were not run. The figures below come from the
+final databases of that build, which the hand-off files were written
+from, and from its sign-off runs (run folders ``build/signoff/fm_slice``
+and ``build/signoff/flamenco_fm``), except where a section names an
+earlier release. The outlines, slice placements, pins, keep-out, supply
+straps and bumps of sections 2 to 5.1 come from the floorplans of the
+same build. The SRAMs are the platform's fake SRAMs with a typical view
+only, so every power, IR-drop and SRAM path figure below is an estimate.
 
 2. Outline
 ==========
@@ -139,8 +137,9 @@ inside the block, clear of cells, macros and routing below M6. Its centre
 is 40 um east and 24 um north of the die centre, at (285.538, 208.140) um
 from the south-west corner of ``flamenco_fm``. With its 2 um halo the
 area below is a placement blockage and a routing blockage on M1 to M5 in
-the top's database, and the routed top is clear of it (layout check of
-the top, README).
+the top's database. In the build of the exact lanes the top's layout
+check found no instance and no M1 to M5 shape inside the keep-out with
+its halo.
 
 =================== ==========================================
 Item                Box (um)
@@ -193,17 +192,17 @@ top's logic regions.
 
 The current of each rail follows from the power of the sustained workload
 at 0.70 V. The powers come from the sign-off ``power`` check of each
-level, with the SRAM powers of the specification, and are estimates
-(``runs/workload.rst``).
+level at TT, with the SRAM powers of the specification, and are
+estimates. The top counts each slice at the power of the slice's own run.
 
 ============== =============== ================= ============================
 Level          Power (mW),     Current per rail  Run
                estimate        (estimate)
 ============== =============== ================= ============================
-Whole block    267.4           382 mA            sign-off of the release
-                                                 build
-One slice      53.5            76 mA             sign-off of the release
-                                                 build
+Whole block    296.6           424 mA            sign-off of the build of
+                                                 the exact lanes
+One slice      60.7            87 mA             sign-off of the build of
+                                                 the exact lanes
 ============== =============== ================= ============================
 
 5.3 IR drop
@@ -212,7 +211,7 @@ One slice      53.5            76 mA             sign-off of the release
 The specification allows 3% static drop per rail. The drops of the two
 levels add, so 1.0% is given to the inside of a slice and 2.0% to the top.
 The measured drops below are from the sign-off ``ir`` checks of the
-release run, static, at 0.70 V, with ideal supplies at the slice pins or at
+build of the exact lanes, static, at 0.70 V, with ideal supplies at the slice pins or at
 the bump feed points. The top's analysis draws each slice at its own
 run's power. They rest on the SRAM powers and are estimates.
 
@@ -220,12 +219,13 @@ run's power. They rest on the SRAM powers and are estimates.
 Rail   Slice (limit 1%) Top (limit 2%)   Sum (limit 3%)    State
 ====== ================ ================ ================= ===============
 VDD    0.45% (3.2 mV)   1.59% (11.1 mV)  2.04%             met
-VSS    0.60% (4.2 mV)   1.49% (10.4 mV)  2.09%             met
+VSS    0.65% (4.5 mV)   1.56% (10.9 mV)  2.20%             met
 ====== ================ ================ ================= ===============
 
-The top's worst points lie at the pin middles of ``u_slice0`` (``VDD``)
-and ``u_slice2`` (``VSS``), where the solver joins each slice to the grid;
-the breakdown by layer is in ``runs/flamenco_fm_ir.rst``.
+The top's worst points lie at the middles of ``u_slice1`` (``VDD``) and
+``u_slice3`` (``VSS``), where the solver joins each slice to the grid.
+The slice's worst points lie at the clock buffer ``clkbuf_trim_6_0`` near
+its north edge.
 
 6. Clocks
 =========
@@ -244,44 +244,37 @@ Port         Period                Uncertainty             Mode
 
 Every port budget counts from the mean clock arrival at the level's
 registers, not from the clock pin. The latencies from each clock pin to
-that mean are given below. The top's come from the hand-off files of
-release 1.0, timed with the slice models
-(``flow/handoff/pin_latency.tcl``, which no make target runs), and the
-slice's from the views of release 1.2, which were written without a
-clock driver (release 1.1: 291.2, 221.0 and 181.3 ps). Run
-by hand on the hand-off files of 1.1, whose top keeps 1.0's clock tree
-and its wires, the script gives 515.3 ps at SS and 310.6 ps at FF for
-``clk`` and the same as 1.0 for ``ring_clk``; TT was not run again. It
-was not run on the files of 1.2, whose top has a tree of its own build
-(its registers' mean at SS is 548.4 ps by the clock measure). The
-top's tree leads each slice's ``clk`` pin by the slice's own latency, so
-that the slices' registers are clocked with the top's. Measured with the
-models in the hand-off run of 1.2, their mean arrival at SS is 518.0,
-536.9, 535.0 and 540.5 ps for ``u_slice0`` to ``u_slice3`` (1.1: 503.6,
-522.2, 521.8 and 525.5 ps), about 14 ps later than in 1.1, since the
-top's tree leads each slice pin by the latency of the slice's
-clock-tree views (285.5 ps at SS), which is 13.5 ps under the routed
-slice's. The port budgets of the slice follow from the offsets of 1.1
-(section 9.2).
+that mean are given below. The top's come from its sign-off, timed with
+the slice models, and match the latency written with its views for
+``clk``. The slice's come from its views, which are written without a
+clock driver. The slice's sign-off, whose constraints drive the clock
+pin, gives 348.8, 258.6 and 208.0 ps. The top's tree leads each slice's
+``clk`` pin by the slice's own latency, so that the slices' registers are
+clocked with the top's. Timed with the models in the hand-off run, their
+mean arrival at SS is 576.1, 570.0, 540.7 and 558.6 ps for ``u_slice0``
+to ``u_slice3``, against the top's 559.0 ps, and at FF 354.4, 349.9,
+332.3 and 342.0 ps, against 341.3 ps. The port budgets of the slice
+follow from the offsets of release 1.1 (section 9.2).
 
 ============================== ============ ============ ============
 Clock pin to mean register     SS (ps)      TT (ps)      FF (ps)
 ============================== ============ ============ ============
-``flamenco_fm``, ``clk``       514.6        384.2        310.2
-``flamenco_fm``, ``ring_clk``  131.2        96.3         77.3
-``fm_slice``, ``clk``          299.0        227.7        187.4
+``flamenco_fm``, ``clk``       559.0        419.8        341.3
+``flamenco_fm``, ``ring_clk``  143.2        106.6        86.5
+``fm_slice``, ``clk``          330.6        247.7        200.8
 ============================== ============ ============ ============
 
 An input of the fill stream, for example, must therefore settle within
-400 ps of the mean arrival, which is 914.6 ps after the ``clk`` edge at
-the pin at SS. The sign-off ``clocks`` check passes at both levels in
-the release run; in its terms the slice's worst clock pin slew is 31.3
-ps at TT and its port register skew 27.2 ps (the top's figures were not
-kept, since make deleted that run's report). The project's own measure
-of the register clock tree at SS (``make clock-tree``) gives an
-insertion delay of 548.4 ps and a skew of 104.0 ps at the top, and 344.0
-ps and 129.8 ps in the slice, against the specification's 555 ps, 370
-ps and 55 ps: the skew is open at both levels (section 11).
+400 ps of the mean arrival, which is 959.0 ps after the ``clk`` edge at
+the pin at SS. The sign-off ``clocks`` check passes in the slice, whose
+worst clock pin slew is 30.4 ps at TT and whose port register skew is
+44.2 ps at SS. At the top it fails on the slew of one clock pin,
+``u_core_reset.u_sync.stage_reg/CLK``, with 151.3 ps at TT against 60 ps.
+The top's port register skew for ``clk`` is 40.0 ps at SS. The project's
+own measure of the register clock tree at SS (``make clock-tree``) gives
+an insertion delay of 596.1 ps and a skew of 103.3 ps at the top, and
+372.6 ps and 75.9 ps in the slice, against the specification's 555 ps,
+370 ps and 55 ps. Both figures are open at both levels (section 11).
 
 7. Resets
 =========
@@ -314,29 +307,30 @@ The top has eight chains, shifted at 100 MHz with ``scan_en`` and
 through chain ``k mod 2`` of slice ``k / 2``, whose ``scan_in`` pin hangs
 on that port as in the RTL, then through a segment of top-level
 flip-flops, and leaves at ``scan_out[k]``. The table below is from the
-chain lists of release 1.2, which come with the hand-off (section 10).
+chain lists of the build of the exact lanes, which come with the
+hand-off (section 10).
 
 ======= ============ ================= =========== ============ ===============
 Chain   Slice chain  Slice flops       Top flops   Total        Lockup latches
 ======= ============ ================= =========== ============ ===============
-0       u_slice0, 0  1,552             1,804       3,356        2
-1       u_slice0, 1  1,551             1,443       2,994        0
-2       u_slice1, 0  1,552             1,105       2,657        0
-3       u_slice1, 1  1,551             1,104       2,655        0
-4       u_slice2, 0  1,552             1,504       3,056        0
-5       u_slice2, 1  1,551             1,504       3,055        0
-6       u_slice3, 0  1,552             1,154       2,706        0
-7       u_slice3, 1  1,551             1,153       2,704        0
+0       u_slice0, 0  2,504             1,695       4,199        2
+1       u_slice0, 1  2,503             1,333       3,836        0
+2       u_slice1, 0  2,504             1,112       3,616        0
+3       u_slice1, 1  2,503             1,112       3,615        0
+4       u_slice2, 0  2,504             1,428       3,932        0
+5       u_slice2, 1  2,503             1,428       3,931        0
+6       u_slice3, 0  2,504             1,332       3,836        0
+7       u_slice3, 1  2,503             1,331       3,834        0
 ======= ============ ================= =========== ============ ===============
 
 In chain 0, the slice's chain is followed by the ``DLLx1`` lockup latch
 ``scan_lockup_0``, which is open while ``clk`` is low, then by the 361
 ``ring_clk`` flip-flops, the lockup latch ``scan_lockup_1``, which is open
 while ``ring_clk`` is low, and the ``clk`` flip-flops. All other chains
-are on ``clk`` alone. The longest chain takes 3,356 shift cycles, 33.6 us
+are on ``clk`` alone. The longest chain takes 4,199 shift cycles, 42.0 us
 at 100 MHz. The order of every flip-flop is in the chain lists, and the
 project's shift simulation passed through all eight chains of the top
-netlist of release 1.2 (``runs/release_1_2.rst``).
+netlist of the build of the exact lanes (``runs/exact_lanes.rst``).
 
 9. Port budgets
 ===============
@@ -371,50 +365,46 @@ slice pin after the mean register clock of that slice, and for outputs,
 the time that the top's path needs before the next mean clock and the
 hold that it needs after the mean (within the budget when at most the
 negative of the budget's earliest edge). Setup use is at SS and hold use
-at FF, over all four slices, measured on the hand-off files of release
-1.2 (``build/handoff/work/budgets_func.txt``, ``runs/handoff.rst``,
-section Release 1.2).
+at FF, over all four slices, measured on the hand-off files of the build
+of the exact lanes (``build/handoff/work/budgets_func.txt``).
 
 ============================ ====== ===== ============ ============ ========== ========
 Group                        Dir    Pins  Budget (ps)  Latest (ps)  Hold (ps)  Within
 ============================ ====== ===== ============ ============ ========== ========
-Writes (``ld_``)             in     268   0 to 640     260.5        **-4.6**   **no**
-Writes (``ld_credit``)       out    1     -25 to 640   279.1        -48.1      yes
-Requests (``req_``)          in     23    0 to 640     247.1        **-0.5**   **no**
-Request credits              out    2     -25 to 640   221.2        -20.6      yes
-Returns (``ret_``)           out    55    -25 to 640   232.8        -9.7       yes
-Reset (``rst_n``)            in     1     0 to 640     250.7        59.3       yes
-Scan inputs                  in     4     0 to 815     742.2        19.0       yes
-Scan outputs                 out    2     -25 to 640   555.5        3.5        yes
+Writes (``ld_``)             in     268   0 to 640     263.7        **-1.8**   **no**
+Writes (``ld_credit``)       out    1     -25 to 640   226.6        -34.9      yes
+Requests (``req_``)          in     23    0 to 640     195.5        0.6        yes
+Request credits              out    2     -25 to 640   171.3        20.1       yes
+Returns (``ret_``)           out    55    -25 to 640   156.5        **37.6**   **no**
+Reset (``rst_n``)            in     1     0 to 640     249.3        41.4       yes
+Scan inputs                  in     4     0 to 815     790.6        52.9       yes
+Scan outputs                 out    2     -25 to 640   570.4        **32.2**   **no**
 ============================ ====== ===== ============ ============ ========== ========
 
 In ``shift`` the inputs have 0 to 4,040 ps, the scan inputs 0 to 4,265
 ps, the outputs -25 to 4,040 ps and the scan outputs -25 to 5,040 ps. The
 top's use is the same as above, except that the reset is held by
-``scan_mode``, the scan inputs arrive at 4,191.2 ps (hold 24.1 ps) and
-the scan outputs need 5,000.0 ps, since ``scan_out[0]`` of ``u_slice0``
-feeds the lockup latch ``scan_lockup_0`` (section 8). The top of release
-1.2 does not keep the hold budget of two input groups in either mode:
-writes arrive up to 4.6 ps (``u_slice3/ld_data[63]``) and requests up to
-0.5 ps (``u_slice1/req_index[9]``) before the slice's mean register
-clock, against 0 ps. Every other port is within its budget. The cause is
-the top's tree, which leads each slice pin by the latency of the slice's
-clock-tree views, 13.5 ps under the routed slice's, so that the slices'
-registers are clocked about 14 ps later than the top's repairs before
-routing assumed (section 6). The top's hold at those inputs in its
-sign-off, timed with the slice models, and flat timing are judged
-separately (section 11).
+``scan_mode``, the scan inputs arrive at 4,246.2 ps (hold 59.4 ps) and
+the scan outputs need 5,014.9 ps, since ``scan_out[0]`` of ``u_slice0``
+feeds the lockup latch ``scan_lockup_0`` (section 8).
+
+The top of the build of the exact lanes does not keep the hold budget of
+three groups in either mode. Writes arrive up to 1.8 ps before the
+slice's mean register clock (``u_slice0/ld_data[187]``) against 0 ps.
+The returns need up to 37.6 ps of hold after it
+(``u_slice1/ret_distance[19]``) and the scan outputs up to 32.2 ps
+(``u_slice2/scan_out[0]``) against 25 ps. Every other port is within its
+budget. The top's sign-off, timed with the slice models, meets hold with
++5.2 ps at FF, and flat timing was not run on this build (section 11).
 
 The scan inputs hang on the top's ``scan_in`` ports with no top register
 between (section 8), so their budget is the top port's own (550 ps in
-``func``) plus the wire to the slice pin. The scan outputs need up to
-3.5 ps of hold after the slice's mean and the returns none, against the
-slice's 25 ps budget. A slice built against these budgets alone is
-therefore safe for setup and hold at a top that keeps its channel
-registers within 25 ps of its mean and its inputs within their budgets.
-The slice of release 1.2 is built with them (its own constraints carry
-them) and passes sign-off with +7.9 ps of setup at SS and +9.1 ps of
-hold at FF (``runs/fm_slice_signoff11.txt``).
+``func``) plus the wire to the slice pin. A slice built against these
+budgets alone is not sure to meet hold at this top, since the top needs
+more hold at the returns and scan outputs than the slice's 25 ps budget
+gives. The slice of this build is built with them (its own constraints
+carry them). In its sign-off it meets setup with +4.0 ps at SS and misses
+hold by 0.12 ps at FF (section 11).
 
 10. Hand-off files
 ==================
@@ -458,10 +448,9 @@ read-back instead. The slice's port paths, timed against its budgets,
 have no counterpart in flat timing. The margin is 20 ps for setup at SS
 and 5 ps for hold at FF, for each class in each mode
 (``HANDOFF_SETUP_MARGIN`` and ``HANDOFF_HOLD_MARGIN`` in
-``flow/handoff/handoff.mk``). On the hand-off files of release 1.1 the
-paths across the slice boundaries failed the comparison in both modes;
-on those of release 1.2, every class of both modes is within its margin: across the slice boundaries ``func`` setup +82.2 ps with the models against +75.5 ps flat, ``shift`` setup +5,522.2 against +5,524.6 ps, and hold at FF +19.1 against +19.6 ps (``runs/handoff.rst``, section
-Release 1.2).
+``flow/handoff/handoff.mk``). The read-back was not run on the hand-off
+files of the build of the exact lanes, so their path classes have not
+been compared with flat timing.
 
 Each level's SPEF is one extraction, the flow's final one, for every
 corner. OpenSTA should read it once for each corner (``read_spef -corner``);
@@ -476,9 +465,9 @@ nearest the mean clock arrival at all three corners. The layouts are
 rebuilt with ``make final-LEVEL`` and ``make views-LEVEL``, and the
 sign-off runs with ``make signoff``. ``HANDOFF_FROM`` names a copy of
 the databases and views in place of ``build``, and ``HANDOFF`` and
-``HANDOFF_CHECK`` name other folders for the files and the read-back. The files of release 1.2
-were written by ``make handoff`` in its release run
-(``runs/handoff.rst``, section Release 1.2).
+``HANDOFF_CHECK`` name other folders for the files and the read-back. The
+24 files of the build of the exact lanes were written from its final
+databases and views, and are listed in its ``MANIFEST.txt``.
 
 10.1 Timing models
 ------------------
@@ -537,34 +526,43 @@ has no early twin.
 11. Open points
 ===============
 
-The points below are open at hand-off of release 1.2.
+The points below are open in the build of the exact lanes
+(``runs/exact_lanes.rst``).
 
-* The top does not pass the sign-off command: SIGNOFF FAIL, 28 checks passed and ``electrical`` failed. One
-  constant net, the output of the single ``TIELOx1`` cell to which
-  synthesis maps the top's constant 0, runs to
-  ``u_engine0.u_key.s3_product[1]_reg/D`` 144 um away, to
-  ``u_engine1``'s twin beside the cell and to the ports
-  ``res_tdata[31]`` and ``res_tdata[52]``; the far register input reads
-  450.6 ps of slew at FF against 320 ps. The value is a constant, so no
-  timing path depends on the edge, but the slew limit is not met. The
-  flow after release 1.2 gives each constant load its own tie cell
-  (``flow/common/resize.tcl``).
-* The register clock skew, by the project's own measure at SS, is 129.8
-  ps in the slice and 104.0 ps at the top against the specification's
-  55 ps. The insertion delays, 344.0 and 548.4 ps, are within their 370
-  and 555 ps limits. Four layouts of each level missed the skew
-  (``runs/clock_skew.rst``).
-* The top does not keep the slice's hold budget at two input groups
-  (writes by up to 4.6 ps, requests by up to 0.5 ps, section 9.2),
-  because its tree leads each slice pin by the latency of the slice's
-  clock-tree views, 13.5 ps under the routed slice's at SS. Timing itself holds there: across the slice boundaries flat timing gives +19.6 ps of hold at FF, and the top timed with the slice models +19.1 ps.
+* Setup at the top misses by 34.9 ps at SS in ``func`` in sign-off
+  (22.7 ps in the flow's final report), at 41 of 23,622 endpoints. Every
+  one is on the result stream's ready path, from the input ``res_tready``
+  at its 550 ps budget into the ``res_tdata`` registers.
+* The top's ``electrical`` check fails on slew at 21 to 26 pins per
+  corner (worst 329.0 ps at SS and 342.7 ps at FF, at ``_81989_/A2``,
+  against 320 ps). All of them are loads of one net, ``net7049``, which
+  one ``BUFx10`` drives to 94 loads across the result stream's registers.
+* The top's ``clocks`` check fails on the slew at one clock pin of
+  10,773, ``u_core_reset.u_sync.stage_reg/CLK``, with 151.3 ps at TT
+  against 60 ps. The register stands at the south edge beside the reset
+  port, 121 um from the leaf buffer of its group.
+* The top's ``design`` check fails because the top's testbench has 13
+  runs, one over the sign-off's limit of 12.
+* Hold in the slice misses by 0.12 ps at FF in both modes, at one of
+  11,387 endpoints, from ``scan_in[1]`` into ``reset_q_reg/SI``. The
+  top's ``levels`` check is open for that reason.
+* Neither outline meets its locked goal. The slice's die is 30,008 um2
+  against 22,609 um2, and the top's 180,853 um2 against 137,183 um2, since
+  both follow the specification's floorplan rule for the larger slice.
+* The register clock skew, by the project's own measure at SS, is 75.9
+  ps in the slice and 103.3 ps at the top against the specification's 55
+  ps. The insertion delays, 372.6 and 596.1 ps, are over their 370 and
+  555 ps limits.
+* The top does not keep the slice's hold budget at three groups (section
+  9.2). Writes arrive up to 1.8 ps early, and the returns and the scan
+  outputs need up to 37.6 and 32.2 ps of hold against 25 ps. The top's
+  sign-off, timed with the slice models, meets hold with +5.2 ps at FF
+  (the flow's final report reads +10.1 ps). Flat timing and the hand-off
+  read-back were not run on this build.
 * The slice's models of release 1.1 were not true at the boundary
   (``runs/handoff.rst``, section Path classes on the release 1.1
-  hand-off). Release 1.2 hands off the models of section 10.1; a chip
-  that kept the 1.1 models should take the 1.2 models.
-* Hold at the top after routing: +8.7 ps at FF in sign-off, after
-  swaps to a slower threshold on 43 cells; the flow's final report read
-  +8.7 ps.
+  hand-off). A chip that kept them should take the models of section
+  10.1.
 * The SRAM cells in the GDS are empty, since the platform's fake SRAMs
   have an abstract and a typical timing view only. The chip must provide
   their layouts, and every figure that rests on them is an estimate.
@@ -574,20 +572,20 @@ The points below are open at hand-off of release 1.2.
   larger than it needs to be.
 * The slice budgets assume a top that clocks its channel registers
   within 25 ps of its mean (specification, section Port budgets). The
-  top's register skew of 104.0 ps does not promise that, so the budgets
+  top's register skew of 103.3 ps does not promise that, so the budgets
   are held by measurement (section 9.2).
 * The budgeting SDC holds clocks, case analysis, drivers, loads and port
   delays only. The derates (5%, and 10% on the SRAMs) come from the
   slice's own SDC of the mode.
 * In ``shift`` the registers behind clock gates are unclocked in OpenSTA
-  (5,858 endpoints in the slice, 4,850 at the top), because the gates'
-  test enable is held at 1 by ``scan_mode``. The hand-off SDC keeps the
-  flow's SDC as written. The flow's own reports and flat timing release
-  that case analysis to time them, and flat timing fails on any endpoint
-  left without a timed setup path. The flat ``shift`` figures of release
-  1.2 in this document leave these registers out.
+  (9,666 unconstrained endpoints in the slice and 4,850 at the top, in
+  the hand-off sessions), because the gates' test enable is held at 1 by
+  ``scan_mode``. The hand-off SDC keeps the flow's SDC as written. The
+  flow's own reports and flat timing release that case analysis to time
+  them, and flat timing fails on any endpoint left without a timed setup
+  path.
 * The top is implemented against the slice views of its clock-tree stage,
   whose abstract is identical to the routed slice's and whose latency is
-  13.5 ps under it at SS and 12.0 ps at FF (285.5 against 299.0 ps, and
-  175.4 against 187.4 ps). Sign-off, the hand-off and the top's second
-  swap pass and faster drivers use the routed slice's views.
+  10.5 ps over the routed slice's at SS and 5.0 ps at FF (341.1 against
+  330.6 ps, and 205.8 against 200.8 ps). Sign-off, the hand-off and the
+  top's second swap pass and faster drivers use the routed slice's views.
