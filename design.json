@@ -85,8 +85,7 @@
       "+test=ringrst",
       "+test=resets",
       "+test=shallow",
-      "+test=errors",
-      "+test=exact_l2"
+      "+test=errors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1106,6 +1106,9 @@ module flamenco_fm_tb;
 
     ring_slow_core(4.4);
     ring_slow_core(7.7);
+
+    // exact distance order, on rows of its own
+    run_exact_l2();
   endtask
 
   task automatic run_full();
@@ -1684,6 +1687,8 @@ module flamenco_fm_tb;
     logic [63:0] node;
     logic [63:0] leaf;
     logic [63:0] expected;
+
+    result_seen[EXACT_TAG] = 0;
 
     // descriptors, element 0 and 1 of beat 0
     for (int beat = 0; beat < 4; beat++) begin
