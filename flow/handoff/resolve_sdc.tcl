@@ -75,6 +75,15 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
 # ----------------------------------------------------------------------------
 # Timing of the session
 # ----------------------------------------------------------------------------
+# The SDC above keeps the case analysis on the clock gates' test enable.
+# The timing below releases it, as the flow's reports, flat timing and the
+# read-back do, so that the registers behind the gates are timed in shift.
+foreach port $flow_gate_test_ports {
+    if {[get_ports -quiet $port] ne "" && [sta::pin_case_logic_value [sta::find_pin $port]] eq "1"} {
+        unset_case_analysis [get_ports $port]
+    }
+}
+
 # Worst slack, total negative slack and failing endpoints of each check at
 # each corner. Only the failing paths are listed, since every path object
 # stays in the interpreter.
