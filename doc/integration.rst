@@ -24,7 +24,9 @@ The top is FAIL, with 23 checks passed, ``design``, ``electrical`` and
 ``clocks`` failed, and ``slack``, ``levels`` and ``goals`` open (section
 11). In that build the project's layout, scan shift and four-state
 checks pass and the clock tree measure fails at both levels. Flat timing
-and the hand-off read-back were not run. The figures below come from the
+fails on ``func`` setup at SS (-39.6 ps, the top's result-stream ready
+paths) and meets every hold and ``shift`` figure; the hand-off read-back
+is given in section 10. The figures below come from the
 final databases of that build, which the hand-off files were written
 from, and from its sign-off runs (run folders ``build/signoff/fm_slice``
 and ``build/signoff/flamenco_fm``), except where a section names an
@@ -395,7 +397,8 @@ The returns need up to 37.6 ps of hold after it
 (``u_slice1/ret_distance[19]``) and the scan outputs up to 32.2 ps
 (``u_slice2/scan_out[0]``) against 25 ps. Every other port is within its
 budget. The top's sign-off, timed with the slice models, meets hold with
-+5.2 ps at FF, and flat timing was not run on this build (section 11).
++5.2 ps at FF, and flat timing meets hold with +5.0 ps at FF, +6.3 ps
+across the slice boundaries (section 11).
 
 The scan inputs hang on the top's ``scan_in`` ports with no top register
 between (section 8), so their budget is the top port's own (550 ps in
@@ -557,8 +560,8 @@ The points below are open in the build of the exact lanes
   9.2). Writes arrive up to 1.8 ps early, and the returns and the scan
   outputs need up to 37.6 and 32.2 ps of hold against 25 ps. The top's
   sign-off, timed with the slice models, meets hold with +5.2 ps at FF
-  (the flow's final report reads +10.1 ps). Flat timing and the hand-off
-  read-back were not run on this build.
+  (the flow's final report reads +10.1 ps), and flat timing with +5.0
+  ps, +6.3 ps across the slice boundaries.
 * The slice's models of release 1.1 were not true at the boundary
   (``runs/handoff.rst``, section Path classes on the release 1.1
   hand-off). A chip that kept them should take the models of section

@@ -426,3 +426,39 @@ with the new slice budgets and models: the slice's registers are clocked
 ``desc_beat[159]_reg``) 24.9 ps later than 1.1's latest. The skew stays
 open at both levels with the best figures and limits of the sections
 above.
+
+Build of the exact lanes
+========================
+
+The build of the exact lanes (``runs/exact_lanes.rst``) changed neither
+tree's scripts. Its slice is larger (72,939 routed cells, 5,007 registers,
+199.176 x 150.660 um) and its top die too (491.076 x 368.280 um). The
+clock measure (``make clock-tree``)::
+
+    fm_slice     5007 register clock pins, insertion 372.6 ps (limit 370),
+                 earliest 342.7 ps (g_lane[14].u_lane.query_elem[8]_reg),
+                 latest 418.6 ps (u_seq.hold_addr_q[1]_reg),
+                 5th to 95th percentile 358.1 to 393.4 ps, skew 75.9 ps (limit 55)
+    flamenco_fm  10415 register clock pins, insertion 596.1 ps (limit 555),
+                 earliest 539.5 ps (u_engine0.u_key.double_exp[2]_reg),
+                 latest 642.8 ps (u_engine1.g_slice[0].u_cand.g_entry[0].entry_data[2]_reg),
+                 5th to 95th percentile 551.9 to 623.0 ps, skew 103.3 ps (limit 55)
+
+=================================== ================= ================= ================= =================
+Figure                              Slice 1.2         Slice, exact      Top 1.2           Top, exact
+=================================== ================= ================= ================= =================
+Skew (ps)                           129.8             75.9              104.0             103.3
+5th to 95th percentile (ps)         320.6 to 399.7    358.1 to 393.4    502.9 to 582.4    551.9 to 623.0
+Insertion delay (ps)                344.0             372.6             548.4             596.1
+Hold cells, routed                  3,335             3,998             5,778             5,803
+Cells routed (fill, decap, taps     40,398            72,939            58,497            58,992
+apart)
+=================================== ================= ================= ================= =================
+
+The hold cells after the tree were not counted for this build. The
+slice's skew fell by 54 ps, for causes that were not examined, and its
+insertion delay is 2.6 ps over its limit. The top's
+insertion delay grows with the die, 47.7 ps over the limit that was
+derived for the smaller die's 260 um of branch to the farthest slice pin.
+The skew stays open at both levels (``signoff/pending``, row
+``clock-tree``).

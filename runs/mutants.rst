@@ -322,3 +322,34 @@ Not run
 Coverage was not rerun with the slice bench. Gate-level simulation does
 not use the extra bench. The other checks of the top were not run for
 this record, since neither its RTL nor its layout changed.
+
+Slice run with the exact lanes
+==============================
+
+The slice's sign-off run in the build of the exact lanes
+(``runs/exact_lanes.rst``) caught 28 of its 30 mutants and 19 of its 20
+in the control logic (93.3% and 95.0%; by the design's own bench alone,
+83.3% and 95.0%). The run's notes name the three survivors::
+
+    survivor 12 (all): rtl/fm_dist_round.sv:21: u_acc.acc_q[4] inverted as the condition of 'leading_zeros = 6'(39 - i);'
+    survivor 19 (all): rtl/fm_lane.sv:117: g_lane[6].u_lane.mag_sum[14] stuck at 1 in '~mag_sum'
+    survivor 93 (control): models/fakeram7_64x256.v:26: u_bank_read.u_query.u_ram.ce_in stuck at 1 in 'if (ce_in) begin'
+
+None can be seen at the ports, for the reasons below, which were worked
+from the RTL and the specification and not proved by a tool.
+
+* Survivor 12 changes the leading-zero count only where no bit above bit
+  4 of the accumulator is set. A nonzero accumulator is at least 2^31,
+  because the lane that sets a beat exponent keeps ``A`` of at least
+  2^31 (specification, section Distance arithmetic), and a zero
+  accumulator gives the distance +0.0 whatever the count.
+* Survivor 19 forces bit 14 of ``mag_sum`` to 1 where the lane takes
+  ``~mag_sum``, which it does only when the signs are equal and the query
+  magnitude is the smaller. ``mag_sum`` is then ``q + ~d``, a 15-bit value
+  of ``2^15 + q - d - 1`` with ``q - d - 1`` between ``-2^14`` and ``-1``,
+  whose bit 14 is already 1.
+* Survivor 93 holds the query memory's chip enable on. In the check's
+  build the model's unknown output after a cycle without the enable is
+  the memory read, as for the tree memories above, so the memory returns
+  the addressed row in every cycle whatever ``ce_in`` is, and a write
+  needs ``we_in``, which the slice raises only with the enable.

@@ -39,6 +39,8 @@ Run                       Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow D
 ``fm_slice_release12``    GDS, sign-off   +7.9     0        +9.1      0        0     4,869
 ``flamenco_fm_release12`` GDS, sign-off   +25.4    0        +8.7      0        0     8,781
 ``flamenco_fm_tie_grt``   Global route    +12.1    0        +10.3     0        -     -
+``fm_slice_exact``        GDS, sign-off   +4.0     0        -0.1      0        0     8,735
+``flamenco_fm_exact``     GDS, sign-off   -34.9    -1,228   +5.2      0        0     8,837
 ========================= =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
@@ -65,6 +67,8 @@ route, ``flamenco_fm_model_grt``, and both levels to global route from
 an empty folder, ``fm_slice_budget_grt`` and ``flamenco_fm_empty_grt``),
 and ``release_1_2.rst`` (both levels built by one ``make -k -j2
 signoff`` from an empty folder, sign-off's figures, and the tie-cell
-change after it to global route, ``flamenco_fm_tie_grt``). The
+change after it to global route, ``flamenco_fm_tie_grt``), and
+``exact_lanes.rst`` (both levels built again with the exact lanes,
+sign-off's figures). The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.
