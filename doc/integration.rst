@@ -25,8 +25,8 @@ The top is FAIL, with 23 checks passed, ``design``, ``electrical`` and
 11). In that build the project's layout, scan shift and four-state
 checks pass and the clock tree measure fails at both levels. Flat timing
 fails on ``func`` setup at SS (-39.6 ps, the top's result-stream ready
-paths) and meets every hold and ``shift`` figure; the hand-off read-back
-is given in section 10. The figures below come from the
+paths) and meets every hold and ``shift`` figure, and the hand-off
+read-back passes (section 10). The figures below come from the
 final databases of that build, which the hand-off files were written
 from, and from its sign-off runs (run folders ``build/signoff/fm_slice``
 and ``build/signoff/flamenco_fm``), except where a section names an
@@ -451,9 +451,13 @@ read-back instead. The slice's port paths, timed against its budgets,
 have no counterpart in flat timing. The margin is 20 ps for setup at SS
 and 5 ps for hold at FF, for each class in each mode
 (``HANDOFF_SETUP_MARGIN`` and ``HANDOFF_HOLD_MARGIN`` in
-``flow/handoff/handoff.mk``). The read-back was not run on the hand-off
-files of the build of the exact lanes, so their path classes have not
-been compared with flat timing.
+``flow/handoff/handoff.mk``). On the hand-off files of the build of the
+exact lanes every class is within its margin: across the slice
+boundaries ``func`` setup at SS +20.7 ps with the models against +19.0
+ps flat, ``shift`` setup +4,685.9 against +4,684.8 ps, and hold at FF
++5.2 against +6.3 ps in both modes; at the top ``func`` setup -34.7
+against -39.6 ps; inside the slices equal (``runs/handoff.rst``, section
+Exact lanes).
 
 Each level's SPEF is one extraction, the flow's final one, for every
 corner. OpenSTA should read it once for each corner (``read_spef -corner``);

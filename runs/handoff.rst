@@ -713,3 +713,47 @@ flat-timing``, whose summary of the same extractions was named instead.
 The merged GDS holds 194 cells with every shape twice (identical copies,
 see the integration notes), which the GDS check reports as a note. The
 SRAM cells are empty in the GDS, so no check covers their layout.
+
+Exact lanes
+===========
+
+``make handoff`` ran within the build of the exact lanes
+(``runs/exact_lanes.rst``) and wrote 24 files with ``MANIFEST.txt``. The
+read-back reads flat timing, which failed on the top's ``func`` setup at
+SS, so it ran in calls of its own with ``-o`` on both sign-off reports
+and on the flat summary. The first failed on the slice's ``shift``
+comparison against the flow's SDC::
+
+    FAIL shift ff hold against the flow's SDC: WNS 5.0 ps, TNS 0.0 ps, 0 failing endpoints; flow's SDC 14.6, 0.0, 0
+
+The read-back releases the clock gates' test enable, and the timing
+summary that ``flow/handoff/resolve_sdc.tcl`` writes beside each SDC did
+not. Commit ``93b87c7`` releases it there too, and the second read-back
+passed every check, the keep-out hole of the top abstract among them::
+
+    keepout: KEEPOUT PASS
+    PASS func ss setup crossing against flat timing: with the slice models 20.7 ps, flat 19.0 ps, difference +1.7 ps, allowed 20
+    PASS func ss setup top against flat timing: with the slice models -34.7 ps, flat -39.6 ps, difference +4.9 ps, allowed 20
+    PASS func ff hold top against flat timing: with the slice models 5.2 ps, flat 9.9 ps, difference -4.7 ps, allowed 5
+    HANDOFF CHECK PASS, logs in build/handoff_check/good
+
+====== ============ ============== ========== ========== =========== ========
+Mode   Check        Class          Models     Flat       Difference  Verdict
+====== ============ ============== ========== ========== =========== ========
+func   setup at SS  top            -34.7      -39.6      +4.9        PASS
+func   setup at SS  crossing       +20.7      +19.0      +1.7        PASS
+func   setup at SS  inside         +21.6      +21.6      0.0         PASS
+func   hold at FF   top            +5.2       +9.9       -4.7        PASS
+func   hold at FF   crossing       +5.2       +6.3       -1.1        PASS
+func   hold at FF   inside         +5.0       +5.0       0.0         PASS
+shift  setup at SS  top            +553.2     +553.2     0.0         PASS
+shift  setup at SS  crossing       +4,685.9   +4,684.8   +1.1        PASS
+shift  setup at SS  inside         +8,910.6   +8,910.6   0.0         PASS
+shift  hold at FF   top            +5.2       +9.9       -4.7        PASS
+shift  hold at FF   crossing       +5.2       +6.3       -1.1        PASS
+shift  hold at FF   inside         +5.0       +5.0       0.0         PASS
+====== ============ ============== ========== ========== =========== ========
+
+The negative cases (``make handoff-check-bad``, with the new
+``keepout`` case) were not run on these files; the keep-out case was run
+on small abstracts only.

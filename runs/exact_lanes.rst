@@ -1,0 +1,236 @@
+.. ==========================================================================
+.. exact_lanes.rst : both levels built again with the exact lane squares
+.. ==========================================================================
+
+=============================================
+Run record: both levels with exact lane squares
+=============================================
+
+What was run
+============
+
+Both levels were built from an empty build folder (a new folder under
+``/var/cache``, linked as ``build`` in a clean clone) at the flow's fixed
+8 threads, with the lanes that build each square from exact products of
+the FP16 significands (specification, section Distance arithmetic), the
+late check derate on the top's engine SRAMs, flat timing that releases the
+clock gates' test enable in ``shift``, and a top abstract open over the
+monitor keep-out. The build started as ``make -k -j2 signoff`` at commit
+``608fc83`` at 18:30:12 on 2026-12-26. It did not run as one call, for
+the reasons below, and the commits that it took in on the way change only
+the top's floorplan script, the top's bump list and records:
+
+* The top's floorplan stopped in its grid check (PSM-0069, section
+  Top floorplan). Commits ``67217c9`` and ``e186681`` mended the
+  floorplan script, and the top went on from its floorplan in a call of
+  its own, ``make -k build/flamenco_fm/5_route.odb``, from 19:02:52,
+  while the first call went on with the slice.
+* ``make power-sources`` wrote the new bump list from the top's
+  floorplan (commit ``2dbce80``), and the outline goals went into
+  ``signoff/pending`` (commit ``1606eb8``).
+* The kernel ended the slice's detailed route at 19:43:53 for want of
+  memory, beside the top's detailed route and a mutation check run by
+  hand. The slice's route went on from its global route in a third call,
+  ``make -k signoff-fm_slice``, from 19:45:16, and a 24 GB swap file was
+  added to the machine at 20:01.
+
+* The slice's sign-off run failed on 0.12 ps of hold (below), which
+  went into ``signoff/pending``, and the run was made again in a call
+  of its own from 21:39 (``SIGNOFF OPEN``). The top's chain after its
+  routing went on in a fourth call from 21:52, ``make -k -j2 signoff -o
+  build/signoff/fm_slice/report.json``, which ended at 22:38.
+* Flat timing ran in a fifth call, ``make -o build/signoff/flamenco_fm/report.json
+  -o build/signoff/fm_slice/report.json -k -j2 flat-timing flat-timing-bad
+  handoff-check`` (22:43 to 22:51), and the hand-off read-back, which
+  waits for a passing flat timing, in a sixth with ``-o build/flat/summary.txt``
+  (22:54 to 23:05). It failed on the slice's ``shift`` comparison: the
+  read-back releases the gates' test enable, and the timing summary
+  written beside each handed-off SDC did not. Commit ``93b87c7`` releases
+  it there too, and a seventh call (23:05 to 23:28) wrote the hand-off
+  files again and gave ``HANDOFF CHECK PASS``.
+* The layout checks' negative case ``die_square`` failed as written: it
+  squared the new die by 227.4 rows and moved the slices off the
+  placement grid. Commit ``d66302a`` grows the die by whole rows, and
+  ``make check-bad-inputs`` then gave ``BAD INPUTS PASS``. ``make
+  size-buffers`` stopped on two kinds of added cell that it did not know
+  (the tie cells ``tie_N``, and ``max_length`` buffers of the larger top),
+  which commits ``79144f5`` and ``efec643`` name.
+
+Stages (end times from the databases' dates):
+
+=============================== ============== ==============
+Stage (end time)                ``fm_slice``   ``flamenco_fm``
+=============================== ============== ==============
+Synthesis                       18:31          18:31
+Floorplan, scan, grid           18:32          19:02
+Placement and scan stitching    18:45          19:22
+Tree and its repair             18:49          19:29
+Global route                    19:04          19:33
+Detailed route                  20:28          21:15
+Repair on the routed database   21:14          21:37
+Final, GDS                      21:15          21:57
+Sign-off run                    21:51          22:38
+=============================== ============== ==============
+
+The slice's detailed route took 43 minutes from its restart (after the
+kernel ended the first at 19:43) and its repair on the routed database
+46 minutes; the top's detailed route took 1 h 42 min at 8 threads.
+
+Flow figures (setup at SS / hold at FF, the flow's own):
+
+=============================== ==================== ====================
+Step                            ``fm_slice``         ``flamenco_fm``
+=============================== ==================== ====================
+Placement, after its repair     +32.0 ps             +21.0 ps
+Global route, after its repair  +0.8 / +8.0 ps       +10.1 / +10.1 ps
+Overflow                        0                    0
+Detailed route                  +3.9 / +13.4 ps      -22.7 / +0.8 ps
+Repair on the routed database   +12.8 / -2.5 ps      -22.7 / +5.2 ps
+Final report, ``func``          +10.7 / -4.7 ps      -22.7 / +5.2 ps
+=============================== ==================== ====================
+
+Sign-off
+========
+
+``SIGNOFF OPEN fm_slice (not signed off): 26 passed; open: slack, goals``
+and ``SIGNOFF FAIL flamenco_fm (not signed off): 23 passed; failed:
+design, clocks, electrical; open: slack, levels, goals``. Lines of the
+runs::
+
+    fm_slice     slack hold/func/FF fail -0.000118 ns (at least 0), scan_in[1] to reset_q_reg/SI;
+                 1 of 11387 endpoints miss [open]
+    fm_slice     goals die_area_um2 fail 30008 (at most 22609) [open]
+    flamenco_fm  design bench/runs fail 13 runs (at most 12)
+    flamenco_fm  slack setup/func/SS fail -0.03489 ns (at least 0), res_tready to res_tdata[29]_reg/D;
+                 41 of 23622 endpoints miss, by 1.228 ns in all [open]
+    flamenco_fm  electrical slew/func/SS fail 23 pins over; worst _81989_/A2 0.329 ns (at most 0.32)
+    flamenco_fm  electrical slew/func/FF fail 26 pins over; worst _81989_/A2 0.3427 ns (at most 0.32)
+    flamenco_fm  clocks slew/func/TT fail 151.34 ps (at most 60), u_core_reset.u_sync.stage_reg/CLK
+    flamenco_fm  levels fm_slice fail build/signoff/fm_slice/report.json says OPEN [open]
+    flamenco_fm  goals die_area_um2 fail 1.8085e+05 (at most 1.3718e+05) [open]
+
+=============================== ==================== ====================
+Figure (sign-off)               ``fm_slice``         ``flamenco_fm``
+=============================== ==================== ====================
+``func`` setup SS / FF          +4.0 / +144.6 ps     **-34.9** / +180.7 ps
+``func`` hold SS / FF           +22.9 / **-0.1** ps  +18.7 / +5.2 ps
+``shift`` setup SS / FF         +4,724.0 / +4,817.1  +553.2 / +831.4 ps
+``shift`` hold SS / FF          +22.9 / **-0.1** ps  +18.7 / +5.2 ps
+Static IR drop VDD / VSS        0.45% / 0.65%        1.59% / 1.56%
+Worst data slew                 259.0 ps (SS)        **342.7** ps (FF)
+Power at the workload           60.7 mW              296.6 mW
+Synthesized cells               65,811               50,353
+Routed cells (fill, decap and   72,939               58,992
+taps apart)
+Hold cells, routed              3,998                5,803
+Outline                         199.176 x 150.660 um 491.076 x 368.280 um
+Bench                           ``search_cycles`` 283, latency 18 on each slice
+=============================== ==================== ====================
+
+The top's electrical miss is one net, ``net7049``, which one BUFx10 at
+the low threshold (``place7050``) drives to 94 loads of the result
+stream. Its clock miss is the core reset synchronizer's first stage,
+which stands at the south edge beside the reset port, 121 um from the
+leaf buffer of its group. Its setup miss is the result stream's ready
+input ``res_tready``, at its 550 ps budget, into the ``res_tdata``
+registers, which the top's tree clocks about 48 ps before the mean
+latency that the budgets take; about 470 ps of logic follow the input,
+through one buffer of 41 loads. The slice's hold miss follows from its
+repair on the routed database, which gave ``reset_q_reg`` a clock buffer
+of its own as a register over 60 ps from its group; that clocks it about
+51 ps after the slice's mean at FF, and the hold repair stopped within its
+margin. No mend was built in this session.
+
+Own checks
+==========
+
+================================ ===========================================================
+Check                            Result
+================================ ===========================================================
+Layout, both levels              ``FLOORPLAN PASS`` at both; slice 51.4%, SLVT 10.7%; top
+                                 channel 5.400 um, keep-out clear of cells and M1 to M5
+                                 shapes, SLVT 6.5%, 8 chains complete
+Negative layout cases            ``BAD INPUTS PASS`` after the mend above
+Scan shift, both levels          ``SCAN PASS`` at both; negative cases caught
+Four-state reset simulation      ``fourstate: PASS`` (1,822 ``clk`` and 200 ``ring_clk``
+                                 cycles); both negative cases caught
+SRAM check derate                ``SRAM DERATE PASS`` (55.00 ps against the library's 50.00);
+                                 the negative case caught
+Clock measure                    ``clock tree: FAIL`` at both levels (``runs/clock_skew.rst``);
+                                 its negative cases caught
+Flat timing                      ``FLAT TIMING FAIL`` on ``func`` setup at SS; negative cases
+                                 caught, the new ``unclocked`` case among them
+Hand-off read-back               ``HANDOFF CHECK PASS`` in a
+                                 second read-back after commit ``93b87c7``; every class
+                                 within its margin (``runs/handoff.rst``)
+================================ ===========================================================
+
+Flat timing on the sign-off extractions, with the gated registers timed
+in ``shift``::
+
+     mode  corner  setup WNS  setup TNS  setup viol  hold WNS  hold TNS  hold viol
+     func      SS      -39.6    -1421.5          41      18.7       0.0          0
+     func      FF      177.0        0.0           0       5.0       0.0          0
+    shift      SS      553.2        0.0           0      18.7       0.0          0
+    shift      FF      831.4        0.0           0       5.0       0.0          0
+
+     mode  corner  setup inside  setup crossing  setup top  hold inside  hold crossing  hold top
+     func      SS          21.6            19.0      -39.6         22.9           39.0      18.7
+     func      FF         467.4           228.7      177.0          5.0            6.3       9.9
+
+Before the build
+================
+
+Four builds of the slice were stopped at or before placement, each for a
+cause that the next mended. Each figure is the flow's own, at placement
+on its estimated parasitics (setup at SS).
+
+============ ======================================= ================ =====================================
+Commit       Lanes                                   Setup at place   Cause
+============ ======================================= ================ =====================================
+``c6a60a6``  products in the difference stage;       -93.0 ps         shifters, carry-save sum and 36-bit
+             square in one stage                                      adder in one cycle
+``4e7aebb``  square in carry-save form, its adder    -105.6 ps        ABC mapped the 36-bit adder as a
+             in the alignment stage                                   chain of about 30 gates
+``dc8dba3``  ABC target 850 ps, products written     -86.4 ps         the tree's 38-bit and the products'
+             as products                                              22-bit adders as majority chains
+``608fc83``  prefix levels kept through ABC          +32.0 ps         (this build)
+============ ======================================= ================ =====================================
+
+ABC maps the whole flat netlist of a level to one delay target, the
+slowest path's, so an adder in a stage that looks slack against that path
+is given a ripple carry. The old lanes' widest adder (34 bits) still fit a
+cycle so; the new 36 to 40-bit adders did not. The ``keep`` attribute on
+each prefix level's generate and propagate vectors holds the depth. The
+first call at ``4e7aebb`` lost its two job slots to the four-state
+simulations, whose Icarus compile of the top took over ten minutes (past
+the check's 600 s limit) with the bit-level prefix adders; written as
+vectors, the top compiles in 3 s, and ``make signoff`` now starts the
+four-state simulations after synthesis.
+
+Top floorplan
+=============
+
+With the larger slice the floorplan's rule chose the spine outline
+(491.076 x 368.280 um, against 497.556 x 373.140 um for the column). The
+plain channels between the east slices and the centre column then held
+rows that stood alone between an engine SRAM's halo and the slice, 3.1 um
+wide, which no strap reached::
+
+    [WARNING PSM-0039] Unconnected instance PHY_EDGE_ROW_318_se_sw_5_Left_3974/VDD at location (284.958um, 87.210um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The channels now keep no rows, up to the core's edge.
+
+Weaknesses found in this run
+============================
+
+* The ``keep`` attribute also keeps the prefix bits that no later level
+  reads: 1,422 nets of the placed slice drive no load, so the slice
+  carries cells that serve no function. Dropping the attribute after ABC
+  removes them (branch ``dead-cells``, commit ``e781a7d``): 63,525
+  standard cells and 7,400 um2 in synthesis, against 65,811 and 7,594
+  um2. That change was not built to layout.
+* Two detailed routes side by side need about 44 GB at this size, against
+  the machine's 47 GB and no swap, so one was ended by the kernel. The
+  flow has no guard of its own against it.

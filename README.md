@@ -9,192 +9,177 @@ returns the best two matches with a ratio test. It is built on ASAP7 at 900 MHz 
 memory-bank partitions (`fm_slice`) around a central crossbar in the top
 level `flamenco_fm`, with 46 SRAMs.
 
-![Top layout of release 1.2 from the merged GDS: the four slices with their SRAMs, the engines' SRAMs in the centre column, and the monitor keep-out in red](runs/flamenco_fm_release_1_2.png)
+![Top layout from the merged GDS of the build of the exact lanes: the four slices with their SRAMs in the quadrants, the engines' SRAMs in the centre column, the spine between them, and the monitor keep-out in red](runs/flamenco_fm_exact_lanes.png)
 
-*Picture: the command of `make picture-gds-flamenco_fm` (`flow/common/gds_picture.py`), run by hand on the merged GDS of the release 1.2 run, commit `2ebda73` (`runs/release_1_2.rst`).*
+*Picture: `make picture-gds-flamenco_fm` (`flow/common/gds_picture.py`) on the merged GDS of the build of the exact lanes, commit `e186681` (`runs/exact_lanes.rst`).*
 
-**Release 1.2** is the flow and design of commit `2ebda73`. One `make -k
--j2 signoff`, run as one command on a clean checkout of that commit with
-an empty build folder, built both levels from the RTL in 4 h 2 min and gives
-`SIGNOFF PASS fm_slice: 28 passed` and `SIGNOFF FAIL flamenco_fm (not signed off): 28 passed; failed: electrical` (`runs/fm_slice_signoff11.txt`,
-`runs/flamenco_fm_signoff12.txt`, record `runs/release_1_2.rst`). The top misses on one net: a single tie cell's constant output runs 144 um to a register input, whose slew reads 450.6 ps at FF against 320 ps (section What is closed and what is open). Of the project's own checks, flat timing, the layout checks, scan shift, the four-state reset simulation and the hand-off read-back pass, each with its negative cases, and the hand-off read-back now holds every path class within its margin; but **the clock measure fails on skew** (slice 129.8 ps, top 104.0 ps, against 55 ps; insertion delays within their limits).
-The block is therefore not signed off as the specification defines it,
-and `signoff run --release` was not run. `-k` let make go on past the
-failing targets to the hand-off files; the call exited with 2, for the top's sign-off run and the clock measure. Since the flat timing and the hand-off read-back read the top's sign-off run, make held them back, and make had deleted that run's `report.json` on the failure (a weakness, listed below), so they ran in a second call on the same build (`make -o build/signoff/flamenco_fm/report.json -k -j2 flat-timing flat-timing-bad handoff-check`, 9 min 36 s), which gave `FLAT TIMING PASS` and `HANDOFF CHECK PASS`. Every figure
-in this README comes from that run unless it names another.
+**State.** Each lane now builds its square from exact products of the
+FP16 significands, so every distance lies within 0.75 of a unit in the
+last place of the exact squared L2 distance (specification, section
+Distance arithmetic). The lanes take about twice the cells, so the
+slice's outline was derived again by the specification's rule (199.176 x
+150.660 um at 51.4%) and the top's with it (491.076 x 368.280 um). Both
+levels were built from an empty folder with these lanes, the late check
+derate on the engine SRAMs, flat timing that times the gated registers in
+`shift`, and a top abstract open over the monitor keep-out (`runs/exact_lanes.rst`).
+Every figure in this README comes from that build, of the flow and
+design of commit `e186681`, unless it names another. The build ran as several make calls, since the top's floorplan
+stopped once and the kernel ended one detailed route for want of memory
+(same record).
 
-Against release 1.1 (commit `5e64f06`, `runs/release_1_1.rst`), 1.2
-keeps the RTL, the floorplans and the trees' scripts, and changes the
-slice's timing models, its port budgets and the top's flow after routing:
+**Sign-off.** Neither level is signed off. The slice gives `SIGNOFF OPEN
+fm_slice (not signed off): 26 passed; open: slack, goals`: it misses hold
+at FF by 0.12 ps at one scan input, and its outline exceeds the locked
+goal. The top gives `SIGNOFF FAIL flamenco_fm (not signed off): 23
+passed; failed: design, clocks, electrical; open: slack, levels, goals`:
+it misses setup at SS by 34.9 ps on the result stream's ready path, the
+slew limit on one net (329.0 ps at SS, 342.7 ps at FF, against 320), and
+the clock slew limit at one register (151.3 ps at TT, against 60), and
+its `design` check failed because the bench had 13 runs, one over
+sign-off's limit; the commit after the build folds the exact-distance test
+into `test=smoke`, and `design` and `bench` then pass with 12 runs. Flat
+timing fails on the same ready path (-39.6 ps). The layout checks, the
+scan shift simulation, the four-state reset simulation and the SRAM
+derate check pass, each with its negative cases; the clock measure fails
+at both levels. Each miss stands in `signoff/pending` with its figure
+(section What is closed and what is open), and `signoff run --release`
+was not run.
 
-- The slice's models check each input over its slew, from 5 to 320 ps,
-  with the slice's derates, and come as a late and an early model whose
-  clocked outputs carry the latest and the earliest arrival
-  (`runs/slice_model.rst`; reading in `doc/integration.rst`, section
-  10.2). The top's repairs before routing see them.
-- The top's boundary repair stage, which routed every signal net again
-  (2 h 6 min in 1.1), is out of the default flow; the top's stages after
-  routing swap thresholds and drivers without routing.
-- The slice's port budgets are derived from the slices' clock offsets
-  (`doc/spec.rst`, section 8.1), and its constraints carry them.
-- Every make target names the files that it reads, so that `make -j`
-  from an empty folder keeps the order of a serial build.
-- The hand-off check compares each path class on its own.
-
-**RTL freeze.** The RTL is frozen at commit `2895e9a`. With packed arrays
-for the engines' query counters and queue entries (its last change), the
-sign-off command's `rtl` and `equiv` checks pass on the synthesized top
-netlist. From that commit on, an RTL change needs a reason from a report,
-a review or a failing test. Four findings of the per-unit cell count
-(`doc/design_review.rst`, section 5) wait for such a change.
+**RTL.** The RTL changed for the exact lanes (`fm_lane.sv`, the
+products, adders, tree, accumulator and rounding), after a failing test
+of the distance arithmetic; the rest is as frozen at commit `2895e9a`.
+The sign-off command's `rtl` and `equiv` checks pass on the new slice.
+Four findings of the per-unit cell count (`doc/design_review.rst`,
+section 5) still wait for a change of their own.
 
 ## Targets and results
 
-Every figure below comes from the `make -k -j2 signoff` run of release
-1.2 on a clean checkout of commit `2ebda73` with an empty build folder
-(`runs/release_1_2.rst`). Timing is at SS for setup and FF for hold, with
-5% derates and the specified uncertainty. Figures that rest on the SRAMs'
-typical-only views are estimates.
+Timing is at SS for setup and FF for hold, with 5% derates and the
+specified uncertainty. Figures that rest on the SRAMs' typical-only views
+are estimates. Bold marks a miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+7.9 ps); top: met (+25.4 ps); flat on the sign-off extractions: met (+7.8 ps, inside a slice; +75.5 ps across the slice boundaries) | sign-off `slack` of each level; `make flat-timing` |
-| Hold, all corners | 0 or better | slice: met (+9.1 ps); top: met (+8.7 ps); flat: met (+8.7 ps; +19.6 ps across the slice boundaries) | same |
-| Scan shift | 100 MHz | met at both levels (`shift` setup +4,774.8 and +558.3 ps at SS); the shift simulation passes through all chains of both levels | same, `shift` mode; `make scan-sim-LEVEL` |
+| Distance | exact squared L2 | within 0.75 ulp of the exact value, which the model tests hold over 4,400 directed and random pairs (the review's own search found 0.516 ulp at worst over 240,000 vectors, `doc/design_review.rst`); a pair whose order only an exact lane difference gives ranks first at `0x3F60F880` | model tests, the exact-distance phase of bench `test=smoke` |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+4.0 ps); top: **-34.9 ps** at 41 endpoints of the result stream's ready path, the input `res_tready` into the `res_tdata` registers; flat on the sign-off extractions: **-39.6 ps** on the same 41 endpoints, +21.6 ps inside a slice, +19.0 ps across the slice boundaries | sign-off `slack` of each level; `make flat-timing` |
+| Hold, all corners | 0 or better | slice: **-0.1 ps** at one scan input (`scan_in[1]` into `reset_q_reg`); top: met (+5.2 ps); flat: met (+5.0 ps at FF; +6.3 ps across the slice boundaries), in `shift` too, now with the gated registers timed | same |
+| Scan shift | 100 MHz | met at both levels (`shift` setup +4,724.0 and +553.2 ps at SS; hold as above); the shift simulation passes through all chains of both levels | same, `shift` mode; `make scan-sim-LEVEL` |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
 | `search_cycles`, full map | at most 288 | 283 | bench `test=workload` |
-| Cells, all levels | about 114,000 | 179,921 at synthesis (4 x 32,392 + 50,353); 220,089 routed (4 x 40,398 + 58,497), of which 19,118 are hold cells (4 x 3,335 + 5,778) | `make synth-*`, `make size-buffers` |
+| Cells, all levels | about 114,000 | 313,602 at synthesis (4 x 65,811 + 50,358); 350,748 routed (4 x 72,939 + 58,992), of which 21,795 are hold cells (4 x 3,998 + 5,803) | `make synth-*`, `make size-buffers` |
 | SRAMs placed | 46 | 46 | placement runs |
-| Slice starting utilization | 52% | 51.6% of the free area | layout check of the slice |
-| Outline | slice 22,609 um2, top 137,183 um2, 4:3 | 164.184 x 137.700 um; 427.680 x 320.760 um | sign-off `goals`; layout checks |
-| Plain channels between slices | at most 12 um | 5.832 um | layout check of the top |
-| Monitor keep-out | clear of cells, macros, M1 to M5 | clear in the routed top | layout check of the top |
-| SLVT share | at most 32% | slice 13.2%, top 6.6%, routed | layout checks of both levels |
+| Slice starting utilization | 52% | 51.4% of the free area | layout check of the slice |
+| Outline | slice 22,609 um2, top 137,183 um2, 4:3 | **199.176 x 150.660 um (30,008 um2); 491.076 x 368.280 um (180,854 um2)**, solved again by the specification's rule for the larger lanes | sign-off `goals`; layout checks |
+| Plain channels between slices | at most 12 um | 5.400 um | layout check of the top |
+| Monitor keep-out | clear of cells, macros, M1 to M5 | clear in the routed top; open on M1 to M5 in the top abstract | layout check of the top; `make handoff-check` |
+| SLVT share | at most 32% | slice 10.7%, top 6.5%, routed | layout checks of both levels |
 | Signal layers | slice M1 to M6, top M1 to M7 | within them at both levels | sign-off `routing` |
-| Static IR drop per rail | 1% slice, 2% top | slice VDD 0.45%, VSS 0.60%; top VDD 1.59%, VSS 1.49% | sign-off `ir` |
-| Worst data slew | 320 ps | slice 283.7 ps (FF); top **450.6 ps** (FF; 449.3 ps at SS) at one register input on a constant net, a single tie cell's output that runs 144 um (`runs/release_1_2.rst`); every other pin within 320 ps | sign-off `electrical` |
-| Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice 344.0 and **129.8** ps; top 548.4 and **104.0** ps | `make clock-tree` |
-| Power at the workload | none | slice 53.5 mW, whole block 267.4 mW (estimates) | sign-off `power` |
-| Mutants caught | 85% of all, 70% of control | slice passes; top passes | sign-off `mutants` |
-| Hand-off read-back | each path class of the top with the slice models, and of the slice alone, within 20 ps (setup) and 5 ps (hold) of flat timing | met in every class: top +25.4 and +8.7 ps with the models and flat; across the slice boundaries `func` setup +82.2 against +75.5 ps (6.7 apart), `shift` setup +5,522.2 against +5,524.6 (2.4), hold +19.1 against +19.6 ps (0.5); inside the slices within 0.1 ps (`runs/handoff.rst`, section Release 1.2) | `make handoff-check` |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS (28 passed); top: **SIGNOFF FAIL (28 passed; failed: `electrical`, one net)** | `signoff run` of each level, within `make signoff` |
+| Static IR drop per rail | 1% slice, 2% top | slice VDD 0.45%, VSS 0.65%; top VDD 1.59%, VSS 1.56% | sign-off `ir` |
+| Worst data slew | 320 ps | slice 259.0 ps (SS); top **329.0 ps at SS, 342.7 ps at FF** on one net (`net7049`, one BUFx10 to 94 loads of the result stream) | sign-off `electrical` |
+| Clock slew at registers | 60 ps at TT | slice within; top **151.3 ps** at one pin, the core reset synchronizer 121 um from its leaf buffer | sign-off `clocks` |
+| Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice **372.6** and **75.9** ps; top **596.1** and **103.3** ps | `make clock-tree` |
+| Power at the workload | none | slice 60.7 mW, whole block 296.6 mW (estimates) | sign-off `power` |
+| Mutants caught | 85% of all, 70% of control | slice passes (28 of 30, 19 of 20); top passes | sign-off `mutants` |
+| Hand-off read-back | each path class of the top with the slice models, and of the slice alone, within 20 ps (setup) and 5 ps (hold) of flat timing | met in every class (`HANDOFF CHECK PASS`): across the slice boundaries `func` setup +20.7 against +19.0 ps, `shift` setup +4,685.9 against +4,684.8 ps, hold +5.2 against +6.3 ps; at the top `func` setup -34.7 against -39.6 ps; inside the slices equal; the keep-out hole read back from the top abstract. The first read-back failed on the slice's `shift` comparison, since the timing beside each handed-off SDC still held the gates' test enable; commit `93b87c7` releases it there too (`runs/handoff.rst`, section Exact lanes) | `make handoff-check` |
+| Sign-off | SIGNOFF PASS at both levels | slice: **SIGNOFF OPEN** (26 passed; open: `slack`, `goals`); top: **SIGNOFF FAIL** (23 passed; failed: `design`, `clocks`, `electrical`; open: `slack`, `levels`, `goals`); `design` failed on the bench's 13th run, which commit `d744cce` folds into `test=smoke`**** | `signoff run` of each level, within `make signoff` |
 
 ## Releases
 
-Release 1.2 (commit `2ebda73`) holds the specification and interface,
-the frozen RTL, the testbench, constraints of both modes at both levels
-with the derived slice budgets, the flow from RTL to GDS with its repair
-stages, the sign-off configuration, the project's own checks, and the
-hand-off views that `make handoff` writes from the final databases, with
-their read-back (`runs/handoff.rst`, section Release 1.2) and the
-integration notes (`doc/integration.rst`). Its layouts are those of the
-run above, built from an empty folder by one command in 4 h 2 min. The slice
-gives SIGNOFF PASS; the top gives SIGNOFF FAIL (28 passed; failed:
-`electrical`), on one constant net's slew. Of the own checks, all pass but the clock measure, whose skew is open at both levels (`signoff/pending`, row `clock-tree`). `signoff run --release` was not run
-at either level, since not everything passes.
-
-The commits after `2ebda73` are not released. They add the records of
-the release run and give each constant load a tie cell of its own in the
-flow's repair after global placement (`flow/common/resize.tcl`), the
-mend for the top's slew miss; that change was built to global route from
-the release run's global placements (`runs/release_1_2.rst`, section
-After the release), and not routed or signed off. They also name the
-sign-off reports one by one in the Makefile's `.PRECIOUS`, so that make
-keeps the report of a failing run.
-
-Release 1.1 (commit `5e64f06`, `runs/release_1_1.rst`) gave SIGNOFF PASS
-at both levels in one `make -k signoff` that reused a build folder, with
-the top's boundary repair stage, the slice models of `write_timing_model`
-as written (optimistic across the slice boundaries, `runs/handoff.rst`)
-and the clock skew open (slice 129.1 ps, top 97.3 ps). Release 1.0
+Release 1.2 (commit `2ebda73`, `runs/release_1_2.rst`) holds the
+specification and interface, the RTL with the truncating lanes, the
+testbench, constraints of both modes at both levels with the derived
+slice budgets, the flow from RTL to GDS with its repair stages, the
+sign-off configuration, the project's own checks, and the hand-off views
+with their read-back. It was built from an empty folder by one `make -k
+-j2 signoff` in 4 h 2 min; the slice gave SIGNOFF PASS, the top SIGNOFF
+FAIL on one constant net's slew, and the skew was open at both levels.
+Release 1.1 (commit `5e64f06`, `runs/release_1_1.rst`) and release 1.0
 (commit `aa03a09`, `runs/release.rst`) gave SIGNOFF PASS at both levels
-in one `make signoff`, with flat timing failing (-6.6 ps setup, -4.3 ps
-hold) and the skew open at both levels.
+with the skew open. The build of the exact lanes is not a release:
+neither level gives SIGNOFF PASS, and `signoff run --release` was not
+run.
+
+Scripts of repairs that the current flow no longer runs stay in the tree
+outside the build and CI: the top's boundary repair stage
+(`flow/common/eco_route.tcl`, `make eco-route-flamenco_fm`), which ran
+at commit `5e64f06`, and the fourth attempt at the clock skew, whose
+scripts stand at commit `e2443a6` (`runs/clock_skew.rst`).
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table, the
-bit-exact reference model and queue model (`model/`), the full-size RTL
-(`rtl/`), frozen at commit `2895e9a`, the self-checking top-level
-testbench with 12 passing runs and a bench of the slice alone (`tb/`),
-coverage and mutants at their bars, constraints for both modes at both
-levels, the flow from RTL to GDS with scan stitching, a clock structure of
-its own in the slice and repair stages on the routed databases (the
-slice's repairs and routes again; the top's swaps thresholds, swaps once
-more against the routed slice's views, and gives the slice inputs of
-high slew faster drivers, with no routing), slice timing models that
-are true at the boundary (a late and an early model, input checks over
-the input slew), slice budgets derived from the clock offsets, one
-`make -k -j2 signoff` from an empty folder in 4 h 2 min, SIGNOFF PASS of the
-slice, flat timing across both levels, the four-state reset simulation,
-the scan shift simulation, the layout checks, the size and buffer
-counts, each with its negative test, the clock-tree measure of insertion
-delay, and the hand-off views with their read-back by path class (`make
-handoff`, `make handoff-check`, `runs/handoff.rst`; integration notes in
-`doc/integration.rst`; workload and power in `runs/workload.rst`).
+Closed: the specification and interface (`doc/`), with the distance
+arithmetic of the exact lanes and its accuracy bound, the review table
+with the review of the new arithmetic, the bit-exact reference model and
+queue model (`model/`), the RTL (`rtl/`), the self-checking top-level
+testbench with 12 passing runs (`test=smoke` ends with an exact-distance
+phase) and a bench
+of the slice alone (`tb/`), coverage and mutants at their bars,
+constraints for both modes at both levels with the late check derate on
+every SRAM, the flow from RTL to GDS with scan stitching, the four-state
+reset simulation, the scan shift simulation, the layout checks, the size
+and buffer counts, flat timing across both levels in both modes with the
+gated registers timed in `shift`, and the hand-off views with their
+read-back (`make handoff`, `make handoff-check`; integration notes in
+`doc/integration.rst`), each of the project's checks with its negative
+test.
 
-Open:
+Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- The top fails sign-off on one net (`electrical`): synthesis maps every
-  constant to one tie cell (`hilomap -singleton`), and at the top one
-  `TIELOx1` drives `u_engine0.u_key.s3_product[1]_reg/D` 144 um away,
-  `u_engine1`'s twin beside it and the ports `res_tdata[31]` and
-  `res_tdata[52]`; the far register input reads 450.6 ps of slew at FF
-  against 320 ps. The flow's repairs leave tie nets alone. The commits
-  after the release give each constant load its own tie cell
-  (`flow/common/resize.tcl`); built to global route, not yet signed off.
-- Clock skew: 129.8 ps in the slice and 104.0 ps at the top against the
-  specification's 55 ps (`make clock-tree`, `runs/clock_skew.rst`;
-  `signoff/pending`, row `clock-tree`). A fourth attempt at each level
-  (`runs/clock_skew.rst`, section Fourth attempt) set clock delays from
-  the routed arrivals. The slice so built gave 136.1 ps (5th to 95th
-  percentile 44.8 ps), limited by the beat gate's repeater stages, which
-  routed slow, and failed sign-off on one net's slew at FF (343.9 ps
-  against 320). At the top the stage gave 61.2 ps on release 1.1 before
-  its detailed route, which was not finished, limited by `u_slice0`'s
-  branch and the 555 ps insertion limit. Neither is in the default flow
-  (its scripts stand at commit `e2443a6`), so the best figures stay
-  128.7 ps (slice, fourth layout) and 93.9 ps (top). The block is not
-  signed off as the specification defines it until this closes.
-- The top of release 1.2 does not keep the slice's hold budget at two input groups: writes arrive up to 4.6 ps and requests up to 0.5 ps before the slice's mean register clock, against 0 ps (`doc/integration.rst`, section 9.2), since the top's tree leads each slice pin by the latency of the slice's clock-tree views, 13.5 ps under the routed slice's. Timing itself holds there: across the slice boundaries flat timing gives +19.6 ps of hold at FF, and sign-off +8.7 ps at the top's worst.
-- The top is implemented against the slice's clock-tree views, whose
-  latency is 13.5 ps under the routed slice's at SS (285.5 against 299.0
-  ps) and 12.0 ps at FF; sign-off, and the top's second swap pass and
-  faster drivers, use the routed slice's views.
-- Make deletes the `report.json` of a sign-off run that fails: the
-  Makefile's `.PRECIOUS` names it by a pattern, which covers only pattern
-  rules, and `.DELETE_ON_ERROR` then removes the target of the explicit
-  rule. The run's folder stays, but a later `make flat-timing
-  handoff-check` would run the sign-off again unless told
-  `-o build/signoff/flamenco_fm/report.json`, as the release run's
-  second call was, and the README's promise that a failing run keeps its
-  report does not hold. The release figures of the top's run were read
-  from its tool outputs and its verdict lines in the make log.
-- Make starts targets that need no layout (the four-state simulation and
-  its negative cases) in both slots first, which held the two levels'
-  synthesis back by 2.5 minutes in the release run.
-- The top's global placement differs from the fifth layout's for an
-  input not found; it repeats exactly from the same floorplan
-  (`runs/clean_run.rst`), and the two builds from an empty folder gave
-  the same global-route figures at both levels.
-- Two slice nets (`scan_en` tree, 368 ps, and one data net, 340 ps) were
-  over 320 ps in the flow's own slew estimate of release 1.1, which is
-  more pessimistic than sign-off's `electrical`, which passes; not
-  looked at again for 1.2.
-- Hold cells: 3,335 in each slice and 5,778 at the top, most of them on
-  scan shift paths between neighbouring flip-flops.
-- Three slice mutants survive in the project's own bench of the slice,
-  and four of the top's in the sign-off command's mutants check, which
-  passes at both levels; each survivor has its reason in
-  `runs/mutants.rst`. The top's two engine replay registers are caught by
-  the bench on the RTL but not in the mutants check's own build, whose
-  memory model ignores the read enable.
-- The cell count is 58% over the plan's estimate at synthesis, within
+- The top misses setup at SS by 34.9 ps at 41 endpoints, all on the
+  result stream's ready path: the input `res_tready`, at its 550 ps
+  budget, drives about 470 ps of logic into the `res_tdata` registers
+  through one buffer of 41 loads, and with the larger die the top's tree
+  clocks those registers about 48 ps before the mean latency from which
+  the port budgets are taken. Threshold swaps on the path and an earlier
+  clock there are the likely mends; neither was built.
+- The top's `electrical` check fails on one net: `net7049`, one BUFx10
+  at the low threshold driving 94 loads of the result stream, reads
+  329.0 ps of slew at SS and 342.7 ps at FF against 320 ps.
+- The top's `clocks` check fails at one register: the core reset
+  synchronizer's first stage stands at the south edge by the reset port,
+  121 um from the leaf buffer of its group, and its clock slew reads
+  151.3 ps at TT against 60 ps.
+- The slice misses hold at FF by 0.12 ps at one scan input (`scan_in[1]`
+  into `reset_q_reg`, against the budget's earliest arrival): the slice's
+  repair on the routed database gives each register over 60 ps from its
+  group a clock buffer of its own, which clocks `reset_q_reg` about 51 ps
+  after the slice's mean, and the hold repair stopped within its margin.
+- The outlines of both levels exceed the locked outline goals, which
+  were set from the first synthesis of the truncating lanes: the lanes
+  of exact squares take about twice the cells, and the outlines follow
+  the specification's rule (`signoff/pending`, rows `goals`).
+- Clock tree: slice skew 75.9 ps and insertion delay 372.6 ps, top skew
+  103.3 ps and insertion delay 596.1 ps, against 55 ps, 370 ps and 555 ps
+  (`make clock-tree`, `runs/clock_skew.rst`; row `clock-tree`). The top's
+  insertion limit was derived for the smaller die's 260 um of branch to
+  the farthest slice pin.
+- The prefix adders' `keep` attribute, which holds their depth through
+  ABC, also keeps the bits that no later level reads: 1,422 nets of the
+  placed slice drive no load. Dropping the attribute after ABC removes
+  those cells (branch `dead-cells`, commit `e781a7d`: 63,525 standard
+  cells and 7,400 um2 against 65,811 and 7,594 um2 in synthesis); not
+  built.
+- Three mutants of the top survive its mutants check, which passes:
+  `u_engine1.held_valid` inverted (`runs/mutants.rst`), bit 7 of
+  `u_merge.u_ratio.best_exponent`, and bit 7 of the slice rounding's
+  carried exponent (`u_slice0.u_round`), which only a rounding carry at
+  an exponent below 128 shows and no bench drives yet. The slice's three
+  survivors cannot be seen at the ports (`runs/mutants.rst`, section
+  Slice run with the exact lanes).
+- The build ran as several make calls (`runs/exact_lanes.rst`): the
+  top's floorplan stopped on its grid check once, and two detailed
+  routes side by side need about 44 GB at this size, against the
+  machine's 47 GB; the kernel ended the slice's route once, before a
+  swap file was added.
+- The cell count is 2.7 times the plan's estimate at synthesis, within
   the locked size limits (`doc/spec.rst`, section 11).
-
-CI (`make ci`) passed on the CI machine in 761 s at commit `2ebda73`,
-within its 20-minute aim, with its steps in three groups side by side.
+- Not run on this build's files: the hand-off check's negative cases
+  (`make handoff-check-bad`, whose new `keepout` case was run on small
+  abstracts only), and `make ci`, whose steps were run one by one here
+  (model tests, vectors, four-state, the early sign-off runs of both
+  levels, and the top's `design` and `bench` with 12 runs) but not as
+  one call.
 
 ## Tools
 
@@ -228,7 +213,9 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 Every target names the files that its recipe reads, so `make -j` keeps
 the order of a serial build. `make -k -j2 signoff` took 4 h 2 min from an
 empty folder in the release run of 1.2 (`runs/release_1_2.rst`), where
-the estimate had been 5.6 hours. Before, with the top's boundary repair
+the estimate had been 5.6 hours. The build of the exact lanes ran from
+18:30 to 22:38 in several calls (`runs/exact_lanes.rst`); at its size two
+detailed routes side by side need about 44 GB of the machine's 47. Before, with the top's boundary repair
 stage (2 h 6 min at 14 threads) and the serial order, the build was
 estimated at about 9 hours from the stage times in `runs/clean_run.rst`
 and `runs/release_1_1.rst`; that was not measured.
@@ -238,7 +225,8 @@ to its tree and the top's stages form the longest chain (the top's
 detailed route alone took 2 h 17 min), and the top's sign-off run
 follows it, so the rest of the slice and the checks fit beside that
 chain in the second slot. A third job would only crowd the cores. The
-memory in use peaked at 35 GB of 47 while both levels routed.
+memory in use peaked at 35 GB of 47 while both levels of release 1.2
+routed.
 A load limit (`-l`) is not used, because it also holds back the top's
 next stage while other work loads the machine. With `-k` the checks that read a
 failing sign-off run's files wait for another call; since make deletes
