@@ -20,6 +20,34 @@ $(foreach corner,ss tt ff,build/fm_slice/views/fm_slice_$(corner)_early.lib): bu
 FLOORPLAN_CHECKS += check-floorplan-fm_slice
 
 # ----------------------------------------------------------------------------
+# Threshold swaps on the routed database
+# ----------------------------------------------------------------------------
+# The repair on the routed database stops its hold repair within its
+# margin, so hold misses of a few ps can remain. Swaps to a higher
+# threshold take them up without routing, and the final stage takes the
+# result.
+build/fm_slice/stamps/5_4_eco_swap: build/fm_slice/5_3_eco.odb FORCE
+	@$(STAMP) $@ $< flow/common/eco_swap.tcl flow/common/open.tcl flow/fm_slice/func.sdc \
+	    --settings "flow/fm_slice/settings.tcl:Threshold swaps" $(TOOL_VERSIONS)
+
+build/fm_slice/5_4_eco_swap.odb: build/fm_slice/stamps/5_4_eco_swap $(LIBS_FF)
+	@mkdir -p build/fm_slice/reports/5_4_eco_swap
+	@$(call run,build/fm_slice/logs/5_4_eco_swap.log,\
+	    FLOW_LEVEL=fm_slice FLOW_REPORTS=build/fm_slice/reports/5_4_eco_swap $(corners_env) \
+	    FLOW_INPUT=build/fm_slice/5_3_eco.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco_swap.tcl)
+	@grep -E "^(worst slack|eco:)" build/fm_slice/logs/5_4_eco_swap.log | tail -6
+
+build/fm_slice/stamps/6_final: build/fm_slice/5_4_eco_swap.odb FORCE
+	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl \
+	    --settings "flow/fm_slice/settings.tcl:Final" $(TOOL_VERSIONS)
+
+build/fm_slice/6_final.odb: build/fm_slice/stamps/6_final
+	@$(call run,build/fm_slice/logs/6_final.log,\
+	    FLOW_LEVEL=fm_slice FLOW_REPORTS=build/fm_slice/reports \
+	    FLOW_INPUT=build/fm_slice/5_4_eco_swap.odb FLOW_FINAL=build/fm_slice/6_final \
+	    $(OPENROAD) flow/common/final.tcl)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Through placement with the constraint checks of both modes and the

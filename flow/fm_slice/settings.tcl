@@ -230,6 +230,15 @@ set eco_slew_ps          300
 set eco_repair           1
 
 # ----------------------------------------------------------------------------
+# Threshold swaps
+# ----------------------------------------------------------------------------
+# After the repair, hold misses left within the margin are taken up by
+# swapping cells on their paths to the next higher threshold
+# (eco_swap.tcl), which needs no routing. Each round gives every endpoint
+# under the hold margin one swap.
+set eco_swap_rounds      4
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 # Filler and decap cells of every Vt, since a gap takes the implant of the
