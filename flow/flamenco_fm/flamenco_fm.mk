@@ -75,8 +75,8 @@ build/flamenco_fm/reports/3_place_func.rpt build/flamenco_fm/reports/3_place_shi
 # The slice models give the top's repairs before routing the slew at each
 # slice input and the earliest arrival at each slice output, so the routed
 # top needs no boundary stage of its own. A second pass of threshold swaps
-# times the routed top against the routed slice's views, and the final
-# stage takes its result.
+# times the routed top against the routed slice's views, and the stages
+# after it repair against the same views.
 #
 # eco_route.tcl, which buffered slice inputs of high slew, put delay cells
 # ahead of the registers that slice outputs feed and routed every signal
@@ -135,18 +135,56 @@ build/flamenco_fm/5_6_eco_drive.odb: build/flamenco_fm/stamps/5_6_eco_drive $(LI
 	    $(OPENROAD) flow/common/eco_drive.tcl)
 	@grep -E "^(worst slack|eco:)" build/flamenco_fm/logs/5_6_eco_drive.log | tail -6
 
-build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_6_eco_drive.odb FORCE
+# Setup and slew misses left on the routed top are repaired by swaps to
+# faster threshold twins, without routing.
+build/flamenco_fm/stamps/5_7_eco_setup: build/flamenco_fm/5_6_eco_drive.odb $(ECO_ROUTE_VIEW_FILES) FORCE
+	@$(STAMP) $@ $< $(ECO_ROUTE_VIEW_FILES) flow/common/eco_setup.tcl flow/common/open.tcl \
+	    flow/flamenco_fm/func.sdc --settings "flow/flamenco_fm/settings.tcl:Setup and slew swaps" \
+	    $(TOOL_VERSIONS)
+
+build/flamenco_fm/5_7_eco_setup.odb: build/flamenco_fm/stamps/5_7_eco_setup $(LIBS_FF)
+	@mkdir -p build/flamenco_fm/reports/5_7_eco_setup
+	@$(call run,build/flamenco_fm/logs/5_7_eco_setup.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports/5_7_eco_setup $(corners_env) \
+	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_6_eco_drive.odb FLOW_OUTPUT=$@ \
+	    $(OPENROAD) flow/common/eco_setup.tcl)
+	@grep -E "^(worst slack|eco:)" build/flamenco_fm/logs/5_7_eco_setup.log | tail -6
+
+build/flamenco_fm/5_7_eco_setup.spef: build/flamenco_fm/5_7_eco_setup.odb
+	@test -s $@ || { echo "flow: $@ was not written with $<"; exit 1; }
+
+# Registers over the clock slew limit and the slow loads of long data nets
+# get buffers of their own, and only the nets that they split are routed
+# again. The stage is outside the default flow (make eco-buffer-flamenco_fm):
+# its detailed route stops with DRT-1231 on pins of untouched nets
+# (runs/exact_lanes.rst, section Repairs on the routed databases).
+build/flamenco_fm/stamps/5_8_eco_buffer: build/flamenco_fm/5_7_eco_setup.odb build/flamenco_fm/5_7_eco_setup.spef \
+    $(ECO_ROUTE_VIEW_FILES) FORCE
+	@$(STAMP) $@ $< build/flamenco_fm/5_7_eco_setup.spef $(ECO_ROUTE_VIEW_FILES) flow/common/eco_buffer.tcl \
+	    flow/common/open.tcl flow/flamenco_fm/func.sdc \
+	    --settings "flow/flamenco_fm/settings.tcl:Clock and slew buffers" $(TOOL_VERSIONS)
+
+build/flamenco_fm/5_8_eco_buffer.odb: build/flamenco_fm/stamps/5_8_eco_buffer $(LIBS_FF)
+	@mkdir -p build/flamenco_fm/reports/5_8_eco_buffer
+	@$(call run,build/flamenco_fm/logs/5_8_eco_buffer.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports/5_8_eco_buffer $(corners_env) \
+	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_7_eco_setup.odb \
+	    FLOW_SPEF=build/flamenco_fm/5_7_eco_setup.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco_buffer.tcl)
+	@grep -E "^(worst slack|eco:)|DRT-0199" build/flamenco_fm/logs/5_8_eco_buffer.log | tail -6
+
+build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_7_eco_setup.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl \
 	    --settings "flow/flamenco_fm/settings.tcl:Final" $(TOOL_VERSIONS)
 
 build/flamenco_fm/6_final.odb: build/flamenco_fm/stamps/6_final
 	@$(call run,build/flamenco_fm/logs/6_final.log,\
 	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports \
-	    FLOW_INPUT=build/flamenco_fm/5_6_eco_drive.odb FLOW_FINAL=build/flamenco_fm/6_final \
+	    FLOW_INPUT=build/flamenco_fm/5_7_eco_setup.odb FLOW_FINAL=build/flamenco_fm/6_final \
 	    $(OPENROAD) flow/common/final.tcl)
 
-.PHONY: eco-route-flamenco_fm
+.PHONY: eco-route-flamenco_fm eco-buffer-flamenco_fm
 eco-route-flamenco_fm: build/flamenco_fm/5_4_eco_route.odb
+eco-buffer-flamenco_fm: build/flamenco_fm/5_8_eco_buffer.odb
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the synthesized netlist

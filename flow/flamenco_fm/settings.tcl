@@ -306,6 +306,18 @@ set eco_route_threads        14
 set eco_drive_slew_ps        150
 
 # ----------------------------------------------------------------------------
+# Setup and slew swaps
+# ----------------------------------------------------------------------------
+# eco_setup.tcl then swaps cells on paths under this setup margin, and the
+# drivers of nets with a load over this slew at either corner, for their
+# faster threshold twins. The flow's extraction read the top's worst setup
+# 12.2 ps better than sign-off, which the margin covers. A swap must gain
+# at least the last figure. No wire changes.
+set eco_setup_swap_margin    20
+set eco_swap_slew_ps         290
+set eco_swap_gain_ps         0.2
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
 # Filler and decap cells of every Vt, since a gap takes the implant of the
@@ -315,3 +327,16 @@ foreach vt {L R SL} {
     lappend final_fill_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt \
         DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# ----------------------------------------------------------------------------
+# Clock and slew buffers
+# ----------------------------------------------------------------------------
+# Outside the default flow (make eco-buffer-flamenco_fm), eco_buffer.tcl
+# buffers the registers over eco_clock_slew_ps and the data loads over
+# eco_slew_ps (section Repair on the routed database), and routes only the
+# nets that it splits. A data net's slow loads share one buffer of this
+# kind.
+set eco_slew_buffer          BUFx6f_ASAP7_75t_L
+
+# Pins that the detailed router left without access point on this layout
+set eco_buffer_pins_file     flow/flamenco_fm/eco_buffer_pins.txt
