@@ -1678,6 +1678,19 @@ module flamenco_fm_tb;
   localparam logic [7:0]  EXACT_TAG        = 8'd1;
   localparam logic [31:0] EXACT_DISTANCE_A = 32'h3F60_F880;
 
+  // The second query's squared distance to c is 1 - 2^-27 + 2^-32 + 2^-34,
+  // which the accumulator holds exactly. Its rounding carries out of an
+  // all-ones mantissa, so the distance is exactly 1.0, with the carried
+  // exponent 127 and its bit 7 clear. Element 16 is -1.0 in c and in the
+  // query, so that a and b lie near 1.88 and c stays the best.
+  // slice 0 bank 3
+  localparam logic [9:0]   CARRY_INDEX_C    = 10'h3C8;
+  localparam logic [7:0]   CARRY_TAG        = 8'd2;
+  localparam logic [31:0]  CARRY_DISTANCE_C = 32'h3F80_0000;
+  localparam logic [255:0] CARRY_DESC_C     = {16'h1010, 16'h9000, 16'h0000, 16'hA3FE, 16'h1000};
+  localparam logic [255:0] CARRY_QUERY      = {16'h1400, 16'h0000, 16'h1000, 16'h2400, 16'h3C00};
+  localparam logic [255:0] CARRY_SHARED     = 256'hBC00;
+
   function automatic logic [271:0] fill_row(input logic [3:0] kind, input logic [11:0] address,
                                             input logic [255:0] data);
     return {kind, address, data};
@@ -1689,19 +1702,24 @@ module flamenco_fm_tb;
     logic [63:0] expected;
 
     result_seen[EXACT_TAG] = 0;
+    result_seen[CARRY_TAG] = 0;
 
-    // descriptors, element 0 and 1 of beat 0
+    // descriptors, element 0 and 1 of beat 0, and c in beats 0 and 1
     for (int beat = 0; beat < 4; beat++) begin
       push_row(fill_row(BEAT_MAP, {EXACT_INDEX_A, 2'(beat)}, beat == 0 ? 256'h2C01 : 256'h0));
       push_row(fill_row(BEAT_MAP, {EXACT_INDEX_B, 2'(beat)}, beat == 0 ? 256'h2240_2C02 : 256'h0));
+      push_row(fill_row(BEAT_MAP, {CARRY_INDEX_C, 2'(beat)},
+                        beat == 0 ? CARRY_DESC_C : beat == 1 ? CARRY_SHARED : 256'h0));
     end
 
     // root and leaf row 0 of every tree
     node = {6'd0, 16'h3C00, 9'h100, 9'h100, 24'h0};
-    leaf = {3'd2, 1'b0, EXACT_INDEX_A, EXACT_INDEX_B, 40'h0};
+    leaf = {3'd3, 1'b0, EXACT_INDEX_A, EXACT_INDEX_B, CARRY_INDEX_C, 30'h0};
     push_row(fill_row(BEAT_NODE, 12'h000, {4{node}}));
     push_row(fill_row(BEAT_LEAF, 12'h000, {4{leaf}}));
     wait_fill_idle();
+
+    // A limit of 4 gives each engine the first two indices of the leaf.
     reg_write(REG_CHECK_LIMIT, 16'd4);
 
     // best a, second b, ratio test failed
@@ -1717,6 +1735,22 @@ module flamenco_fm_tb;
       fail("exact_l2: no result for the query");
     else
       $display("exact_l2: %s", result_text(result_log[EXACT_TAG]));
+
+    // rounding carry into exponent 127, all three indices taken
+    reg_write(REG_CHECK_LIMIT, 16'd6);
+
+    // best c, second b, ratio test passed
+    expected = {CARRY_TAG, 1'b1, 1'b1, 1'b1, 1'b0, CARRY_INDEX_C, EXACT_INDEX_B, CARRY_DISTANCE_C};
+    expect_rows[CARRY_TAG] = {4'h1, expected};
+
+    for (int beat = 0; beat < 4; beat++)
+      push_row(fill_row(BEAT_QUERY, {CARRY_TAG, 2'b00, 2'(beat)},
+                        beat == 0 ? CARRY_QUERY : beat == 1 ? CARRY_SHARED : 256'h0));
+    wait_results("exact_l2, rounding carry");
+    if (!result_seen[CARRY_TAG])
+      fail("exact_l2: no result for the rounding carry query");
+    else
+      $display("exact_l2: %s", result_text(result_log[CARRY_TAG]));
     reg_write(REG_CHECK_LIMIT, CHECK_LIMIT_RESET);
   endtask
 

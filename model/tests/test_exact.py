@@ -7,7 +7,7 @@ from fractions import Fraction
 
 import pytest
 
-from fmmodel import distance, fp16_decode, fp32_decode
+from fmmodel import distance, fp16_decode, fp32_decode, leaf_row, match_query, node_row
 
 SEED = 26
 PAIRS_PER_FAMILY = 400
@@ -185,6 +185,18 @@ DESC_B = [0x2C02, 0x2240] + [0] * 62
 DISTANCE_A = 0x3F60F880
 DISTANCE_B = 0x3F60FAC4
 
+# Rounding carry into exponent 127, from 1 - 2^-27 + 2^-32 + 2^-34
+QUERY_CARRY = [ONE, 0x2400, 0x1000, 0x0000, 0x1400] + [0] * 11 + [0xBC00] + [0] * 47
+DESC_C = [0x1000, 0xA3FE, 0x0000, 0x9000, 0x1010] + [0] * 11 + [0xBC00] + [0] * 47
+DISTANCE_CARRY = 0x3F800000
+
+# Indices and results of the top-level bench's exact_l2 phase
+INDEX_A = 0x104
+INDEX_B = 0x2C5
+INDEX_C = 0x3C8
+RESULT_EXACT = 0x016412C53F60F880
+RESULT_CARRY = 0x02EF22C53F800000
+
 
 def test_example_reference_values():
     assert round_to_fp32(exact_distance(QUERY, DESC_A)) == DISTANCE_A
@@ -201,6 +213,35 @@ def test_example_b():
 
 def test_example_order():
     assert distance(QUERY, DESC_A) < distance(QUERY, DESC_B)
+
+
+def test_carry_exact_value():
+    exact = exact_distance(QUERY_CARRY, DESC_C)
+    assert exact == 1 - Fraction(1, 2 ** 27) + Fraction(1, 2 ** 32) + Fraction(1, 2 ** 34)
+    assert 1 - Fraction(1, 2 ** 25) <= exact < 1
+    assert round_to_fp32(exact) == DISTANCE_CARRY
+
+
+def test_carry_out_of_all_ones_mantissa():
+    result, beats = distance(QUERY_CARRY, DESC_C, trace=True)
+    acc = beats[-1]["acc"]
+    lead = acc.bit_length() - 1
+
+    # 24 mantissa bits and the round bit all set
+    assert acc >> (lead - 24) == (1 << 25) - 1
+    assert "%08X" % result == "%08X" % DISTANCE_CARRY
+
+
+def test_carry_bench_results():
+    descriptors = [[0] * 64 for _ in range(1024)]
+    descriptors[INDEX_A] = DESC_A
+    descriptors[INDEX_B] = DESC_B
+    descriptors[INDEX_C] = DESC_C
+    tree = ([node_row(0, ONE, 0x100, 0x100)], [leaf_row([INDEX_A, INDEX_B, INDEX_C])])
+    trees = [tree] * 4
+    assert "%016X" % match_query(QUERY, descriptors, trees, 1, check_limit=4) == "%016X" % RESULT_EXACT
+    assert "%016X" % match_query(QUERY_CARRY, descriptors, trees, 2, check_limit=6) \
+        == "%016X" % RESULT_CARRY
 
 
 def test_zero_distance():
