@@ -353,3 +353,94 @@ from the RTL and the specification and not proved by a tool.
   the memory read, as for the tree memories above, so the memory returns
   the addressed row in every cycle whatever ``ce_in`` is, and a write
   needs ``we_in``, which the slice raises only with the enable.
+
+Top run with the exact lanes
+============================
+
+The top's sign-off run in the build of the exact lanes
+(``runs/exact_lanes.rst``) passed its mutation check, and its notes named
+four survivors: 1, 16 and 96, which are the engine and ratio-test
+survivors of the section Top survivors under this draw's numbers, and a
+new one::
+
+    survivor 21 (all): rtl/fm_dist_round.sv:78: u_slice0.u_round.u_exponent.sum_inc[7] stuck at 1 in
+    '(round_up && mantissa_carry) ? exponent_carry : exponent_base', in the logic of u_slice0.u_round.exponent
+    (Yosys's $mux, pin B, bit 7 of 8)
+
+The mutant sets bit 7 of the exponent that the rounding selects after a
+carry out of the mantissa (specification, section FP32 rounding). The
+carry needs 25 leading ones in the accumulator, and bit 7 of the raised
+exponent is 0 only when it is 127 or less, so only a squared distance
+that rounds up across a binade to 1.0 or a smaller power of two shows
+it. For 1.0 the field becomes 255 and the distance +Inf. The mutant
+survived every run of the bench.
+
+The ``exact_l2`` phase at the end of ``test=smoke`` now also loads a
+descriptor c at index ``0x3C8`` (slice 0, bank 3) into the leaf after a
+and b, and sends a second query (tag 2) at a check limit of 6, so that
+each engine takes all three indices. The first query keeps its limit of
+4 and sees a and b alone. The elements that are not zero are given in
+the table below.
+
+======= ========== ========== ==========================
+Element Query      c          Difference
+======= ========== ========== ==========================
+0       ``3C00``   ``1000``   1 - 2^-11
+1       ``2400``   ``A3FE``   2^-5 - 2^-16
+2       ``1000``   ``0000``   2^-11
+3       ``0000``   ``9000``   2^-11
+4       ``1400``   ``1010``   2^-11 - 2^-17
+16      ``BC00``   ``BC00``   0
+======= ========== ========== ==========================
+
+The exact squared distance is 1 - 2^-27 + 2^-32 + 2^-34, every lane
+square and alignment is exact, and the accumulator rounds it up to 1.0
+(``3F800000``). Element 16 puts a and b at 1.879 and 1.8787, so the
+expected result is best c, second b, ratio test passed. The distance and
+both result words of the phase come from the reference model, whose
+tests now hold them (``model/tests/test_exact.py``).
+
+The test was run by hand with Verilator (``--binary --timing``, the
+design's files, the kit's sequential cell model for the clock gate) on
+the RTL and on a copy of the RTL in ``/tmp``. In the copy, ``u_slice0``
+alone takes a rounding module whose selected carried exponent is ORed
+with ``8'h80``. On the RTL both ``+test=smoke`` and ``+test=exact_l2``
+pass. On the copy both fail on the new query, because c's distance
+becomes +Inf and b and a move up::
+
+    ERROR 15552.933 ns cycle 10796: result mismatch
+        got      tag 2 ratio 0 second 1 best 1 best_index 709 second_index 260 distance 3ff078ec
+        expected tag 2 ratio 1 second 1 best 1 best_index 968 second_index 709 distance 3f800000
+    BENCH FAIL smoke: 1 errors, first: result mismatch
+
+The bench check, ``signoff run signoff/flamenco_fm.toml --only bench
+--out build/signoff/bench_mut -j 2``, passed with the twelve runs in
+141 s::
+
+    PASS  bench        16 of 16 items passed, 138 s
+
+Its ``rtl_simulation_s`` was 29.5 against the 40 s of the design
+description, and the smoke run took 2.55 s (11,252 cycles). The mutation
+check, ``signoff run signoff/flamenco_fm.toml --only bench,mutants --out
+build/signoff/mut_top -j 2``, ran on a machine shared with other runs
+(load average 22 to 25 when read) and took 22 min 53 s. It caught
+survivor 21 in ``test=smoke``, and the other three survivors remain.
+Its summary::
+
+    PASS  bench        16 of 16 items passed, 526 s
+    PASS  mutants      2 of 2 items passed, 1367 s
+            note: survivors were not tried for differences that no output uses: the design is too large
+            note: survivor 1 (all): rtl/fm_engine.sv:460: u_engine1.held_valid inverted
+            note: survivor 16 (all): rtl/fm_ratio.sv:81: bit 7 of the value after 'if (busy && step == CAPTURE) begin' inverted, [...]
+            note: survivor 96 (control): rtl/fm_engine.sv:460: u_engine1.held_leaf stuck at 0
+
+The report's items and the mutant's row of ``mutants.csv``::
+
+    all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+    21,all,caught,test=smoke,"rtl/fm_dist_round.sv:78: u_slice0.u_round.u_exponent.sum_inc[7] stuck at 1 [...]"
+
+In that run ``rtl_simulation_s`` was 30.4. Coverage, gate-level
+simulation and the other checks were not run for this change, which
+touches only the bench and the model tests.
