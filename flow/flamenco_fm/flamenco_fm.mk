@@ -70,6 +70,33 @@ build/flamenco_fm/stamps/3_2_resize: build/flamenco_fm/3_1_gplace.odb $(flamenco
 build/flamenco_fm/reports/3_place_func.rpt build/flamenco_fm/reports/3_place_shift.rpt: $(flamenco_fm_VIEWS)
 
 # ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+# Registers far from their group's leaf buffer get a buffer of their own
+# before the repair after the tree, which takes this stage's result.
+build/flamenco_fm/stamps/4_1_sinks: build/flamenco_fm/4_1_cts.odb $(BLOCK_VIEWS_flamenco_fm) FORCE
+	@$(STAMP) $@ $< $(BLOCK_VIEWS_flamenco_fm) flow/common/clock_sinks.tcl flow/common/open.tcl \
+	    flow/flamenco_fm/func.sdc --settings "flow/flamenco_fm/settings.tcl:Clock sinks" $(TOOL_VERSIONS)
+
+build/flamenco_fm/4_1_sinks.odb: build/flamenco_fm/stamps/4_1_sinks
+	@$(call run,build/flamenco_fm/logs/4_1_sinks.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports \
+	    FLOW_INPUT=build/flamenco_fm/4_1_cts.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/clock_sinks.tcl)
+	@grep "^clock_sinks:" build/flamenco_fm/logs/4_1_sinks.log | tail -4
+
+build/flamenco_fm/stamps/4_cts: build/flamenco_fm/4_1_sinks.odb $(BLOCK_VIEWS_flamenco_fm) \
+    $(BLOCK_VIEWS_FF_flamenco_fm) FORCE
+	@$(STAMP) $@ $< $(BLOCK_VIEWS_flamenco_fm) $(BLOCK_VIEWS_FF_flamenco_fm) flow/common/cts_repair.tcl \
+	    flow/common/open.tcl flow/flamenco_fm/func.sdc --settings "flow/flamenco_fm/settings.tcl:Clock sinks" \
+	    $(TOOL_VERSIONS)
+
+build/flamenco_fm/4_cts.odb: build/flamenco_fm/stamps/4_cts $(LIBS_FF)
+	@$(call run,build/flamenco_fm/logs/4_2_cts_repair.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports $(corners_env) \
+	    FLOW_INPUT=build/flamenco_fm/4_1_sinks.odb FLOW_OUTPUT=$@ $(OPENROAD) flow/common/cts_repair.tcl)
+	@grep -E "^(worst slack|tns)" build/flamenco_fm/logs/4_2_cts_repair.log
+
+# ----------------------------------------------------------------------------
 # Repairs at the slice boundaries
 # ----------------------------------------------------------------------------
 # The slice models give the top's repairs before routing the slew at each

@@ -226,6 +226,16 @@ set cts_hold_margin       15
 set hold_delay_cells      {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+# A register whose clock slew on the tree's estimate exceeds this figure
+# gets a buffer of its own before the repair after the tree. The core
+# reset synchronizer's first stage stands at the south edge beside its
+# port, 121 um from its group's leaf buffer, and read 143 ps there.
+set cts_sink_slew_ps      60
+set cts_sink_buffer       BUFx12_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set route_signal_layers  {M2 M7}
@@ -239,8 +249,10 @@ set route_adjustments {
     M7  0.10
 }
 set route_setup_margin   10
-# Slew margin of the electrical repair, in percent of the limit
-set route_slew_margin    20
+# Slew margin of the electrical repair, in percent of the limit. The
+# global route's estimate read 250 ps at the far loads of a 94-load net
+# that the sign-off extraction read at 343 ps.
+set route_slew_margin    30
 set route_hold_margin    10
 set route_iterations     64
 set route_fill_cells {
