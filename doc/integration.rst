@@ -15,18 +15,16 @@ places ``flamenco_fm`` from its abstract and streams it from the merged
 GDS. The slice views are handed over as well, so that the chip can time
 the top against the slice models and budget the slice ports.
 
-These notes describe the build of the exact lanes
-(``runs/exact_lanes.rst``), in which both levels were built again from an
-empty build folder with the larger slice. Neither level passes the
-sign-off command. The slice is OPEN, with 26 checks passed and two open
-(``slack``, a hold miss of 0.12 ps at FF, and ``goals``, the die area).
-The top is FAIL, with 23 checks passed, ``design``, ``electrical`` and
-``clocks`` failed, and ``slack``, ``levels`` and ``goals`` open (section
-11). In that build the project's layout, scan shift and four-state
-checks pass and the clock tree measure fails at both levels. Flat timing
-fails on ``func`` setup at SS (-39.6 ps, the top's result-stream ready
-paths) and meets every hold and ``shift`` figure, and the hand-off
-read-back passes (section 10). The figures below come from the
+These notes describe the build of the exact lanes with its repairs on
+the routed databases (``runs/exact_lanes.rst``), in which both levels
+were built again from an empty build folder with the larger slice.
+Neither level passes the sign-off command. The slice is OPEN, with 27
+checks passed and ``goals`` open for its die area. The top is OPEN, with
+25 checks passed and ``clocks``, ``electrical``, ``levels`` and
+``goals`` open (section 11). In that build the project's layout, scan
+shift and four-state checks pass and the clock tree measure fails at
+both levels. Flat timing meets every setup and hold figure in both
+modes, and the hand-off read-back passes (section 10). The figures below come from the
 final databases of that build, which the hand-off files were written
 from, and from its sign-off runs (run folders ``build/signoff/fm_slice``
 and ``build/signoff/flamenco_fm``), except where a section names an
@@ -397,8 +395,8 @@ The returns need up to 37.6 ps of hold after it
 (``u_slice1/ret_distance[19]``) and the scan outputs up to 32.2 ps
 (``u_slice2/scan_out[0]``) against 25 ps. Every other port is within its
 budget. The top's sign-off, timed with the slice models, meets hold with
-+5.2 ps at FF, and flat timing meets hold with +5.0 ps at FF, +6.3 ps
-across the slice boundaries (section 11).
++5.2 ps at FF, and flat timing meets hold with +6.3 ps at FF, the worst
+figure, across the slice boundaries (section 11).
 
 The scan inputs hang on the top's ``scan_in`` ports with no top register
 between (section 8), so their budget is the top port's own (550 ps in
@@ -406,8 +404,8 @@ between (section 8), so their budget is the top port's own (550 ps in
 budgets alone is not sure to meet hold at this top, since the top needs
 more hold at the returns and scan outputs than the slice's 25 ps budget
 gives. The slice of this build is built with them (its own constraints
-carry them). In its sign-off it meets setup with +4.0 ps at SS and misses
-hold by 0.12 ps at FF (section 11).
+carry them). In its sign-off it meets setup with +4.0 ps at SS and hold
+with +3.5 ps at FF.
 
 10. Hand-off files
 ==================
@@ -455,9 +453,9 @@ and 5 ps for hold at FF, for each class in each mode
 exact lanes every class is within its margin: across the slice
 boundaries ``func`` setup at SS +20.7 ps with the models against +19.0
 ps flat, ``shift`` setup +4,685.9 against +4,684.8 ps, and hold at FF
-+5.2 against +6.3 ps in both modes; at the top ``func`` setup -34.7
-against -39.6 ps; inside the slices equal (``runs/handoff.rst``, section
-Exact lanes).
++5.2 against +6.3 ps in both modes; at the top ``func`` setup +9.5
+against +4.7 ps; inside the slices equal (``runs/handoff.rst``, section
+After the repairs on the routed databases).
 
 Each level's SPEF is one extraction, the flow's final one, for every
 corner. OpenSTA should read it once for each corner (``read_spef -corner``);
@@ -536,23 +534,17 @@ has no early twin.
 The points below are open in the build of the exact lanes
 (``runs/exact_lanes.rst``).
 
-* Setup at the top misses by 34.9 ps at SS in ``func`` in sign-off
-  (22.7 ps in the flow's final report), at 41 of 23,622 endpoints. Every
-  one is on the result stream's ready path, from the input ``res_tready``
-  at its 550 ps budget into the ``res_tdata`` registers.
-* The top's ``electrical`` check fails on slew at 21 to 26 pins per
-  corner (worst 329.0 ps at SS and 342.7 ps at FF, at ``_81989_/A2``,
-  against 320 ps). All of them are loads of one net, ``net7049``, which
-  one ``BUFx10`` drives to 94 loads across the result stream's registers.
-* The top's ``clocks`` check fails on the slew at one clock pin of
+* The top's ``electrical`` check misses on slew at 4 to 26 pins per
+  corner (worst 321.1 ps at SS, 323.6 ps at TT and 340.1 ps at FF, at
+  ``_81989_/A2``, against 320 ps). All of them are loads of one net,
+  ``net7049``, which one ``BUFx10`` drives to 94 loads across the result
+  stream's registers.
+* The top's ``clocks`` check misses on the slew at one clock pin of
   10,773, ``u_core_reset.u_sync.stage_reg/CLK``, with 151.3 ps at TT
   against 60 ps. The register stands at the south edge beside the reset
   port, 121 um from the leaf buffer of its group.
-* The top's ``design`` check fails because the top's testbench has 13
-  runs, one over the sign-off's limit of 12.
-* Hold in the slice misses by 0.12 ps at FF in both modes, at one of
-  11,387 endpoints, from ``scan_in[1]`` into ``reset_q_reg/SI``. The
-  top's ``levels`` check is open for that reason.
+* The top's ``levels`` check is open because the slice's verdict is
+  OPEN.
 * Neither outline meets its locked goal. The slice's die is 30,008 um2
   against 22,609 um2, and the top's 180,853 um2 against 137,183 um2, since
   both follow the specification's floorplan rule for the larger slice.
@@ -563,9 +555,8 @@ The points below are open in the build of the exact lanes
 * The top does not keep the slice's hold budget at three groups (section
   9.2). Writes arrive up to 1.8 ps early, and the returns and the scan
   outputs need up to 37.6 and 32.2 ps of hold against 25 ps. The top's
-  sign-off, timed with the slice models, meets hold with +5.2 ps at FF
-  (the flow's final report reads +10.1 ps), and flat timing with +5.0
-  ps, +6.3 ps across the slice boundaries.
+  sign-off, timed with the slice models, meets hold with +5.2 ps at FF,
+  and flat timing with +6.3 ps across the slice boundaries.
 * The slice's models of release 1.1 were not true at the boundary
   (``runs/handoff.rst``, section Path classes on the release 1.1
   hand-off). A chip that kept them should take the models of section

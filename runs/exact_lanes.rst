@@ -139,7 +139,7 @@ through one buffer of 41 loads. The slice's hold miss follows from its
 repair on the routed database, which gave ``reset_q_reg`` a clock buffer
 of its own as a register over 60 ps from its group; that clocks it about
 51 ps after the slice's mean at FF, and the hold repair stopped within its
-margin. No mend was built in this session.
+margin. Section Repairs on the routed databases gives the mends.
 
 Own checks
 ==========
@@ -177,6 +177,108 @@ in ``shift``::
      mode  corner  setup inside  setup crossing  setup top  hold inside  hold crossing  hold top
      func      SS          21.6            19.0      -39.6         22.9           39.0      18.7
      func      FF         467.4           228.7      177.0          5.0            6.3       9.9
+
+Repairs on the routed databases
+===============================
+
+Three misses of the first sign-off were mended on the routed databases
+of this build, without routing, by stages that the flow now runs after
+its repair on the routed database (commits ``96997fb`` and ``e5c32b8``):
+
+* ``fm_slice``, stage ``5_4_eco_swap``: the threshold swaps of
+  ``eco_swap.tcl`` for hold, as the top already had them. It swapped the
+  scan input's hold buffer ``hold11046`` (BUFx4) from SLVT to LVT and then
+  to RVT, and ``g_lane[6].u_lane.desc_square_q[3]_reg`` from LVT to RVT.
+  The flow's hold at FF went from -4.7 to -1.1 ps; the flow reads this
+  path about 4.6 ps worse than sign-off.
+* ``flamenco_fm``, stage ``5_7_eco_setup``: ``eco_setup.tcl`` swaps cells
+  on paths under a 20 ps setup margin, and the drivers of nets with a load
+  over 290 ps, for their faster threshold twins where hold, setup and slew
+  keep their margins. Four swaps on the ready path (``_78318_`` AND2x2 and
+  ``_71293_`` NOR2x1 from RVT to LVT, ``place6927`` BUFx3 from LVT to
+  SLVT, ``wire2094`` BUFx16f from RVT to LVT) took the flow's ``func``
+  setup from -22.7 to +21.6 ps. Four drivers were swapped for slew, among
+  them ``place7050``, but ``net7049`` only went from 342.7 to 340.1 ps at
+  FF: its 92 AO21x1 loads are already at RVT, and its far end is slow
+  through the wire whatever drives it.
+* The clock pin and ``net7049`` need a buffer, and so routing. The stage
+  ``5_8_eco_buffer`` (``eco_buffer.tcl``) buffers the clock pin and the
+  slow loads of each such net and routes only the nets that it splits.
+  Its detailed route stopped twice with DRT-1231 on a pin of a net that it
+  did not touch, first at 10% of its first pass after 12 minutes, then,
+  with that pin's net routed again, at 30% with 452 violations after 15
+  minutes (``flow/flamenco_fm/eco_buffer_pins.txt``). It stays outside
+  the default flow (``make eco-buffer-flamenco_fm``).
+
+The stages ran in the build folder of the first build, at the flow's 8
+threads: ``make build/fm_slice/6_final.odb views-fm_slice
+build/fm_slice/6_final.gds`` (23:57 to 00:05 on 2026-12-27), ``make
+build/flamenco_fm/5_7_eco_setup.odb`` (00:10 to 00:27), and, at commit
+``e5c32b8``, ``make -k -j3 signoff-fm_slice build/signoff/flamenco_fm/report.json
+views-flamenco_fm own-checks handoff handoff-check sram-derate-handoff``
+from 00:30. The stages before them did not run again, since their stamps
+were unchanged. The slice's sign-off took the bench of commit
+``e5c32b8``; the top's took that of commit ``b11b960``, whose smoke run
+also drives the rounding carry of ``runs/mutants.rst`` (section Top run
+with the exact lanes).
+
+``SIGNOFF OPEN fm_slice (not signed off): 27 passed; open: goals`` and
+``SIGNOFF OPEN flamenco_fm (not signed off): 25 passed; open: clocks,
+electrical, levels, goals``. Lines of the runs::
+
+    fm_slice     goals die_area_um2 fail 30008 (at most 22609) [open]
+    flamenco_fm  electrical slew/func/SS fail 4 pins over; worst _81989_/A2 0.3211 ns (at most 0.32)
+    flamenco_fm  electrical slew/func/TT fail 12 pins over; worst _81989_/A2 0.3236 ns (at most 0.32)
+    flamenco_fm  electrical slew/func/FF fail 26 pins over; worst _81989_/A2 0.3401 ns (at most 0.32)
+    flamenco_fm  clocks slew/func/TT fail 151.34 ps (at most 60), u_core_reset.u_sync.stage_reg/CLK
+    flamenco_fm  levels fm_slice fail build/signoff/fm_slice/report.json says OPEN [open]
+    flamenco_fm  goals die_area_um2 fail 1.8085e+05 (at most 1.3718e+05) [open]
+
+Each ``shift`` line of ``electrical`` and ``clocks`` repeats its ``func``
+line.
+
+=============================== ==================== ====================
+Figure (sign-off)               ``fm_slice``         ``flamenco_fm``
+=============================== ==================== ====================
+``func`` setup SS / FF          +4.0 / +144.6 ps     +9.4 / +198.1 ps
+``func`` hold SS / FF           +30.9 / +3.5 ps      +18.7 / +5.2 ps
+``shift`` setup SS / FF         +4,724.0 / +4,817.1  +553.2 / +831.4 ps
+``shift`` hold SS / FF          +30.9 / +3.5 ps      +18.7 / +5.2 ps
+Static IR drop VDD / VSS        0.45% / 0.65%        1.59% / 1.56%
+Worst data slew                 259.0 ps (SS)        **340.1** ps (FF)
+Worst clock slew at a register  30.4 ps (TT)         **151.3** ps (TT)
+Power at the workload           60.7 mW              296.6 mW
+Synthesized cells               65,811               50,353
+Routed cells (fill, decap and   72,939               58,992
+taps apart)
+Hold cells, routed              3,998                5,803
+Outline                         199.176 x 150.660 um 491.076 x 368.280 um
+Bench                           ``search_cycles`` 283, latency 18 on each slice
+=============================== ==================== ====================
+
+The own checks ran again in the same call. Flat timing on the new
+sign-off extractions passes (``FLAT TIMING PASS``)::
+
+     mode  corner  setup WNS  setup TNS  setup viol  hold WNS  hold TNS  hold viol
+     func      SS        4.7        0.0           0      18.7       0.0          0
+     func      FF      194.4        0.0           0       6.3       0.0          0
+    shift      SS      553.2        0.0           0      18.7       0.0          0
+    shift      FF      831.4        0.0           0       6.3       0.0          0
+
+     mode  corner  setup inside  setup crossing  setup top  hold inside  hold crossing  hold top
+     func      SS          21.6            19.0        4.7         30.9           39.0      18.7
+     func      FF         467.4           228.7      194.4         11.0            6.3       9.9
+    shift      SS        8910.6          4684.8      553.2         30.9           39.0      18.7
+    shift      FF        9356.4          4794.4      831.4         11.0            6.3       9.9
+
+The layout checks (``FLOORPLAN PASS`` at both levels), their negative
+cases (``BAD INPUTS PASS``), the scan shift simulation (``SCAN PASS``),
+the four-state reset simulation, the SRAM derate check (``SRAM DERATE
+PASS``) and the hand-off read-back (``HANDOFF CHECK PASS``,
+``runs/handoff.rst``, section After the repairs on the routed databases)
+pass. The clock measure fails at both levels with the figures of the
+first sign-off, since the trees did not change. The call ended at 02:09
+with exit status 2 from the clock measure alone.
 
 Before the build
 ================

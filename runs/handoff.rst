@@ -757,3 +757,34 @@ shift  hold at FF   inside         +5.0       +5.0       0.0         PASS
 The negative cases (``make handoff-check-bad``, with the new
 ``keepout`` case) were not run on these files; the keep-out case was run
 on small abstracts only.
+
+After the repairs on the routed databases
+------------------------------------------
+
+``make handoff handoff-check`` ran again within the call that signed off
+the repaired databases (``runs/exact_lanes.rst``, section Repairs on the
+routed databases), after flat timing had passed, and wrote the 24 files
+again. The read-back passed every check::
+
+    keepout: KEEPOUT PASS
+    HANDOFF CHECK PASS, logs in build/handoff_check/good
+
+====== ============ ============== ========== ========== =========== ========
+Mode   Check        Class          Models     Flat       Difference  Verdict
+====== ============ ============== ========== ========== =========== ========
+func   setup at SS  top            +9.5       +4.7       +4.8        PASS
+func   setup at SS  crossing       +20.7      +19.0      +1.7        PASS
+func   setup at SS  inside         +21.6      +21.6      0.0         PASS
+func   hold at FF   top            +5.2       +9.9       -4.7        PASS
+func   hold at FF   crossing       +5.2       +6.3       -1.1        PASS
+func   hold at FF   inside         +11.0      +11.0      0.0         PASS
+shift  setup at SS  top            +553.2     +553.2     0.0         PASS
+shift  setup at SS  crossing       +4,685.9   +4,684.8   +1.1        PASS
+shift  setup at SS  inside         +8,910.6   +8,910.6   0.0         PASS
+shift  hold at FF   top            +5.2       +9.9       -4.7        PASS
+shift  hold at FF   crossing       +5.2       +6.3       -1.1        PASS
+shift  hold at FF   inside         +11.0      +11.0      0.0         PASS
+====== ============ ============== ========== ========== =========== ========
+
+The negative cases (``make handoff-check-bad``) were not run on these
+files either.

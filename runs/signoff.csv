@@ -15,7 +15,7 @@ flamenco_fm,hold_slack_ns,0.005188
 flamenco_fm,max_delays_ns,1.111
 flamenco_fm,period_ns,1.111
 flamenco_fm,power_mw,296.626
-flamenco_fm,setup_slack_ns,-0.03489
+flamenco_fm,setup_slack_ns,0.009386
 flamenco_fm,synth_cells,50353
 flamenco_fm,timed_endpoints,47418
 flamenco_fm,wire_length_um,507286
@@ -31,7 +31,7 @@ fm_slice,core_area_um2,29520.7
 fm_slice,die_area_um2,30007.9
 fm_slice,excepted_endpoints,0
 fm_slice,exceptions,4
-fm_slice,hold_slack_ns,-0.000118
+fm_slice,hold_slack_ns,0.003536
 fm_slice,period_ns,1.111
 fm_slice,power_mw,60.6974
 fm_slice,setup_slack_ns,0.003956

@@ -21,29 +21,30 @@ slice's outline was derived again by the specification's rule (199.176 x
 150.660 um at 51.4%) and the top's with it (491.076 x 368.280 um). Both
 levels were built from an empty folder with these lanes, the late check
 derate on the engine SRAMs, flat timing that times the gated registers in
-`shift`, and a top abstract open over the monitor keep-out (`runs/exact_lanes.rst`).
-Every figure in this README comes from that build, of the flow and
-design of commit `e186681`, unless it names another. The build ran as several make calls, since the top's floorplan
-stopped once and the kernel ended one detailed route for want of memory
-(same record).
+`shift`, and a top abstract open over the monitor keep-out
+(`runs/exact_lanes.rst`). Stages of threshold swaps on the routed
+databases then took up the slice's last hold miss and the top's setup
+miss without routing (same record, section Repairs on the routed
+databases). Every figure in this README comes from that build with
+those repairs, of the flow of commit `e5c32b8` and the design of
+commit `e186681`, unless it names another. The build ran as several
+make calls, since the top's floorplan stopped once and the kernel ended
+one detailed route for want of memory (same record).
 
 **Sign-off.** Neither level is signed off. The slice gives `SIGNOFF OPEN
-fm_slice (not signed off): 26 passed; open: slack, goals`: it misses hold
-at FF by 0.12 ps at one scan input, and its outline exceeds the locked
-goal. The top gives `SIGNOFF FAIL flamenco_fm (not signed off): 23
-passed; failed: design, clocks, electrical; open: slack, levels, goals`:
-it misses setup at SS by 34.9 ps on the result stream's ready path, the
-slew limit on one net (329.0 ps at SS, 342.7 ps at FF, against 320), and
-the clock slew limit at one register (151.3 ps at TT, against 60), and
-its `design` check failed because the bench had 13 runs, one over
-sign-off's limit; the commit after the build folds the exact-distance test
-into `test=smoke`, and `design` and `bench` then pass with 12 runs. Flat
-timing fails on the same ready path (-39.6 ps). The layout checks, the
-scan shift simulation, the four-state reset simulation and the SRAM
-derate check pass, each with its negative cases; the clock measure fails
-at both levels. Each miss stands in `signoff/pending` with its figure
-(section What is closed and what is open), and `signoff run --release`
-was not run.
+fm_slice (not signed off): 27 passed; open: goals`: timing, slew and
+every other check pass, and only its outline exceeds the locked goal.
+The top gives `SIGNOFF OPEN flamenco_fm (not signed off): 25 passed;
+open: clocks, electrical, levels, goals`: setup and hold pass in both
+modes, one net misses the slew limit (340.1 ps at FF against 320), one
+register misses the clock slew limit (151.3 ps at TT against 60), its
+outline exceeds the locked goal, and `levels` follows the slice's open
+verdict. Flat timing across both levels passes in both modes. The layout
+checks, the scan shift simulation, the four-state reset simulation and
+the SRAM derate check pass, each with its negative cases; the clock
+measure fails at both levels. Each miss stands in `signoff/pending`
+with its figure (section What is closed and what is open), and `signoff
+run --release` was not run.
 
 **RTL.** The RTL changed for the exact lanes (`fm_lane.sv`, the
 products, adders, tree, accumulator and rounding), after a failing test
@@ -61,8 +62,8 @@ are estimates. Bold marks a miss.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Distance | exact squared L2 | within 0.75 ulp of the exact value, which the model tests hold over 4,400 directed and random pairs (the review's own search found 0.516 ulp at worst over 240,000 vectors, `doc/design_review.rst`); a pair whose order only an exact lane difference gives ranks first at `0x3F60F880` | model tests, the exact-distance phase of bench `test=smoke` |
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+4.0 ps); top: **-34.9 ps** at 41 endpoints of the result stream's ready path, the input `res_tready` into the `res_tdata` registers; flat on the sign-off extractions: **-39.6 ps** on the same 41 endpoints, +21.6 ps inside a slice, +19.0 ps across the slice boundaries | sign-off `slack` of each level; `make flat-timing` |
-| Hold, all corners | 0 or better | slice: **-0.1 ps** at one scan input (`scan_in[1]` into `reset_q_reg`); top: met (+5.2 ps); flat: met (+5.0 ps at FF; +6.3 ps across the slice boundaries), in `shift` too, now with the gated registers timed | same |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+4.0 ps); top: met (+9.4 ps, on the result stream's ready path after four threshold swaps on it); flat on the sign-off extractions: met, +4.7 ps at the top, +21.6 ps inside a slice, +19.0 ps across the slice boundaries | sign-off `slack` of each level; `make flat-timing` |
+| Hold, all corners | 0 or better | slice: met (+3.5 ps at FF, at the scan input `scan_in[1]` into `reset_q_reg`); top: met (+5.2 ps); flat: met (+6.3 ps at FF, across the slice boundaries; +11.0 ps inside a slice), in `shift` too, with the gated registers timed | same |
 | Scan shift | 100 MHz | met at both levels (`shift` setup +4,724.0 and +553.2 ps at SS; hold as above); the shift simulation passes through all chains of both levels | same, `shift` mode; `make scan-sim-LEVEL` |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
@@ -76,13 +77,13 @@ are estimates. Bold marks a miss.
 | SLVT share | at most 32% | slice 10.7%, top 6.5%, routed | layout checks of both levels |
 | Signal layers | slice M1 to M6, top M1 to M7 | within them at both levels | sign-off `routing` |
 | Static IR drop per rail | 1% slice, 2% top | slice VDD 0.45%, VSS 0.65%; top VDD 1.59%, VSS 1.56% | sign-off `ir` |
-| Worst data slew | 320 ps | slice 259.0 ps (SS); top **329.0 ps at SS, 342.7 ps at FF** on one net (`net7049`, one BUFx10 to 94 loads of the result stream) | sign-off `electrical` |
-| Clock slew at registers | 60 ps at TT | slice within; top **151.3 ps** at one pin, the core reset synchronizer 121 um from its leaf buffer | sign-off `clocks` |
+| Worst data slew | 320 ps | slice 259.0 ps (SS); top **321.1 ps at SS, 323.6 ps at TT, 340.1 ps at FF** on one net (`net7049`, one BUFx10 to 94 loads of the result stream) | sign-off `electrical` |
+| Clock slew at registers | 60 ps at TT | slice 30.4 ps; top **151.3 ps** at one pin, the core reset synchronizer 121 um from its leaf buffer | sign-off `clocks` |
 | Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice **372.6** and **75.9** ps; top **596.1** and **103.3** ps | `make clock-tree` |
 | Power at the workload | none | slice 60.7 mW, whole block 296.6 mW (estimates) | sign-off `power` |
-| Mutants caught | 85% of all, 70% of control | slice passes (28 of 30, 19 of 20); top passes | sign-off `mutants` |
-| Hand-off read-back | each path class of the top with the slice models, and of the slice alone, within 20 ps (setup) and 5 ps (hold) of flat timing | met in every class (`HANDOFF CHECK PASS`): across the slice boundaries `func` setup +20.7 against +19.0 ps, `shift` setup +4,685.9 against +4,684.8 ps, hold +5.2 against +6.3 ps; at the top `func` setup -34.7 against -39.6 ps; inside the slices equal; the keep-out hole read back from the top abstract. The first read-back failed on the slice's `shift` comparison, since the timing beside each handed-off SDC still held the gates' test enable; commit `93b87c7` releases it there too (`runs/handoff.rst`, section Exact lanes) | `make handoff-check` |
-| Sign-off | SIGNOFF PASS at both levels | slice: **SIGNOFF OPEN** (26 passed; open: `slack`, `goals`); top: **SIGNOFF FAIL** (23 passed; failed: `design`, `clocks`, `electrical`; open: `slack`, `levels`, `goals`); `design` failed on the bench's 13th run, which commit `d744cce` folds into `test=smoke`**** | `signoff run` of each level, within `make signoff` |
+| Mutants caught | 85% of all, 70% of control | slice passes (28 of 30, 19 of 20); top passes (28 of 30, 19 of 20) | sign-off `mutants` |
+| Hand-off read-back | each path class of the top with the slice models, and of the slice alone, within 20 ps (setup) and 5 ps (hold) of flat timing | met in every class (`HANDOFF CHECK PASS`): across the slice boundaries `func` setup +20.7 against +19.0 ps, `shift` setup +4,685.9 against +4,684.8 ps, hold +5.2 against +6.3 ps; at the top `func` setup +9.5 against +4.7 ps and hold +5.2 against +9.9 ps; inside the slices equal; the keep-out hole read back from the top abstract (`runs/handoff.rst`, section After the repairs on the routed databases) | `make handoff-check` |
+| Sign-off | SIGNOFF PASS at both levels | slice: **SIGNOFF OPEN** (27 passed; open: `goals`); top: **SIGNOFF OPEN** (25 passed; open: `clocks`, `electrical`, `levels`, `goals`) | `signoff run` of each level, within `make signoff` |
 
 ## Releases
 
@@ -103,8 +104,11 @@ run.
 Scripts of repairs that the current flow no longer runs stay in the tree
 outside the build and CI: the top's boundary repair stage
 (`flow/common/eco_route.tcl`, `make eco-route-flamenco_fm`), which ran
-at commit `5e64f06`, and the fourth attempt at the clock skew, whose
-scripts stand at commit `e2443a6` (`runs/clock_skew.rst`).
+at commit `5e64f06`, the fourth attempt at the clock skew, whose
+scripts stand at commit `e2443a6` (`runs/clock_skew.rst`), and the top's
+clock and slew buffer stage (`flow/common/eco_buffer.tcl`, `make
+eco-buffer-flamenco_fm`), which ran at commit `e5c32b8` and stopped in its
+detailed route.
 
 ## What is closed and what is open
 
@@ -126,25 +130,21 @@ test.
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- The top misses setup at SS by 34.9 ps at 41 endpoints, all on the
-  result stream's ready path: the input `res_tready`, at its 550 ps
-  budget, drives about 470 ps of logic into the `res_tdata` registers
-  through one buffer of 41 loads, and with the larger die the top's tree
-  clocks those registers about 48 ps before the mean latency from which
-  the port budgets are taken. Threshold swaps on the path and an earlier
-  clock there are the likely mends; neither was built.
-- The top's `electrical` check fails on one net: `net7049`, one BUFx10
-  at the low threshold driving 94 loads of the result stream, reads
-  329.0 ps of slew at SS and 342.7 ps at FF against 320 ps.
-- The top's `clocks` check fails at one register: the core reset
+- The top's `electrical` check misses on one net: `net7049`, one BUFx10
+  driving 94 loads of the result stream, reads 321.1 ps of slew at SS,
+  323.6 ps at TT and 340.1 ps at FF against 320 ps. Its loads are at the
+  regular threshold already and its driver at the super-low one, and its
+  far end is slow through the wire, so it needs a buffer.
+- The top's `clocks` check misses at one register: the core reset
   synchronizer's first stage stands at the south edge by the reset port,
   121 um from the leaf buffer of its group, and its clock slew reads
-  151.3 ps at TT against 60 ps.
-- The slice misses hold at FF by 0.12 ps at one scan input (`scan_in[1]`
-  into `reset_q_reg`, against the budget's earliest arrival): the slice's
-  repair on the routed database gives each register over 60 ps from its
-  group a clock buffer of its own, which clocks `reset_q_reg` about 51 ps
-  after the slice's mean, and the hold repair stopped within its margin.
+  151.3 ps at TT against 60 ps. It needs a buffer too.
+- Both buffers need routing on the routed top. The stage that places
+  them and routes only the split nets (`flow/common/eco_buffer.tcl`,
+  `make eco-buffer-flamenco_fm`) stopped twice in its detailed route with
+  DRT-1231, a pin without access point on a net that it did not touch,
+  so it stays outside the default flow (`runs/exact_lanes.rst`, section
+  Repairs on the routed databases).
 - The outlines of both levels exceed the locked outline goals, which
   were set from the first synthesis of the truncating lanes: the lanes
   of exact squares take about twice the cells, and the outlines follow
@@ -161,12 +161,12 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
   cells and 7,400 um2 against 65,811 and 7,594 um2 in synthesis); not
   built.
 - Three mutants of the top survive its mutants check, which passes:
-  `u_engine1.held_valid` inverted (`runs/mutants.rst`), bit 7 of
-  `u_merge.u_ratio.best_exponent`, and bit 7 of the slice rounding's
-  carried exponent (`u_slice0.u_round`), which only a rounding carry at
-  an exponent below 128 shows and no bench drives yet. The slice's three
-  survivors cannot be seen at the ports (`runs/mutants.rst`, section
-  Slice run with the exact lanes).
+  `u_engine1.held_valid` inverted and `u_engine1.held_leaf` stuck at 0,
+  which the bench catches on the RTL but not in the check's build, and
+  bit 7 of `u_merge.u_ratio.best_exponent` inverted, which no port shows
+  (`runs/mutants.rst`). The rounding carry of the slices' exponent is
+  driven in slice 0 only. The slice's three survivors cannot be seen at
+  the ports (same record, section Slice run with the exact lanes).
 - The build ran as several make calls (`runs/exact_lanes.rst`): the
   top's floorplan stopped on its grid check once, and two detailed
   routes side by side need about 44 GB at this size, against the
@@ -176,10 +176,11 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
   the locked size limits (`doc/spec.rst`, section 11).
 - Not run on this build's files: the hand-off check's negative cases
   (`make handoff-check-bad`, whose new `keepout` case was run on small
-  abstracts only), and `make ci`, whose steps were run one by one here
+  abstracts only), and `make ci`, whose steps were run one by one
   (model tests, vectors, four-state, the early sign-off runs of both
   levels, and the top's `design` and `bench` with 12 runs) but not as
-  one call.
+  one call. The slice's sign-off took the bench of commit `e5c32b8`, the
+  top's that of commit `b11b960`.
 
 ## Tools
 
@@ -196,7 +197,8 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 | `make ci` | The test command: model tests, vectors, `signoff --only lock,design,bench,coverage,mutants` at the top, the four-state reset simulation, the slice through placement with its checks, and the early sign-off runs of both levels; the last three groups run side by side. |
 | `make -k -j2 signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views with their read-back, as one command (see below); with `-k` it goes on past a failing target (the clock measure fails on skew today) |
 | `make final-fm_slice`, `make final-flamenco_fm` | A level through scan stitching, clock tree, routing, final database, SPEF and GDS, with reports and a picture |
-| `make eco-fm_slice`, `make eco-flamenco_fm` | The repair stage on the routed database: in the slice, repairs and a new detailed route; at the top, threshold swaps on the last hold misses, with no routing |
+| `make eco-fm_slice`, `make eco-flamenco_fm` | The repair stage on the routed database: in the slice, repairs and a new detailed route; at the top, threshold swaps on the last hold misses, with no routing. Further threshold swaps follow it in the default flow, for hold in the slice (`5_4_eco_swap`) and for setup and slew at the top (`5_7_eco_setup`) |
+| `make eco-buffer-flamenco_fm` | Outside the default flow: a buffer for each register over the clock slew limit and for the slow loads of each long data net on the routed top, with only the split nets routed again; its detailed route stops with DRT-1231 on this layout |
 | `make eco-route-flamenco_fm` | The top's boundary repair of release 1.1, outside the default flow: a buffer on slice inputs over 300 ps, delay cells at the registers that slice outputs feed, and every signal net routed again from its guide (about two hours at 14 threads) |
 | `make flat-timing`, `make flat-timing-bad` | Timing of the top with its four slices flat, on the sign-off extractions, and the negative cases; a sign-off run is made first when its report is missing or older than the layout it judges |
 | `make views-fm_slice` | The routed slice's LEF abstract and Liberty models at SS, TT and FF, one corner a session |
