@@ -181,9 +181,10 @@ in ``shift``::
 Repairs on the routed databases
 ===============================
 
-Three misses of the first sign-off were mended on the routed databases
-of this build, without routing, by stages that the flow now runs after
-its repair on the routed database (commits ``96997fb`` and ``e5c32b8``):
+Two misses of the first sign-off were mended on the routed databases of
+this build, without routing, by stages that the flow now runs after its
+repair on the routed database (commits ``96997fb`` and ``e5c32b8``), and
+a third stage was tried on the other two:
 
 * ``fm_slice``, stage ``5_4_eco_swap``: the threshold swaps of
   ``eco_swap.tcl`` for hold, as the top already had them. It swapped the
@@ -205,9 +206,11 @@ its repair on the routed database (commits ``96997fb`` and ``e5c32b8``):
   ``5_8_eco_buffer`` (``eco_buffer.tcl``) buffers the clock pin and the
   slow loads of each such net and routes only the nets that it splits.
   Its detailed route stopped twice with DRT-1231 on a pin of a net that it
-  did not touch, first at 10% of its first pass after 12 minutes, then,
-  with that pin's net routed again, at 30% with 452 violations after 15
-  minutes (``flow/flamenco_fm/eco_buffer_pins.txt``). It stays outside
+  did not touch: first with the clock buffer alone, on the database
+  before the setup swaps, at 10% of its first pass after 12 minutes; then
+  with both buffers and that pin's net routed again, at 30% with 452
+  violations after 15 minutes (``flow/flamenco_fm/eco_buffer_pins.txt``).
+  Each run was made by hand in a scratch folder. It stays outside
   the default flow (``make eco-buffer-flamenco_fm``).
 
 The stages ran in the build folder of the first build, at the flow's 8
