@@ -176,11 +176,10 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
   the locked size limits (`doc/spec.rst`, section 11).
 - Not run on this build's files: the hand-off check's negative cases
   (`make handoff-check-bad`, whose new `keepout` case was run on small
-  abstracts only), and `make ci`, whose steps were run one by one
-  (model tests, vectors, four-state, the early sign-off runs of both
-  levels, and the top's `design` and `bench` with 12 runs) but not as
-  one call. The slice's sign-off took the bench of commit `e5c32b8`, the
-  top's that of commit `b11b960`.
+  abstracts only). The slice's sign-off took the bench of commit
+  `e5c32b8`, the top's that of commit `b11b960`. `make ci` ran as one
+  call from an empty build folder at commit `4e5256b` and passed all
+  eight steps in 26 min 22 s.
 
 ## Tools
 
