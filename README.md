@@ -40,9 +40,9 @@ modes, one net misses the slew limit (340.1 ps at FF against 320), one
 register misses the clock slew limit (151.3 ps at TT against 60), its
 outline exceeds the locked goal, and `levels` follows the slice's open
 verdict. Flat timing across both levels passes in both modes. The layout
-checks, the scan shift simulation, the four-state reset simulation and
-the SRAM derate check pass, each with its negative cases; the clock
-measure fails at both levels. Each miss stands in `signoff/pending`
+checks, the scan shift simulation, the four-state reset simulation, the
+SRAM derate check and the hand-off read-back pass, each with its
+negative cases; the clock measure fails at both levels. Each miss stands in `signoff/pending`
 with its figure (section What is closed and what is open), and `signoff
 run --release` was not run.
 
@@ -174,10 +174,8 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
   swap file was added.
 - The cell count is 2.7 times the plan's estimate at synthesis, within
   the locked size limits (`doc/spec.rst`, section 11).
-- Not run on this build's files: the hand-off check's negative cases
-  (`make handoff-check-bad`, whose new `keepout` case was run on small
-  abstracts only). The slice's sign-off took the bench of commit
-  `e5c32b8`, the top's that of commit `b11b960`. `make ci` ran as one
+- The slice's sign-off took the bench of commit `e5c32b8`, the top's
+  that of commit `b11b960`. `make ci` ran as one
   call from an empty build folder at commit `4e5256b` and passed all
   eight steps in 26 min 22 s.
 
