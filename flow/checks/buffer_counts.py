@@ -23,7 +23,8 @@ import odb
 # rebuffer, wire, load_slew, max_cap, split, clone (repair), input and
 # output (buffer_ports), clkbuf_N, clkbuf_leaf, clkbuf_regs, delaybuf and
 # clkload (clock tree). Names from the flow's scripts: clktrunk, clkbuf_macro
-# clkbuf_split and clkbuf_trim (cts.tcl), clkdelay and clkroot (cts_gates.tcl), PORT_buffer (resize.tcl), scan_out_buffer and
+# clkbuf_split and clkbuf_trim (cts.tcl), clkdelay and clkroot (cts_gates.tcl),
+# clksink with a number that insert_buffer appends (clock_sinks.tcl), PORT_buffer (resize.tcl), scan_out_buffer and
 # scan_lockup (scan_stitch.py), eco_clkbuf and eco_skewbuf, each with a
 # number that insert_buffer appends (eco.tcl), eco_holdbuf and eco_slewbuf
 # likewise (eco_route.tcl).
@@ -39,6 +40,7 @@ KINDS = [
     ("Clock tree, free root",          r"clkroot_free"),
     ("Clock tree, branch trim buffers", r"clkbuf_trim_\d+_\d+"),
     ("Clock tree, dummy loads",        r"clkload\d+"),
+    ("Clock tree, sink buffers",       r"clksink_\d+"),
     ("Placement repair buffers",       r"place\d+"),
     ("Setup and slew repair buffers",  r"(rebuffer|wire|load_slew|max_cap|max_length|split)\d*"),
     ("Repair gate clones",             r"clone\d+"),
