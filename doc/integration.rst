@@ -15,19 +15,19 @@ places ``flamenco_fm`` from its abstract and streams it from the merged
 GDS. The slice views are handed over as well, so that the chip can time
 the top against the slice models and budget the slice ports.
 
-These notes describe the build of the exact lanes with its repairs on
-the routed databases (``runs/exact_lanes.rst``), in which both levels
-were built again from an empty build folder with the larger slice.
-Neither level passes the sign-off command. The slice is OPEN, with 27
-checks passed and ``goals`` open for its die area. The top is OPEN, with
-25 checks passed and ``clocks``, ``electrical``, ``levels`` and
-``goals`` open (section 11). In that build the project's layout, scan
-shift and four-state checks pass and the clock tree measure fails at
-both levels. Flat timing meets every setup and hold figure in both
-modes, and the hand-off read-back passes (section 10). The figures below come from the
+These notes describe the build of the exact lanes (``runs/exact_lanes.rst``),
+in which both levels were built again from an empty build folder with the
+larger slice, the slice with its repairs on the routed database and the
+top rebuilt from its tree with repairs before routing. Neither level
+passes the sign-off command. The slice is OPEN, with 27 checks passed
+and ``goals`` open for its die area. The top is OPEN, with 27
+checks passed and ``levels`` and ``goals`` open (section 11). In that build the project's layout, scan shift and
+four-state checks pass and the clock tree measure fails at both levels.
+Flat timing meets every setup and hold figure in both modes, and the
+hand-off read-back fails on one class, the top's hold at FF (section
+10). The figures below come from the
 final databases of that build, which the hand-off files were written
-from, and from its sign-off runs (run folders ``build/signoff/fm_slice``
-and ``build/signoff/flamenco_fm``), except where a section names an
+from, and from its sign-off runs, except where a section names an
 earlier release. The outlines, slice placements, pins, keep-out, supply
 straps and bumps of sections 2 to 5.1 come from the floorplans of the
 same build. The SRAMs are the platform's fake SRAMs with a typical view
@@ -268,11 +268,12 @@ An input of the fill stream, for example, must therefore settle within
 400 ps of the mean arrival, which is 959.0 ps after the ``clk`` edge at
 the pin at SS. The sign-off ``clocks`` check passes in the slice, whose
 worst clock pin slew is 30.4 ps at TT and whose port register skew is
-44.2 ps at SS. At the top it fails on the slew of one clock pin,
-``u_core_reset.u_sync.stage_reg/CLK``, with 151.3 ps at TT against 60 ps.
-The top's port register skew for ``clk`` is 40.0 ps at SS. The project's
+44.2 ps at SS. It passes at the top, whose worst clock pin slew is 52.4
+ps at TT and whose port register skew for ``clk`` is 29.7 ps at SS. The
+core reset synchronizer's first stage, which stands at the south edge
+beside its port, has a clock buffer of its own for that. The project's
 own measure of the register clock tree at SS (``make clock-tree``) gives
-an insertion delay of 596.1 ps and a skew of 103.3 ps at the top, and
+an insertion delay of 597.0 ps and a skew of 104.1 ps at the top, and
 372.6 ps and 75.9 ps in the slice, against the specification's 555 ps,
 370 ps and 55 ps. Both figures are open at both levels (section 11).
 
@@ -371,32 +372,32 @@ of the exact lanes (``build/handoff/work/budgets_func.txt``).
 ============================ ====== ===== ============ ============ ========== ========
 Group                        Dir    Pins  Budget (ps)  Latest (ps)  Hold (ps)  Within
 ============================ ====== ===== ============ ============ ========== ========
-Writes (``ld_``)             in     268   0 to 640     263.7        **-1.8**   **no**
-Writes (``ld_credit``)       out    1     -25 to 640   226.6        -34.9      yes
-Requests (``req_``)          in     23    0 to 640     195.5        0.6        yes
-Request credits              out    2     -25 to 640   171.3        20.1       yes
-Returns (``ret_``)           out    55    -25 to 640   156.5        **37.6**   **no**
-Reset (``rst_n``)            in     1     0 to 640     249.3        41.4       yes
-Scan inputs                  in     4     0 to 815     790.6        52.9       yes
-Scan outputs                 out    2     -25 to 640   570.4        **32.2**   **no**
+Writes (``ld_``)             in     268   0 to 640     285.2        **-1.2**   **no**
+Writes (``ld_credit``)       out    1     -25 to 640   225.1        -34.5      yes
+Requests (``req_``)          in     23    0 to 640     196.2        1.2        yes
+Request credits              out    2     -25 to 640   162.0        21.1       yes
+Returns (``ret_``)           out    55    -25 to 640   154.6        **38.6**   **no**
+Reset (``rst_n``)            in     1     0 to 640     248.5        41.1       yes
+Scan inputs                  in     4     0 to 815     783.3        51.5       yes
+Scan outputs                 out    2     -25 to 640   615.6        **32.6**   **no**
 ============================ ====== ===== ============ ============ ========== ========
 
 In ``shift`` the inputs have 0 to 4,040 ps, the scan inputs 0 to 4,265
 ps, the outputs -25 to 4,040 ps and the scan outputs -25 to 5,040 ps. The
 top's use is the same as above, except that the reset is held by
-``scan_mode``, the scan inputs arrive at 4,246.2 ps (hold 59.4 ps) and
-the scan outputs need 5,014.9 ps, since ``scan_out[0]`` of ``u_slice0``
-feeds the lockup latch ``scan_lockup_0`` (section 8).
+``scan_mode``, the scan inputs arrive at 4,238.8 ps (hold 57.1 ps) and
+the scan outputs need 5,060.1 ps, 20.1 ps more than their budget, since
+``scan_out[0]`` of ``u_slice0`` feeds the lockup latch ``scan_lockup_0``
+(section 8). The top's own ``shift`` timing of that path meets setup.
 
 The top of the build of the exact lanes does not keep the hold budget of
-three groups in either mode. Writes arrive up to 1.8 ps before the
-slice's mean register clock (``u_slice0/ld_data[187]``) against 0 ps.
-The returns need up to 37.6 ps of hold after it
-(``u_slice1/ret_distance[19]``) and the scan outputs up to 32.2 ps
+three groups in either mode. Writes arrive up to 1.2 ps before the
+slice's mean register clock (``u_slice0/ld_data[201]``) against 0 ps.
+The returns need up to 38.6 ps of hold after it
+(``u_slice1/ret_distance[19]``) and the scan outputs up to 32.6 ps
 (``u_slice2/scan_out[0]``) against 25 ps. Every other port is within its
-budget. The top's sign-off, timed with the slice models, meets hold with
-+5.2 ps at FF, and flat timing meets hold with +6.3 ps at FF, the worst
-figure, across the slice boundaries (section 11).
+hold budget. The top's sign-off, timed with the slice models, meets hold
+with +4.1 ps at FF, and flat timing meets hold with +5.1 ps at FF across the slice boundaries (section 11).
 
 The scan inputs hang on the top's ``scan_in`` ports with no top register
 between (section 8), so their budget is the top port's own (550 ps in
@@ -450,12 +451,14 @@ have no counterpart in flat timing. The margin is 20 ps for setup at SS
 and 5 ps for hold at FF, for each class in each mode
 (``HANDOFF_SETUP_MARGIN`` and ``HANDOFF_HOLD_MARGIN`` in
 ``flow/handoff/handoff.mk``). On the hand-off files of the build of the
-exact lanes every class is within its margin: across the slice
-boundaries ``func`` setup at SS +20.7 ps with the models against +19.0
-ps flat, ``shift`` setup +4,685.9 against +4,684.8 ps, and hold at FF
-+5.2 against +6.3 ps in both modes; at the top ``func`` setup +9.5
-against +4.7 ps; inside the slices equal (``runs/handoff.rst``, section
-After the repairs on the routed databases).
+exact lanes one class misses its margin: the top's hold at FF reads +4.1
+ps with the slice models against +9.6 ps flat, in both modes, the models
+being the lower. Across the slice boundaries ``func`` setup at SS reads
++27.8 ps with the models against +26.8 ps flat, ``shift`` setup
++4,674.4 against +4,673.5 ps, and hold at FF +4.1 against +5.1 ps; at
+the top ``func`` setup +15.7 against +11.6 ps; inside the slices the
+figures are equal (``runs/handoff.rst``, section Top rebuilt from its
+tree).
 
 Each level's SPEF is one extraction, the flow's final one, for every
 corner. OpenSTA should read it once for each corner (``read_spef -corner``);
@@ -534,29 +537,24 @@ has no early twin.
 The points below are open in the build of the exact lanes
 (``runs/exact_lanes.rst``).
 
-* The top's ``electrical`` check misses on slew at 4 to 26 pins per
-  corner (worst 321.1 ps at SS, 323.6 ps at TT and 340.1 ps at FF, at
-  ``_81989_/A2``, against 320 ps). All of them are loads of one net,
-  ``net7049``, which one ``BUFx10`` drives to 94 loads across the result
-  stream's registers.
-* The top's ``clocks`` check misses on the slew at one clock pin of
-  10,773, ``u_core_reset.u_sync.stage_reg/CLK``, with 151.3 ps at TT
-  against 60 ps. The register stands at the south edge beside the reset
-  port, 121 um from the leaf buffer of its group.
 * The top's ``levels`` check is open because the slice's verdict is
   OPEN.
 * Neither outline meets its locked goal. The slice's die is 30,008 um2
   against 22,609 um2, and the top's 180,853 um2 against 137,183 um2, since
   both follow the specification's floorplan rule for the larger slice.
 * The register clock skew, by the project's own measure at SS, is 75.9
-  ps in the slice and 103.3 ps at the top against the specification's 55
-  ps. The insertion delays, 372.6 and 596.1 ps, are over their 370 and
+  ps in the slice and 104.1 ps at the top against the specification's 55
+  ps. The insertion delays, 372.6 and 597.0 ps, are over their 370 and
   555 ps limits.
 * The top does not keep the slice's hold budget at three groups (section
-  9.2). Writes arrive up to 1.8 ps early, and the returns and the scan
-  outputs need up to 37.6 and 32.2 ps of hold against 25 ps. The top's
-  sign-off, timed with the slice models, meets hold with +5.2 ps at FF,
-  and flat timing with +6.3 ps across the slice boundaries.
+  9.2). Writes arrive up to 1.2 ps early, and the returns and the scan
+  outputs need up to 38.6 and 32.6 ps of hold against 25 ps. In
+  ``shift`` the scan outputs need 20.1 ps more than their setup budget.
+  The top's sign-off, timed with the slice models, meets hold with +4.1
+  ps at FF, and flat timing with +5.1 ps at FF across the slice boundaries.
+* The hand-off read-back fails on the top's class of hold at FF, read
+  5.5 ps lower with the slice models than flat (section 10), against a
+  5 ps margin.
 * The slice's models of release 1.1 were not true at the boundary
   (``runs/handoff.rst``, section Path classes on the release 1.1
   hand-off). A chip that kept them should take the models of section
@@ -570,7 +568,7 @@ The points below are open in the build of the exact lanes
   larger than it needs to be.
 * The slice budgets assume a top that clocks its channel registers
   within 25 ps of its mean (specification, section Port budgets). The
-  top's register skew of 103.3 ps does not promise that, so the budgets
+  top's register skew of 104.1 ps does not promise that, so the budgets
   are held by measurement (section 9.2).
 * The budgeting SDC holds clocks, case analysis, drivers, loads and port
   delays only. The derates (5%, and 10% on the SRAMs) come from the

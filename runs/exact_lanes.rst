@@ -283,6 +283,112 @@ pass. The clock measure fails at both levels with the figures of the
 first sign-off, since the trees did not change. The call ended at 02:09
 with exit status 2 from the clock measure alone.
 
+Top rebuilt from its tree with repairs before routing
+====================================================
+
+The top's two remaining misses need buffers, which the routed database
+could not take (section Repairs on the routed databases). Both were
+visible before routing. On the global route of this build the far loads
+of ``net7049`` read 250 ps, under the repair's target of 256 ps (a 20%
+margin on 320 ps), against 343 ps in the sign-off extraction, and the
+synchronizer's clock pin read 146 ps on the same estimate and 143 ps on
+the tree's estimate. Commit ``2338c7a`` adds two repairs before routing:
+
+* Stage ``4_1_sinks`` (``flow/common/clock_sinks.tcl``), between the
+  tree and its repair: a register whose clock slew on the tree's
+  estimate exceeds 60 ps gets a BUFx12 of its own at its centre. It gave
+  ``u_core_reset.u_sync.stage_reg`` one buffer (143.2 to 17.4 ps
+  estimated) and no other register.
+* The global route's electrical repair at a 30% slew margin (224 ps)
+  instead of 20%. It inserted 143 buffers in 88 nets; the former
+  ``net7049``'s far loads then read 110 ps and the clock pin 15 ps on the
+  global route's estimate.
+
+The top was built again from its tree in a new clone at that commit,
+with a build folder copied from the first build's (the slice's routed
+files and views, and the top's stages up to its tree), at the flow's 8
+threads: ``make build/flamenco_fm/5_1_grt.odb`` from 01:11 (the tree's
+repair +18.6 / +14.9 ps and the global route +12.6 / +10.1 ps in the
+flow's own figures, as before, with no overflow), then ``make
+build/flamenco_fm/6_final.odb build/flamenco_fm/6_final.gds
+views-flamenco_fm`` and ``make -o build/signoff/fm_slice/report.json
+build/signoff/flamenco_fm/report.json`` from 01:37. Detailed routing ran
+from 01:37 to 03:29 and ended with no violation. The repair on the routed
+database swapped 18 cells for hold (setup -25.1 ps and hold +9.6 ps in
+the flow's figures), and the setup and slew swaps five cells on the
+ready path, ``place6926`` among them, to +27.3 ps; no net was over 290
+ps. The final stage ended at 03:41 and the sign-off run started at
+03:49. The slice was not built again, and its sign-off run of section
+Repairs on the routed databases stands (``-o``). Before the run the
+pending rows of the top's data and clock slew were removed (commit
+``97c6bf0``).
+
+The first sign-off run of the rebuilt top ended at 04:32 with ``SIGNOFF
+FAIL flamenco_fm (not signed off): 27 passed; failed: levels; open:
+goals``, on ``fm_slice: no run of its own has judged this GDS``. On the
+fresh clone make had written the slice's GDS again from its unchanged
+DEF, since the script's file date was new; the shapes are the same, and
+1,236 bytes of time stamps in the structure headers differ. The GDS that
+the slice's sign-off judged was put back in place, and the top's sign-off
+ran again in a folder of its own, ``signoff run signoff/flamenco_fm.toml
+--record --out build/signoff/flamenco_fm_rerun``, from 04:38. The files
+that the top's run reads were not changed otherwise; make also wrote the
+top's merged GDS again during that run, from the same shapes.
+
+It gave ``SIGNOFF OPEN flamenco_fm (not signed off): 27 passed; open:
+levels, goals`` at 05:27, with ``levels`` open on the slice's OPEN
+verdict and ``goals`` on the outline.
+
+=============================== ====================
+Figure (sign-off)               ``flamenco_fm``
+=============================== ====================
+``func`` setup SS / FF          +15.5 / +196.9 ps
+``func`` hold SS / FF           +20.0 / +4.1 ps
+``shift`` setup SS / FF         +554.6 / +831.9 ps
+``shift`` hold SS / FF          +20.0 / +4.1 ps
+Static IR drop VDD / VSS        1.59% / 1.56%
+Worst data slew                 276.1 ps (FF)
+Worst clock slew at a register  52.4 ps (TT)
+Power at the workload           296.6 mW
+Routed cells (fill, decap and   59,052
+taps apart)
+Hold cells, routed              5,805
+Outline                         491.076 x 368.280 um
+Bench                           ``search_cycles`` 283, latency 18 on each slice
+=============================== ====================
+
+The top's own checks ran again on the rebuilt top: ``make -k -j2
+check-layout-flamenco_fm clock-tree-flamenco_fm size-buffers-flamenco_fm
+scan-sim-flamenco_fm`` beside the sign-off run, then ``make -k -j2 -o
+build/signoff/fm_slice/report.json -o build/signoff/flamenco_fm/report.json
+flat-timing flat-timing-bad handoff-check`` after it. The layout check
+gives ``FLOORPLAN PASS`` (SLVT 6.6%, 8 chains complete), the scan shift
+simulation ``SCAN PASS``, and the clock measure fails with an insertion
+delay of 597.0 ps and a skew of 104.1 ps. The buffer count first stopped
+on the new clock sink buffer, ``clksink_010118``, as a cell of no known
+kind; commit ``9de36ee`` names the kind, and the count gives
+59,052 cells (fill, decap and taps apart), 5,805 of them hold cells.
+Flat timing passes on the new extractions (``FLAT TIMING PASS``)::
+
+     mode  corner  setup WNS  setup TNS  setup viol  hold WNS  hold TNS  hold viol
+     func      SS       11.6        0.0           0      20.0       0.0          0
+     func      FF      193.3        0.0           0       5.1       0.0          0
+    shift      SS      554.6        0.0           0      20.0       0.0          0
+    shift      FF      831.9        0.0           0       5.1       0.0          0
+
+     mode  corner  setup inside  setup crossing  setup top  hold inside  hold crossing  hold top
+     func      SS          21.6            26.8       11.6         30.9           37.4      20.0
+     func      FF         467.4           234.9      193.3         11.0            5.1       9.6
+    shift      SS        8910.6          4673.5      554.6         30.9           37.4      20.0
+    shift      FF        9356.4          4780.2      831.9         11.0            5.1       9.6
+
+The hand-off read-back fails on the top's class of hold at FF, which the
+slice models read at 4.1 ps against 9.6 ps flat (-5.5 ps against the 5
+ps margin, ``runs/handoff.rst``, section Top rebuilt from its tree); in
+the first build's read-back the same class differed by -4.7 ps. Every
+other class and check passes. The after-call ended with exit status 2
+from that check.
+
 Before the build
 ================
 

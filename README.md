@@ -11,7 +11,7 @@ level `flamenco_fm`, with 46 SRAMs.
 
 ![Top layout from the merged GDS of the build of the exact lanes: the four slices with their SRAMs in the quadrants, the engines' SRAMs in the centre column, the spine between them, and the monitor keep-out in red](runs/flamenco_fm_exact_lanes.png)
 
-*Picture: `make picture-gds-flamenco_fm` (`flow/common/gds_picture.py`) on the merged GDS of the build of the exact lanes, commit `e186681` (`runs/exact_lanes.rst`).*
+*Picture: `make picture-gds-flamenco_fm` (`flow/common/gds_picture.py`) on the merged GDS of the build of the exact lanes, commit `e186681` (`runs/exact_lanes.rst`); the top rebuilt from its tree gives the same file, byte for byte.*
 
 **State.** Each lane now builds its square from exact products of the
 FP16 significands, so every distance lies within 0.75 of a unit in the
@@ -25,24 +25,29 @@ derate on the engine SRAMs, flat timing that times the gated registers in
 (`runs/exact_lanes.rst`). Stages of threshold swaps on the routed
 databases then took up the slice's last hold miss and the top's setup
 miss without routing (same record, section Repairs on the routed
-databases). Every figure in this README comes from that build with
-those repairs, of the flow of commit `e5c32b8` and the design of
-commit `e186681`, unless it names another. The build ran as several
-make calls, since the top's floorplan stopped once and the kernel ended
-one detailed route for want of memory (same record).
+databases). The top was then built again from its tree with two repairs
+before routing, a buffer for the one register far from its leaf and a
+wider slew margin in the global route's repair (same record, section Top
+rebuilt from its tree with repairs before routing). Every slice figure
+in this README comes from the build with the repairs on the routed
+databases, every top and flat figure from the top's rebuild, of the
+flow of commit `2338c7a` and the design of commit `e186681`, unless it
+names another. The first build ran as several make calls, since the
+top's floorplan stopped once and the kernel ended one detailed route for
+want of memory (same record).
 
 **Sign-off.** Neither level is signed off. The slice gives `SIGNOFF OPEN
 fm_slice (not signed off): 27 passed; open: goals`: timing, slew and
 every other check pass, and only its outline exceeds the locked goal.
-The top gives `SIGNOFF OPEN flamenco_fm (not signed off): 25 passed;
-open: clocks, electrical, levels, goals`: setup and hold pass in both
-modes, one net misses the slew limit (340.1 ps at FF against 320), one
-register misses the clock slew limit (151.3 ps at TT against 60), its
-outline exceeds the locked goal, and `levels` follows the slice's open
-verdict. Flat timing across both levels passes in both modes. The layout
-checks, the scan shift simulation, the four-state reset simulation, the
-SRAM derate check and the hand-off read-back pass, each with its
-negative cases; the clock measure fails at both levels. Each miss stands in `signoff/pending`
+The top gives `SIGNOFF OPEN
+flamenco_fm (not signed off): 27 passed; open: levels, goals`: setup, hold, data and clock slew and every
+other check pass, its outline exceeds the locked goal, and `levels`
+follows the slice's open verdict. Flat timing across both levels passes in both modes. The layout
+checks, the scan shift simulation, the four-state reset simulation and
+the SRAM derate check pass, each with its negative cases; the clock
+measure fails at both levels, and the hand-off read-back fails on one
+class, the top's hold at FF, which the slice models read 5.5 ps lower
+than flat timing against a 5 ps margin. Each miss stands in `signoff/pending`
 with its figure (section What is closed and what is open), and `signoff
 run --release` was not run.
 
@@ -62,28 +67,28 @@ are estimates. Bold marks a miss.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Distance | exact squared L2 | within 0.75 ulp of the exact value, which the model tests hold over 4,400 directed and random pairs (the review's own search found 0.516 ulp at worst over 240,000 vectors, `doc/design_review.rst`); a pair whose order only an exact lane difference gives ranks first at `0x3F60F880` | model tests, the exact-distance phase of bench `test=smoke` |
-| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+4.0 ps); top: met (+9.4 ps, on the result stream's ready path after four threshold swaps on it); flat on the sign-off extractions: met, +4.7 ps at the top, +21.6 ps inside a slice, +19.0 ps across the slice boundaries | sign-off `slack` of each level; `make flat-timing` |
-| Hold, all corners | 0 or better | slice: met (+3.5 ps at FF, at the scan input `scan_in[1]` into `reset_q_reg`); top: met (+5.2 ps); flat: met (+6.3 ps at FF, across the slice boundaries; +11.0 ps inside a slice), in `shift` too, with the gated registers timed | same |
-| Scan shift | 100 MHz | met at both levels (`shift` setup +4,724.0 and +553.2 ps at SS; hold as above); the shift simulation passes through all chains of both levels | same, `shift` mode; `make scan-sim-LEVEL` |
+| Core clock at SS, 0.63 V, 100 C | 900 MHz | slice: met (+4.0 ps); top: met (+15.5 ps, on the result stream's ready path after five threshold swaps on it); flat on the sign-off extractions: met, +11.6 ps at the top, +21.6 ps inside a slice, +26.8 ps across the slice boundaries | sign-off `slack` of each level; `make flat-timing` |
+| Hold, all corners | 0 or better | slice: met (+3.5 ps at FF, at the scan input `scan_in[1]` into `reset_q_reg`); top: met (+4.1 ps at FF); flat: met (+5.1 ps at FF, across the slice boundaries; +11.0 ps inside a slice), in `shift` too, with the gated registers timed | same |
+| Scan shift | 100 MHz | met at both levels (`shift` setup +4,724.0 and +554.6 ps at SS; hold as above); the shift simulation passes through all chains of both levels | same, `shift` mode; `make scan-sim-LEVEL` |
 | Request-to-merge latency, each slice | at most 19 cycles | 18, 18, 18, 18 | bench `test=workload` |
 | Latency spread between slices | 0 | 0 | bench `test=workload` |
 | `search_cycles`, full map | at most 288 | 283 | bench `test=workload` |
-| Cells, all levels | about 114,000 | 313,602 at synthesis (4 x 65,811 + 50,358); 350,748 routed (4 x 72,939 + 58,992), of which 21,795 are hold cells (4 x 3,998 + 5,803) | `make synth-*`, `make size-buffers` |
+| Cells, all levels | about 114,000 | 313,602 at synthesis (4 x 65,811 + 50,358); 350,808 routed (4 x 72,939 + 59,052), of which 21,797 are hold cells (4 x 3,998 + 5,805) | `make synth-*`, `make size-buffers` |
 | SRAMs placed | 46 | 46 | placement runs |
 | Slice starting utilization | 52% | 51.4% of the free area | layout check of the slice |
 | Outline | slice 22,609 um2, top 137,183 um2, 4:3 | **199.176 x 150.660 um (30,008 um2); 491.076 x 368.280 um (180,854 um2)**, solved again by the specification's rule for the larger lanes | sign-off `goals`; layout checks |
 | Plain channels between slices | at most 12 um | 5.400 um | layout check of the top |
 | Monitor keep-out | clear of cells, macros, M1 to M5 | clear in the routed top; open on M1 to M5 in the top abstract | layout check of the top; `make handoff-check` |
-| SLVT share | at most 32% | slice 10.7%, top 6.5%, routed | layout checks of both levels |
+| SLVT share | at most 32% | slice 10.7%, top 6.6%, routed | layout checks of both levels |
 | Signal layers | slice M1 to M6, top M1 to M7 | within them at both levels | sign-off `routing` |
 | Static IR drop per rail | 1% slice, 2% top | slice VDD 0.45%, VSS 0.65%; top VDD 1.59%, VSS 1.56% | sign-off `ir` |
-| Worst data slew | 320 ps | slice 259.0 ps (SS); top **321.1 ps at SS, 323.6 ps at TT, 340.1 ps at FF** on one net (`net7049`, one BUFx10 to 94 loads of the result stream) | sign-off `electrical` |
-| Clock slew at registers | 60 ps at TT | slice 30.4 ps; top **151.3 ps** at one pin, the core reset synchronizer 121 um from its leaf buffer | sign-off `clocks` |
-| Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice **372.6** and **75.9** ps; top **596.1** and **103.3** ps | `make clock-tree` |
+| Worst data slew | 320 ps | slice 259.0 ps (SS); top 276.1 ps (FF) | sign-off `electrical` |
+| Clock slew at registers | 60 ps at TT | slice 30.4 ps; top 52.4 ps | sign-off `clocks` |
+| Clock insertion delay and skew (specification, section 6.5) | slice 370 and 55 ps, top 555 and 55 ps | slice **372.6** and **75.9** ps; top **597.0** and **104.1** ps | `make clock-tree` |
 | Power at the workload | none | slice 60.7 mW, whole block 296.6 mW (estimates) | sign-off `power` |
 | Mutants caught | 85% of all, 70% of control | slice passes (28 of 30, 19 of 20); top passes (28 of 30, 19 of 20) | sign-off `mutants` |
-| Hand-off read-back | each path class of the top with the slice models, and of the slice alone, within 20 ps (setup) and 5 ps (hold) of flat timing | met in every class (`HANDOFF CHECK PASS`): across the slice boundaries `func` setup +20.7 against +19.0 ps, `shift` setup +4,685.9 against +4,684.8 ps, hold +5.2 against +6.3 ps; at the top `func` setup +9.5 against +4.7 ps and hold +5.2 against +9.9 ps; inside the slices equal; the keep-out hole read back from the top abstract (`runs/handoff.rst`, section After the repairs on the routed databases) | `make handoff-check` |
-| Sign-off | SIGNOFF PASS at both levels | slice: **SIGNOFF OPEN** (27 passed; open: `goals`); top: **SIGNOFF OPEN** (25 passed; open: `clocks`, `electrical`, `levels`, `goals`) | `signoff run` of each level, within `make signoff` |
+| Hand-off read-back | each path class of the top with the slice models, and of the slice alone, within 20 ps (setup) and 5 ps (hold) of flat timing | **`HANDOFF CHECK FAIL`** on one class: the top's hold at FF reads +4.1 ps with the slice models against +9.6 ps flat (-5.5 ps, margin 5 ps), the models being the lower; every other class within its margin (across the slice boundaries `func` setup +27.8 against +26.8 ps, hold +4.1 against +5.1 ps; at the top `func` setup +15.7 against +11.6 ps; inside the slices equal), and the keep-out hole read back from the top abstract (`runs/handoff.rst`, section Top rebuilt from its tree) | `make handoff-check` |
+| Sign-off | SIGNOFF PASS at both levels | slice: **SIGNOFF OPEN** (27 passed; open: `goals`); top: **SIGNOFF OPEN** (27 passed; open: `levels`, `goals`) | `signoff run` of each level, within `make signoff` |
 
 ## Releases
 
@@ -130,27 +135,28 @@ test.
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
-- The top's `electrical` check misses on one net: `net7049`, one BUFx10
-  driving 94 loads of the result stream, reads 321.1 ps of slew at SS,
-  323.6 ps at TT and 340.1 ps at FF against 320 ps. Its loads are at the
-  regular threshold already and its driver at the super-low one, and its
-  far end is slow through the wire, so it needs a buffer.
-- The top's `clocks` check misses at one register: the core reset
-  synchronizer's first stage stands at the south edge by the reset port,
-  121 um from the leaf buffer of its group, and its clock slew reads
-  151.3 ps at TT against 60 ps. It needs a buffer too.
-- Both buffers need routing on the routed top. The stage that places
-  them and routes only the split nets (`flow/common/eco_buffer.tcl`,
-  `make eco-buffer-flamenco_fm`) stopped twice in its detailed route with
-  DRT-1231, a pin without access point on a net that it did not touch,
-  so it stays outside the default flow (`runs/exact_lanes.rst`, section
-  Repairs on the routed databases).
+- The hand-off read-back fails on one class: the top's hold at FF reads
+  +4.1 ps with the slice models and +9.6 ps in flat timing, 5.5 ps apart
+  against a 5 ps margin, in both modes (`runs/handoff.rst`, section Top
+  rebuilt from its tree; row `handoff-check`). The models read the lower
+  figure. In the first build the same class was 4.7 ps apart.
+- The top does not keep the slice's hold budget at three port groups
+  (writes up to 1.2 ps early, returns and scan outputs needing up to 38.6
+  and 32.6 ps of hold against 25 ps), and in `shift` the scan outputs
+  need 20.1 ps more than their setup budget (`doc/integration.rst`,
+  section 9.2). Sign-off and flat timing meet hold and setup there.
+- The stage that places buffers on the routed top and routes only the
+  split nets (`flow/common/eco_buffer.tcl`, `make eco-buffer-flamenco_fm`)
+  stopped twice in its detailed route with DRT-1231, a pin without access
+  point on a net that it did not touch, so it stays outside the default
+  flow, and a change that needs a buffer at the top means a new detailed
+  route of about two hours (`runs/exact_lanes.rst`).
 - The outlines of both levels exceed the locked outline goals, which
   were set from the first synthesis of the truncating lanes: the lanes
   of exact squares take about twice the cells, and the outlines follow
   the specification's rule (`signoff/pending`, rows `goals`).
 - Clock tree: slice skew 75.9 ps and insertion delay 372.6 ps, top skew
-  103.3 ps and insertion delay 596.1 ps, against 55 ps, 370 ps and 555 ps
+  104.1 ps and insertion delay 597.0 ps, against 55 ps, 370 ps and 555 ps
   (`make clock-tree`, `runs/clock_skew.rst`; row `clock-tree`). The top's
   insertion limit was derived for the smaller die's 260 um of branch to
   the farthest slice pin.
