@@ -181,7 +181,9 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 - The cell count is 2.7 times the plan's estimate at synthesis, within
   the locked size limits (`doc/spec.rst`, section 11).
 - The slice's sign-off took the bench of commit `e5c32b8`, the top's
-  that of commit `b11b960`. `make ci` ran as one
+  that of commit `b11b960`. The hand-off check's negative cases ran on
+  the files of the first build with its routed repairs, not on those of
+  the rebuilt top. `make ci` ran as one
   call from an empty build folder at commit `4e5256b` and passed all
   eight steps in 26 min 22 s.
 
