@@ -18,6 +18,7 @@ include flow/checks/scan.mk
 include flow/checks/flat.mk
 include flow/checks/size.mk
 include flow/checks/clock.mk
+include flow/checks/dead_cells.mk
 
 # What CI runs: model tests, vectors, function sign-off, the slice through
 # placement with its checks, and the early runs of both levels.
@@ -69,7 +70,8 @@ build/signoff/flamenco_fm/report.json: build/flamenco_fm/1_synth.v build/flamenc
 
 own-checks: check-layout-fm_slice check-layout-flamenco_fm check-bad-inputs \
     scan-sim-fm_slice scan-sim-flamenco_fm scan-sim-bad fourstate fourstate-bad \
-    flat-timing flat-timing-bad clock-tree clock-tree-bad sram-derate sram-derate-bad
+    flat-timing flat-timing-bad clock-tree clock-tree-bad sram-derate sram-derate-bad \
+    dead-cells dead-cells-bad
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -41,7 +41,10 @@ module fm_dist_add #(
   // ABC maps the whole flat netlist to one delay target, the slowest
   // path's, so it trades a prefix tree for a ripple chain wherever a stage
   // looks slack against that path. Keeping each level's signals holds the
-  // tree's depth.
+  // tree's depth through ABC. The synthesis script releases the attribute
+  // once ABC has mapped, and then removes every cell whose output nothing
+  // reads, such as a kept bit that ABC's mapping computes again from
+  // earlier levels.
   (* keep *) logic [WIDTH-1:0] generate_bits  [STAGES+1];
   (* keep *) logic [WIDTH-1:0] propagate_bits [STAGES+1];
 
@@ -61,7 +64,14 @@ module fm_dist_add #(
     localparam logic [WIDTH-1:0] MERGE = merge_mask(l);
 
     assign generate_bits[l+1]  = generate_bits[l] | (MERGE & propagate_bits[l] & (generate_bits[l] << distance(l)));
-    assign propagate_bits[l+1] = propagate_bits[l] & (~MERGE | (propagate_bits[l] << distance(l)));
+
+    // The last level's group propagate is read only by the sums for a
+    // carry in of 1.
+    if (l < STAGES - 1 || COMPOUND) begin : g_propagate
+      assign propagate_bits[l+1] = propagate_bits[l] & (~MERGE | (propagate_bits[l] << distance(l)));
+    end else begin : g_no_propagate
+      assign propagate_bits[l+1] = '0;
+    end
   end
 
   // ==========================================================================

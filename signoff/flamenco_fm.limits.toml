@@ -105,5 +105,5 @@ max = 0
 
 # Outline at 4:3 around four slices, the centre column and the spine
 [[goal]]
-figure = "die_area_um2"            # 427.680 x 320.760 um
-max = 137183
+figure = "die_area_um2"            # 491.076 x 368.280 um
+max = 180854

@@ -30,7 +30,7 @@ top_supply_layer = "M6"
 fakeram_256x128 = 2.4
 fakeram7_64x256 = 1.8
 
-# Outline at 52% starting utilization, from the first synthesis with 16 lanes
+# Outline at 52% starting utilization, from the synthesis of the 16 lanes of exact squares
 [[goal]]
-figure = "die_area_um2"            # 164.184 x 137.700 um
-max = 22609
+figure = "die_area_um2"            # 199.176 x 150.660 um
+max = 30008

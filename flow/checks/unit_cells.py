@@ -149,6 +149,7 @@ foreach lib $cell_libs {{
     lappend liberty_args -liberty $lib
 }}
 abc -D $synth_period_ps -script flow/common/abc.script {{*}}$liberty_args {{*}}$dont_use
+setattr -unset keep w:*
 splitnets
 opt_clean -purge
 set tie_tag $vt_tag([lindex $flow_vt 0])

@@ -84,12 +84,14 @@ proc points_clear {points boxes} {
     return 1
 }
 
+# No dummy loads: a cell whose output drives nothing serves no function
+# (flow/checks/dead_cells.py counts such cells in the routed netlist).
 if {[info exists cts_gate_port]} {
     source flow/common/cts_gates.tcl
 } else {
     clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
         -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-        -sink_clustering_max_diameter $cts_cluster_diameter
+        -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load
 }
 
 # A clock port on the die's edge is far from the tree's root buffers, which

@@ -137,7 +137,7 @@ foreach net $group_nets {
 }
 clock_tree_synthesis -clk_nets $names -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter
+    -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load
 
 # Register clock pins below a group's root net, through its tree buffers
 proc group_sinks {root} {

@@ -61,6 +61,10 @@ foreach lib $cell_lib_files {
 # script leaves at their smallest drive.
 abc -D $synth_period_ps -script flow/common/abc.script {*}$liberty_args {*}$dont_use
 
+# The RTL's keep attributes hold the prefix trees' depth through ABC. Once
+# mapped, they are released, so that the sweep removes every cell whose
+# output nothing reads (flow/checks/dead_cells.py counts what is left).
+setattr -unset keep w:*
 splitnets
 opt_clean -purge
 
