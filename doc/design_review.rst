@@ -136,9 +136,11 @@ tests and the slice unit bench cover it.
 ===================================
 
 The per-unit cell count of the synthesized netlists (specification,
-section Size by unit) found the cases below, in which cells serve no
-function of their own. None is changed yet, since the RTL changes only for
-a failing test or a report of a fault.
+section Size by unit) and a count of the cells whose outputs drive nothing
+found the cases below, in which cells serve no function of their own. The
+RTL changes only for a failing test or a report of a fault, so I1 to I4
+are not changed yet. I5 failed the count of cells that drive nothing
+(``make dead-cells``) and is mended in synthesis and in the clock tree.
 
 ===== ============================================ ========= ============================================== ====================================
 ID    Failing case                                 Severity  Fix                                            Cover
@@ -148,13 +150,19 @@ I1    The load path's four 256-bit slice write     Moderate  None yet. One regis
       768 flip-flops and their enables beyond one            channel budget of a shared copy is checked
 I2    Both engines register the same issue stamp   Minor     None needed in the netlist, since synthesis    ``make size-units``
       (``stamp + 1``)                                        merges the two
-I3    1,689 inverters in the slice and 3,417 at    Moderate  None in the RTL. The flow maps every           ``make size-units``
+I3    1,644 inverters in the slice and 3,417 at    Moderate  None in the RTL. The flow maps every           ``make size-units``
       the top follow a flip-flop, because the                flip-flop to ``DFFHQN`` and then ``SDFH``,
       flow's flip-flops have only an inverted                which have no true output
       output
 I4    The adder's ``keep_hierarchy`` attribute has Minor     None yet. The flow flattens every module, so   ``make size-units``
       no effect, and its comment says that the               the comment is wrong and the attribute inert
       adder is kept through synthesis
+I5    1,422 of the slice's 65,811 synthesized      Moderate  Synthesis releases the keep attributes once    ``make dead-cells``, which fails
+      cells drive nothing: the prefix adders'                ABC has mapped and sweeps the unread cells.    on the earlier netlists, and
+      ``keep`` attribute held every bit of every             The last level's propagate is computed only    ``make dead-cells-bad``
+      level, read or not. The routed netlists                for compound adders. The clock trees are
+      added the clock trees' dummy loads (185 in             built without dummy loads
+      the slice, 496 at the top)
 ===== ============================================ ========= ============================================== ====================================
 
 6. Review of the exact lane arithmetic

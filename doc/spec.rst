@@ -667,20 +667,26 @@ over the query memory, rounded to whole rows. The channel width is solved
 between 6 and 16 um so that the synthesized standard-cell area is 52% of
 the core area less the macros, their halos and the blockages. Where the
 widest channel leaves too little area, the height grows by whole rows
-instead. The slice needs the widest channel and 12.96 um more than the
+instead. The slice needs the widest channel and 10.80 um more than the
 least height. The figures below are from the synthesis of ``fm_slice``
 with ``LANES`` = 16 and from its floorplan (``make place-fm_slice``).
 
 =============================== =======================
 Quantity                        Value
 =============================== =======================
-Synthesized cells               65,811 and 9 SRAMs
-Synthesized cell area           7,594 um2
+Synthesized cells               63,444 and 9 SRAMs
+Synthesized cell area           7,389 um2
 Pin channel between a pair      16.08 um
-Outline                         199.176 x 150.660 um
-Free area (core less macros)    14,773 um2
-Starting utilization            51.4%
+Outline                         199.176 x 148.500 um
+Outline area                    29,578 um2
+Free area (core less macros)    14,346 um2
+Starting utilization            51.5%
 =============================== =======================
+
+The outline limit of the slice, 30,008 um2 (199.176 x 150.660 um), is the
+same rule applied to the synthesis that still kept the prefix adders'
+unread cells (7,594 um2). It is an upper bound, which the outline above
+meets.
 
 ``LANES`` stays at 16. With ``LANES`` = 8 a slice starts a distance every
 eight cycles, its latency is five cycles longer (23 cycles request to
@@ -782,17 +788,17 @@ The slice's units are listed below.
 ================ ================================== ======= ========= ====== =====
 Unit             Modules                            Cells   Registers Share  Ratio
 ================ ================================== ======= ========= ====== =====
-Lanes (16)       ``fm_lane``                        58,448  3,344     16,019 3.65
-Adder tree       ``fm_dist_exp``, ``fm_dist_tree``, 4,621   213       1,020  4.53
+Lanes (16)       ``fm_lane``                        56,048  3,344     16,019 3.50
+Adder tree       ``fm_dist_exp``, ``fm_dist_tree``, 4,421   213       1,020  4.33
                  ``fm_dist_acc``, ``fm_dist_round``
 Bank mux         ``fm_bank_read``                   1,661   516       2,472  0.67
 Sequencer        ``fm_slice_seq``                   1,497   312       1,495  1.00
 Ports            ``fm_slice`` (own logic)           1,387   625       2,994  0.46
-Sum                                                 67,614  5,010     24,000 2.82
+Sum                                                 65,014  5,010     24,000 2.71
 ================ ================================== ======= ========= ====== =====
 
-The flat netlist of the flow has 65,811 cells and 5,007 registers, 1,803
-cells (2.7%) fewer than the sum. The flat synthesis propagates constants
+The flat netlist of the flow has 63,444 cells and 5,007 registers, 1,570
+cells (2.5%) fewer than the sum. The flat synthesis propagates constants
 and removes unused outputs across the unit boundaries, and ABC restructures
 logic across them.
 
@@ -801,14 +807,16 @@ logic across them.
   adders), two 5-bit exponent compares, a 15-bit compound adder for the
   coarse difference, two shifters by the exponent gap into a four-row
   carry-save sum and a 36-bit adder for the square, and a 34-bit aligner
-  to the beat exponent, about 3,653 cells for 209 register bits. The 16
+  to the beat exponent, about 3,503 cells for 209 register bits. The 16
   lanes are 86% of the slice. Exact squares take about twice the cells of
   a squarer of the truncated difference, and the lanes carry most of the
   slice's excess over its estimate.
 - Adders. Every prefix adder keeps the generate and propagate signals of
-  each level through synthesis, since ABC would otherwise map it as a
-  ripple chain wherever its stage looks slack against the design's slowest
-  path.
+  each level through ABC, which would otherwise map it as a ripple chain
+  wherever its stage looks slack against the design's slowest path. The
+  attribute is released after ABC, and the cells that nothing reads are
+  then removed, so no cell of either level drives nothing (``make
+  dead-cells``).
 - Adder tree. The tree adds 16 aligned 34-bit values in carry-save form to
   a 38-bit sum, which a 40-bit accumulator and the FP32 rounding (a 24-bit
   compound adder after a 40-bit leading-one search and shift) follow. The
@@ -870,6 +878,6 @@ its share.
 - Resets and issue stamp. Synchronizers and the 8-bit stamp counter, with
   logic for the reset copies of the slices.
 
-In both flat netlists many registers drive an inverter (1,689 in the slice
+In both flat netlists many registers drive an inverter (1,644 in the slice
 and 3,417 at the top), because the only flip-flops that the flow maps to
 (``DFFHQN``, swapped to ``SDFH`` for scan) have an inverted output.
