@@ -295,10 +295,15 @@ if {[llength $blocks]} {
     set other_class top
     set finals {}
     set starts {}
+    set launches {}
     foreach instance $blocks {
         foreach pin [get_pins $instance/*] {
-            if {[get_property $pin direction] ne "input"} continue
-            if {[get_property $pin lib_pin_name] eq "clk"} {
+            set direction [get_property $pin direction]
+            if {$direction eq "output"} {
+                lappend launches $pin
+            } elseif {$direction ne "input"} {
+                continue
+            } elseif {[get_property $pin lib_pin_name] eq "clk"} {
                 lappend starts $pin
             } else {
                 lappend finals $pin
@@ -310,13 +315,16 @@ if {[llength $blocks]} {
     set other_class inside
     set finals [all_outputs]
     set starts [all_inputs -no_clocks]
+    set launches {}
 }
 set final_names {}
 foreach object $finals {
     dict set final_names [get_full_name $object] 1
 }
+# A path launched in a block names the block's output pin as its
+# startpoint, not the clock pin, so both count as a start.
 set start_names {}
-foreach object $starts {
+foreach object [concat $starts $launches] {
     dict set start_names [get_full_name $object] 1
 }
 
