@@ -729,16 +729,20 @@ of the top (``make place-flamenco_fm``).
 ============================================ ===========================
 Quantity                                     Value
 ============================================ ===========================
-Slice outline                                199.176 x 150.660 um
+Slice outline                                199.176 x 148.500 um
 Die (keep-out cleared by the column)         497.556 x 373.140 um, 4:3
-Die (keep-out cleared by the spine)          491.076 x 368.280 um, 4:3
-Centre column width                          79.032 um
+Die (keep-out cleared by the spine)          485.352 x 363.960 um, 4:3
+Centre column width                          73.416 um
 Spine height                                 64.260 um
-Keep-out with halo (x, y)                    277.538 to 293.538,
-                                             200.140 to 216.140 um
-West edge of ``u_slice1``                    290.304 um
+Keep-out with halo (x, y)                    274.676 to 290.676,
+                                             197.980 to 213.980 um
+West edge of ``u_slice1``                    284.688 um
 Plain channel, column to slice               5.400 um (limit 12 um)
 ============================================ ===========================
+
+The die's 176,650 um2 lies within the top's outline limit of 180,854 um2
+(491.076 x 368.280 um), which the same rule gives for the earlier slice
+outline of 199.176 x 150.660 um.
 
 10. Power and layers
 ====================
