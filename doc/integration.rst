@@ -42,10 +42,10 @@ layers that each level uses.
 =============== ======================= ================= ======================
 Level           Outline (um)            Signal layers     Supply layers
 =============== ======================= ================= ======================
-``flamenco_fm`` 491.076 x 368.280 (4:3) M1 to M7          M1 and M2 rails, M5
+``flamenco_fm`` 485.352 x 363.960 (4:3) M1 to M7          M1 and M2 rails, M5
                                                           to M7 straps, M8 and
                                                           M9 mesh, pins on M9
-``fm_slice``    199.176 x 150.660       M1 to M6          M1 and M2 rails, M5
+``fm_slice``    199.176 x 148.500       M1 to M6          M1 and M2 rails, M5
                                                           and M6 straps, pins
                                                           on M6
 =============== ======================= ================= ======================
@@ -55,16 +55,16 @@ monitor keep-out on M1 to M5 (section 4), so the chip routes nothing
 across the block. The slice abstract obstructs M1 to M6
 and reaches its own north edge. The four slices are placed as listed
 below (lower-left and upper-right corners, from the floorplan of the
-build of the exact lanes, ``runs/exact_lanes.rst``). They stand
+build without unread cells, ``runs/dead_cells.rst``). They stand
 symmetric about the centre column, each 5.400 um from it.
 
 ============ ============= ========================================
 Instance     Orientation   Box (um)
 ============ ============= ========================================
-``u_slice0`` R0            (1.296, 216.270) to (200.472, 366.930)
-``u_slice1`` MY            (290.304, 216.270) to (489.480, 366.930)
-``u_slice2`` MX            (1.296, 1.350) to (200.472, 152.010)
-``u_slice3`` R180          (290.304, 1.350) to (489.480, 152.010)
+``u_slice0`` R0            (1.296, 214.110) to (200.472, 362.610)
+``u_slice1`` MY            (284.688, 214.110) to (483.864, 362.610)
+``u_slice2`` MX            (1.296, 1.350) to (200.472, 149.850)
+``u_slice3`` R180          (284.688, 1.350) to (483.864, 149.850)
 ============ ============= ========================================
 
 3. Pins
@@ -75,29 +75,29 @@ Instance     Orientation   Box (um)
 
 The signal pins of ``flamenco_fm`` are grouped by edge as below. Each pin
 is 0.024 um wide on a routing track. Positions run along the edge, from
-the south-west corner, as placed in the floorplan of the build of the
-exact lanes (``runs/exact_lanes.rst``).
+the south-west corner, as placed in the floorplan of the build without
+unread cells (``runs/dead_cells.rst``).
 
 ======= ====== =============================================== =================
 Edge    Layer  Ports, in order along the edge                  Span (um)
 ======= ====== =============================================== =================
-West    M4     ``fill_tdata[255:0]``, ``fill_tlast``,          y 170.988 to
-               ``fill_tready``, ``fill_tuser[15:0]``,          197.292
+West    M4     ``fill_tdata[255:0]``, ``fill_tlast``,          y 168.828 to
+               ``fill_tready``, ``fill_tuser[15:0]``,          195.132
                ``fill_tvalid``
-East    M4     ``res_tdata[63:0]``, ``res_tready``,            y 181.020 to
-               ``res_tvalid``                                  187.260
-South   M5     ``ring_clk``, ``ring_in_data[15:0]``,           x 241.980 to
-               ``ring_in_valid``, ``ring_out_data[15:0]``,     247.260
+East    M4     ``res_tdata[63:0]``, ``res_tready``,            y 178.860 to
+               ``res_tvalid``                                  185.100
+South   M5     ``ring_clk``, ``ring_in_data[15:0]``,           x 239.148 to
+               ``ring_in_valid``, ``ring_out_data[15:0]``,     244.428
                ``ring_out_valid``, ``ring_rst_n``, ``rst_n``,
-               ``clk`` (x 245.532), ``scan_en``,
+               ``clk`` (x 242.700), ``scan_en``,
                ``scan_in[7:0]``, ``scan_mode``,
                ``scan_out[7:0]``
 North   -      none
 ======= ====== =============================================== =================
 
 The supplies ``VDD`` and ``VSS`` are pins on the M9 straps of the top's
-mesh, 2 um straps at a 6.25 um pitch for each rail (77 pin shapes on
-``VDD`` and 78 on ``VSS``), which the bumps of section 5 land on.
+mesh, 2 um straps at a 6.25 um pitch for each rail (76 pin shapes on
+``VDD`` and 77 on ``VSS``), which the bumps of section 5 land on.
 
 3.2 Slice
 ---------
@@ -105,7 +105,7 @@ mesh, 2 um straps at a 6.25 um pitch for each rail (77 pin shapes on
 Every slice signal pin is on M5 at the slice's south edge in its own
 frame, which faces the spine in every placement. The groups are listed
 below from west to east in the slice frame, from the floorplan of the
-build of the exact lanes (``runs/exact_lanes.rst``). Each pin is 0.024 um
+build without unread cells (``runs/dead_cells.rst``). Each pin is 0.024 um
 wide.
 
 ================= ===== ============== =====================================
@@ -127,14 +127,14 @@ Returns           55    173.628 to     ``ret_distance[31:0]``, ``ret_engine``,
 ================= ===== ============== =====================================
 
 The slice supply pins are its M6 straps, 0.288 um wide at a 5.4 um
-pitch, 28 shapes for each rail, which the top's M7 straps join.
+pitch, 27 shapes for each rail, which the top's M7 straps join.
 
 4. Monitor keep-out
 ===================
 
 The process and thermal monitor of the chip needs a 12 x 12 um area
 inside the block, clear of cells, macros and routing below M6. Its centre
-is 40 um east and 24 um north of the die centre, at (285.538, 208.140) um
+is 40 um east and 24 um north of the die centre, at (282.676, 205.980) um
 from the south-west corner of ``flamenco_fm``. With its 2 um halo the
 area below is a placement blockage and a routing blockage on M1 to M5 in
 the top's database. In the build of the exact lanes the top's layout
@@ -144,14 +144,14 @@ its halo.
 =================== ==========================================
 Item                Box (um)
 =================== ==========================================
-Keep-out            (279.538, 202.140) to (291.538, 214.140)
-Keep-out with halo  (277.538, 200.140) to (293.538, 216.140)
+Keep-out            (276.676, 199.980) to (288.676, 211.980)
+Keep-out with halo  (274.676, 197.980) to (290.676, 213.980)
 =================== ==========================================
 
-The area lies at the north edge of the spine (y 152.010 to 216.270),
-across the east edge of the centre column (x 205.872 to 284.904) and its
+The area lies at the north edge of the spine (y 149.850 to 214.110),
+across the east edge of the centre column (x 205.872 to 279.288) and its
 channel, and its halo ends 0.130 um below ``u_slice1`` (which starts at
-x 290.304 and y 216.270). The top abstract leaves the
+x 284.688 and y 214.110). The top abstract leaves the
 keep-out with its halo open on M1 to M5 and obstructs it on M6 to M9,
 so the chip can place its monitor there and reach it from M6. The
 hand-off read-back fails when the hole is missing or does not match the
@@ -165,25 +165,26 @@ keep-out of the final database.
 
 The top is fed from the chip's bumps, 16 um pads on M9, 50 um apart for
 each rail. Each bump lands on an M9 strap of its rail. The positions below
-are the bump centres of the build of the exact lanes
-(``runs/exact_lanes.rst``), written from its floorplan by
-``flow/flamenco_fm/bumps.py`` into the feed points of the sign-off
-configuration (``signoff/flamenco_fm.power.toml``), which take four points
-4 um apart along the strap under each pad, 252 for each rail. Each rail's
-columns are placed so that a column stands within 7.813 um (``VDD``) and
-6.304 um (``VSS``) of the middle of every slice. A new grid rewrites
+are the bump centres of the build without unread cells
+(``runs/dead_cells.rst``), derived from its floorplan by
+``flow/flamenco_fm/bumps.py``, which ``make power-sources`` runs to write
+the feed points of the sign-off configuration
+(``signoff/flamenco_fm.power.toml``), four points 4 um apart along the
+strap under each pad, 252 for each rail. Each rail's
+columns are placed so that a column stands within 9.429 um (``VDD``) and
+10.304 um (``VSS``) of the middle of every slice. A new grid rewrites
 them.
 
 ====== ====== ================================ ================================
 Rail   Bumps  x (um)                           y (um)
 ====== ====== ================================ ================================
-VDD    63     47.705 + 50 k, k = 0 to 8        25 + 50 j, j = 0 to 6
+VDD    63     41.455 + 50 k, k = 0 to 8        25 + 50 j, j = 0 to 6
 VSS    63     44.580 + 50 k, k = 0 to 8        50 + 50 j, j = 0 to 6
 ====== ====== ================================ ================================
 
 Inside the top, the M8 and M9 mesh (2 um straps every 6.25 um for each
 rail) feeds M7 straps, which run in ``VSS`` and ``VDD`` pairs at a
-10.704 um pitch with one pair over the middle of every slice, and which
+10.900 um pitch with one pair over the middle of every slice, and which
 join the slices' M6 pins. M5 and M6 straps with M1 and M2 rails feed the
 top's logic regions.
 
