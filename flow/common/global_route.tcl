@@ -23,8 +23,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair on the routed estimate, with the routes of changed nets redone
-global_route -start_incremental
+# Repair on the routed estimate. The resizer reroutes the nets that it
+# changes in an incremental session of its own. A second session around
+# the repair stopped the top with GRT-0228 (an edge's usage below zero),
+# so only the legalization runs in one, as in the stock flow.
 # The test mode holds the clock gates' test enables, which case analysis
 # hides from repair_design, so it is released for the electrical repair
 # and held again for timing repair.
@@ -39,6 +41,7 @@ foreach {port value} [array get held] {
 }
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 global_connect
