@@ -21,7 +21,8 @@ include flow/checks/clock.mk
 include flow/checks/dead_cells.mk
 
 # What CI runs: model tests, vectors, function sign-off, the slice through
-# placement with its checks, and the early runs of both levels.
+# placement with its checks, the early runs of both levels, and the count of
+# cells that drive nothing in both synthesized netlists.
 ci:
 	THREADS=$(THREADS) bash .ci/steps
 
