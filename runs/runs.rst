@@ -41,6 +41,9 @@ Run                       Stage reached   WNS (ps) TNS (ps) Hold (ps) Overflow D
 ``flamenco_fm_tie_grt``   Global route    +12.1    0        +10.3     0        -     -
 ``fm_slice_exact``        GDS, sign-off   +4.0     0        -0.1      0        0     8,735
 ``flamenco_fm_exact``     GDS, sign-off   -34.9    -1,228   +5.2      0        0     8,837
+``flamenco_fm_gr_crash``  Global route    -        -        -         -        -     -
+``fm_slice_swept``        GDS, sign-off   +10.1    0        +10.1     0        0     8,549
+``flamenco_fm_swept``     GDS, sign-off   +48.0    0        +4.7      0        9     8,766
 ========================= =============== ======== ======== ========= ======== ===== ===========
 
 The records are ``fm_slice_place.rst``, ``flamenco_fm_place.rst``,
@@ -69,6 +72,10 @@ and ``release_1_2.rst`` (both levels built by one ``make -k -j2
 signoff`` from an empty folder, sign-off's figures, and the tie-cell
 change after it to global route, ``flamenco_fm_tie_grt``), and
 ``exact_lanes.rst`` (both levels built again with the exact lanes,
-sign-off's figures). The
+sign-off's figures), and ``dead_cells.rst`` (both levels built without
+cells that drive nothing, sign-off's figures; the top's first global
+route, ``flamenco_fm_gr_crash``, stopped in its repair with GRT-0228, and
+the top's DRC count is the detailed router's 9 violations, while DRC of
+the merged GDS passes). The
 top's global-route figures are the flow's estimates at SS and FF. The worst setup slack was +22.5 ps in the slice and +3.9 ps
 at the top.

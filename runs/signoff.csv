@@ -6,19 +6,19 @@ flamenco_fm,bench_latency_slice3,18
 flamenco_fm,bench_latency_spread,0
 flamenco_fm,bench_search_cycles,283
 flamenco_fm,bench_search_cycles_partial,277
-flamenco_fm,cell_area_um2,8849.8
-flamenco_fm,core_area_um2,179002
-flamenco_fm,die_area_um2,180853
+flamenco_fm,cell_area_um2,8766.12
+flamenco_fm,core_area_um2,174819
+flamenco_fm,die_area_um2,176649
 flamenco_fm,excepted_endpoints,460
 flamenco_fm,exceptions,16
-flamenco_fm,hold_slack_ns,0.004078
+flamenco_fm,hold_slack_ns,0.004745
 flamenco_fm,max_delays_ns,1.111
 flamenco_fm,period_ns,1.111
-flamenco_fm,power_mw,296.642
-flamenco_fm,setup_slack_ns,0.015539
+flamenco_fm,power_mw,295.196
+flamenco_fm,setup_slack_ns,0.04797
 flamenco_fm,synth_cells,50353
 flamenco_fm,timed_endpoints,47418
-flamenco_fm,wire_length_um,507372
+flamenco_fm,wire_length_um,502063
 fm_slice,bench_latency_slice0,18
 fm_slice,bench_latency_slice1,18
 fm_slice,bench_latency_slice2,18
@@ -26,15 +26,15 @@ fm_slice,bench_latency_slice3,18
 fm_slice,bench_latency_spread,0
 fm_slice,bench_search_cycles,283
 fm_slice,bench_search_cycles_partial,277
-fm_slice,cell_area_um2,8735.33
-fm_slice,core_area_um2,29520.7
-fm_slice,die_area_um2,30007.9
+fm_slice,cell_area_um2,8549.2
+fm_slice,core_area_um2,29092.8
+fm_slice,die_area_um2,29577.6
 fm_slice,excepted_endpoints,0
 fm_slice,exceptions,4
-fm_slice,hold_slack_ns,0.003536
+fm_slice,hold_slack_ns,0.010054
 fm_slice,period_ns,1.111
-fm_slice,power_mw,60.6974
-fm_slice,setup_slack_ns,0.003956
-fm_slice,synth_cells,65811
+fm_slice,power_mw,60.3931
+fm_slice,setup_slack_ns,0.01011
+fm_slice,synth_cells,63444
 fm_slice,timed_endpoints,22892
-fm_slice,wire_length_um,463511
+fm_slice,wire_length_um,447585
