@@ -15,23 +15,27 @@ places ``flamenco_fm`` from its abstract and streams it from the merged
 GDS. The slice views are handed over as well, so that the chip can time
 the top against the slice models and budget the slice ports.
 
-These notes describe the build of the exact lanes (``runs/exact_lanes.rst``),
-in which both levels were built again from an empty build folder with the
-larger slice, the slice with its repairs on the routed database and the
-top rebuilt from its tree with repairs before routing. Neither level
-passes the sign-off command. The slice is OPEN, with 27 checks passed
-and ``goals`` open for its die area. The top is OPEN, with 27
-checks passed and ``levels`` and ``goals`` open (section 11). In that build the project's layout, scan shift and
-four-state checks pass and the clock tree measure fails at both levels.
-Flat timing meets every setup and hold figure in both modes, and the
-hand-off read-back fails on one class, the top's hold at FF (section
-10). The figures below come from the
-final databases of that build, which the hand-off files were written
-from, and from its sign-off runs, except where a section names an
-earlier release. The outlines, slice placements, pins, keep-out, supply
-straps and bumps of sections 2 to 5.1 come from the floorplans of the
-same build. The SRAMs are the platform's fake SRAMs with a typical view
-only, so every power, IR-drop and SRAM path figure below is an estimate.
+These notes describe the build without unread cells
+(``runs/dead_cells.rst``), in which both levels were built again from an
+empty build folder with the flow of commit ``1617d4a`` and the design of
+commit ``f9c1b1b``, each level with its repairs on the routed database.
+The slice passes the sign-off command (``SIGNOFF PASS``, 28 checks
+passed). The top fails it on ``routing`` alone (``SIGNOFF FAIL``, 28
+checks passed), with 9 violations of the detailed route at return pins of
+``u_slice1`` above the keep-out halo, while the DRC and LVS of its merged
+GDS pass (section 11). In that build the project's scan shift and
+four-state checks pass, the layout check passes in the slice and fails at
+the top on the wires of those pins inside the halo, the dead-cell check
+fails on one cell of the routed slice, and the clock tree measure fails
+at both levels. Flat timing meets every setup and hold figure in both
+modes, and the hand-off read-back passes in every class (section 10). The
+figures below come from the final databases of that build, which the
+hand-off files were written from, and from its sign-off runs, except
+where a section names an earlier release. The outlines, slice
+placements, pins, keep-out, supply straps and bumps of sections 2 to 5.1
+come from the floorplans of the same build. The SRAMs are the platform's
+fake SRAMs with a typical view only, so every power, IR-drop and SRAM
+path figure below is an estimate.
 
 2. Outline
 ==========
@@ -200,10 +204,10 @@ estimates. The top counts each slice at the power of the slice's own run.
 Level          Power (mW),     Current per rail  Run
                estimate        (estimate)
 ============== =============== ================= ============================
-Whole block    296.6           424 mA            sign-off of the build of
-                                                 the exact lanes
-One slice      60.7            87 mA             sign-off of the build of
-                                                 the exact lanes
+Whole block    295.2           422 mA            sign-off of the build
+                                                 without unread cells
+One slice      60.4            86 mA             sign-off of the build
+                                                 without unread cells
 ============== =============== ================= ============================
 
 5.3 IR drop
@@ -212,21 +216,22 @@ One slice      60.7            87 mA             sign-off of the build of
 The specification allows 3% static drop per rail. The drops of the two
 levels add, so 1.0% is given to the inside of a slice and 2.0% to the top.
 The measured drops below are from the sign-off ``ir`` checks of the
-build of the exact lanes, static, at 0.70 V, with ideal supplies at the slice pins or at
-the bump feed points. The top's analysis draws each slice at its own
-run's power. They rest on the SRAM powers and are estimates.
+build without unread cells, static, at 0.70 V, with ideal supplies at the
+slice pins or at the bump feed points. The top's analysis draws each
+slice at its own run's power. They rest on the SRAM powers and are
+estimates.
 
 ====== ================ ================ ================= ===============
 Rail   Slice (limit 1%) Top (limit 2%)   Sum (limit 3%)    State
 ====== ================ ================ ================= ===============
-VDD    0.45% (3.2 mV)   1.59% (11.1 mV)  2.04%             met
-VSS    0.65% (4.5 mV)   1.56% (10.9 mV)  2.20%             met
+VDD    0.51% (3.6 mV)   1.67% (11.7 mV)  2.18%             met
+VSS    0.70% (4.9 mV)   1.71% (12.0 mV)  2.41%             met
 ====== ================ ================ ================= ===============
 
-The top's worst points lie at the middles of ``u_slice1`` (``VDD``) and
+The top's worst points lie at the middles of ``u_slice0`` (``VDD``) and
 ``u_slice3`` (``VSS``), where the solver joins each slice to the grid.
-The slice's worst points lie at the clock buffer ``clkbuf_trim_6_0`` near
-its north edge.
+The slice's worst points lie at the clock buffers ``clkbuf_macro_1_3``
+(``VDD``) and ``clkbuf_trim_6_0`` (``VSS``) near its north edge.
 
 6. Clocks
 =========
@@ -249,34 +254,35 @@ that mean are given below. The top's come from its sign-off, timed with
 the slice models, and match the latency written with its views for
 ``clk``. The slice's come from its views, which are written without a
 clock driver. The slice's sign-off, whose constraints drive the clock
-pin, gives 348.8, 258.6 and 208.0 ps. The top's tree leads each slice's
+pin, gives 338.5, 251.8 and 203.6 ps. The top's tree leads each slice's
 ``clk`` pin by the slice's own latency, so that the slices' registers are
 clocked with the top's. Timed with the models in the hand-off run, their
-mean arrival at SS is 576.1, 570.0, 540.7 and 558.6 ps for ``u_slice0``
-to ``u_slice3``, against the top's 559.0 ps, and at FF 354.4, 349.9,
-332.3 and 342.0 ps, against 341.3 ps. The port budgets of the slice
+mean arrival at SS is 559.0, 556.0, 547.7 and 548.3 ps for ``u_slice0``
+to ``u_slice3``, against the top's 546.9 ps, and at FF 345.3, 342.7,
+337.6 and 337.8 ps, against 333.5 ps. The port budgets of the slice
 follow from the offsets of release 1.1 (section 9.2).
 
 ============================== ============ ============ ============
 Clock pin to mean register     SS (ps)      TT (ps)      FF (ps)
 ============================== ============ ============ ============
-``flamenco_fm``, ``clk``       559.0        419.8        341.3
-``flamenco_fm``, ``ring_clk``  143.2        106.6        86.5
-``fm_slice``, ``clk``          330.6        247.7        200.8
+``flamenco_fm``, ``clk``       546.9        410.7        333.5
+``flamenco_fm``, ``ring_clk``  145.5        108.4        87.9
+``fm_slice``, ``clk``          320.7        241.2        196.5
 ============================== ============ ============ ============
 
 An input of the fill stream, for example, must therefore settle within
-400 ps of the mean arrival, which is 959.0 ps after the ``clk`` edge at
+400 ps of the mean arrival, which is 946.9 ps after the ``clk`` edge at
 the pin at SS. The sign-off ``clocks`` check passes in the slice, whose
-worst clock pin slew is 30.4 ps at TT and whose port register skew is
-44.2 ps at SS. It passes at the top, whose worst clock pin slew is 52.4
-ps at TT and whose port register skew for ``clk`` is 29.7 ps at SS. The
+worst clock pin slew is 40.9 ps at TT and whose port register skew is
+40.4 ps at SS. It passes at the top, whose worst clock pin slew is 58.2
+ps at TT and whose port register skew for ``clk`` is 27.8 ps at SS. The
 core reset synchronizer's first stage, which stands at the south edge
 beside its port, has a clock buffer of its own for that. The project's
 own measure of the register clock tree at SS (``make clock-tree``) gives
-an insertion delay of 597.0 ps and a skew of 104.1 ps at the top, and
-372.6 ps and 75.9 ps in the slice, against the specification's 555 ps,
-370 ps and 55 ps. Both figures are open at both levels (section 11).
+an insertion delay of 583.1 ps and a skew of 135.2 ps at the top, and
+361.5 ps and 71.0 ps in the slice, against the specification's 555 ps,
+370 ps and 55 ps. The skew is open at both levels and the insertion delay
+at the top (section 11).
 
 7. Resets
 =========
@@ -309,30 +315,30 @@ The top has eight chains, shifted at 100 MHz with ``scan_en`` and
 through chain ``k mod 2`` of slice ``k / 2``, whose ``scan_in`` pin hangs
 on that port as in the RTL, then through a segment of top-level
 flip-flops, and leaves at ``scan_out[k]``. The table below is from the
-chain lists of the build of the exact lanes, which come with the
+chain lists of the build without unread cells, which come with the
 hand-off (section 10).
 
 ======= ============ ================= =========== ============ ===============
 Chain   Slice chain  Slice flops       Top flops   Total        Lockup latches
 ======= ============ ================= =========== ============ ===============
-0       u_slice0, 0  2,504             1,695       4,199        2
-1       u_slice0, 1  2,503             1,333       3,836        0
-2       u_slice1, 0  2,504             1,112       3,616        0
-3       u_slice1, 1  2,503             1,112       3,615        0
-4       u_slice2, 0  2,504             1,428       3,932        0
-5       u_slice2, 1  2,503             1,428       3,931        0
-6       u_slice3, 0  2,504             1,332       3,836        0
-7       u_slice3, 1  2,503             1,331       3,834        0
+0       u_slice0, 0  2,504             1,699       4,203        2
+1       u_slice0, 1  2,503             1,338       3,841        0
+2       u_slice1, 0  2,504             1,116       3,620        0
+3       u_slice1, 1  2,503             1,116       3,619        0
+4       u_slice2, 0  2,504             1,419       3,923        0
+5       u_slice2, 1  2,503             1,418       3,921        0
+6       u_slice3, 0  2,504             1,333       3,837        0
+7       u_slice3, 1  2,503             1,332       3,835        0
 ======= ============ ================= =========== ============ ===============
 
 In chain 0, the slice's chain is followed by the ``DLLx1`` lockup latch
 ``scan_lockup_0``, which is open while ``clk`` is low, then by the 361
 ``ring_clk`` flip-flops, the lockup latch ``scan_lockup_1``, which is open
 while ``ring_clk`` is low, and the ``clk`` flip-flops. All other chains
-are on ``clk`` alone. The longest chain takes 4,199 shift cycles, 42.0 us
+are on ``clk`` alone. The longest chain takes 4,203 shift cycles, 42.0 us
 at 100 MHz. The order of every flip-flop is in the chain lists, and the
 project's shift simulation passed through all eight chains of the top
-netlist of the build of the exact lanes (``runs/exact_lanes.rst``).
+netlist of the build without unread cells (``runs/dead_cells.rst``).
 
 9. Port budgets
 ===============
@@ -368,37 +374,38 @@ the time that the top's path needs before the next mean clock and the
 hold that it needs after the mean (within the budget when at most the
 negative of the budget's earliest edge). Setup use is at SS and hold use
 at FF, over all four slices, measured on the hand-off files of the build
-of the exact lanes (``build/handoff/work/budgets_func.txt``).
+without unread cells (``build/handoff/work/budgets_func.txt``).
 
 ============================ ====== ===== ============ ============ ========== ========
 Group                        Dir    Pins  Budget (ps)  Latest (ps)  Hold (ps)  Within
 ============================ ====== ===== ============ ============ ========== ========
-Writes (``ld_``)             in     268   0 to 640     285.2        **-1.2**   **no**
-Writes (``ld_credit``)       out    1     -25 to 640   225.1        -34.5      yes
-Requests (``req_``)          in     23    0 to 640     196.2        1.2        yes
-Request credits              out    2     -25 to 640   162.0        21.1       yes
-Returns (``ret_``)           out    55    -25 to 640   154.6        **38.6**   **no**
-Reset (``rst_n``)            in     1     0 to 640     248.5        41.1       yes
-Scan inputs                  in     4     0 to 815     783.3        51.5       yes
-Scan outputs                 out    2     -25 to 640   615.6        **32.6**   **no**
+Writes (``ld_``)             in     268   0 to 640     346.5        **-5.7**   **no**
+Writes (``ld_credit``)       out    1     -25 to 640   206.5        -42.5      yes
+Requests (``req_``)          in     23    0 to 640     207.1        4.0        yes
+Request credits              out    2     -25 to 640   188.1        -3.7       yes
+Returns (``ret_``)           out    55    -25 to 640   175.6        **40.3**   **no**
+Reset (``rst_n``)            in     1     0 to 640     256.1        44.4       yes
+Scan inputs                  in     4     0 to 815     759.7        36.4       yes
+Scan outputs                 out    2     -25 to 640   558.6        **39.2**   **no**
 ============================ ====== ===== ============ ============ ========== ========
 
 In ``shift`` the inputs have 0 to 4,040 ps, the scan inputs 0 to 4,265
 ps, the outputs -25 to 4,040 ps and the scan outputs -25 to 5,040 ps. The
 top's use is the same as above, except that the reset is held by
-``scan_mode``, the scan inputs arrive at 4,238.8 ps (hold 57.1 ps) and
-the scan outputs need 5,060.1 ps, 20.1 ps more than their budget, since
-``scan_out[0]`` of ``u_slice0`` feeds the lockup latch ``scan_lockup_0``
-(section 8). The top's own ``shift`` timing of that path meets setup.
+``scan_mode``, the scan inputs arrive at 4,219.5 ps (hold 44.3 ps) and
+the scan outputs need up to 5,003.1 ps, within their budget
+(``u_slice0/scan_out[0]``, which feeds the lockup latch
+``scan_lockup_0``, section 8).
 
-The top of the build of the exact lanes does not keep the hold budget of
-three groups in either mode. Writes arrive up to 1.2 ps before the
-slice's mean register clock (``u_slice0/ld_data[201]``) against 0 ps.
-The returns need up to 38.6 ps of hold after it
-(``u_slice1/ret_distance[19]``) and the scan outputs up to 32.6 ps
-(``u_slice2/scan_out[0]``) against 25 ps. Every other port is within its
+The top of the build without unread cells does not keep the hold budget
+of three groups in either mode. Writes arrive up to 5.7 ps before the
+slice's mean register clock (``u_slice0/ld_data[188]``) against 0 ps.
+The returns need up to 40.3 ps of hold after it
+(``u_slice3/ret_distance[30]``) and the scan outputs up to 39.2 ps
+(``u_slice3/scan_out[1]``) against 25 ps. Every other port is within its
 hold budget. The top's sign-off, timed with the slice models, meets hold
-with +4.1 ps at FF, and flat timing meets hold with +5.1 ps at FF across the slice boundaries (section 11).
+with +4.7 ps at FF, and flat timing meets hold with +12.9 ps at FF across
+the slice boundaries (section 11).
 
 The scan inputs hang on the top's ``scan_in`` ports with no top register
 between (section 8), so their budget is the top port's own (550 ps in
@@ -406,8 +413,8 @@ between (section 8), so their budget is the top port's own (550 ps in
 budgets alone is not sure to meet hold at this top, since the top needs
 more hold at the returns and scan outputs than the slice's 25 ps budget
 gives. The slice of this build is built with them (its own constraints
-carry them). In its sign-off it meets setup with +4.0 ps at SS and hold
-with +3.5 ps at FF.
+carry them). In its sign-off it meets setup with +10.1 ps at SS and hold
+with +10.1 ps at FF.
 
 10. Hand-off files
 ==================
@@ -451,15 +458,15 @@ read-back instead. The slice's port paths, timed against its budgets,
 have no counterpart in flat timing. The margin is 20 ps for setup at SS
 and 5 ps for hold at FF, for each class in each mode
 (``HANDOFF_SETUP_MARGIN`` and ``HANDOFF_HOLD_MARGIN`` in
-``flow/handoff/handoff.mk``). On the hand-off files of the build of the
-exact lanes one class misses its margin: the top's hold at FF reads +4.1
-ps with the slice models against +9.6 ps flat, in both modes, the models
-being the lower. Across the slice boundaries ``func`` setup at SS reads
-+27.8 ps with the models against +26.8 ps flat, ``shift`` setup
-+4,674.4 against +4,673.5 ps, and hold at FF +4.1 against +5.1 ps; at
-the top ``func`` setup +15.7 against +11.6 ps; inside the slices the
-figures are equal (``runs/handoff.rst``, section Top rebuilt from its
-tree).
+``flow/handoff/handoff.mk``). On the hand-off files of the build without
+unread cells the read-back passes, and every class is within its margin.
+At the top ``func`` setup at SS reads +48.0 ps with the slice models
+against +48.0 ps flat, and hold at FF +4.7 against +4.7 ps in both
+modes. Across the slice
+boundaries ``func`` setup at SS reads +77.0 ps with the models against
++73.2 ps flat, ``shift`` setup +4,730.3 against +4,728.3 ps, and hold at
+FF +12.2 against +12.9 ps in both modes. Inside the slices the figures
+are equal (``build/handoff_check/good``).
 
 Each level's SPEF is one extraction, the flow's final one, for every
 corner. OpenSTA should read it once for each corner (``read_spef -corner``);
@@ -475,7 +482,7 @@ rebuilt with ``make final-LEVEL`` and ``make views-LEVEL``, and the
 sign-off runs with ``make signoff``. ``HANDOFF_FROM`` names a copy of
 the databases and views in place of ``build``, and ``HANDOFF`` and
 ``HANDOFF_CHECK`` name other folders for the files and the read-back. The
-24 files of the build of the exact lanes were written from its final
+24 files of the build without unread cells were written from its final
 databases and views, and are listed in its ``MANIFEST.txt``.
 
 10.1 Timing models
@@ -535,27 +542,32 @@ has no early twin.
 11. Open points
 ===============
 
-The points below are open in the build of the exact lanes
-(``runs/exact_lanes.rst``).
+The points below are open in the build without unread cells
+(``runs/dead_cells.rst``).
 
-* The top's ``levels`` check is open because the slice's verdict is
-  OPEN.
-* Neither outline meets its locked goal. The slice's die is 30,008 um2
-  against 22,609 um2, and the top's 180,853 um2 against 137,183 um2, since
-  both follow the specification's floorplan rule for the larger slice.
-* The register clock skew, by the project's own measure at SS, is 75.9
-  ps in the slice and 104.1 ps at the top against the specification's 55
-  ps. The insertion delays, 372.6 and 597.0 ps, are over their 370 and
-  555 ps limits.
+* The top's detailed route leaves 9 violations (shorts on M5 and M6, and
+  spacing on M4 and M5) at the return pins ``ret_stamp[9]`` to
+  ``ret_stamp[15]`` and ``ret_valid`` of ``u_slice1``, the only check
+  that the top's sign-off fails. The keep-out halo ends 0.130 um below
+  those pins, so no legal route reaches them, and the router left 8 M1
+  to M5 shapes inside the halo, on which the top's layout check fails.
+  The mend, on branch ``layout-mends`` (commit ``7691f8a``), grows the
+  spine so that 1.62 um lie between the halo and the slice pins, and has
+  been built to the floorplan only.
+* One cell of the routed slice drives nothing (``place9005``, a
+  ``BUFx2_ASAP7_75t_L`` that the placement repair added for a scan input
+  which the scan stitching then connected elsewhere). The mend, on branch
+  ``layout-mends`` (commit ``6dd85a4``), has been built to placement of
+  the slice only.
+* The register clock skew, by the project's own measure at SS, is 71.0
+  ps in the slice and 135.2 ps at the top against the specification's 55
+  ps. The top's insertion delay, 583.1 ps, is over its 555 ps limit. The
+  slice's, 361.5 ps, is within its 370 ps limit.
 * The top does not keep the slice's hold budget at three groups (section
-  9.2). Writes arrive up to 1.2 ps early, and the returns and the scan
-  outputs need up to 38.6 and 32.6 ps of hold against 25 ps. In
-  ``shift`` the scan outputs need 20.1 ps more than their setup budget.
-  The top's sign-off, timed with the slice models, meets hold with +4.1
-  ps at FF, and flat timing with +5.1 ps at FF across the slice boundaries.
-* The hand-off read-back fails on the top's class of hold at FF, read
-  5.5 ps lower with the slice models than flat (section 10), against a
-  5 ps margin.
+  9.2). Writes arrive up to 5.7 ps early, and the returns and the scan
+  outputs need up to 40.3 and 39.2 ps of hold against 25 ps. The top's
+  sign-off, timed with the slice models, meets hold with +4.7 ps at FF,
+  and flat timing with +12.9 ps at FF across the slice boundaries.
 * The slice's models of release 1.1 were not true at the boundary
   (``runs/handoff.rst``, section Path classes on the release 1.1
   hand-off). A chip that kept them should take the models of section
@@ -564,12 +576,12 @@ The points below are open in the build of the exact lanes
   have an abstract and a typical timing view only. The chip must provide
   their layouts, and every figure that rests on them is an estimate.
 * The merged GDS holds every shape twice in the cells that both the
-  top's and the slice's stream contain (library and via cells). The
-  copies are identical, so the geometry is unchanged, but the file is
-  larger than it needs to be.
+  top's and the slice's stream contain (178 library cells and 9 via
+  cells). The copies are identical, so the geometry is unchanged, but the
+  file is larger than it needs to be.
 * The slice budgets assume a top that clocks its channel registers
   within 25 ps of its mean (specification, section Port budgets). The
-  top's register skew of 104.1 ps does not promise that, so the budgets
+  top's register skew of 135.2 ps does not promise that, so the budgets
   are held by measurement (section 9.2).
 * The budgeting SDC holds clocks, case analysis, drivers, loads and port
   delays only. The derates (5%, and 10% on the SRAMs) come from the
@@ -583,6 +595,6 @@ The points below are open in the build of the exact lanes
   path.
 * The top is implemented against the slice views of its clock-tree stage,
   whose abstract is identical to the routed slice's and whose latency is
-  10.5 ps over the routed slice's at SS and 5.0 ps at FF (341.1 against
-  330.6 ps, and 205.8 against 200.8 ps). Sign-off, the hand-off and the
-  top's second swap pass and faster drivers use the routed slice's views.
+  3.0 ps over the routed slice's at SS and equal at FF (323.7 against
+  320.7 ps, and 196.5 ps at both). Sign-off, the hand-off and the top's
+  second swap pass and faster drivers use the routed slice's views.
