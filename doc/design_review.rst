@@ -191,9 +191,10 @@ E2    The accumulator of a nonzero distance is at  Minor     Sections 3.4 and 3.
       case and T below 8 never occur                         its general leading-one search                 ``bit_31_or_above``
 E3    Section Size by unit still gave the          Minor     Rewritten from the synthesis of the new lanes  ``make size-units``
       truncating lane's widths and cells
-E4    7,580 um2 of cells in the 164.184 x 137.700  Serious   Outline solved again by the floorplan's rule:  Slice floorplan (51.3%); top
-      um outline exceed its free area (7,445 um2)            199.176 x 150.660 um at 51.3%. The top die     floorplan; the outline goal stays
-                                                             follows from the slice outline                 in ``signoff/pending``
+E4    7,580 um2 of cells in the 164.184 x 137.700  Serious   Outline solved again by the floorplan's rule:  Slice floorplan (51.5%); top
+      um outline exceed its free area (7,445 um2)            199.176 x 148.500 um at 51.5% from the         floorplan; sign-off ``goals`` of
+                                                             synthesis without unread cells. The top die    both levels
+                                                             follows from the slice outline
 E5    An element with exponent field 31 (Inf or    Minor     Section 3.9 and the interface state that       Slice unit bench (``0x7C00``
       NaN) gives a finite distance, not the IEEE             elements are read as in section 3.1            elements against the model)
       result

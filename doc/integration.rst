@@ -141,9 +141,12 @@ inside the block, clear of cells, macros and routing below M6. Its centre
 is 40 um east and 24 um north of the die centre, at (282.676, 205.980) um
 from the south-west corner of ``flamenco_fm``. With its 2 um halo the
 area below is a placement blockage and a routing blockage on M1 to M5 in
-the top's database. In the build of the exact lanes the top's layout
-check found no instance and no M1 to M5 shape inside the keep-out with
-its halo.
+the top's database. In the build without unread cells
+(``runs/dead_cells.rst``) the top's layout check finds no instance
+inside the keep-out with its halo, but 8 pieces of M4 and M5 wire, 39 nm
+deep at the halo's north edge, where the halo ends 0.130 um below return
+pins of ``u_slice1`` (section 11). The keep-out proper (12 x 12 um) is
+clear.
 
 =================== ==========================================
 Item                Box (um)
