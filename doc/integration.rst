@@ -23,7 +23,8 @@ The slice passes the sign-off command (``SIGNOFF PASS``, 28 checks
 passed). The top fails it on ``routing`` alone (``SIGNOFF FAIL``, 28
 checks passed), with 9 violations of the detailed route at return pins of
 ``u_slice1`` above the keep-out halo, while the DRC and LVS of its merged
-GDS pass (section 11). In that build the project's scan shift and
+GDS pass (section 11). Made again with those violations listed as open,
+the top's run gives ``SIGNOFF OPEN`` (29 checks passed). In that build the project's scan shift and
 four-state checks pass, the layout check passes in the slice and fails at
 the top on the wires of those pins inside the halo, the dead-cell check
 fails on one cell of the routed slice, and the clock tree measure fails
