@@ -150,8 +150,10 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
 - Clock tree: slice skew 71.0 ps, top skew 135.2 ps and insertion delay
   583.1 ps, against 55 ps and 555 ps (`make clock-tree`; row
   `clock-tree`). The slice's insertion delay (361.5 ps) meets its 370 ps.
-  The clock trees are built without dummy loads, which balanced them
-  before.
+  Against the previous build, whose trees had dummy loads, the slice's
+  skew fell from 75.9 ps and the top's rose from 104.1 ps; the layouts
+  differ in more than the dummy loads, so the share of each change is
+  not known.
 - The top does not keep the slice's hold budget at all port groups
   (`doc/integration.rst`, section 9.2). Sign-off and flat timing meet
   hold there.
@@ -194,8 +196,8 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, vectors, `signoff --only lock,design,bench,coverage,mutants` at the top, the four-state reset simulation, the slice through placement with its checks, and the early sign-off runs of both levels; the last three groups run side by side. |
-| `make -k -j2 signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views with their read-back, as one command (see below); with `-k` it goes on past a failing target (the clock measure fails on skew today) |
+| `make ci` | The test command: model tests, vectors, `signoff --only lock,design,bench,coverage,mutants` at the top, the four-state reset simulation, the slice through placement with its checks, the early sign-off runs of both levels, and the count of cells that drive nothing in both synthesized netlists with its negative cases; the last three groups run side by side. |
+| `make -k -j2 signoff` | Both levels from a clean checkout to GDS, the sign-off command on the slice and then the top, the project's own checks, and the hand-off views with their read-back, as one command (see below); with `-k` it goes on past a failing target (today the clock measure, the top's layout check and the routed slice's dead-cell count fail) |
 | `make final-fm_slice`, `make final-flamenco_fm` | A level through scan stitching, clock tree, routing, final database, SPEF and GDS, with reports and a picture |
 | `make eco-fm_slice`, `make eco-flamenco_fm` | The repair stage on the routed database: in the slice, repairs and a new detailed route; at the top, threshold swaps on the last hold misses, with no routing. Further threshold swaps follow it in the default flow, for hold in the slice (`5_4_eco_swap`) and for setup and slew at the top (`5_7_eco_setup`) |
 | `make eco-buffer-flamenco_fm` | Outside the default flow: a buffer for each register over the clock slew limit and for the slow loads of each long data net on the routed top, with only the split nets routed again; its detailed route stops with DRT-1231 on this layout |
