@@ -180,9 +180,9 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
   the read-back's own classes, so they cannot show a path put in the
   wrong class; the mend of the class of slice-launched paths was found
   by comparison with flat timing.
-- `make ci` ran as one call from an empty build folder at commit
-  `1617d4a` and passed its nine steps in 24 min 39 s; the step list that
-  it checks names the dead-cell step from commit `826d305` on.
+- `make ci` (through `.ci/run`, with an empty home folder) ran as one
+  call from an empty build folder at commit `781c58b` and passed its nine
+  steps in 22 min 35 s.
 
 ## Tools
 
