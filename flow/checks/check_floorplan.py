@@ -30,6 +30,11 @@ KEEPOUT_CORE = 12.0
 KEEPOUT_HALO = 2.0
 KEEPOUT_OFFSET = (40.0, 24.0)
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4", "M5")
+# Least space between the keep-out's halo and a slice pin: room outside the
+# halo (M1 to M5) and the slice's M6 obstruction for a via from M6 down to
+# the pin's M5 and its spacing. The project's own rule, not the
+# specification's; the floorplan leaves 1.62 um.
+KEEPOUT_PIN_CLEARANCE = 1.0
 SLVT_MAX = 0.32
 SLVT_SUFFIX = "_ASAP7_75t_SL"
 SLICE_ORIENT = {"u_slice0": "R0", "u_slice1": "MY", "u_slice2": "MX", "u_slice3": "R180"}
@@ -331,6 +336,23 @@ def check_keepout():
                  if [float(v) for v in tcl_list(settings.get(key, ""))] != list(value)]
     if tuple(tcl_list(settings.get("fp_keepout_layers", ""))) != KEEPOUT_LAYERS:
         differing.append("fp_keepout_layers")
+    # Slice pins facing the keep-out need room for their routes
+    reach = KEEPOUT_PIN_CLEARANCE * dbu
+    grown = (keepout[0] - reach, keepout[1] - reach, keepout[2] + reach, keepout[3] + reach)
+    gaps = []
+    for name, inst in sorted(slices.items()):
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            box = rect(iterm.getBBox())
+            if overlaps(box, grown):
+                gap = max(keepout[0] - box[2], box[0] - keepout[2], keepout[1] - box[3], box[1] - keepout[3])
+                gaps.append((gap, f"{name}/{iterm.getMTerm().getName()}"))
+    gaps.sort()
+    report(not gaps, "keepout_pins",
+           f"{len(gaps)} slice pins closer than {KEEPOUT_PIN_CLEARANCE:.2f} um to the keep-out's halo"
+           + (f" (nearest {gaps[0][1]} at {um(gaps[0][0]):.3f} um)" if gaps else ""))
+
     report(placement and not unguarded and not differing, "keepout_blockages",
            ("placement blockage" if placement else "no placement blockage")
            + (f", no routing blockage on {' '.join(unguarded)}" if unguarded else ", routing blockage on M1-M5")

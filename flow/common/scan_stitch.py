@@ -185,10 +185,15 @@ def add_lockup(net, point, domain):
     return latch, output
 
 
+# What drove the pin before and now drives nothing else, such as a repair
+# buffer that placement put on a scan input, is removed with its net.
 def connect_input(iterm, net):
-    if iterm.getNet() is not None:
+    old = iterm.getNet()
+    if old is not None:
         iterm.disconnect()
     iterm.connect(net)
+    if old is not None and old.getId() != net.getId():
+        remove_unloaded(old)
 
 
 # Buffers and ties that drove the port before stitching are removed, back

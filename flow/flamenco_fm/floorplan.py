@@ -100,8 +100,11 @@ aspect_x, aspect_y = [float(v) for v in words("fp_aspect")]
 keepout_x, keepout_y = [to_dbu(float(v)) for v in words("fp_keepout_offset")]
 keepout_w, keepout_h = [to_dbu(float(v)) for v in words("fp_keepout_core")]
 keepout_halo = to_dbu(session.number("fp_keepout_halo"))
-keepout_reach_x = abs(keepout_x) + keepout_w // 2 + keepout_halo
-keepout_reach_y = abs(keepout_y) + keepout_h // 2 + keepout_halo
+# How far from the die centre the keep-out and its halo reach, with the
+# space that the slice pins facing it need for their routes
+pin_clearance = to_dbu(session.number("fp_keepout_pin_clearance"))
+keepout_reach_x = abs(keepout_x) + keepout_w // 2 + keepout_halo + pin_clearance
+keepout_reach_y = abs(keepout_y) + keepout_h // 2 + keepout_halo + pin_clearance
 
 if max(stack_heights) > slice_height:
     fail("an engine's memory stack is taller than a slice")

@@ -73,6 +73,13 @@ set fp_keepout_offset {40.0 24.0}
 set fp_keepout_halo   2.0
 set fp_keepout_layers {M1 M2 M3 M4 M5}
 
+# Space between the keep-out's halo and the nearest slice pin (six rows).
+# The halo closes M1 to M5 and the slice's abstract closes M6 above the
+# slice, so a route into a pin that faces the keep-out turns down from M6
+# to the pin's M5 outside both; with the halo ending 0.130 um short of the
+# pins the detailed router found no legal way in.
+set fp_keepout_pin_clearance 1.62
+
 # Port pins by edge, each group in order along its edge. The clock takes
 # the middle of the south edge.
 set fp_pin_layer_h   M4
