@@ -3,258 +3,258 @@
 
 [power]
 sources.VDD = [
-    ["M9", 41.455, 19.000],
-    ["M9", 41.455, 23.000],
-    ["M9", 41.455, 27.000],
-    ["M9", 41.455, 31.000],
-    ["M9", 41.455, 69.000],
-    ["M9", 41.455, 73.000],
-    ["M9", 41.455, 77.000],
-    ["M9", 41.455, 81.000],
-    ["M9", 41.455, 119.000],
-    ["M9", 41.455, 123.000],
-    ["M9", 41.455, 127.000],
-    ["M9", 41.455, 131.000],
-    ["M9", 41.455, 169.000],
-    ["M9", 41.455, 173.000],
-    ["M9", 41.455, 177.000],
-    ["M9", 41.455, 181.000],
-    ["M9", 41.455, 219.000],
-    ["M9", 41.455, 223.000],
-    ["M9", 41.455, 227.000],
-    ["M9", 41.455, 231.000],
-    ["M9", 41.455, 269.000],
-    ["M9", 41.455, 273.000],
-    ["M9", 41.455, 277.000],
-    ["M9", 41.455, 281.000],
-    ["M9", 41.455, 319.000],
-    ["M9", 41.455, 323.000],
-    ["M9", 41.455, 327.000],
-    ["M9", 41.455, 331.000],
-    ["M9", 91.455, 19.000],
-    ["M9", 91.455, 23.000],
-    ["M9", 91.455, 27.000],
-    ["M9", 91.455, 31.000],
-    ["M9", 91.455, 69.000],
-    ["M9", 91.455, 73.000],
-    ["M9", 91.455, 77.000],
-    ["M9", 91.455, 81.000],
-    ["M9", 91.455, 119.000],
-    ["M9", 91.455, 123.000],
-    ["M9", 91.455, 127.000],
-    ["M9", 91.455, 131.000],
-    ["M9", 91.455, 169.000],
-    ["M9", 91.455, 173.000],
-    ["M9", 91.455, 177.000],
-    ["M9", 91.455, 181.000],
-    ["M9", 91.455, 219.000],
-    ["M9", 91.455, 223.000],
-    ["M9", 91.455, 227.000],
-    ["M9", 91.455, 231.000],
-    ["M9", 91.455, 269.000],
-    ["M9", 91.455, 273.000],
-    ["M9", 91.455, 277.000],
-    ["M9", 91.455, 281.000],
-    ["M9", 91.455, 319.000],
-    ["M9", 91.455, 323.000],
-    ["M9", 91.455, 327.000],
-    ["M9", 91.455, 331.000],
-    ["M9", 141.455, 19.000],
-    ["M9", 141.455, 23.000],
-    ["M9", 141.455, 27.000],
-    ["M9", 141.455, 31.000],
-    ["M9", 141.455, 69.000],
-    ["M9", 141.455, 73.000],
-    ["M9", 141.455, 77.000],
-    ["M9", 141.455, 81.000],
-    ["M9", 141.455, 119.000],
-    ["M9", 141.455, 123.000],
-    ["M9", 141.455, 127.000],
-    ["M9", 141.455, 131.000],
-    ["M9", 141.455, 169.000],
-    ["M9", 141.455, 173.000],
-    ["M9", 141.455, 177.000],
-    ["M9", 141.455, 181.000],
-    ["M9", 141.455, 219.000],
-    ["M9", 141.455, 223.000],
-    ["M9", 141.455, 227.000],
-    ["M9", 141.455, 231.000],
-    ["M9", 141.455, 269.000],
-    ["M9", 141.455, 273.000],
-    ["M9", 141.455, 277.000],
-    ["M9", 141.455, 281.000],
-    ["M9", 141.455, 319.000],
-    ["M9", 141.455, 323.000],
-    ["M9", 141.455, 327.000],
-    ["M9", 141.455, 331.000],
-    ["M9", 191.455, 19.000],
-    ["M9", 191.455, 23.000],
-    ["M9", 191.455, 27.000],
-    ["M9", 191.455, 31.000],
-    ["M9", 191.455, 69.000],
-    ["M9", 191.455, 73.000],
-    ["M9", 191.455, 77.000],
-    ["M9", 191.455, 81.000],
-    ["M9", 191.455, 119.000],
-    ["M9", 191.455, 123.000],
-    ["M9", 191.455, 127.000],
-    ["M9", 191.455, 131.000],
-    ["M9", 191.455, 169.000],
-    ["M9", 191.455, 173.000],
-    ["M9", 191.455, 177.000],
-    ["M9", 191.455, 181.000],
-    ["M9", 191.455, 219.000],
-    ["M9", 191.455, 223.000],
-    ["M9", 191.455, 227.000],
-    ["M9", 191.455, 231.000],
-    ["M9", 191.455, 269.000],
-    ["M9", 191.455, 273.000],
-    ["M9", 191.455, 277.000],
-    ["M9", 191.455, 281.000],
-    ["M9", 191.455, 319.000],
-    ["M9", 191.455, 323.000],
-    ["M9", 191.455, 327.000],
-    ["M9", 191.455, 331.000],
-    ["M9", 241.455, 19.000],
-    ["M9", 241.455, 23.000],
-    ["M9", 241.455, 27.000],
-    ["M9", 241.455, 31.000],
-    ["M9", 241.455, 69.000],
-    ["M9", 241.455, 73.000],
-    ["M9", 241.455, 77.000],
-    ["M9", 241.455, 81.000],
-    ["M9", 241.455, 119.000],
-    ["M9", 241.455, 123.000],
-    ["M9", 241.455, 127.000],
-    ["M9", 241.455, 131.000],
-    ["M9", 241.455, 169.000],
-    ["M9", 241.455, 173.000],
-    ["M9", 241.455, 177.000],
-    ["M9", 241.455, 181.000],
-    ["M9", 241.455, 219.000],
-    ["M9", 241.455, 223.000],
-    ["M9", 241.455, 227.000],
-    ["M9", 241.455, 231.000],
-    ["M9", 241.455, 269.000],
-    ["M9", 241.455, 273.000],
-    ["M9", 241.455, 277.000],
-    ["M9", 241.455, 281.000],
-    ["M9", 241.455, 319.000],
-    ["M9", 241.455, 323.000],
-    ["M9", 241.455, 327.000],
-    ["M9", 241.455, 331.000],
-    ["M9", 291.455, 19.000],
-    ["M9", 291.455, 23.000],
-    ["M9", 291.455, 27.000],
-    ["M9", 291.455, 31.000],
-    ["M9", 291.455, 69.000],
-    ["M9", 291.455, 73.000],
-    ["M9", 291.455, 77.000],
-    ["M9", 291.455, 81.000],
-    ["M9", 291.455, 119.000],
-    ["M9", 291.455, 123.000],
-    ["M9", 291.455, 127.000],
-    ["M9", 291.455, 131.000],
-    ["M9", 291.455, 169.000],
-    ["M9", 291.455, 173.000],
-    ["M9", 291.455, 177.000],
-    ["M9", 291.455, 181.000],
-    ["M9", 291.455, 219.000],
-    ["M9", 291.455, 223.000],
-    ["M9", 291.455, 227.000],
-    ["M9", 291.455, 231.000],
-    ["M9", 291.455, 269.000],
-    ["M9", 291.455, 273.000],
-    ["M9", 291.455, 277.000],
-    ["M9", 291.455, 281.000],
-    ["M9", 291.455, 319.000],
-    ["M9", 291.455, 323.000],
-    ["M9", 291.455, 327.000],
-    ["M9", 291.455, 331.000],
-    ["M9", 341.455, 19.000],
-    ["M9", 341.455, 23.000],
-    ["M9", 341.455, 27.000],
-    ["M9", 341.455, 31.000],
-    ["M9", 341.455, 69.000],
-    ["M9", 341.455, 73.000],
-    ["M9", 341.455, 77.000],
-    ["M9", 341.455, 81.000],
-    ["M9", 341.455, 119.000],
-    ["M9", 341.455, 123.000],
-    ["M9", 341.455, 127.000],
-    ["M9", 341.455, 131.000],
-    ["M9", 341.455, 169.000],
-    ["M9", 341.455, 173.000],
-    ["M9", 341.455, 177.000],
-    ["M9", 341.455, 181.000],
-    ["M9", 341.455, 219.000],
-    ["M9", 341.455, 223.000],
-    ["M9", 341.455, 227.000],
-    ["M9", 341.455, 231.000],
-    ["M9", 341.455, 269.000],
-    ["M9", 341.455, 273.000],
-    ["M9", 341.455, 277.000],
-    ["M9", 341.455, 281.000],
-    ["M9", 341.455, 319.000],
-    ["M9", 341.455, 323.000],
-    ["M9", 341.455, 327.000],
-    ["M9", 341.455, 331.000],
-    ["M9", 391.455, 19.000],
-    ["M9", 391.455, 23.000],
-    ["M9", 391.455, 27.000],
-    ["M9", 391.455, 31.000],
-    ["M9", 391.455, 69.000],
-    ["M9", 391.455, 73.000],
-    ["M9", 391.455, 77.000],
-    ["M9", 391.455, 81.000],
-    ["M9", 391.455, 119.000],
-    ["M9", 391.455, 123.000],
-    ["M9", 391.455, 127.000],
-    ["M9", 391.455, 131.000],
-    ["M9", 391.455, 169.000],
-    ["M9", 391.455, 173.000],
-    ["M9", 391.455, 177.000],
-    ["M9", 391.455, 181.000],
-    ["M9", 391.455, 219.000],
-    ["M9", 391.455, 223.000],
-    ["M9", 391.455, 227.000],
-    ["M9", 391.455, 231.000],
-    ["M9", 391.455, 269.000],
-    ["M9", 391.455, 273.000],
-    ["M9", 391.455, 277.000],
-    ["M9", 391.455, 281.000],
-    ["M9", 391.455, 319.000],
-    ["M9", 391.455, 323.000],
-    ["M9", 391.455, 327.000],
-    ["M9", 391.455, 331.000],
-    ["M9", 441.455, 19.000],
-    ["M9", 441.455, 23.000],
-    ["M9", 441.455, 27.000],
-    ["M9", 441.455, 31.000],
-    ["M9", 441.455, 69.000],
-    ["M9", 441.455, 73.000],
-    ["M9", 441.455, 77.000],
-    ["M9", 441.455, 81.000],
-    ["M9", 441.455, 119.000],
-    ["M9", 441.455, 123.000],
-    ["M9", 441.455, 127.000],
-    ["M9", 441.455, 131.000],
-    ["M9", 441.455, 169.000],
-    ["M9", 441.455, 173.000],
-    ["M9", 441.455, 177.000],
-    ["M9", 441.455, 181.000],
-    ["M9", 441.455, 219.000],
-    ["M9", 441.455, 223.000],
-    ["M9", 441.455, 227.000],
-    ["M9", 441.455, 231.000],
-    ["M9", 441.455, 269.000],
-    ["M9", 441.455, 273.000],
-    ["M9", 441.455, 277.000],
-    ["M9", 441.455, 281.000],
-    ["M9", 441.455, 319.000],
-    ["M9", 441.455, 323.000],
-    ["M9", 441.455, 327.000],
-    ["M9", 441.455, 331.000]
+    ["M9", 47.705, 19.000],
+    ["M9", 47.705, 23.000],
+    ["M9", 47.705, 27.000],
+    ["M9", 47.705, 31.000],
+    ["M9", 47.705, 69.000],
+    ["M9", 47.705, 73.000],
+    ["M9", 47.705, 77.000],
+    ["M9", 47.705, 81.000],
+    ["M9", 47.705, 119.000],
+    ["M9", 47.705, 123.000],
+    ["M9", 47.705, 127.000],
+    ["M9", 47.705, 131.000],
+    ["M9", 47.705, 169.000],
+    ["M9", 47.705, 173.000],
+    ["M9", 47.705, 177.000],
+    ["M9", 47.705, 181.000],
+    ["M9", 47.705, 219.000],
+    ["M9", 47.705, 223.000],
+    ["M9", 47.705, 227.000],
+    ["M9", 47.705, 231.000],
+    ["M9", 47.705, 269.000],
+    ["M9", 47.705, 273.000],
+    ["M9", 47.705, 277.000],
+    ["M9", 47.705, 281.000],
+    ["M9", 47.705, 319.000],
+    ["M9", 47.705, 323.000],
+    ["M9", 47.705, 327.000],
+    ["M9", 47.705, 331.000],
+    ["M9", 97.705, 19.000],
+    ["M9", 97.705, 23.000],
+    ["M9", 97.705, 27.000],
+    ["M9", 97.705, 31.000],
+    ["M9", 97.705, 69.000],
+    ["M9", 97.705, 73.000],
+    ["M9", 97.705, 77.000],
+    ["M9", 97.705, 81.000],
+    ["M9", 97.705, 119.000],
+    ["M9", 97.705, 123.000],
+    ["M9", 97.705, 127.000],
+    ["M9", 97.705, 131.000],
+    ["M9", 97.705, 169.000],
+    ["M9", 97.705, 173.000],
+    ["M9", 97.705, 177.000],
+    ["M9", 97.705, 181.000],
+    ["M9", 97.705, 219.000],
+    ["M9", 97.705, 223.000],
+    ["M9", 97.705, 227.000],
+    ["M9", 97.705, 231.000],
+    ["M9", 97.705, 269.000],
+    ["M9", 97.705, 273.000],
+    ["M9", 97.705, 277.000],
+    ["M9", 97.705, 281.000],
+    ["M9", 97.705, 319.000],
+    ["M9", 97.705, 323.000],
+    ["M9", 97.705, 327.000],
+    ["M9", 97.705, 331.000],
+    ["M9", 147.705, 19.000],
+    ["M9", 147.705, 23.000],
+    ["M9", 147.705, 27.000],
+    ["M9", 147.705, 31.000],
+    ["M9", 147.705, 69.000],
+    ["M9", 147.705, 73.000],
+    ["M9", 147.705, 77.000],
+    ["M9", 147.705, 81.000],
+    ["M9", 147.705, 119.000],
+    ["M9", 147.705, 123.000],
+    ["M9", 147.705, 127.000],
+    ["M9", 147.705, 131.000],
+    ["M9", 147.705, 169.000],
+    ["M9", 147.705, 173.000],
+    ["M9", 147.705, 177.000],
+    ["M9", 147.705, 181.000],
+    ["M9", 147.705, 219.000],
+    ["M9", 147.705, 223.000],
+    ["M9", 147.705, 227.000],
+    ["M9", 147.705, 231.000],
+    ["M9", 147.705, 269.000],
+    ["M9", 147.705, 273.000],
+    ["M9", 147.705, 277.000],
+    ["M9", 147.705, 281.000],
+    ["M9", 147.705, 319.000],
+    ["M9", 147.705, 323.000],
+    ["M9", 147.705, 327.000],
+    ["M9", 147.705, 331.000],
+    ["M9", 197.705, 19.000],
+    ["M9", 197.705, 23.000],
+    ["M9", 197.705, 27.000],
+    ["M9", 197.705, 31.000],
+    ["M9", 197.705, 69.000],
+    ["M9", 197.705, 73.000],
+    ["M9", 197.705, 77.000],
+    ["M9", 197.705, 81.000],
+    ["M9", 197.705, 119.000],
+    ["M9", 197.705, 123.000],
+    ["M9", 197.705, 127.000],
+    ["M9", 197.705, 131.000],
+    ["M9", 197.705, 169.000],
+    ["M9", 197.705, 173.000],
+    ["M9", 197.705, 177.000],
+    ["M9", 197.705, 181.000],
+    ["M9", 197.705, 219.000],
+    ["M9", 197.705, 223.000],
+    ["M9", 197.705, 227.000],
+    ["M9", 197.705, 231.000],
+    ["M9", 197.705, 269.000],
+    ["M9", 197.705, 273.000],
+    ["M9", 197.705, 277.000],
+    ["M9", 197.705, 281.000],
+    ["M9", 197.705, 319.000],
+    ["M9", 197.705, 323.000],
+    ["M9", 197.705, 327.000],
+    ["M9", 197.705, 331.000],
+    ["M9", 247.705, 19.000],
+    ["M9", 247.705, 23.000],
+    ["M9", 247.705, 27.000],
+    ["M9", 247.705, 31.000],
+    ["M9", 247.705, 69.000],
+    ["M9", 247.705, 73.000],
+    ["M9", 247.705, 77.000],
+    ["M9", 247.705, 81.000],
+    ["M9", 247.705, 119.000],
+    ["M9", 247.705, 123.000],
+    ["M9", 247.705, 127.000],
+    ["M9", 247.705, 131.000],
+    ["M9", 247.705, 169.000],
+    ["M9", 247.705, 173.000],
+    ["M9", 247.705, 177.000],
+    ["M9", 247.705, 181.000],
+    ["M9", 247.705, 219.000],
+    ["M9", 247.705, 223.000],
+    ["M9", 247.705, 227.000],
+    ["M9", 247.705, 231.000],
+    ["M9", 247.705, 269.000],
+    ["M9", 247.705, 273.000],
+    ["M9", 247.705, 277.000],
+    ["M9", 247.705, 281.000],
+    ["M9", 247.705, 319.000],
+    ["M9", 247.705, 323.000],
+    ["M9", 247.705, 327.000],
+    ["M9", 247.705, 331.000],
+    ["M9", 297.705, 19.000],
+    ["M9", 297.705, 23.000],
+    ["M9", 297.705, 27.000],
+    ["M9", 297.705, 31.000],
+    ["M9", 297.705, 69.000],
+    ["M9", 297.705, 73.000],
+    ["M9", 297.705, 77.000],
+    ["M9", 297.705, 81.000],
+    ["M9", 297.705, 119.000],
+    ["M9", 297.705, 123.000],
+    ["M9", 297.705, 127.000],
+    ["M9", 297.705, 131.000],
+    ["M9", 297.705, 169.000],
+    ["M9", 297.705, 173.000],
+    ["M9", 297.705, 177.000],
+    ["M9", 297.705, 181.000],
+    ["M9", 297.705, 219.000],
+    ["M9", 297.705, 223.000],
+    ["M9", 297.705, 227.000],
+    ["M9", 297.705, 231.000],
+    ["M9", 297.705, 269.000],
+    ["M9", 297.705, 273.000],
+    ["M9", 297.705, 277.000],
+    ["M9", 297.705, 281.000],
+    ["M9", 297.705, 319.000],
+    ["M9", 297.705, 323.000],
+    ["M9", 297.705, 327.000],
+    ["M9", 297.705, 331.000],
+    ["M9", 347.705, 19.000],
+    ["M9", 347.705, 23.000],
+    ["M9", 347.705, 27.000],
+    ["M9", 347.705, 31.000],
+    ["M9", 347.705, 69.000],
+    ["M9", 347.705, 73.000],
+    ["M9", 347.705, 77.000],
+    ["M9", 347.705, 81.000],
+    ["M9", 347.705, 119.000],
+    ["M9", 347.705, 123.000],
+    ["M9", 347.705, 127.000],
+    ["M9", 347.705, 131.000],
+    ["M9", 347.705, 169.000],
+    ["M9", 347.705, 173.000],
+    ["M9", 347.705, 177.000],
+    ["M9", 347.705, 181.000],
+    ["M9", 347.705, 219.000],
+    ["M9", 347.705, 223.000],
+    ["M9", 347.705, 227.000],
+    ["M9", 347.705, 231.000],
+    ["M9", 347.705, 269.000],
+    ["M9", 347.705, 273.000],
+    ["M9", 347.705, 277.000],
+    ["M9", 347.705, 281.000],
+    ["M9", 347.705, 319.000],
+    ["M9", 347.705, 323.000],
+    ["M9", 347.705, 327.000],
+    ["M9", 347.705, 331.000],
+    ["M9", 397.705, 19.000],
+    ["M9", 397.705, 23.000],
+    ["M9", 397.705, 27.000],
+    ["M9", 397.705, 31.000],
+    ["M9", 397.705, 69.000],
+    ["M9", 397.705, 73.000],
+    ["M9", 397.705, 77.000],
+    ["M9", 397.705, 81.000],
+    ["M9", 397.705, 119.000],
+    ["M9", 397.705, 123.000],
+    ["M9", 397.705, 127.000],
+    ["M9", 397.705, 131.000],
+    ["M9", 397.705, 169.000],
+    ["M9", 397.705, 173.000],
+    ["M9", 397.705, 177.000],
+    ["M9", 397.705, 181.000],
+    ["M9", 397.705, 219.000],
+    ["M9", 397.705, 223.000],
+    ["M9", 397.705, 227.000],
+    ["M9", 397.705, 231.000],
+    ["M9", 397.705, 269.000],
+    ["M9", 397.705, 273.000],
+    ["M9", 397.705, 277.000],
+    ["M9", 397.705, 281.000],
+    ["M9", 397.705, 319.000],
+    ["M9", 397.705, 323.000],
+    ["M9", 397.705, 327.000],
+    ["M9", 397.705, 331.000],
+    ["M9", 447.705, 19.000],
+    ["M9", 447.705, 23.000],
+    ["M9", 447.705, 27.000],
+    ["M9", 447.705, 31.000],
+    ["M9", 447.705, 69.000],
+    ["M9", 447.705, 73.000],
+    ["M9", 447.705, 77.000],
+    ["M9", 447.705, 81.000],
+    ["M9", 447.705, 119.000],
+    ["M9", 447.705, 123.000],
+    ["M9", 447.705, 127.000],
+    ["M9", 447.705, 131.000],
+    ["M9", 447.705, 169.000],
+    ["M9", 447.705, 173.000],
+    ["M9", 447.705, 177.000],
+    ["M9", 447.705, 181.000],
+    ["M9", 447.705, 219.000],
+    ["M9", 447.705, 223.000],
+    ["M9", 447.705, 227.000],
+    ["M9", 447.705, 231.000],
+    ["M9", 447.705, 269.000],
+    ["M9", 447.705, 273.000],
+    ["M9", 447.705, 277.000],
+    ["M9", 447.705, 281.000],
+    ["M9", 447.705, 319.000],
+    ["M9", 447.705, 323.000],
+    ["M9", 447.705, 327.000],
+    ["M9", 447.705, 331.000]
 ]
 sources.VSS = [
     ["M9", 44.580, 44.000],
