@@ -199,6 +199,25 @@ build/flamenco_fm/5_8_eco_buffer.odb: build/flamenco_fm/stamps/5_8_eco_buffer $(
 	    FLOW_SPEF=build/flamenco_fm/5_7_eco_setup.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco_buffer.tcl)
 	@grep -E "^(worst slack|eco:)|DRT-0199" build/flamenco_fm/logs/5_8_eco_buffer.log | tail -6
 
+# Endpoints still under the hold margin get a delay cell ahead of the pin,
+# and only the nets that the cells split are routed again. The stage is
+# outside the default flow (make eco-hold-flamenco_fm): on the layout of
+# runs/layout_mends.rst its detailed route kept 954 violations through its
+# first two iterations and was stopped.
+build/flamenco_fm/stamps/5_9_eco_hold: build/flamenco_fm/5_7_eco_setup.odb build/flamenco_fm/5_7_eco_setup.spef \
+    $(ECO_ROUTE_VIEW_FILES) FORCE
+	@$(STAMP) $@ $< build/flamenco_fm/5_7_eco_setup.spef $(ECO_ROUTE_VIEW_FILES) flow/common/eco_hold.tcl \
+	    flow/common/open.tcl flow/flamenco_fm/func.sdc \
+	    --settings "flow/flamenco_fm/settings.tcl:Hold delay cells on the routed database" $(TOOL_VERSIONS)
+
+build/flamenco_fm/5_9_eco_hold.odb: build/flamenco_fm/stamps/5_9_eco_hold $(LIBS_FF)
+	@mkdir -p build/flamenco_fm/reports/5_9_eco_hold
+	@$(call run,build/flamenco_fm/logs/5_9_eco_hold.log,\
+	    FLOW_LEVEL=flamenco_fm FLOW_REPORTS=build/flamenco_fm/reports/5_9_eco_hold $(corners_env) \
+	    SLICE_VIEWS=$(ECO_ROUTE_VIEWS) FLOW_INPUT=build/flamenco_fm/5_7_eco_setup.odb \
+	    FLOW_SPEF=build/flamenco_fm/5_7_eco_setup.spef FLOW_OUTPUT=$@ $(OPENROAD) flow/common/eco_hold.tcl)
+	@grep -E "^(worst slack|eco:)|DRT-0199" build/flamenco_fm/logs/5_9_eco_hold.log | tail -12
+
 build/flamenco_fm/stamps/6_final: build/flamenco_fm/5_7_eco_setup.odb FORCE
 	@$(STAMP) $@ $< flow/common/final.tcl flow/common/open.tcl \
 	    --settings "flow/flamenco_fm/settings.tcl:Final" $(TOOL_VERSIONS)
@@ -209,9 +228,10 @@ build/flamenco_fm/6_final.odb: build/flamenco_fm/stamps/6_final
 	    FLOW_INPUT=build/flamenco_fm/5_7_eco_setup.odb FLOW_FINAL=build/flamenco_fm/6_final \
 	    $(OPENROAD) flow/common/final.tcl)
 
-.PHONY: eco-route-flamenco_fm eco-buffer-flamenco_fm
+.PHONY: eco-route-flamenco_fm eco-buffer-flamenco_fm eco-hold-flamenco_fm
 eco-route-flamenco_fm: build/flamenco_fm/5_4_eco_route.odb
 eco-buffer-flamenco_fm: build/flamenco_fm/5_8_eco_buffer.odb
+eco-hold-flamenco_fm: build/flamenco_fm/5_9_eco_hold.odb
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the synthesized netlist

@@ -359,3 +359,12 @@ set eco_slew_buffer          BUFx6f_ASAP7_75t_L
 
 # Pins that the detailed router left without access point on this layout
 set eco_buffer_pins_file     flow/flamenco_fm/eco_buffer_pins.txt
+
+# ----------------------------------------------------------------------------
+# Hold delay cells on the routed database
+# ----------------------------------------------------------------------------
+# Outside the default flow (make eco-hold-flamenco_fm), eco_hold.tcl puts
+# one delay cell ahead of each endpoint still under the hold margin after
+# the swaps, the first of these kinds that meets the margins of section
+# Repair on the routed database, and routes only the nets that it splits.
+set eco_hold_cells           $hold_delay_cells
