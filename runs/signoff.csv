@@ -26,15 +26,15 @@ fm_slice,bench_latency_slice3,18
 fm_slice,bench_latency_spread,0
 fm_slice,bench_search_cycles,283
 fm_slice,bench_search_cycles_partial,277
-fm_slice,cell_area_um2,8549.2
+fm_slice,cell_area_um2,8546.97
 fm_slice,core_area_um2,29092.8
 fm_slice,die_area_um2,29577.6
 fm_slice,excepted_endpoints,0
 fm_slice,exceptions,4
-fm_slice,hold_slack_ns,0.010054
+fm_slice,hold_slack_ns,0.010298
 fm_slice,period_ns,1.111
-fm_slice,power_mw,60.3931
-fm_slice,setup_slack_ns,0.01011
+fm_slice,power_mw,60.3858
+fm_slice,setup_slack_ns,0.015395
 fm_slice,synth_cells,63444
 fm_slice,timed_endpoints,22892
-fm_slice,wire_length_um,447585
+fm_slice,wire_length_um,447589
