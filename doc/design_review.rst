@@ -141,7 +141,7 @@ found the cases below, in which cells serve no function of their own. The
 RTL changes only for a failing test or a report of a fault, so I1 to I4
 are not changed yet. I5 and I6 failed the count of cells that drive
 nothing (``make dead-cells``). I5 is mended in synthesis and in the clock
-tree, and I6 in the scan stitching on a branch that is not yet built.
+tree, and I6 in the scan stitching (built in ``runs/layout_mends.rst``).
 
 ===== ============================================ ========= ============================================== ====================================
 ID    Failing case                                 Severity  Fix                                            Cover
@@ -164,10 +164,10 @@ I5    1,422 of the slice's 65,811 synthesized      Moderate  Synthesis releases 
       level, read or not. The routed netlists                for compound adders. The clock trees are
       added the clock trees' dummy loads (185 in             built without dummy loads
       the slice, 496 at the top)
-I6    One cell of the routed slice drives nothing: Minor     Stitching removes a buffer that fed only the   ``make dead-cells`` on the routed
-      a placement repair buffer that fed a scan              old scan input (branch ``layout-mends``,       slice, which fails on the build of
-      input, which the stitching connected                   commit ``6dd85a4``); not yet built to a        ``runs/dead_cells.rst``
-      elsewhere (``place9005``)                              routed layout
+I6    One cell of the routed slice drives nothing: Minor     Stitching removes what drove a scan input      ``make dead-cells`` on the routed
+      a placement repair buffer that fed a scan              before and drives nothing after, back to the   slice: fails on the build of
+      input, which the stitching connected                   first net with another load                    ``runs/dead_cells.rst``, passes
+      elsewhere (``place9005``)                                                                             on that of ``runs/layout_mends.rst``
 ===== ============================================ ========= ============================================== ====================================
 
 6. Review of the exact lane arithmetic

@@ -716,31 +716,35 @@ die centre, with a 2 um halo) is a placement blockage and a routing
 blockage on M1 to M5. It must clear the north-east slice. Two outlines do
 this: a centre column wide enough that the keep-out lies inside it and
 its channel, or a spine tall enough that the keep-out lies below the
-north-east slice. The floorplan script computes both at 4:3 and takes the
-smaller die. The spine wins, so the keep-out lies at the north edge of the
-spine, across the east edge of the column and its channel, just below
-slice 1. All four slices stay symmetric about the centre instead of one
-being pushed out, so every slice has the same channel stages and the
-latency is equal for all four. The plain channels between the slices and
-the column keep no rows, because a row there beside an engine SRAM would
-be narrower than the strap pitch. The figures below are from the floorplan
-of the top (``make place-flamenco_fm``).
+north-east slice, each with 1.62 um (six rows) between the halo and the
+nearest slice pin, since the halo closes M1 to M5 and the slice's abstract
+closes M6, and a route into a pin that faces the keep-out must turn down
+from M6 to the pin's M5 outside both. The floorplan script computes both
+at 4:3 and takes the smaller die. The spine wins, so the keep-out lies at
+the north edge of the spine, across the east edge of the column and its
+channel, 1.75 um below slice 1. All four slices stay symmetric about the
+centre instead of one being pushed out, so every slice has the same
+channel stages and the latency is equal for all four. The plain channels
+between the slices and the column keep no rows, because a row there
+beside an engine SRAM would be narrower than the strap pitch. The figures
+below are from the floorplan of the top (``make place-flamenco_fm``) in
+the build of ``runs/layout_mends.rst``.
 
 ============================================ ===========================
 Quantity                                     Value
 ============================================ ===========================
 Slice outline                                199.176 x 148.500 um
-Die (keep-out cleared by the column)         497.556 x 373.140 um, 4:3
-Die (keep-out cleared by the spine)          485.352 x 363.960 um, 4:3
-Centre column width                          73.416 um
-Spine height                                 64.260 um
-Keep-out with halo (x, y)                    274.676 to 290.676,
-                                             197.980 to 213.980 um
-West edge of ``u_slice1``                    284.688 um
+Die (keep-out cleared by the column)         501.120 x 375.840 um, 4:3
+Die (keep-out cleared by the spine)          489.672 x 367.200 um, 4:3
+Centre column width                          77.496 um
+Spine height                                 67.500 um
+Keep-out with halo (x, y)                    276.836 to 292.836,
+                                             199.600 to 215.600 um
+South-west corner of ``u_slice1``            289.008, 217.350 um
 Plain channel, column to slice               5.400 um (limit 12 um)
 ============================================ ===========================
 
-The die's 176,650 um2 lies within the top's outline limit of 180,854 um2
+The die's 179,807 um2 lies within the top's outline limit of 180,854 um2
 (491.076 x 368.280 um), which the same rule gives for the earlier slice
 outline of 199.176 x 150.660 um.
 

@@ -267,15 +267,11 @@ and M6 over the slice's edge. The layout check of the top fails on it::
 
 In the previous build the halo ended 0.130 um below ``u_slice1`` too,
 but 0.19 um west of its first return pin, by chance. The floorplan rule
-gave the keep-out no room for the pins beside it. The mend, on branch
-``layout-mends`` (commit ``7691f8a``), grows the spine so that 1.62 um
-(six rows, 33 M4 and 41 M2 tracks) lie between the halo and the slice
-pins, and adds a layout check (``keepout_pins``) that fails on a slice
-pin within that distance of the halo. Run on the top floorplan of this
-build, the check fails (12 slice pins within 1.620 um); on the floorplan
-that the mend derives, 489.672 x 367.200 um (179,807 um2, within the
-outline goal), it passes, with the halo 1.75 um below ``u_slice1``. The
-mend was built to the floorplan only.
+gave the keep-out no room for the pins beside it. The mend (commit
+``00ffc93``) grows the spine so that 1.62 um (six rows) lie between the
+halo and the slice pins, and adds a layout check (``keepout_pins``) that
+fails on a slice pin within 1 um of the halo; it fails on this build's
+top. Both levels were built with it in ``runs/layout_mends.rst``.
 
 One cell of the routed slice drives nothing
 ===========================================
@@ -289,8 +285,6 @@ The placement repair buffered the output of a flop for the scan input of
 ``g_lane[10].u_lane.query_elem[15]_reg``, and the scan stitching, which
 orders the chains by location, then connected that scan input elsewhere
 and left the buffer without a load (read from ``3_3_dplace.odb`` and
-``3_place.odb``). The mend, on branch ``layout-mends`` (commit
-``6dd85a4``), removes a buffer that fed only the old scan input, back to
-the first net with another load. Run on this build's placed slice, it
-gives the same two chains and 65,956 cells, none driving nothing,
-against 65,957 and one. It was built to placement of the slice only.
+``3_place.odb``). The mend (commit ``00ffc93``) removes what fed only
+the old scan input, back to the first net with another load; the slice
+was built with it in ``runs/layout_mends.rst``.

@@ -6,19 +6,19 @@ flamenco_fm,bench_latency_slice3,18
 flamenco_fm,bench_latency_spread,0
 flamenco_fm,bench_search_cycles,283
 flamenco_fm,bench_search_cycles_partial,277
-flamenco_fm,cell_area_um2,8766.12
-flamenco_fm,core_area_um2,174819
-flamenco_fm,die_area_um2,176649
+flamenco_fm,cell_area_um2,8768.43
+flamenco_fm,core_area_um2,177961
+flamenco_fm,die_area_um2,179808
 flamenco_fm,excepted_endpoints,460
 flamenco_fm,exceptions,16
-flamenco_fm,hold_slack_ns,0.004745
+flamenco_fm,hold_slack_ns,-0.008157
 flamenco_fm,max_delays_ns,1.111
 flamenco_fm,period_ns,1.111
-flamenco_fm,power_mw,295.196
-flamenco_fm,setup_slack_ns,0.04797
+flamenco_fm,power_mw,295.131
+flamenco_fm,setup_slack_ns,0.02812
 flamenco_fm,synth_cells,50353
 flamenco_fm,timed_endpoints,47418
-flamenco_fm,wire_length_um,502063
+flamenco_fm,wire_length_um,504139
 fm_slice,bench_latency_slice0,18
 fm_slice,bench_latency_slice1,18
 fm_slice,bench_latency_slice2,18
