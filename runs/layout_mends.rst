@@ -150,6 +150,17 @@ margin) and placed it at (310.932, 212.760) um. Its detailed route read
 pass taking about 20 minutes, and was stopped. The stage stays outside
 the default flow, and the miss stands in ``signoff/pending``.
 
+Threshold swaps on the clock side need no routing. In a session of the
+final database at FF alone (not a flow stage), the launching register's
+leaf buffer ``clkbuf_leaf_3_u_engine0.pipe_clk`` swapped from LVT to RVT
+read -4.7 ps, the capturing register's leaf buffer
+``clkbuf_leaf_164_clk_regs`` from LVT to SLVT -6.0 ps, both -2.5 ps, and
+both with the capturing flop in RVT +0.2 ps, with the worst setup
+unchanged at SS (+28.1 ps) and FF. That leaves none of the flow's 10 ps
+margin, so it was not made a stage; a delay cell whose route converges,
+or a chain order that does not link those two registers, is the mend
+still to be built.
+
 The rtl check at the top
 ========================
 

@@ -200,8 +200,8 @@ Open (`signoff/pending` holds each sign-off miss with its figure):
   wrong class; the mend of the class of slice-launched paths was found
   by comparison with flat timing.
 - `make ci` (through `.ci/run`, with an empty home folder) ran as one
-  call from an empty build folder at commit `781c58b` and passed its nine
-  steps in 22 min 35 s.
+  call from an empty build folder at commit `dc4c61d` and passed its nine
+  steps in 12 min 7 s.
 
 ## Tools
 
