@@ -131,11 +131,12 @@ of the slice alone (`tb/`), coverage and mutants at their bars,
 constraints for both modes at both levels with the late check derate on
 every SRAM, the flow from RTL to GDS with scan stitching, the four-state
 reset simulation, the scan shift simulation, the layout checks, the size
-and buffer counts, the count of cells that drive nothing, flat timing across both levels in both modes with the
-gated registers timed in `shift`, and the hand-off views with their
-read-back (`make handoff`, `make handoff-check`; integration notes in
-`doc/integration.rst`), each of the project's checks with its negative
-test.
+and buffer counts, the count of cells that drive nothing, flat timing
+across both levels in both modes with the gated registers timed in
+`shift`, and the hand-off views with their read-back (`make handoff`,
+`make handoff-check`; integration notes in `doc/integration.rst`), each
+of the project's checks with its negative test. Of those checks, flat
+timing and the read-back fail on this build (below).
 
 Open (`signoff/pending` holds each sign-off miss with its figure):
 
